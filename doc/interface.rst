@@ -72,8 +72,8 @@ Ports
      - 1, 1, 32, 256, 1
      - evicted lines, ten beats each
    * - ``ahb_hsel`` to ``ahb_hresp``
-     - 
-     - 
+     -
+     -
      - AHB-Lite subordinate, 32-bit data, clocked by ``clk_fab``
    * - ``scan_en``, ``test_mode``
      - in
@@ -276,14 +276,14 @@ Writes to read-only fields are ignored.
      - RW
      - 1
      - when 0, ``shP_req_ready`` and ``rzJ_quad_ready`` stay low; work already accepted completes
-   * - 
-     - 
+   * -
+     -
      - 1 ``FLUSH``
      - W
      - 0
      - writing 1 writes back every dirty line and invalidates every line; reads 0
-   * - 
-     - 
+   * -
+     -
      - 2 ``INVALIDATE``
      - W
      - 0
@@ -306,8 +306,8 @@ Writes to read-only fields are ignored.
      - RW
      - 0
      - when 1 every slice clock runs
-   * - 
-     - 
+   * -
+     -
      - 15:8 ``IDLE_CYCLES``
      - RW
      - 16
@@ -318,20 +318,20 @@ Writes to read-only fields are ignored.
      - RO
      - 0
      - a written surface value has not yet taken effect
-   * - 
-     - 
+   * -
+     -
      - 1 ``COMMAND_BUSY``
      - RO
      - 0
      - a flush or invalidate is in progress
-   * - 
-     - 
+   * -
+     -
      - 2 ``LINES_VALID``
      - RO
      - 0
      - some slice holds a valid line
-   * - 
-     - 
+   * -
+     -
      - 15:8 ``CLOCK_RUNNING``
      - RO
      - 0

@@ -1,0 +1,169 @@
+Design review
+=============
+
+Before design work the plan was checked against *Clifden-ZRB: block implementation specification* by working concrete cases through it.
+Each row below is a case that failed, with its severity, the fix now in the plan, and the testbench run (``+test=NAME``), ordering model or layout stage that covers it.
+Rows DR-01 to DR-25 come from that review of the first plan.
+Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - no.
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - serious
+     - A hit stream along a row updated two counter rows a cycle in one 1R1W macro, giving half a quad a cycle and starving admission reads.
+     - Hit quads are tracked in flops up to T2 and found by the address compare. The counter macros carry only parking, replay, clearing and admission reads.
+     - workload
+   * - DR-02
+     - serious
+     - The counter macros have no reset, so after power-up or ``rst_rb_n`` a random counter blocked readbacks and victim choice forever.
+     - Counter rows are zeroed when their line is allocated. Victims are chosen by busy flags in flops.
+     - resets, from random macro contents
+   * - DR-03
+     - serious
+     - A low ``rz_pass_ready`` stalled T3 to T5, and a quad in T4 was then invisible to readbacks and to the next quad.
+     - Nothing stalls from T2 to T5. Pass-mask entries and response buffer entries are reserved before the bank read.
+     - hazards, ordering model
+   * - DR-04
+     - serious
+     - A readback accepted with a write to its quad read the counters too early or lost its bank read, and returned stale data or none.
+     - The address compare is taken with the counter read in cycle 2. Admission also needs a granted bank read.
+     - hazards, ordering model
+   * - DR-05
+     - serious
+     - A fill into a dirty victim's slot overwrote the victim before its evict, and a refill could overtake the evict.
+     - A fill into a slot is requested only after ``evict_done`` for that slot's victim.
+     - misses, ordering model
+   * - DR-06
+     - serious
+     - Under a hit stream a line's 32 row accesses never found free slots, the evict never finished and the shared evict port stopped every slice.
+     - Beat buffers use free row slots. An evict read waiting 16 cycles goes ahead of test reads and readbacks. Refused readbacks retry only on a change.
+     - misses
+   * - DR-07
+     - serious
+     - A reset of one domain left the two register copies different, or moved ``SURFACE_BASE`` under dirty lines.
+     - Every register is sent again after either reset. Surface values take effect only while no line is valid.
+     - resets, registers
+   * - DR-08
+     - serious
+     - A quad on the wrong rasterizer port aliased one of the receiving slice's tiles.
+     - A misrouted quad is dropped at T1 with a zero pass mask in order and an ``ERROR`` bit.
+     - hazards
+   * - DR-09
+     - serious
+     - A combinational ``mem_fill_ready`` had about 78 ps, and one registered ready for all slices deadlocked on a gated slice.
+     - Two-beat skid with a registered ready, per-slice beat buffers with credits, a buffered beat opens the gate.
+     - misses, idle, placed timing at SS
+   * - DR-10
+     - serious
+     - After ``rst_rb_n`` beats of a fill requested before the reset landed in a new line.
+     - Generation bit in the fill id, old beats discarded. ``rst_rb_n`` also resets the memory side's queues (integration rule).
+     - resets
+   * - DR-11
+     - serious
+     - Ready outputs reset through a register stayed high for an edge or two after assertion, and quads taken then were lost.
+     - Ready outputs are masked by the asynchronously asserted synchronizer output, counted in the minimum reset length.
+     - resets
+   * - DR-12
+     - serious
+     - With every macro against the outer edge the cells had a strip at about 99% density.
+     - Per-bank cells sit in front of each macro's pins and shared logic in the remaining band. A trial placement checks density.
+     - first slice placement
+   * - DR-13
+     - minor
+     - A gated slice saw no clock for its synchronous reset, and flush and invalidate did not wake it.
+     - Root gates open during ``rst_rb_n`` and 8 cycles after it. Flush and invalidate are wake sources.
+     - resets, idle
+   * - DR-14
+     - minor
+     - In a run of four quads at one address the fourth read before the second had written.
+     - T1 waits while the quad in T4 uses the same bank.
+     - hazards, ordering model
+   * - DR-15
+     - minor
+     - The wake cycle of a gated slice was missing from the 10-cycle budget.
+     - The request opens the gate at ingress. 8 cycles with a wake.
+     - latency
+   * - DR-16
+     - minor
+     - A 55 um spine needed 63% of its M4 and M6 tracks before power straps.
+     - Spine planned at 65 to 75 um.
+     - top global route
+   * - DR-17
+     - minor
+     - 250 ps in the top and 300 ps in the slice left 17 ps of the insertion cap after derate.
+     - 230 ps in the top including the root gate.
+     - flat clock report
+   * - DR-18
+     - serious
+     - Both shader ports on one tile in different banks got one readback a cycle through a single slice port.
+     - Two readback lanes per slice, one per shader port.
+     - workload
+   * - DR-19
+     - minor
+     - Registered grants add a cycle, so a hit takes 7 cycles.
+     - Readback path restated at 7 cycles, 8 from a gated slice.
+     - latency
+   * - DR-20
+     - minor
+     - AHB-Lite needs ``ahb_hreadyout`` high in reset, against the rule that every ready is low.
+     - ``ahb_hreadyout`` is high during ``rst_fab_n`` while no transfer is selected.
+     - resets
+   * - DR-21
+     - minor
+     - One slice's full queue stalled the shared ingress for all slices, and one response register coupled the two ports.
+     - Per-slice request and response buffers with credits.
+     - hazards
+   * - DR-22
+     - minor
+     - About 2,000 hold buffers a slice were missing from the cell count, and the SRAM timing is typical only.
+     - None in the design. SRAM timing carries a 10% derate and SRAM figures are estimates.
+     - hold repair report
+   * - DR-23
+     - serious
+     - The top clock tree on M4 and M5 took 310 to 375 ps, so insertion reached 610 to 675 ps.
+     - Trunk and H-tree on M6 and M7 with wide spacing and LVT drivers.
+     - flat clock report
+   * - DR-24
+     - minor
+     - A rasterizer valid straight to a root gate enable had only tens of picoseconds at SS.
+     - The valid is registered before it opens the gate, and the quad waits a cycle.
+     - latency, idle, placed timing at SS
+   * - DR-25
+     - minor
+     - T4 chains bypass select, D32F compare and stencil operation in about 24 gate levels.
+     - Candidates computed in parallel and selected late, T4 placed compactly on LVT. Placed timing decides on RTL changes.
+     - placed timing at SS
+   * - RV-01
+     - serious
+     - A line missed again while its dirty copy was still being evicted from another slot was filled with old memory data.
+     - Each slot keeps its victim's line address until ``evict_done``, and a fill of a line being evicted is held.
+     - misses, ordering model
+   * - RV-02
+     - serious
+     - After ``rst_rb_n`` alone the first quads used default surface values and then blocked the refresh by keeping lines valid.
+     - The top keeps ``shP_req_ready`` and ``rzJ_quad_ready`` low until the register refresh has taken effect.
+     - resets, registers
+   * - RV-03
+     - serious
+     - A long stream of quads in one bank starved fill writes and readbacks and stopped the shared fill port.
+     - A fill write or queued readback waiting 16 cycles drops the slice's ``rz_quad_ready`` until served.
+     - misses
+   * - RV-04
+     - serious
+     - Two resets within the memory latency brought the generation bit back, so old fill beats looked current.
+     - None in the block. The memory side holds ``mem_fill_req_ready`` low after ``rst_rb_n`` until old fills are drained (integration rule).
+     - resets, with the testbench's memory model keeping the rule
+   * - RV-05
+     - serious
+     - An AHB write just after ``rst_fab_n`` rose was acknowledged and lost.
+     - A transfer selected while the register logic is in reset is held in the data-phase register with ``ahb_hreadyout`` low, then performed.
+     - resets, registers
+
+Results of these runs are to be measured and are kept with the run records.

@@ -1,0 +1,691 @@
+Plan
+====
+
+Clifden-ZRB is the framebuffer-fetch depth-stencil readback unit of a GPU render backend.
+Pixel shaders read the current fragment's depth (D32F) and stencil (S8) through it instead of through the sampler, and a readback never returns a value older than the last write ahead of it in API order.
+The block is implemented on ASAP7 with RVT and LVT cells only and runs at 875 MHz.
+It contains eight identical hardened slices (``zrb_slice``, instances ``u_slice0`` to ``u_slice7``) and the top (``zrb_top``), which connects them to two shader ports, eight rasterizer ports, the memory side and an AHB-Lite register port.
+On cache hits without bank conflicts the block sustains eight test quads and two readback quads a cycle.
+A GPU carries six of these blocks, one per pair of memory partitions.
+
+The ports, formats, registers and ordering rule are specified in *Interface*, and the slice-to-top protocol in *Partition interface*.
+The requirements are in *Clifden-ZRB: block implementation specification*.
+Figures marked as estimates rest on the plan or on the single typical SRAM model and are replaced by measured ones in `Sizes after synthesis`_.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - top level
+     - ``zrb_top``
+     - about 15,000 cells (estimate), routes M1 to M7 outside the partitions and M7 over them
+   * - partition
+     - ``zrb_slice``, 8 copies
+     - about 26,000 cells (estimate) and 10 SRAM macros, routes M1 to M6
+   * - main clock
+     - ``clk_rb``
+     - 875 MHz, period 1142.8 ps, 1/32 of the 28 Gb/s GDDR7 pin rate
+   * - register clock
+     - ``clk_fab``
+     - 250 MHz (4000 ps), asynchronous to ``clk_rb``, top only
+   * - functional mode
+     - ``func``
+     - both clocks at their own rates, ``scan_en`` = 0, ``test_mode`` = 0
+   * - shift mode
+     - ``shift``
+     - both clock ports at 100 MHz (10000 ps), ``scan_en`` = 1, ``test_mode`` = 1
+   * - resets
+     - ``rst_rb_n``, ``rst_fab_n``
+     - active low, asserted asynchronously, released through a two-flop synchronizer in each domain
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - full scan, 208 chains of at most 450 flops (500 allowed), one clock domain per chain
+
+Uncertainty is 35 ps for setup and 8 ps for hold in every mode.
+Setup and hold are met at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+The SRAM Liberty views are a single typical model, so SRAM timing carries a 10% derate and every SRAM figure is an estimate.
+
+Flops use synchronous reset, except the synchronizers, which assert asynchronously.
+No ASAP7 scan flop has an asynchronous reset.
+The slice receives ``clk_rb`` from its root clock gate in the top and a reset that the top has synchronized and registered.
+
+Resets
+------
+
+A ``rst_rb_n`` reset alone clears the slices, crossbars, fill and evict arbiter and queues, and invalidates every line, so dirty data is lost.
+From the edge at which it is asserted, every ready output is masked by the asynchronously asserted synchronizer output, so no ``clk_rb`` port accepts a transfer until the logic behind it has been released, and every valid output is low.
+The root gates are held open during the reset and for 8 cycles after it, so every slice sees its synchronous reset.
+The generation bit of ``mem_fill_req_id`` toggles at each reset, and beats of the old generation or of an idle slot are taken and discarded.
+The registers in ``clk_fab`` keep their values.
+The ``clk_rb`` side asks for a register refresh, and the top keeps ``shP_req_ready`` and ``rzJ_quad_ready`` low until the refreshed values have arrived and taken effect, so the first quads and readbacks already use the programmed surface.
+Register accesses continue during the reset, and ``STATUS`` and ``EVENT_COUNT`` are sent across again once the ``clk_rb`` side is released.
+
+A ``rst_fab_n`` reset alone returns the registers to their reset values.
+``ahb_hreadyout`` is high during the reset while no transfer is selected.
+A transfer selected while the register logic is still in reset, including in the first cycle after ``rst_fab_n`` rises, is captured in the data-phase register and held with ``ahb_hreadyout`` low until the logic is released, and is then performed.
+The data-phase register has no reset and loads whenever ``ahb_hready`` is high, so such a write is never acknowledged and lost.
+After release the reset values are sent to ``clk_rb``.
+Traffic in ``clk_rb`` continues meanwhile with the values already in effect there.
+
+``SURFACE_BASE`` and ``SURFACE_PITCH`` take effect in ``clk_rb`` only while no line is valid.
+A value written while lines are valid waits and is shown by ``STATUS.SURFACE_PENDING``, so a reset never moves the surface under dirty lines.
+
+Each reset must be asserted for at least the time its clock needs to clear every synchronizer, pipeline and handshake that it resets, with both clocks running.
+The slowest handshake is one phase of the four-phase register crossing, one edge passing a two-flop synchronizer in the receiving clock.
+
+.. list-table:: Minimum length of ``rst_rb_n``
+   :header-rows: 1
+
+   * - term
+     - ``clk_rb`` cycles
+   * - release synchronizer and the registered reset to each slice
+     - 3
+   * - root gate opening and the 8-cycle hold
+     - 9
+   * - one phase received in ``clk_fab`` (3 cycles of 4000 ps)
+     - 11
+   * - one phase received in ``clk_rb``
+     - 3
+   * - sum
+     - 26
+   * - minimum assertion, rounded up
+     - 32
+
+.. list-table:: Minimum length of ``rst_fab_n``
+   :header-rows: 1
+
+   * - term
+     - ``clk_fab`` cycles
+   * - release synchronizer, with the edge that samples the pin
+     - 3
+   * - one phase received in ``clk_fab``
+     - 3
+   * - one phase received in ``clk_rb`` (3 cycles of 1142.8 ps)
+     - 1
+   * - sum
+     - 7
+   * - minimum assertion, rounded up
+     - 8
+
+Slice
+-----
+
+Each slice caches 64 lines, each an 8x8-pixel tile (4x4 quads).
+Bank = ``{qy[0], qx[0]}``, so the four quads of a 2x2 group fall in four banks and each bank holds 4 quads of every line.
+The memories sit behind wrappers in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+   * - depth
+     - ``fakeram_256x128``
+     - 4, one per bank
+     - row = one quad of one line (4 x D32F)
+   * - stencil
+     - ``fakeram7_256x32``
+     - 4, one per bank
+     - row = one quad (4 x S8)
+   * - pending-write counters
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2, macro = bank[1]
+     - row = 16 pixels x 4 bits, one line's quads in one bank
+
+The 64 tags (19-bit tile address, valid, dirty, state) are flops and fully associative, with one lookup port for test quads and one for each readback lane.
+Each line also has a busy flag in flops (parked quads, quads in flight, queued readbacks, fill or evict in progress) and a count of its parked quads.
+The victim is an invalid line, else the least recently used line that is not busy.
+One line is allocated a cycle, so a test miss and a readback miss to one line share one fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - content
+   * - rasterizer input skid
+     - input register and skid of the slice's rasterizer port
+   * - tag store and lookup
+     - 64 tags, busy flags and parked-quad counts, victim choice, three lookup ports
+   * - test pipe
+     - T0 to T5, one quad a cycle
+   * - wait list
+     - up to 8 quads parked on lines being filled
+   * - pass-mask FIFO
+     - 16 entries, reserved at acceptance, written at T5 in acceptance order
+   * - bank arbiter
+     - one access a bank a cycle, priorities as in `Bank budget`_
+   * - pending-counter unit
+     - the two counter macros, one row a cycle, with forwarding of updates in flight
+   * - readback lanes 0 and 1
+     - lane p serves shader port p, with its own admission, bypass and response buffer
+   * - readback queue
+     - ``RBQ_DEPTH`` entries, default 16, range 8 to 24
+   * - bypass network
+     - address compare against in-flight stages, priority select and write-mask merge
+   * - fill and evict engine
+     - four fill slots, beat buffers, victim line address of each slot until ``evict_done``
+   * - configuration and events
+     - surface values in effect, commands, eight event counters
+
+``RBQ_DEPTH`` is the sizing parameter, and throughput is the same across its range.
+
+Test pipe
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - T0
+     - input register from the rasterizer port, pass-mask FIFO entry reserved at acceptance
+   * - T1
+     - tag lookup, after which a quad whose line is missing, filling or has parked quads goes to the wait list and a misrouted quad is dropped
+   * - T2
+     - bank read of the quad's depth and stencil macros
+   * - T3
+     - registered bank read data
+   * - T4
+     - bypass compare-and-select, depth compare, stencil test and operation, result and pass mask registered
+   * - T5
+     - bank write of the registered result, pass mask written into its FIFO entry
+
+Nothing stalls from T2 to T5.
+A quad is accepted only when a pass-mask FIFO entry is free, and the FIFO has an entry for every quad from the skid to T5 and in the wait list, so a low ``rz_pass_ready`` stops acceptance and never the pipe.
+The read in T2 and the write in T5 are three cycles apart, so a stream that walks the four banks in order never reads and writes one bank in one cycle.
+A quad at T1 waits while the quad in T4 uses the same bank, because that quad writes in the cycle of its read.
+A run of quads at one address therefore goes at three quads in six cycles.
+
+T4 is the critical loop at about 24 gate levels.
+Its stencil operation candidates are computed in parallel and selected late, and it is placed compactly on LVT.
+
+When a fill completes, the line's parked quads re-enter at T1 in order, ahead of new quads, and write their pass masks into their reserved entries.
+Quads of other lines pass them (hit under miss).
+A quad that cannot park because the wait list is full stalls at T1.
+
+A misrouted quad is dropped at T1 with no lookup, counter update or bank write.
+It returns an all-zero pass mask in order and sets its port's bit in ``ERROR``, because the tag leaves out the slice bits and the quad would otherwise alias one of the slice's own tiles.
+
+Readback path
+~~~~~~~~~~~~~
+
+Cycle 0 is acceptance at the shader port.
+Both lanes follow the same path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - work
+   * - 0
+     - top
+     - request captured in the west ingress register, the target slice's root gate opened if closed
+   * - 1
+     - top
+     - routed by tile into the target slice's lane input register
+   * - 2
+     - slice
+     - tag lookup, counter row read, bank read and address compare issued, response buffer entry held
+   * - 3
+     - slice
+     - registered bank read data, counter row and compare result
+   * - 4
+     - slice
+     - admission, bypass compare-and-select, response register
+   * - 5
+     - top
+     - response request to the port's merge, registered grant
+   * - 6
+     - top
+     - response data along the spine
+   * - 7
+     - top
+     - west egress register, response valid at the port
+
+.. list-table:: Hit latency budget
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - uncontended hit, acceptance to response valid
+     - 7
+   * - wake of a gated slice
+     - 1
+   * - repeater registers along the spine, if layout asks for them
+     - 2
+   * - bound
+     - 10
+
+No combinational ready crosses the spine.
+The crossbars use per-slice buffers with credits and registered grants.
+A slice takes one readback from each shader port a cycle, so the two ports reach the full rate on one slice when their banks differ.
+Responses may return out of order, and the tag identifies them.
+
+Ordering
+--------
+
+Pending writes are tracked in three places, and a readback is admitted only when none of them holds a write ahead of it.
+
+* Parked quads are counted in the counter macros, incremented when a quad parks and decremented when it re-enters T1.
+  The macros have no reset, so a line's counter rows are written to zero when it is allocated, during its fill wait.
+  A readback reads the counter row only when its line has parked quads, so the two lanes meet on a counter macro only then.
+* Quads from the skid to T2, and counter updates not yet written, are held in flops.
+  The address compare taken in readback cycle 2, together with the counter read, finds them.
+* Quads after their bank read (T3 and T4 in the readback's cycle 2) are found by the bypass in cycle 4.
+  The quad in T5 offers its registered result, and a one-entry write history holds the quad written in the previous cycle.
+  The younger source wins, merged by the depth write enable and the stencil write mask.
+
+A readback is admitted in cycle 4 when its four counters are zero, the compare found nothing and its bank read was granted in cycle 2.
+Otherwise it goes to the readback queue and retries only when one of the conditions that blocked it changes.
+Test quads in T4 use the same compare-and-select.
+
+The pipeline keeps this invariant, which the ordering model and the testbench check.
+Every test quad accepted at a rasterizer port in or before the cycle in which a readback is accepted at a shader port is, when that readback takes its data, written to the bank before the readback's bank read, forwarded by the bypass, or blocking admission.
+
+Fills and evicts keep their own order.
+A fill into a slot is requested only after the top reports with ``evict_done`` that ``mem_evict`` has accepted the last beat of that slot's victim, so a dirty victim is never overwritten and memory holds it before the fill is asked for.
+Every slot keeps its victim's line address until ``evict_done``, and each new miss compares against all of them.
+A fill of line L is held while L is being evicted from any slot of its slice, because it would otherwise read the old line from memory.
+
+Bank budget
+~~~~~~~~~~~
+
+A bank serves one access a cycle.
+The test pipe uses two banks (T2 read, T5 write) and each readback lane one, so at full rate all four banks are busy.
+A depth beat covers two banks, and a stencil beat is two rows in each of the four stencil macros, so a line costs 32 row accesses.
+Fill and evict beats pass through beat buffers and use free row slots, one row a macro a cycle.
+
+.. list-table:: Bank priority, highest first
+   :header-rows: 1
+
+   * - rank
+     - access
+   * - 1
+     - test write (T5)
+   * - 2
+     - test read (T2)
+   * - 3
+     - fill write
+   * - 4
+     - evict read
+   * - 5
+     - readback
+
+An evict read that has waited 16 cycles goes ahead of test reads and readbacks.
+A fill write or a queued readback that has waited 16 cycles for its bank drops the slice's ``rz_quad_ready`` until it is served, so the wait is bounded under a stream of quads in one bank and the shared fill port keeps moving.
+The counter macros carry only parking, replay, clearing and admission reads.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - content
+   * - request crossbar
+     - two west ingress registers, tile routing to each slice's lane for that port, per-slice buffers with credits
+   * - response crossbar
+     - per port, a round-robin merge along the spine from the eight slices' lane buffers, registered grants, west egress register
+   * - fill and evict arbiter
+     - round-robin over fill requests, a two-beat skid at the east edge with a registered ``mem_fill_ready``, beats routed by ``mem_fill_id`` to per-slice beat buffers with credits, one slice owning the evict port for a whole line and told by ``evict_done`` when its last beat is accepted
+   * - AHB-Lite registers
+     - control, surface, clock gating, status, sticky errors and event counters in ``clk_fab``, with the register crossing to ``clk_rb``
+   * - clock-enable control
+     - one root clock gate per slice, with its idle timer
+   * - reset synchronizers
+     - one for each domain, and a registered reset to each slice
+
+A root gate is opened by ``CLOCK_GATE.FORCE_ON``, by ``rst_rb_n``, by work for its slice (a request at ingress, a registered rasterizer valid, a buffered fill beat, flush or invalidate) or by the slice's ``stat_busy``.
+It closes after the slice has been idle for ``IDLE_CYCLES``.
+The rasterizer valid is registered in the top before it opens the gate, and while the gate is closed the slice's rasterizer ready is masked, so the quad waits a cycle while the gate opens.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+Every ``clk_rb``-visible register field crosses from ``clk_fab`` in one bundle.
+The bundle is held in a ``clk_fab`` register and moved by a four-phase request and acknowledge handshake through two-flop synchronizers, with the data qualified by the synchronized request.
+Commands (flush, invalidate) travel in the bundle as one-shot bits and become one-cycle pulses in ``clk_rb``.
+
+The bundle is sent again whenever a field changes, after ``rst_fab_n``, and whenever the ``clk_rb`` side asks for a refresh.
+The refresh request is a level that is high from ``rst_rb_n`` until a bundle has been received.
+The two sides therefore agree after either reset alone or both.
+Status (``STATUS`` fields and the selected event counter) crosses back to ``clk_fab`` the same way.
+
+.. list-table:: Worst-case delay of a register write
+   :header-rows: 1
+
+   * - term
+     - ``clk_fab`` cycles
+   * - rest of a handshake already in progress (two phases received in ``clk_fab`` at 3 cycles, two in ``clk_rb`` at 1)
+     - 8
+   * - request of the new bundle received in ``clk_rb``
+     - 1
+   * - value taken into effect
+     - 1
+   * - sum, against the 12 cycles stated in *Interface*, section Registers
+     - 10
+
+Floorplan
+---------
+
+The outline has a 2:1 aspect ratio.
+Partitions 0 to 3 form the north row and 4 to 7 the south row, west to east, on either side of a horizontal spine that holds the top logic.
+South partitions are the same abstract placed with MX, so every partition's rasterizer pins face the die edge and its spine pins face the spine.
+Shader ports sit on the west edge, and the memory side, AHB-Lite, ``clk_fab``, ``rst_fab_n``, ``scan_en``, ``test_mode`` and the top's chains on the east edge.
+Rasterizer ports 0 to 3 sit on the north edge and 4 to 7 on the south edge, each over its own partition together with that slice's chains.
+``clk_rb`` and ``rst_rb_n`` sit at the middle of the north edge, over the channel between partitions 1 and 2.
+The outline is fixed at RTL freeze.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition area is the standard-cell area at 52% starting utilization plus the macro footprints.
+
+.. list-table:: Macro area of one slice
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 4
+     - 5,618
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 4
+     - 1,404
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2
+     - 562
+   * - total
+     -
+     - 10
+     - 7,584
+
+.. list-table:: Partition area (estimate)
+   :header-rows: 1
+
+   * - term
+     - value
+   * - standard cells with scan flops
+     - 3,600 um2
+   * - cell rows at 52% utilization (3,600 / 0.52)
+     - 6,923 um2
+   * - macros
+     - 7,584 um2
+   * - partition
+     - about 14,500 um2, 135 x 107 um
+
+The macros take 52% of the partition and the depth macros 84 um of its 107 um height, so cells must sit beside the banks.
+Every macro's pin edge faces a channel wide enough for that bank's address and data registers, read-data registers, write-data selection and the hold buffers that the fakeram inputs need (about five per input).
+The shared logic (front end, tags, counters, readback lanes, fill and evict) takes the band that remains.
+Rasterizer signals may cross the macros on M5 and M6, because the macros block only M1 to M4.
+Spine-edge pins are on M5, with the clock pin at the middle of that edge.
+A trial placement checks the local density before the outline is frozen.
+
+Spine and die
+~~~~~~~~~~~~~
+
+The spine carries about 1,250 horizontal signals (estimate) on M4 and M6.
+
+.. list-table:: Spine signals (estimate)
+   :header-rows: 1
+
+   * - group
+     - signals
+   * - readback requests, 2 x 64
+     - 128
+   * - readback responses, 2 x 176
+     - 352
+   * - fill beats with id and last
+     - 263
+   * - evict beats with line and last
+     - 289
+   * - fill requests, credits, grants, configuration and status (rest of the estimate)
+     - about 220
+   * - total
+     - about 1,250
+
+.. list-table:: Spine height
+   :header-rows: 1
+
+   * - term
+     - value
+   * - M4 tracks (48 nm pitch)
+     - 20.8 per um
+   * - M6 tracks (64 nm pitch)
+     - 15.6 per um
+   * - signals per um at 55% track use
+     - 20.1
+   * - height for 1,250 signals
+     - 62 um
+   * - with the spine's own M6 straps
+     - 65 to 75 um
+
+.. list-table:: Die (estimate)
+   :header-rows: 1
+
+   * - direction
+     - term
+     - um
+   * - width
+     - 4 partitions x 135 + 3 channels x 10
+     - 570
+   * - width
+     - west and east edge margins for port registers
+     - 20
+   * - width
+     - die
+     - 590
+   * - height
+     - 2 partitions x 107 + spine 70
+     - 284
+   * - height
+     - north and south edge margins
+     - 11
+   * - height
+     - die, 2:1 outline
+     - 295
+
+Channels between neighbouring partitions are planned at 8 to 10 um and never exceed 12 um.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - edge
+     - content
+     - pins
+     - length (um)
+   * - west
+     - two shader ports
+     - 488
+     - 295
+   * - north, per partition
+     - one rasterizer port and 24 chains in and out
+     - 268
+     - 135
+   * - north, middle
+     - ``clk_rb``, ``rst_rb_n``
+     - 2
+     -
+   * - south, per partition
+     - one rasterizer port and 24 chains in and out
+     - 268
+     - 135
+   * - east
+     - memory side, AHB-Lite, ``clk_fab``, ``rst_fab_n``, ``scan_en``, ``test_mode``, 16 top chains in and out
+     - 746
+     - 295
+
+Clocking
+--------
+
+The top tree runs from ``clk_rb`` down the middle channel to the spine centre, then as an H-tree along the spine to the eight root gates beside the partitions' clock pins.
+That is about 145 um down the channel and 220 to 232 um along the spine to the farthest root gate, at most about 380 um.
+On M4 and M5 this path takes 310 to 375 ps with the root gate, so the trunk and H-tree are routed on M6 and M7 under a wide-spacing rule with LVT drivers.
+Top registers are balanced to the slices' latency.
+
+.. list-table:: Insertion delay budget
+   :header-rows: 1
+
+   * - term
+     - ps
+   * - top trunk and H-tree, including the root gate
+     - 230
+   * - slice tree
+     - 300
+   * - sum
+     - 530
+   * - with 5% derate
+     - 557
+   * - cap, port to every register
+     - 595
+   * - margin
+     - 38
+
+The M6 and M7 tree is estimated at 235 to 250 ps, above its 230 ps share.
+That still fits the cap with 17 to 33 ps of margin after the derate, and the flat clock report decides whether the slice share has to shrink.
+Skew is at most 100 ps across all ``clk_rb`` registers of all levels, measured flat.
+
+Power
+-----
+
+M8 and M9 carry a mesh over the die, fed at bump positions that the power-grid script states.
+M7 straps join the mesh to the partitions' M6 pins.
+Partitions use M1 and M2 rails and M5 and M6 straps, with M5 over the macros, whose supplies are on M4.
+
+Static IR drop is at most 3% per rail, shared out because the drops of the levels add.
+
+.. list-table:: IR drop share
+   :header-rows: 1
+
+   * - level
+     - share of each rail
+   * - ``zrb_slice``, rails to the partition's M6 pins
+     - 1%
+   * - ``zrb_top``, bumps to the partition pins
+     - 2%
+
+.. list-table:: SRAM power for IR analysis (estimate)
+   :header-rows: 1
+
+   * - macro
+     - each
+     - a slice
+   * - ``fakeram_256x128``
+     - 6 mW
+     - 24 mW
+   * - ``fakeram7_256x32``
+     - 2 mW
+     - 8 mW
+   * - ``fakeregfile_128x64``
+     - 2 mW
+     - 4 mW
+   * - total
+     -
+     - 36 mW, 288 mW for eight slices
+
+Idle standard-cell power, with clocks running and no quads in flight, is at most 15% of full load, because the GPU spends long compute-only phases with the backend clocked.
+With no work the root gates close, so only the top's clock tree and logic toggle.
+Registers in the RTL are also gated by enable, so at least 90% of flops sit behind a clock gate.
+Full-load activity comes from the workload run of the testbench and idle activity from the idle run.
+
+Threshold voltages
+------------------
+
+The product drops the SLVT mask, so only RVT and LVT cells are used and no SLVT view is read by the flow.
+LVT goes where the cycle needs it: the T4 loop, the response crossbar along the spine, and the top clock trunk and H-tree drivers.
+A Vt-mix report of every level's routed database and GDS shows that no SLVT instance is present.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - setup and hold
+     - met at SS with 5% OCV, hold also at FF, uncertainty 35 ps setup and 8 ps hold
+   * - test quads a cycle, hits without bank conflicts
+     - 8
+   * - readback quads a cycle, hits without bank conflicts
+     - 2
+   * - readback hit latency without contention
+     - at most 10 cycles
+   * - partition starting utilization
+     - 52%
+   * - channels between partitions
+     - at most 12 um
+   * - clock skew, each domain
+     - at most 100 ps
+   * - clock insertion delay
+     - at most 595 ps
+   * - idle standard-cell power
+     - at most 15% of full load
+   * - flops behind clock gates
+     - at least 90%
+   * - static IR drop
+     - at most 3% per rail, 1% partition and 2% top
+   * - scan chains
+     - at most 500 flops
+   * - SLVT instances
+     - none at any level
+
+Sizes after synthesis
+---------------------
+
+The figures below are the estimates that size the floorplan.
+Each is replaced by its measured value after synthesis and the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - measured
+   * - slice cells
+     - 26,000
+     - to be measured
+   * - slice standard-cell area
+     - 3,600 um2
+     - to be measured
+   * - slice hold buffers on fakeram inputs
+     - about 2,000
+     - to be measured
+   * - top cells
+     - 15,000
+     - to be measured
+   * - partition area
+     - 14,500 um2
+     - to be measured
+   * - partition outline
+     - 135 x 107 um
+     - to be measured
+   * - spine signals
+     - 1,250
+     - to be measured
+   * - spine height
+     - 65 to 75 um
+     - to be measured
+   * - die outline
+     - 590 x 295 um
+     - to be measured
+   * - top clock trunk and H-tree with root gate
+     - 230 ps
+     - to be measured
+   * - slice clock tree
+     - 300 ps
+     - to be measured
