@@ -1,0 +1,94 @@
+module zrb_clock_ctrl
+  import zrb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+
+  // configuration
+  input  logic              force_on,
+  input  logic [7:0]        idle_cycles,
+  input  logic              quad_enable,
+
+  // wake sources
+  input  logic [SLICES-1:0] rz_valid,
+  input  logic [SLICES-1:0] work,
+
+  // root gates
+  output logic [SLICES-1:0] slice_open,
+  output logic [SLICES-1:0] slice_fresh,
+  output logic [SLICES-1:0] slice_clk
+);
+
+  localparam int RESET_HOLD = 8;
+
+  logic [3:0]              hold_q;
+  logic [SLICES-1:0]       rz_valid_q;
+  logic [SLICES-1:0][7:0]  idle_q;
+  logic [SLICES-1:0][7:0]  idle_step;
+  logic [SLICES-1:0]       busy;
+  logic [SLICES-1:0]       open_next;
+
+  // slice clocks stay on through reset and for eight cycles after it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 4'(RESET_HOLD);
+    end else if (hold_q != '0) begin
+      hold_q <= hold_q - 1'b1;
+    end
+  end
+
+  // the rasterizer valid is registered before it opens a gate, because the pin
+  // is too far from the gate enable for the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rz_valid_q <= '0;
+    end else begin
+      rz_valid_q <= rz_valid;
+    end
+  end
+
+  assign busy = work | (rz_valid_q & {SLICES{quad_enable}});
+
+  // idle count and gate enable
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      idle_step[s] = (idle_q[s] == 8'hff) ? idle_q[s] : idle_q[s] + 1'b1;
+      open_next[s] = force_on || hold_q != '0 || busy[s] || idle_step[s] < idle_cycles;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n) begin
+        idle_q[s] <= '0;
+      end else if (busy[s]) begin
+        idle_q[s] <= '0;
+      end else begin
+        idle_q[s] <= idle_step[s];
+      end
+    end
+  end
+
+  // a slice output is new when the slice took the previous edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_open <= '1;
+      slice_fresh <= '1;
+    end else begin
+      slice_open <= open_next;
+      slice_fresh <= slice_open;
+    end
+  end
+
+  // root gates
+  for (genvar s = 0; s < SLICES; s++) begin : g_root
+    zrb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slice_open[s]),
+      .test_mode (test_mode),
+      .clk_gated (slice_clk[s])
+    );
+  end
+
+endmodule
