@@ -1,0 +1,92 @@
+import math
+import re
+import sys
+
+import odb
+
+source, target, chains, report = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
+PLANNED = 450
+ALLOWED = 500
+ROW_BAND = 2.0
+
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def index(term):
+    return int(re.search(r"\[(\d+)\]$", term.getName()).group(1))
+
+
+scan_in = sorted((t for t in block.getBTerms() if t.getName().startswith("scan_in[")), key=index)
+scan_out = sorted((t for t in block.getBTerms() if t.getName().startswith("scan_out[")), key=index)
+assert len(scan_in) == len(scan_out) == chains, "scan ports and chain count differ"
+
+# every scan flop is on clk_rb, so chains are cut by place alone
+flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
+assert all(i.isPlaced() for i in flops), "stitch after placement"
+length = math.ceil(len(flops) / chains)
+assert length <= ALLOWED, f"{length} flops a chain, over {ALLOWED}"
+
+
+def center(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+# strips across x, groups up each strip, then a serpentine through each group
+columns = max(1, round(math.sqrt(chains * 1.5)))
+while chains % columns:
+    columns -= 1
+per_column = chains // columns
+by_x = sorted(flops, key=lambda i: center(i)[0])
+groups = []
+for column in range(columns):
+    strip = by_x[column * len(flops) // columns:(column + 1) * len(flops) // columns]
+    strip.sort(key=lambda i: center(i)[1])
+    for part in range(per_column):
+        groups.append(strip[part * len(strip) // per_column:(part + 1) * len(strip) // per_column])
+
+
+def serpentine(inst):
+    x, y = center(inst)
+    band = int(y // ROW_BAND)
+    return band, x if band % 2 == 0 else -x
+
+
+# stitch: scan_in -> SI ... QN -> SI ... QN -> scan_out
+for chain, group in enumerate(groups):
+    group.sort(key=serpentine)
+    previous = scan_in[chain].getNet()
+    for flop in group:
+        term = flop.findITerm("SI")
+        term.disconnect()
+        term.connect(previous)
+        previous = flop.findITerm("QN").getNet()
+    tied = scan_out[chain].getNet()
+    scan_out[chain].disconnect()
+    scan_out[chain].connect(previous)
+    if tied is not None and not tied.getBTerms() and not tied.getITerms():
+        odb.dbNet_destroy(tied)
+
+# tie cells left without loads
+for inst in list(block.getInsts()):
+    if inst.getMaster().getName().startswith("TIELO"):
+        net = inst.findITerm("L").getNet()
+        if net is None or (len(net.getITerms()) == 1 and not net.getBTerms()):
+            odb.dbInst_destroy(inst)
+            if net is not None:
+                odb.dbNet_destroy(net)
+
+sizes = [len(g) for g in groups]
+with open(report, "w") as handle:
+    handle.write(f"flops {len(flops)}\nchains {chains}\nlongest {max(sizes)}\nshortest {min(sizes)}\n")
+    handle.write(f"planned_limit {PLANNED}\nover_planned {sum(s > PLANNED for s in sizes)}\n")
+    for chain, group in enumerate(groups):
+        x = [center(i)[0] for i in group]
+        y = [center(i)[1] for i in group]
+        handle.write(f"chain {chain} flops {len(group)} x {min(x):.1f}-{max(x):.1f} y {min(y):.1f}-{max(y):.1f}"
+                     f" first {group[0].getName()} last {group[-1].getName()}\n")
+print(open(report).read().split("chain 0")[0])
+odb.write_db(db, target)

@@ -1,0 +1,19 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+load_stage $::env(STAGE_IN) $::env(SDC) $::env(MACROS) M6
+set reports $::env(REPORTS)
+check_constraints $reports/4_place.checks.rpt
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
+
+# electrical and setup repair on placed wires, clocks still ideal
+estimate_parasitics -placement
+repair_design
+report_stage $reports 4_2_design
+repair_timing -setup -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $reports 4_place
+save_stage $::env(STAGE_OUT)

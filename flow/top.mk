@@ -1,0 +1,147 @@
+TOP_DIR := $(BUILD_DIR)/zrb_top
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_LOGS := $(TOP_DIR)/logs
+TOP_THREADS ?= 4
+TOP_MAX_LAYER = M7
+TOP_SDC := constraints/zrb_top_func.sdc
+TOP_RTL := rtl/common/zrb_pkg.sv $(filter-out rtl/common/zrb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*.sv))
+
+# slice views from the slice's most advanced placed database; a placeholder abstract before it has one
+TOP_SLICE_ODB ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/zrb_slice/,4_place.odb 4_2_scan.odb 2_floorplan.odb)))
+TOP_SLICE_VIEWS := $(TOP_DIR)/slice
+TOP_PLACEHOLDER_SIZE := 135.0 106.92
+
+TOP_ENV := THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_DIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+TOP_OPENROAD := $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_PYTHON := $(TOP_ENV) openroad -python -exit -threads $(TOP_THREADS)
+
+.PHONY: top top-views top-synth top-floorplan top-place top-check top-check-bad top-clean
+
+top: top-place
+
+# slice views, one corner a session
+# Merged Liberty and the slice's database are named only when missing, so that this level
+# never starts a rebuild of the slice.
+top_missing = $(foreach file,$(1),$(if $(wildcard $(file)),,$(file)))
+TOP_LIBS := $(foreach corner,ss tt ff,$(BUILD_DIR)/platform/asap7_$(corner).lib)
+
+ifneq ($(TOP_SLICE_ODB),)
+$(TOP_DIR)/slice.stamp: FORCE
+	$(call stamp,$(TOP_SLICE_ODB) flow/top/slice_views.tcl constraints/zrb_slice_func.sdc,$(TOP_SLICE_ODB))
+
+$(TOP_SLICE_VIEWS)/zrb_slice.lef: $(TOP_DIR)/slice.stamp $(call top_missing,$(TOP_LIBS))
+	@mkdir -p $(TOP_LOGS)
+	for corner in ff tt ss; do \
+	  CORNER=$$corner SLICE_ODB=$(TOP_SLICE_ODB) SLICE_SDC=constraints/zrb_slice_func.sdc \
+	    $(TOP_OPENROAD) flow/top/slice_views.tcl > $(TOP_LOGS)/slice_views_$$corner.log || exit 1; \
+	done
+else
+$(TOP_SLICE_VIEWS)/zrb_slice.lef: rtl/slice/zrb_slice.sv flow/top/slice_ports.tcl flow/top/slice_placeholder.tcl \
+  flow/top/slice_placeholder_lib.py
+	@mkdir -p $(TOP_SLICE_VIEWS) $(TOP_LOGS)
+	$(TOP_ENV) yosys -q -c flow/top/slice_ports.tcl > $(TOP_LOGS)/slice_ports.log
+	$(PYTHON) flow/top/slice_placeholder_lib.py $(TOP_SLICE_VIEWS)/zrb_slice_ports.json $(TOP_PLACEHOLDER_SIZE) $(TOP_SLICE_VIEWS)
+	SLICE_SIZE="$(TOP_PLACEHOLDER_SIZE)" $(TOP_OPENROAD) flow/top/slice_placeholder.tcl > $(TOP_LOGS)/slice_placeholder.log
+endif
+
+# 1 synthesis, the slices as black boxes
+$(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/top/synth.tcl $(TOP_SLICE_VIEWS)/zrb_slice.lef $(call top_missing,$(word 1,$(TOP_LIBS)))
+	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
+	SYNTH_LIB=$(BUILD_DIR)/platform/asap7_ss.lib SLICE_LIB=$(TOP_SLICE_VIEWS)/zrb_slice_SS.lib SYNTH_FILES="$(TOP_RTL)" \
+	  SYNTH_NETLIST=$@.tmp SYNTH_STAT=$(TOP_REPORTS)/1_synth_stat.txt SYNTH_PERIOD_PS=1142.8 \
+	  yosys -c flow/top/synth.tcl > $(TOP_LOGS)/1_synth.log
+	mv $@.tmp $@
+
+# 2 outline, partitions, pins and taps; scan flops
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v flow/top/floorplan.py flow/top/setup.tcl
+	$(TOP_PYTHON) flow/top/floorplan.py $< $@ $(TOP_REPORTS)/floorplan.json > $(TOP_LOGS)/2_1_floorplan.log
+
+$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb flow/common/scan_swap.py
+	$(TOP_PYTHON) flow/common/scan_swap.py $< $@ > $(TOP_LOGS)/2_2_scan.log
+
+# 3 power grid
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_2_scan.odb flow/top/pdn.tcl
+	STAGE_IN=$< STAGE_OUT=$@ $(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_LOGS)/3_pdn.log
+
+# 4 global placement, chains by location, repair and legal placement
+$(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/3_pdn.odb flow/top/global_place.tcl $(TOP_SDC)
+	STAGE_IN=$< STAGE_OUT=$@ SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/top/global_place.tcl > $(TOP_LOGS)/4_1_global.log
+
+TOP_CHAINS := $(shell sed -n 's/.*TOP_CHAINS = \([0-9]*\);.*/\1/p' rtl/common/zrb_pkg.sv)
+TOP_FIRST_CHAIN := $(shell expr 8 \* $(SLICE_CHAINS))
+
+$(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_global.odb flow/top/scan_stitch.py rtl/common/zrb_pkg.sv
+	$(TOP_PYTHON) flow/top/scan_stitch.py $< $@ $(TOP_FIRST_CHAIN) $(TOP_CHAINS) $(TOP_REPORTS)/4_2_chains.txt \
+	  > $(TOP_LOGS)/4_2_scan.log
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_2_scan.odb flow/top/place.tcl $(TOP_SDC)
+	STAGE_IN=$< STAGE_OUT=$@ SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/4_place.log
+	cat $(TOP_REPORTS)/4_place.summary.txt
+
+top-views: $(TOP_SLICE_VIEWS)/zrb_slice.lef
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/3_pdn.odb
+top-place: $(TOP_DIR)/4_place.odb
+
+# floorplan and scan targets, and the same check failing on a damaged copy
+top-check: $(TOP_DIR)/4_place.odb
+	$(TOP_PYTHON) scripts/check_floorplan.py top $<
+
+top-check-bad: $(TOP_DIR)/4_place.odb
+	BAD_SOURCE=$< BAD_TARGET=$(TOP_DIR)/bad.odb $(TOP_OPENROAD) tests/cases/bad_floorplan.tcl > $(TOP_LOGS)/bad_floorplan.log
+	! $(TOP_PYTHON) scripts/check_floorplan.py top $(TOP_DIR)/bad.odb > $(TOP_REPORTS)/bad_floorplan.txt
+	grep -q "^FAIL macro_orientation" $(TOP_REPORTS)/bad_floorplan.txt
+	grep -q "^FAIL pin_sides" $(TOP_REPORTS)/bad_floorplan.txt
+	grep -q "^FAIL keep_outs" $(TOP_REPORTS)/bad_floorplan.txt
+	grep -q "^FAIL no_slvt" $(TOP_REPORTS)/bad_floorplan.txt
+	grep "^FAIL" $(TOP_REPORTS)/bad_floorplan.txt
+
+top-clean:
+	rm -rf $(TOP_DIR)
+
+# checks run on every landing, each with its own log under build/ci: the function runs beside
+# the flows, which run in order
+CI_DIR := $(BUILD_DIR)/ci
+CI_FUNCTION := ci-function-slice ci-function-top
+CI_FLOW := ci-slice-place ci-early-slice ci-check-slice ci-top-place ci-early-top ci-check-top ci-check-bad
+CI_STEP = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+  echo "$$result $$step $$(( $$(date +%s) - start )) s"
+
+.PHONY: ci $(CI_FUNCTION) $(CI_FLOW)
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@(for step in $(CI_FUNCTION); do $(CI_STEP); done) > $(CI_DIR)/function.txt & \
+	for step in $(CI_FLOW); do $(CI_STEP); done > $(CI_DIR)/flow.txt; \
+	wait
+	@cat $(CI_DIR)/function.txt $(CI_DIR)/flow.txt
+	@for step in $$(sed -n 's/^FAIL \([^ ]*\).*/\1/p' $(CI_DIR)/function.txt $(CI_DIR)/flow.txt); do \
+	  echo "--- $$step"; tail -30 $(CI_DIR)/$$step.log; done
+	@echo "$$(grep -c '^PASS' $(CI_DIR)/function.txt $(CI_DIR)/flow.txt | awk -F: '{n += $$2} END {print n}') passed," \
+	  "$$(grep -c '^FAIL' $(CI_DIR)/function.txt $(CI_DIR)/flow.txt | awk -F: '{n += $$2} END {print n}') failed"
+	@! grep -q '^FAIL' $(CI_DIR)/function.txt $(CI_DIR)/flow.txt
+
+ci-function-slice:
+	signoff run signoff/zrb_slice.toml --only lock,design,bench -j 4 --out $(CI_DIR)/function_slice
+
+ci-function-top:
+	signoff run signoff/zrb_top.toml --only lock,design,bench -j 4 --out $(CI_DIR)/function_top
+
+ci-slice-place: slice-place
+
+ci-early-slice:
+	signoff run signoff/zrb_slice.toml --early $(BUILD_DIR)/zrb_slice/4_place.odb -j 4 --out $(CI_DIR)/early_slice
+
+ci-check-slice:
+	$(TOP_PYTHON) scripts/check_floorplan.py slice $(BUILD_DIR)/zrb_slice/4_place.odb
+
+ci-top-place: top-place
+
+ci-early-top:
+	signoff run signoff/zrb_top.toml -D slice_views=$(TOP_SLICE_VIEWS) --early $(TOP_DIR)/4_place.odb -j 4 \
+	  --out $(CI_DIR)/early_top
+
+ci-check-top: top-check
+
+ci-check-bad: top-check-bad

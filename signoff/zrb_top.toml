@@ -1,0 +1,89 @@
+include = "signoff/zrb_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+slice_views = "build/zrb_slice/views"
+
+[files]
+synth = "build/zrb_top/synth.v"
+odb = "build/zrb_top/final.odb"
+gds = "build/zrb_top/final.gds"
+
+# the slice, hardened; views written from its final database, one corner a session
+[[macro]]
+name = "zrb_slice"
+lef = "$slice_views/zrb_slice.lef"
+gds = "$slice_views/zrb_slice.gds"
+lib = { slow = "$slice_views/zrb_slice_SS.lib", typical = "$slice_views/zrb_slice_TT.lib", fast = "$slice_views/zrb_slice_FF.lib" }
+report = "build/signoff/zrb_slice/report.json"
+
+# memories inside the slice
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# drivers and loads at every port; scan ports and shift mode have no budget of the specification
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zrb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zrb_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after placement, so the RTL ties scan_out low; scan_en and test_mode are low in functional operation"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_rb_n", "rst_fab_n"]
+modes = ["func"]
+reason = "reset pins are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+# register bundle, clk_fab to clk_rb, and status back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bundle_to_rb.req", "u_regs.u_bundle_to_rb.ack", "u_regs.u_status_to_fab.req", "u_regs.u_status_to_fab.ack", "u_regs.refresh_request"]
+reason = "four-phase handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bundle_to_rb.data", "u_regs.u_status_to_fab.data"]
+reason = "bundle registers are held from req until ack and loaded in the receiving domain only on the synchronized req edge"
+
+[power]
+workload = "test=workload"

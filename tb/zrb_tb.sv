@@ -1,0 +1,1628 @@
+module zrb_tb;
+  import zrb_pkg::*;
+  import zrb_bench_pkg::*;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_RANDOM = 1;
+  localparam int MODE_PATTERN = 2;
+
+  localparam int STYLE_ANY = 0;
+  localparam int STYLE_WRITE = 1;
+  localparam int STYLE_OVERDRAW = 2;
+
+  localparam logic [31:0] CONTROL_ENABLE = 32'h1;
+  localparam logic [31:0] CONTROL_FLUSH = 32'h3;
+  localparam logic [31:0] CONTROL_INVALIDATE = 32'h5;
+  localparam logic [31:0] CLOCK_GATE_DEFAULT = 32'h0000_1000;
+
+  // clocks and resets
+  real period_ns = 1.1428;
+  logic clk_rb = 1'b0;
+  logic clk_fab = 1'b0;
+  logic rst_rb_n = 1'b1;
+  logic rst_fab_n = 1'b1;
+  logic armed = 1'b0;
+  string test = "workload";
+  int unsigned seed = 1;
+
+  // shader ports
+  logic [1:0] sh_req_valid = '0;
+  logic [1:0] sh_req_ready;
+  logic [1:0][63:0] sh_req_data = '0;
+  logic [1:0] sh_rsp_valid;
+  logic [1:0] sh_rsp_ready = '0;
+  logic [1:0][175:0] sh_rsp_data;
+
+  // rasterizer ports
+  logic [7:0] rz_quad_valid = '0;
+  logic [7:0] rz_quad_ready;
+  logic [7:0][199:0] rz_quad_data = '0;
+  logic [7:0] rz_pass_valid;
+  logic [7:0] rz_pass_ready = '0;
+  logic [7:0][15:0] rz_pass_mask;
+
+  // memory side
+  logic mem_fill_req_valid;
+  logic mem_fill_req_ready;
+  logic [31:0] mem_fill_req_line;
+  logic [5:0] mem_fill_req_id;
+  logic mem_fill_valid;
+  logic mem_fill_ready;
+  logic [255:0] mem_fill_data;
+  logic [5:0] mem_fill_id;
+  logic mem_fill_last;
+  logic mem_evict_valid;
+  logic mem_evict_ready;
+  logic [31:0] mem_evict_line;
+  logic [255:0] mem_evict_data;
+  logic mem_evict_last;
+
+  // registers
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic ahb_hmastlock;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  logic [207:0] scan_out;
+
+  zrb_top dut (
+    .clk_rb(clk_rb),
+    .rst_rb_n(rst_rb_n),
+    .clk_fab(clk_fab),
+    .rst_fab_n(rst_fab_n),
+    .sh0_req_valid(sh_req_valid[0]),
+    .sh0_req_ready(sh_req_ready[0]),
+    .sh0_req_data(sh_req_data[0]),
+    .sh0_rsp_valid(sh_rsp_valid[0]),
+    .sh0_rsp_ready(sh_rsp_ready[0]),
+    .sh0_rsp_data(sh_rsp_data[0]),
+    .sh1_req_valid(sh_req_valid[1]),
+    .sh1_req_ready(sh_req_ready[1]),
+    .sh1_req_data(sh_req_data[1]),
+    .sh1_rsp_valid(sh_rsp_valid[1]),
+    .sh1_rsp_ready(sh_rsp_ready[1]),
+    .sh1_rsp_data(sh_rsp_data[1]),
+    .rz0_quad_valid(rz_quad_valid[0]),
+    .rz0_quad_ready(rz_quad_ready[0]),
+    .rz0_quad_data(rz_quad_data[0]),
+    .rz0_pass_valid(rz_pass_valid[0]),
+    .rz0_pass_ready(rz_pass_ready[0]),
+    .rz0_pass_mask(rz_pass_mask[0]),
+    .rz1_quad_valid(rz_quad_valid[1]),
+    .rz1_quad_ready(rz_quad_ready[1]),
+    .rz1_quad_data(rz_quad_data[1]),
+    .rz1_pass_valid(rz_pass_valid[1]),
+    .rz1_pass_ready(rz_pass_ready[1]),
+    .rz1_pass_mask(rz_pass_mask[1]),
+    .rz2_quad_valid(rz_quad_valid[2]),
+    .rz2_quad_ready(rz_quad_ready[2]),
+    .rz2_quad_data(rz_quad_data[2]),
+    .rz2_pass_valid(rz_pass_valid[2]),
+    .rz2_pass_ready(rz_pass_ready[2]),
+    .rz2_pass_mask(rz_pass_mask[2]),
+    .rz3_quad_valid(rz_quad_valid[3]),
+    .rz3_quad_ready(rz_quad_ready[3]),
+    .rz3_quad_data(rz_quad_data[3]),
+    .rz3_pass_valid(rz_pass_valid[3]),
+    .rz3_pass_ready(rz_pass_ready[3]),
+    .rz3_pass_mask(rz_pass_mask[3]),
+    .rz4_quad_valid(rz_quad_valid[4]),
+    .rz4_quad_ready(rz_quad_ready[4]),
+    .rz4_quad_data(rz_quad_data[4]),
+    .rz4_pass_valid(rz_pass_valid[4]),
+    .rz4_pass_ready(rz_pass_ready[4]),
+    .rz4_pass_mask(rz_pass_mask[4]),
+    .rz5_quad_valid(rz_quad_valid[5]),
+    .rz5_quad_ready(rz_quad_ready[5]),
+    .rz5_quad_data(rz_quad_data[5]),
+    .rz5_pass_valid(rz_pass_valid[5]),
+    .rz5_pass_ready(rz_pass_ready[5]),
+    .rz5_pass_mask(rz_pass_mask[5]),
+    .rz6_quad_valid(rz_quad_valid[6]),
+    .rz6_quad_ready(rz_quad_ready[6]),
+    .rz6_quad_data(rz_quad_data[6]),
+    .rz6_pass_valid(rz_pass_valid[6]),
+    .rz6_pass_ready(rz_pass_ready[6]),
+    .rz6_pass_mask(rz_pass_mask[6]),
+    .rz7_quad_valid(rz_quad_valid[7]),
+    .rz7_quad_ready(rz_quad_ready[7]),
+    .rz7_quad_data(rz_quad_data[7]),
+    .rz7_pass_valid(rz_pass_valid[7]),
+    .rz7_pass_ready(rz_pass_ready[7]),
+    .rz7_pass_mask(rz_pass_mask[7]),
+    .mem_fill_req_valid(mem_fill_req_valid),
+    .mem_fill_req_ready(mem_fill_req_ready),
+    .mem_fill_req_line(mem_fill_req_line),
+    .mem_fill_req_id(mem_fill_req_id),
+    .mem_fill_valid(mem_fill_valid),
+    .mem_fill_ready(mem_fill_ready),
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_id(mem_fill_id),
+    .mem_fill_last(mem_fill_last),
+    .mem_evict_valid(mem_evict_valid),
+    .mem_evict_ready(mem_evict_ready),
+    .mem_evict_line(mem_evict_line),
+    .mem_evict_data(mem_evict_data),
+    .mem_evict_last(mem_evict_last),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(208'd0),
+    .scan_out(scan_out)
+  );
+
+  zrb_scoreboard sb (
+    .clk_rb(clk_rb),
+    .rst_rb_n(rst_rb_n),
+    .armed(armed),
+    .sh_req_valid(sh_req_valid),
+    .sh_req_ready(sh_req_ready),
+    .sh_req_data(sh_req_data),
+    .sh_rsp_valid(sh_rsp_valid),
+    .sh_rsp_ready(sh_rsp_ready),
+    .sh_rsp_data(sh_rsp_data),
+    .rz_quad_valid(rz_quad_valid),
+    .rz_quad_ready(rz_quad_ready),
+    .rz_quad_data(rz_quad_data),
+    .rz_pass_valid(rz_pass_valid),
+    .rz_pass_ready(rz_pass_ready),
+    .rz_pass_mask(rz_pass_mask),
+    .mem_fill_req_valid(mem_fill_req_valid),
+    .mem_fill_ready(mem_fill_ready),
+    .mem_evict_valid(mem_evict_valid)
+  );
+
+  zrb_mem_model mem (
+    .clk_rb(clk_rb),
+    .rst_rb_n(rst_rb_n),
+    .armed(armed),
+    .mem_fill_req_valid(mem_fill_req_valid),
+    .mem_fill_req_ready(mem_fill_req_ready),
+    .mem_fill_req_line(mem_fill_req_line),
+    .mem_fill_req_id(mem_fill_req_id),
+    .mem_fill_valid(mem_fill_valid),
+    .mem_fill_ready(mem_fill_ready),
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_id(mem_fill_id),
+    .mem_fill_last(mem_fill_last),
+    .mem_evict_valid(mem_evict_valid),
+    .mem_evict_ready(mem_evict_ready),
+    .mem_evict_line(mem_evict_line),
+    .mem_evict_data(mem_evict_data),
+    .mem_evict_last(mem_evict_last)
+  );
+
+  zrb_ahb_master ahb (
+    .clk_fab(clk_fab),
+    .rst_fab_n(rst_fab_n),
+    .armed(armed),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // clocks: clk_rb from +period_ns, clk_fab at 4 ns with an unrelated phase
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(2.0ns);
+    forever #(period_ns * 0.5ns) clk_rb = ~clk_rb;
+  end
+
+  initial begin
+    #(3.3ns);
+    forever #(2.0ns) clk_fab = ~clk_fab;
+  end
+
+  // stimulus queues, one per port
+
+  typedef struct {
+    logic [199:0] data;
+    int uid;
+    longint release_cycle;
+  } quad_item_t;
+
+  typedef struct {
+    logic [63:0] data;
+    int link_port;
+    int link_uid;
+    int delay;
+    longint release_cycle;
+  } readback_item_t;
+
+  longint cycle = 0;
+  quad_item_t rz_queue[SLICES][$];
+  readback_item_t sh_queue[2][$];
+  longint quad_accept_cycle[int];
+  int next_uid = 0;
+  logic [15:0] next_tag[2];
+  int rz_mode[SLICES];
+  int sh_mode[2];
+  int pass_ready_pct[SLICES];
+  int rsp_ready_pct[2];
+  int hot_pct = 0;
+  int quad_style = STYLE_ANY;
+  int pattern_phase = 0;
+  longint pattern_step[SLICES];
+  longint readback_step[2];
+  logic [SLICES-1:0] readback_slices = '1;
+  int tile_set[SLICES][$];
+  logic [12:0] last_qx[SLICES];
+  logic [12:0] last_qy[SLICES];
+  int link_delay_seen[int];
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) begin
+      rz_mode[s] = MODE_IDLE;
+      pass_ready_pct[s] = 100;
+      pattern_step[s] = 0;
+      last_qx[s] = '0;
+      last_qy[s] = '0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      sh_mode[p] = MODE_IDLE;
+      rsp_ready_pct[p] = 100;
+      readback_step[p] = 0;
+      next_tag[p] = 16'(p * 16'h4000);
+    end
+  end
+
+  // tile (4a + slice[1:0], 2b + slice[2]) of a slice
+  function automatic int slice_tile(int slice, int a, int b);
+    return (2 * b + slice / 4) * 2048 + 4 * a + slice % 4;
+  endfunction
+
+  function automatic logic [12:0] tile_qx(int key, int quad);
+    return 13'(4 * (key % 2048) + quad % 4);
+  endfunction
+
+  function automatic logic [12:0] tile_qy(int key, int quad);
+    return 13'(4 * (key / 2048) + quad / 4);
+  endfunction
+
+  function automatic logic [31:0] new_depth(logic [31:0] current);
+    case ($urandom_range(9))
+      0: return current;
+      1: return current + 32'd1;
+      2: return current - 32'd1;
+      3: return depth_value($urandom());
+      default: return {1'b0, 5'b01111, 3'($urandom_range(7)), 23'($urandom())};
+    endcase
+  endfunction
+
+  function automatic logic [199:0] make_quad(logic [12:0] qx, logic [12:0] qy, int style);
+    quad_t q;
+    q = quad_unpack('0);
+    q.qx = qx;
+    q.qy = qy;
+    for (int i = 0; i < 4; i++) q.depth[i] = new_depth(model.current_depth(qx, qy, i));
+    q.coverage = $urandom_range(3) != 0 ? 4'hf : 4'($urandom());
+    q.stencil_ref = 8'($urandom());
+    q.depth_func = $urandom_range(3) == 0 ? 3'($urandom()) : ($urandom_range(1) ? CMP_LESS : CMP_LEQUAL);
+    q.depth_write = $urandom_range(5) != 0;
+    q.depth_test = $urandom_range(9) != 0;
+    q.stencil_enable = $urandom_range(1);
+    q.stencil_func = 3'($urandom());
+    q.fail_op = 3'($urandom());
+    q.depth_fail_op = 3'($urandom());
+    q.pass_op = 3'($urandom());
+    q.read_mask = $urandom_range(1) ? 8'hff : 8'($urandom());
+    q.write_mask = $urandom_range(1) ? 8'hff : 8'($urandom());
+    if (style == STYLE_WRITE) begin
+      // every covered pixel changes
+      q.coverage = 4'hf;
+      q.depth_func = CMP_ALWAYS;
+      q.depth_test = 1'b1;
+      q.depth_write = 1'b1;
+      q.stencil_enable = 1'b1;
+      q.stencil_func = CMP_ALWAYS;
+      q.pass_op = $urandom_range(1) ? SOP_INCR_WRAP : SOP_INVERT;
+      q.write_mask = 8'hff;
+      for (int i = 0; i < 4; i++) q.depth[i] = {1'b0, 5'b01111, 3'($urandom_range(7)), 23'($urandom())};
+    end else if (style == STYLE_OVERDRAW) begin
+      q.coverage = 4'hf;
+      q.depth_test = 1'b1;
+      q.depth_write = 1'b1;
+      q.depth_func = $urandom_range(1) ? CMP_LEQUAL : CMP_ALWAYS;
+      q.stencil_enable = 1'b1;
+      q.stencil_func = $urandom_range(1) ? CMP_ALWAYS : CMP_GEQUAL;
+      q.pass_op = $urandom_range(1) ? SOP_INCR_WRAP : SOP_DECR_SAT;
+      q.depth_fail_op = SOP_INVERT;
+      q.fail_op = SOP_INCR_SAT;
+    end
+    return quad_pack(q);
+  endfunction
+
+  // workload streams: quads walk two banks of one row parity, readbacks use the other two
+  function automatic logic [199:0] pattern_quad(int slice);
+    int key;
+    int step;
+    logic [12:0] qx;
+    logic [12:0] qy;
+    quad_t q;
+    step = int'(pattern_step[slice] % 64'd1024);
+    pattern_step[slice]++;
+    key = tile_set[slice][(step / 8) % tile_set[slice].size()];
+    qx = tile_qx(key, step % 4);
+    qy = 13'(4 * (key / 2048) + 2 * ((step / 4) % 2) + (pattern_phase == 1 ? 1 : 0));
+    return make_quad(qx, qy, STYLE_ANY);
+  endfunction
+
+  function automatic logic [63:0] pattern_readback(int port);
+    int key;
+    int step;
+    int slice;
+    logic [12:0] qx;
+    logic [12:0] qy;
+    step = int'(readback_step[port] % 64'd4096);
+    readback_step[port]++;
+    if (pattern_phase == 2) begin
+      slice = 0;
+      key = tile_set[0][(step / 8) % tile_set[0].size()];
+      qy = 13'(4 * (key / 2048) + step % 2 + 2 * ((step / 2) % 2));
+    end else begin
+      slice = (step + 4 * port) % SLICES;
+      key = tile_set[slice][(step / 8) % tile_set[slice].size()];
+      qy = 13'(4 * (key / 2048) + 2 * ((step / 2) % 2) + (pattern_phase == 1 ? 0 : 1));
+    end
+    qx = 13'(4 * (key % 2048) + 2 * ((step / 4) % 2) + port);
+    next_tag[port]++;
+    return readback_pack(qx, qy, next_tag[port], 4'hf);
+  endfunction
+
+  function automatic logic [199:0] random_quad(int slice);
+    int key;
+    logic [12:0] qx;
+    logic [12:0] qy;
+    if (hot_pct != 0 && $urandom_range(99) < hot_pct && last_qx[slice] != 0) begin
+      qx = last_qx[slice];
+      qy = last_qy[slice];
+    end else begin
+      key = tile_set[slice][$urandom_range(tile_set[slice].size() - 1)];
+      qx = tile_qx(key, $urandom_range(15));
+      qy = tile_qy(key, $urandom_range(15));
+    end
+    last_qx[slice] = qx;
+    last_qy[slice] = qy;
+    return make_quad(qx, qy, quad_style);
+  endfunction
+
+  function automatic logic [63:0] random_readback(int port);
+    int slice;
+    int key;
+    int quad;
+    logic [3:0] mask;
+    do slice = $urandom_range(SLICES - 1); while (!readback_slices[slice] || tile_set[slice].size() == 0);
+    if (hot_pct != 0 && $urandom_range(99) < hot_pct && last_qx[slice] != 0) begin
+      next_tag[port]++;
+      return readback_pack(last_qx[slice], last_qy[slice], next_tag[port], 4'hf);
+    end
+    key = tile_set[slice][$urandom_range(tile_set[slice].size() - 1)];
+    quad = $urandom_range(15);
+    mask = $urandom_range(3) != 0 ? 4'hf : 4'($urandom());
+    next_tag[port]++;
+    return readback_pack(tile_qx(key, quad), tile_qy(key, quad), next_tag[port], mask);
+  endfunction
+
+  function automatic int push_quad(int slice, logic [199:0] data, longint release_cycle = 0);
+    quad_item_t item;
+    item.data = data;
+    item.uid = next_uid++;
+    item.release_cycle = release_cycle;
+    rz_queue[slice].push_back(item);
+    return item.uid;
+  endfunction
+
+  function automatic void push_readback(int port, logic [12:0] qx, logic [12:0] qy, logic [3:0] mask = 4'hf, int link_port = -1, int link_uid = -1,
+                                        int delay = 0, longint release_cycle = 0);
+    readback_item_t item;
+    next_tag[port]++;
+    item.data = readback_pack(qx, qy, next_tag[port], mask);
+    item.link_port = link_port;
+    item.link_uid = link_uid;
+    item.delay = delay;
+    item.release_cycle = release_cycle;
+    sh_queue[port].push_back(item);
+  endfunction
+
+  function automatic bit readback_eligible(readback_item_t item);
+    if (item.release_cycle > cycle + 1) return 1'b0;
+    if (item.link_uid < 0) return 1'b1;
+    if (quad_accept_cycle.exists(item.link_uid)) return quad_accept_cycle[item.link_uid] + item.delay <= cycle + 1;
+    if (item.delay != 0) return 1'b0;
+    return rz_quad_valid[item.link_port] && rz_queue[item.link_port].size() != 0 && rz_queue[item.link_port][0].uid == item.link_uid;
+  endfunction
+
+  // every port is sampled at the edge and driven a little after it
+  always @(posedge clk_rb) begin
+    readback_item_t head;
+    cycle++;
+    if (rst_rb_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (rz_quad_valid[s] && rz_quad_ready[s]) begin
+          quad_accept_cycle[rz_queue[s][0].uid] = cycle;
+          void'(rz_queue[s].pop_front());
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (sh_req_valid[p] && sh_req_ready[p]) begin
+          head = sh_queue[p].pop_front();
+          if (head.link_uid >= 0) begin
+            if (quad_accept_cycle.exists(head.link_uid)) link_delay_seen[int'(cycle - quad_accept_cycle[head.link_uid])]++;
+            else link_delay_seen[-1]++;
+          end
+        end
+      end
+    end
+    #(0.1ns);
+    for (int s = 0; s < SLICES; s++) begin
+      if (rz_queue[s].size() == 0 && rz_mode[s] == MODE_RANDOM && tile_set[s].size() != 0) void'(push_quad(s, random_quad(s)));
+      if (rz_queue[s].size() == 0 && rz_mode[s] == MODE_PATTERN) void'(push_quad(s, pattern_quad(s)));
+      if (rz_queue[s].size() != 0 && rz_queue[s][0].release_cycle <= cycle + 1) begin
+        rz_quad_valid[s] = 1'b1;
+        rz_quad_data[s] = rz_queue[s][0].data;
+      end else begin
+        rz_quad_valid[s] = 1'b0;
+        rz_quad_data[s] = {7{$urandom()}};
+      end
+      rz_pass_ready[s] = $urandom_range(99) < pass_ready_pct[s];
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (sh_queue[p].size() == 0 && sh_mode[p] != MODE_IDLE) begin
+        readback_item_t item;
+        item.data = sh_mode[p] == MODE_PATTERN ? pattern_readback(p) : random_readback(p);
+        item.link_port = -1;
+        item.link_uid = -1;
+        item.delay = 0;
+        item.release_cycle = 0;
+        sh_queue[p].push_back(item);
+      end
+      if (sh_queue[p].size() != 0 && readback_eligible(sh_queue[p][0])) begin
+        sh_req_valid[p] = 1'b1;
+        sh_req_data[p] = sh_queue[p][0].data;
+      end else begin
+        sh_req_valid[p] = 1'b0;
+        sh_req_data[p] = {2{$urandom()}};
+      end
+      sh_rsp_ready[p] = $urandom_range(99) < rsp_ready_pct[p];
+    end
+  end
+
+  task automatic step(string what);
+    $display("cycle %0d: %s", cycle, what);
+  endtask
+
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_rb);
+  endtask
+
+  task automatic wait_fab(int count);
+    repeat (count) @(posedge clk_fab);
+  endtask
+
+  task automatic stop_traffic();
+    for (int s = 0; s < SLICES; s++) rz_mode[s] = MODE_IDLE;
+    for (int p = 0; p < 2; p++) sh_mode[p] = MODE_IDLE;
+  endtask
+
+  function automatic bit quiet();
+    for (int s = 0; s < SLICES; s++) if (rz_queue[s].size() != 0) return 1'b0;
+    for (int p = 0; p < 2; p++) if (sh_queue[p].size() != 0) return 1'b0;
+    return sb.pending_pass() == 0 && sb.pending_readbacks() == 0 && !mem.busy();
+  endfunction
+
+  task automatic wait_quiet(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      @(posedge clk_rb);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("traffic does not drain: %0d pass masks and %0d readbacks outstanding, queues %0d %0d, memory busy %0d",
+                              sb.pending_pass(), sb.pending_readbacks(), rz_queue[0].size(), sh_queue[0].size(), mem.busy()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_rb);
+      waited++;
+      if (waited > limit) begin
+        bench_error("sh_req_ready does not rise after reset");
+        return;
+      end
+    end while (sh_req_ready != 2'b11);
+  endtask
+
+  // registers
+
+  // one process performs every register transfer, so that its code is not repeated at each call
+  bit register_request = 1'b0;
+  bit register_write = 1'b0;
+  logic [31:0] register_address = '0;
+  logic [31:0] register_value = '0;
+  logic [2:0] register_size = 3'd2;
+  logic [31:0] register_read_data = '0;
+  bit register_error = 1'b0;
+
+  initial begin
+    forever begin
+      wait (register_request);
+      @(posedge clk_fab);
+      #(0.3ns);
+      ahb.access(register_write, register_address, register_value, register_size, register_read_data, register_error);
+      register_request = 1'b0;
+    end
+  end
+
+  task automatic reg_access(bit write, logic [31:0] address, logic [31:0] value, logic [2:0] size, bit expect_error, output logic [31:0] read_data);
+    register_write = write;
+    register_address = address;
+    register_value = value;
+    register_size = size;
+    register_request = 1'b1;
+    wait (!register_request);
+    read_data = register_read_data;
+    if (register_error != expect_error)
+      bench_error($sformatf("AHB %s at 0x%08x size %0d: response %s, expected %s", write ? "write" : "read", address, size, register_error ? "ERROR" : "OKAY",
+                            expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic reg_write(logic [7:0] offset, logic [31:0] value);
+    logic [31:0] unused;
+    reg_access(1'b1, {24'd0, offset}, value, 3'd2, 1'b0, unused);
+  endtask
+
+  task automatic reg_read(logic [7:0] offset, output logic [31:0] value);
+    reg_access(1'b0, {24'd0, offset}, 32'd0, 3'd2, 1'b0, value);
+  endtask
+
+  task automatic reg_expect(logic [7:0] offset, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    reg_read(offset, value);
+    if ((value & mask) != (expected & mask)) bench_error($sformatf("register 0x%02x reads 0x%08x, expected 0x%08x (mask 0x%08x)", offset, value, expected, mask));
+  endtask
+
+  // poll STATUS until (STATUS & mask) == value
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit = 400, string what = "status");
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if ((status & mask) == value) return;
+      tries++;
+      if (tries > limit) begin
+        bench_error($sformatf("%s: STATUS stays 0x%08x, waiting for 0x%08x under mask 0x%08x", what, status, value, mask));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_surface(logic [31:0] base, logic [15:0] pitch);
+    reg_write(REG_SURFACE_BASE, base);
+    reg_write(REG_SURFACE_PITCH, {16'd0, pitch});
+    model.surface_base = base;
+    model.surface_pitch = pitch;
+    wait_fab(30);
+    wait_status(32'h1, 32'h0, 400, "surface change");
+  endtask
+
+  // a command takes effect in clk_rb within 12 clk_fab cycles, and its status returns a few cycles later
+  task automatic flush_lines();
+    longint evicts_before;
+    evicts_before = mem.evicts_total;
+    reg_write(REG_CONTROL, CONTROL_FLUSH);
+    wait_fab(30);
+    wait_status(32'h6, 32'h0, 2000, "flush");
+    wait_quiet();
+    $display("flush wrote back %0d lines, %0d tiles in use; lines by slice since reset %0d %0d %0d %0d %0d %0d %0d %0d", mem.evicts_total - evicts_before,
+             model.tiles.num(), mem.evicts_since_reset[0], mem.evicts_since_reset[1], mem.evicts_since_reset[2], mem.evicts_since_reset[3],
+             mem.evicts_since_reset[4], mem.evicts_since_reset[5], mem.evicts_since_reset[6], mem.evicts_since_reset[7]);
+    model.check_flushed();
+  endtask
+
+  task automatic invalidate_lines();
+    reg_write(REG_CONTROL, CONTROL_INVALIDATE);
+    wait_fab(30);
+    wait_status(32'h6, 32'h0, 400, "invalidate");
+    wait_quiet();
+    model.forget_tiles();
+  endtask
+
+  task automatic read_event(int slice, int event_number, output logic [31:0] value);
+    reg_write(REG_EVENT_SELECT, 32'(event_number * 16 + slice));
+    wait_fab(30);
+    reg_read(REG_EVENT_COUNT, value);
+  endtask
+
+  // the exact counters against what the ports saw since rst_rb_n, the others for consistency
+  task automatic check_events(int slice, bit quads_exact = 1'b1);
+    logic [31:0] count[EVENTS];
+    for (int e = 0; e < EVENTS; e++) read_event(slice, e, count[e]);
+    if (quads_exact && count[EV_QUADS] != 32'(sb.quads_since_reset[slice]))
+      bench_error($sformatf("slice %0d quads accepted counter %0d, port saw %0d", slice, count[EV_QUADS], sb.quads_since_reset[slice]));
+    if (count[EV_READBACKS] != 32'(sb.readbacks_since_reset[slice]))
+      bench_error($sformatf("slice %0d readbacks counter %0d, ports saw %0d", slice, count[EV_READBACKS], sb.readbacks_since_reset[slice]));
+    if (count[EV_FILLS] != 32'(mem.fills_since_reset[slice]))
+      bench_error($sformatf("slice %0d fills counter %0d, memory saw %0d requests", slice, count[EV_FILLS], mem.fills_since_reset[slice]));
+    if (count[EV_EVICTS] != 32'(mem.evicts_since_reset[slice]))
+      bench_error($sformatf("slice %0d evicts counter %0d, memory saw %0d lines", slice, count[EV_EVICTS], mem.evicts_since_reset[slice]));
+    if (count[EV_QUAD_MISSES] > count[EV_QUADS] || count[EV_READBACK_MISSES] > count[EV_READBACKS] || count[EV_FILLS] > count[EV_QUAD_MISSES] + count[EV_READBACK_MISSES])
+      bench_error($sformatf("slice %0d miss counters %0d %0d against quads %0d readbacks %0d fills %0d", slice, count[EV_QUAD_MISSES], count[EV_READBACK_MISSES],
+                            count[EV_QUADS], count[EV_READBACKS], count[EV_FILLS]));
+    $display("slice %0d events: quads %0d misses %0d readbacks %0d misses %0d queued %0d fills %0d evicts %0d conflicts %0d", slice,
+             count[0], count[1], count[2], count[3], count[4], count[5], count[6], count[7]);
+  endtask
+
+  // resets at their minimum length, asserted between edges
+
+  task automatic rb_reset(int length = 32);
+    rst_rb_n = 1'b0;
+    repeat (length) @(posedge clk_rb);
+    #(0.4ns);
+    rst_rb_n = 1'b1;
+  endtask
+
+  task automatic fab_reset(int length = 8);
+    rst_fab_n = 1'b0;
+    repeat (length) @(posedge clk_fab);
+    #(0.4ns);
+    rst_fab_n = 1'b1;
+  endtask
+
+  task automatic both_reset();
+    longint start;
+    start = cycle;
+    rst_fab_n = 1'b0;
+    rst_rb_n = 1'b0;
+    repeat (8) @(posedge clk_fab);
+    #(0.4ns);
+    rst_fab_n = 1'b1;
+    while (cycle < start + 32) @(posedge clk_rb);
+    #(0.4ns);
+    rst_rb_n = 1'b1;
+  endtask
+
+  // rst_fab_n released by itself, so that a transfer can be started during it
+  int fab_reset_left = 0;
+
+  always @(posedge clk_fab) begin
+    if (fab_reset_left > 0) begin
+      fab_reset_left--;
+      if (fab_reset_left == 0) begin
+        #(0.4ns);
+        rst_fab_n = 1'b1;
+      end
+    end
+  end
+
+  task automatic power_up();
+    model = new();
+    void'($value$plusargs("seed=%d", seed));
+    model.seed = seed;
+    self_test();
+    #(1ns);
+    rst_rb_n = 1'b0;
+    rst_fab_n = 1'b0;
+    repeat (3) @(posedge clk_rb);
+    armed = 1'b1;
+    repeat (40) @(posedge clk_rb);
+    #(0.3ns);
+    rst_fab_n = 1'b1;
+    @(posedge clk_rb);
+    #(0.4ns);
+    rst_rb_n = 1'b1;
+    wait_ready();
+  endtask
+
+  // tiles a .. a + count - 1 of every slice, as a row of rows
+  task automatic use_tiles(int count, int first = 0);
+    for (int s = 0; s < SLICES; s++) begin
+      tile_set[s].delete();
+      for (int n = first; n < first + count; n++) tile_set[s].push_back(slice_tile(s, n % 16, n / 16));
+    end
+  endtask
+
+  // one readback per tile fills the lines
+  task automatic warm_tiles();
+    int port;
+    port = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (tile_set[s][n]) begin
+        push_readback(port, tile_qx(tile_set[s][n], 5), tile_qy(tile_set[s][n], 5));
+        port = 1 - port;
+      end
+    end
+    wait_quiet(8000);
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    stop_traffic();
+    wait_quiet();
+    reg_expect(REG_ERROR, {24'd0, model.misroute_seen});
+    reg_expect(REG_STATUS, 32'h0, 32'h3);
+    if (errors == 0) begin
+      $display("checked %0d quads, %0d readbacks, %0d fills and %0d evicts in %0d cycles", sb.quads_total, sb.readbacks_total, mem.fills_total,
+               mem.evicts_total, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // workload: measured on hits without bank conflicts
+
+  task automatic test_workload();
+    longint quads_start;
+    longint responses_start;
+    longint fills_start;
+    real quad_rate;
+    real readback_rate[3];
+    real start_ns;
+    power_up();
+    set_surface(32'h0040_0000 + 32'($urandom_range(255)) * 32'h1000, 16'h0400);
+    use_tiles(4);
+    warm_tiles();
+    fills_start = mem.fills_total;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      pattern_phase = phase;
+      for (int s = 0; s < SLICES; s++) rz_mode[s] = (phase == 2 && s == 0) ? MODE_IDLE : MODE_PATTERN;
+      sh_mode[0] = MODE_PATTERN;
+      sh_mode[1] = MODE_PATTERN;
+      wait_cycles(150);
+      quads_start = sb.quads_total;
+      responses_start = sb.responses_total;
+      start_ns = $realtime;
+      if (phase == 0) $display("FIGURE load_start_ns %0.1f", start_ns);
+      wait_cycles(phase == 0 ? 1000 : 500);
+      if (phase == 0) $display("FIGURE load_end_ns %0.1f", $realtime);
+      quad_rate = real'(sb.quads_total - quads_start) / (phase == 0 ? 1000.0 : 500.0);
+      readback_rate[phase] = real'(sb.responses_total - responses_start) / (phase == 0 ? 1000.0 : 500.0);
+      $display("workload phase %0d: %0.3f test quads and %0.3f readbacks a cycle", phase, quad_rate, readback_rate[phase]);
+      if (phase == 0) $display("FIGURE test_quads_per_cycle %0.3f", quad_rate);
+    end
+    stop_traffic();
+    wait_quiet();
+    if (mem.fills_total != fills_start) bench_error($sformatf("workload on warm lines caused %0d fills", mem.fills_total - fills_start));
+    $display("FIGURE readback_quads_per_cycle %0.3f", readback_rate[0] < readback_rate[1] ? (readback_rate[0] < readback_rate[2] ? readback_rate[0] : readback_rate[2])
+                                                                                            : (readback_rate[1] < readback_rate[2] ? readback_rate[1] : readback_rate[2]));
+    check_events(0);
+    flush_lines();
+    finish_run();
+  endtask
+
+  // latency: single readbacks on hits, from running and from gated slices
+
+  task automatic single_readback(int port, int slice, output int latency);
+    int key;
+    int quad;
+    key = tile_set[slice][$urandom_range(tile_set[slice].size() - 1)];
+    quad = $urandom_range(15);
+    push_readback(port, tile_qx(key, quad), tile_qy(key, quad), 4'hf);
+    wait_quiet(200);
+    latency = sb.latency_last;
+  endtask
+
+  task automatic test_latency();
+    int latency;
+    int worst_running;
+    int worst_gated;
+    power_up();
+    set_surface(32'h0100_0000, 16'h0400);
+    use_tiles(2);
+    warm_tiles();
+    worst_running = 0;
+    worst_gated = 0;
+
+    step("clocks forced on");
+    reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT | 32'h1);
+    wait_status(32'hff00, 32'hff00, 100, "FORCE_ON");
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        single_readback(p, s, latency);
+        if (latency > worst_running) worst_running = latency;
+      end
+    end
+
+    step("both ports at once, to different slices");
+    for (int s = 0; s < SLICES; s++) begin
+      sb.latency_max = 0;
+      push_readback(0, tile_qx(tile_set[s][0], 3), tile_qy(tile_set[s][0], 3));
+      push_readback(1, tile_qx(tile_set[(s + 3) % SLICES][1], 12), tile_qy(tile_set[(s + 3) % SLICES][1], 12));
+      wait_quiet(200);
+      if (sb.latency_max > worst_running) worst_running = sb.latency_max;
+    end
+
+    step("gated slices: each readback waits until its slice's clock has stopped");
+    reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+    for (int n = 0; n < 8; n++) begin
+      int slice;
+      slice = (n * 5) % SLICES;
+      wait_status(32'(1 << (8 + slice)), 32'h0, 100, "slice clock stop");
+      single_readback(n % 2, slice, latency);
+      if (latency > worst_gated) worst_gated = latency;
+    end
+
+    step("running without FORCE_ON: right after other work on the slice");
+    for (int n = 0; n < 4; n++) begin
+      push_readback(0, tile_qx(tile_set[n][0], 0), tile_qy(tile_set[n][0], 0));
+      wait_quiet(200);
+      wait_cycles(3);
+      single_readback(1, n, latency);
+      if (latency > worst_running) worst_running = latency;
+    end
+    $display("readback hit latency: %0d cycles with the slice clock running, %0d from a gated slice", worst_running, worst_gated);
+    $display("FIGURE readback_hit_latency_cycles %0d", worst_running > worst_gated ? worst_running : worst_gated);
+    finish_run();
+  endtask
+
+  // hazards: readbacks close behind writes, overdraw, throttled outputs
+
+  task automatic test_hazards();
+    int uid;
+    int key;
+    int quad;
+    int run_length;
+    logic [12:0] qx;
+    logic [12:0] qy;
+    power_up();
+    set_surface(32'h0200_0000, 16'h0400);
+    use_tiles(2);
+    warm_tiles();
+    for (int s = 0; s < SLICES; s++) pass_ready_pct[s] = 75;
+    rsp_ready_pct[0] = 75;
+    rsp_ready_pct[1] = 75;
+
+    step("a readback d cycles after a write to its quad");
+    for (int round = 0; round < 5; round++) begin
+      for (int d = 0; d <= 8; d++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (round < 4 && s / 2 != round) continue;
+          key = tile_set[s][$urandom_range(1)];
+          quad = $urandom_range(15);
+          qx = tile_qx(key, quad);
+          qy = tile_qy(key, quad);
+          uid = push_quad(s, make_quad(qx, qy, STYLE_WRITE), cycle + 2);
+          push_readback((s + d) % 2, qx, qy, 4'hf, s, uid, d);
+          if (round == 4) void'(push_quad(s, make_quad(qx, qy, STYLE_WRITE), cycle + 2 + d));
+        end
+        wait_quiet(500);
+      end
+    end
+
+    step("overdraw runs of 4 and 8 quads at one address, with readbacks among them");
+    for (int round = 0; round < 4; round++) begin
+      run_length = round % 2 == 0 ? 4 : 8;
+      for (int s = 0; s < SLICES; s++) begin
+        key = tile_set[s][$urandom_range(1)];
+        quad = $urandom_range(15);
+        qx = tile_qx(key, quad);
+        qy = tile_qy(key, quad);
+        for (int n = 0; n < run_length; n++) begin
+          uid = push_quad(s, make_quad(qx, qy, n % 3 == 0 ? STYLE_WRITE : STYLE_OVERDRAW), cycle + 2);
+          if ($urandom_range(1)) push_readback($urandom_range(1), qx, qy, 4'hf, s, uid, $urandom_range(6));
+        end
+      end
+      wait_quiet(800);
+    end
+
+    step("random traffic on a few hot quads");
+    hot_pct = 60;
+    for (int s = 0; s < SLICES; s++) rz_mode[s] = MODE_RANDOM;
+    sh_mode[0] = MODE_RANDOM;
+    sh_mode[1] = MODE_RANDOM;
+    for (int n = 0; n < 6; n++) begin
+      quad_style = n % 2 == 0 ? STYLE_OVERDRAW : STYLE_ANY;
+      for (int s = 0; s < SLICES; s++) pass_ready_pct[s] = 40 + 10 * ((n + s) % 6);
+      rsp_ready_pct[0] = 30 + 10 * n;
+      rsp_ready_pct[1] = 90 - 10 * n;
+      wait_cycles(250);
+    end
+    hot_pct = 0;
+    stop_traffic();
+    wait_quiet();
+    for (int d = -1; d <= 12; d++) if (link_delay_seen.exists(d)) $display("readbacks %0d cycles after their write: %0d", d, link_delay_seen[d]);
+    check_events(0);
+    flush_lines();
+    finish_run();
+  endtask
+
+  // misses: dirty victims, a held evict port, a re-miss while evicting, fills for a gated slice
+
+  task automatic test_misses();
+    int first_tile;
+    int uid;
+    logic [31:0] first_line;
+    longint remiss_cycle;
+    logic [31:0] status;
+    power_up();
+    set_surface(32'h0300_0000, 16'h0400);
+    mem.latency_min = 4;
+    mem.latency_max = 30;
+
+    step("slice 0: one dirty line, then 63 clean ones; slice 1: 64 dirty lines; slice 5: a few clean ones");
+    for (int s = 0; s < SLICES; s++) tile_set[s].delete();
+    first_tile = slice_tile(0, 0, 0);
+    void'(push_quad(0, make_quad(tile_qx(first_tile, 6), tile_qy(first_tile, 6), STYLE_WRITE)));
+    wait_quiet();
+    for (int n = 1; n < 64; n++) push_readback(n % 2, tile_qx(slice_tile(0, n % 16, n / 16), 9), tile_qy(slice_tile(0, n % 16, n / 16), 9));
+    for (int n = 0; n < 64; n++) void'(push_quad(1, make_quad(tile_qx(slice_tile(1, n % 16, n / 16), n % 16), tile_qy(slice_tile(1, n % 16, n / 16), n % 16),
+                                                           STYLE_WRITE)));
+    for (int n = 0; n < 4; n++) begin
+      tile_set[5].push_back(slice_tile(5, n, 0));
+      push_readback(n % 2, tile_qx(slice_tile(5, n, 0), 1), tile_qy(slice_tile(5, n, 0), 1));
+    end
+    wait_quiet(8000);
+
+    step("both slices need the evict port while it is held");
+    mem.evict_hold = 1'b1;
+    for (int n = 60; n < 64; n++) tile_set[1].push_back(slice_tile(1, n % 16, n / 16));
+    rz_mode[1] = MODE_RANDOM;
+    push_readback(1, tile_qx(slice_tile(1, 0, 4), 2), tile_qy(slice_tile(1, 0, 4), 2));
+    void'(push_quad(0, make_quad(tile_qx(slice_tile(0, 0, 4), 3), tile_qy(slice_tile(0, 0, 4), 3), STYLE_WRITE)));
+    wait_cycles(60);
+
+    step("the first line of slice 0 again, while its dirty copy waits to leave");
+    first_line = model.tiles[first_tile].line;
+    remiss_cycle = cycle;
+    push_readback(0, tile_qx(first_tile, 6), tile_qy(first_tile, 6));
+    uid = push_quad(0, make_quad(tile_qx(first_tile, 7), tile_qy(first_tile, 7), STYLE_WRITE));
+    wait_cycles(150);
+    mem.evict_hold = 1'b0;
+    mem.evict_ready_pct = 60;
+    wait_cycles(300);
+    rz_mode[1] = MODE_IDLE;
+    wait_quiet(3000);
+    if (mem.evict_done_edge.exists(first_line) && mem.fill_request_edge.exists(first_line) && mem.evict_start_edge[first_line] < remiss_cycle)
+      $display("re-miss on line 0x%08x: evict from cycle %0d to %0d, re-miss at %0d, fill requested at %0d", first_line, mem.evict_start_edge[first_line],
+               mem.evict_done_edge[first_line], remiss_cycle, mem.fill_request_edge[first_line]);
+    else
+      $display("note: line 0x%08x was not being evicted at the re-miss", first_line);
+
+    step("beats for a gated slice while another slice waits for its fill");
+    wait_status(32'h2000, 32'h0, 200, "slice 5 clock stop");
+    mem.inject_stray({~mem.current_generation(), 3'd5, 2'd0});
+    mem.inject_stray({mem.current_generation(), 3'd5, 2'd1});
+    push_readback(0, tile_qx(slice_tile(2, 5, 5), 4), tile_qy(slice_tile(2, 5, 5), 4));
+    wait_quiet(1000);
+
+    step("beats of the other generation for a slot that waits for its own");
+    begin
+      longint requests;
+      requests = mem.fills_total;
+      mem.fill_hold = 1'b1;
+      push_readback(1, tile_qx(slice_tile(2, 6, 5), 4), tile_qy(slice_tile(2, 6, 5), 4));
+      wait_until_count(mem.fills_total, requests + 1, "fill request");
+      mem.inject_stray({~mem.last_request_id[5], mem.last_request_id[4:0]});
+      mem.delay_fills(40);
+      mem.fill_hold = 1'b0;
+      wait_quiet(1000);
+    end
+    if (mem.stray_beats != 30) bench_error($sformatf("%0d of 30 stray fill beats taken", mem.stray_beats));
+    for (int n = 0; n < 4; n++) push_readback(n % 2, tile_qx(slice_tile(5, n, 0), n), tile_qy(slice_tile(5, n, 0), n));
+    wait_quiet();
+    check_events(5);
+
+    step("random traffic over more tiles than lines");
+    use_tiles(96);
+    mem.latency_min = 2;
+    mem.latency_max = 60;
+    mem.fill_gap_pct = 20;
+    mem.evict_ready_pct = 50;
+    mem.request_ready_pct = 70;
+    for (int s = 0; s < SLICES; s++) begin
+      rz_mode[s] = MODE_RANDOM;
+      pass_ready_pct[s] = 80;
+    end
+    sh_mode[0] = MODE_RANDOM;
+    sh_mode[1] = MODE_RANDOM;
+    rsp_ready_pct[0] = 80;
+    rsp_ready_pct[1] = 80;
+    wait_cycles(2500);
+    stop_traffic();
+    wait_quiet(8000);
+    check_events(0);
+    finish_run();
+  endtask
+
+  // resets in mid-traffic and at each beat of a line transfer
+
+  logic [31:0] programmed_base = 32'h0500_0000;
+  logic [15:0] programmed_pitch = 16'h0300;
+  longint evict_beats_seen = 0;
+  longint fill_beats_seen = 0;
+  longint fill_requests_seen = 0;
+
+  always @(posedge clk_rb) begin
+    if (rst_rb_n && mem_evict_valid && mem_evict_ready) evict_beats_seen++;
+    if (rst_rb_n && mem_fill_valid && mem_fill_ready) fill_beats_seen++;
+    if (rst_rb_n && mem_fill_req_valid && mem_fill_req_ready) fill_requests_seen++;
+  end
+
+  task automatic wait_until_count(ref longint counter, input longint target, input string what);
+    int waited;
+    waited = 0;
+    while (counter < target) begin
+      @(posedge clk_rb);
+      waited++;
+      if (waited > 3000) begin
+        bench_error($sformatf("no %s seen", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic random_traffic(int tiles, int slices_mask = 255);
+    use_tiles(tiles);
+    for (int s = 0; s < SLICES; s++) rz_mode[s] = slices_mask[s] ? MODE_RANDOM : MODE_IDLE;
+    sh_mode[0] = MODE_RANDOM;
+    sh_mode[1] = MODE_RANDOM;
+  endtask
+
+  // after rst_rb_n alone the registers keep their values and the first quads use them
+  task automatic after_rb_reset();
+    wait_ready();
+    wait_cycles(100);
+    reg_expect(REG_SURFACE_BASE, programmed_base);
+    reg_expect(REG_SURFACE_PITCH, {16'd0, programmed_pitch});
+  endtask
+
+  task automatic test_resets();
+    longint mark;
+    logic [31:0] value;
+    power_up();
+    set_surface(programmed_base, programmed_pitch);
+    mem.latency_min = 4;
+    mem.latency_max = 30;
+    for (int s = 0; s < SLICES; s++) pass_ready_pct[s] = 90;
+
+    step("at each beat of an evicted line, during a flush");
+    for (int k = 0; k < BEATS_PER_LINE; k++) begin
+      quad_style = STYLE_WRITE;
+      random_traffic(3);
+      wait_cycles(150);
+      stop_traffic();
+      quad_style = STYLE_ANY;
+      wait_quiet();
+      mem.evict_ready_pct = k % 2 == 0 ? 100 : 60;
+      reg_write(REG_CONTROL, CONTROL_FLUSH);
+      mark = evict_beats_seen;
+      wait_until_count(evict_beats_seen, mark + k + 1, "evict beats of the flush");
+      #(0.3ns);
+      random_traffic(3);
+      rb_reset();
+      after_rb_reset();
+      stop_traffic();
+      wait_quiet();
+    end
+    mem.evict_ready_pct = 100;
+
+    step("between a fill request and its beats, and at each fill beat");
+    for (int k = -1; k < BEATS_PER_LINE; k++) begin
+      mem.latency_min = k < 0 ? 20 : 2;
+      mem.fill_gap_pct = k % 3 == 0 ? 0 : 30;
+      random_traffic(3);
+      use_tiles(3, 8 + 3 * (k + 1));
+      if (k < 0) begin
+        mark = fill_requests_seen;
+        wait_until_count(fill_requests_seen, mark + 1, "fill request");
+        wait_cycles(5);
+      end else begin
+        mark = fill_beats_seen;
+        wait_until_count(fill_beats_seen, mark + k + 1, "fill beats");
+      end
+      #(0.3ns);
+      rb_reset();
+      after_rb_reset();
+    end
+    mem.latency_min = 4;
+    mem.fill_gap_pct = 10;
+
+    step("in flight: i cycles after a readback was accepted");
+    for (int i = 0; i <= 8; i += 2) begin
+      random_traffic(4);
+      wait_cycles(60);
+      mark = sb.readbacks_total;
+      wait_until_count(sb.readbacks_total, mark + 1, "readback");
+      wait_cycles(i);
+      #(0.5ns);
+      rb_reset();
+      after_rb_reset();
+    end
+
+    step("rst_fab_n alone: defaults return, and a write in the first clk_fab cycle after it takes effect");
+    random_traffic(4);
+    wait_cycles(200);
+    @(posedge clk_fab);
+    #(1.1ns);
+    fab_reset();
+    begin
+      logic [31:0] unused;
+      bit error;
+      ahb.access(1'b1, {24'd0, REG_SURFACE_BASE}, programmed_base, 3'd2, unused, error);
+      if (error) bench_error("SURFACE_BASE write in the first cycle after rst_fab_n: ERROR");
+    end
+    reg_expect(REG_SURFACE_BASE, programmed_base);
+    reg_expect(REG_SURFACE_PITCH, 32'h0400);
+    reg_expect(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+    reg_expect(REG_CONTROL, CONTROL_ENABLE);
+    reg_write(REG_SURFACE_PITCH, {16'd0, programmed_pitch});
+    wait_cycles(300);
+    stop_traffic();
+    wait_quiet(4000);
+    wait_status(32'h1, 32'h0, 100, "surface after rst_fab_n");
+
+    step("a transfer selected during rst_fab_n is held and then performed");
+    rst_fab_n = 1'b0;
+    fab_reset_left = 8;
+    wait_fab(3);
+    #(0.3ns);
+    begin
+      logic [31:0] unused;
+      bit error;
+      ahb.access(1'b1, {24'd0, REG_EVENT_SELECT}, 32'h0000_0052, 3'd2, unused, error);
+      if (error) bench_error("EVENT_SELECT write during rst_fab_n: ERROR");
+      if (!rst_fab_n) bench_error("AHB write completed during rst_fab_n");
+    end
+    reg_expect(REG_EVENT_SELECT, 32'h0000_0052);
+    set_surface(programmed_base, programmed_pitch);
+
+    step("both together: the defaults take effect");
+    random_traffic(4);
+    wait_cycles(200);
+    #(0.2ns);
+    model.surface_base = 32'd0;
+    model.surface_pitch = 16'h0400;
+    both_reset();
+    wait_ready();
+    wait_cycles(300);
+    reg_expect(REG_SURFACE_BASE, 32'd0);
+    reg_expect(REG_SURFACE_PITCH, 32'h0400);
+    stop_traffic();
+    wait_quiet();
+    flush_lines();
+    model.forget_tiles();
+    set_surface(programmed_base, programmed_pitch);
+
+    step("while the slices are gated, with dirty lines: they are lost");
+    quad_style = STYLE_WRITE;
+    random_traffic(3);
+    wait_cycles(200);
+    stop_traffic();
+    quad_style = STYLE_ANY;
+    wait_quiet();
+    wait_status(32'hff00, 32'h0, 200, "clocks stop");
+    #(0.3ns);
+    rb_reset();
+    wait_ready();
+    wait_status(32'h4, 32'h0, 100, "lines invalid after rst_rb_n");
+    random_traffic(3);
+    wait_cycles(300);
+    stop_traffic();
+    wait_quiet();
+    check_events(0);
+    finish_run();
+  endtask
+
+  // resets at each cycle of a register crossing
+
+  task automatic test_crossings();
+    logic [31:0] base;
+    int domain;
+    int offset;
+    power_up();
+    set_surface(32'h0600_0000, 16'h0400);
+    use_tiles(2);
+    for (int n = 0; n < 31; n++) begin
+      domain = n < 13 ? 0 : (n < 26 ? 1 : 2);
+      offset = n < 26 ? n % 13 : 3 * (n - 26);
+      base = 32'h0700_0000 + 32'(n) * 32'h0001_0000;
+
+      // with no line valid the new value takes effect when it arrives
+      if (domain == 1) invalidate_lines();
+      reg_write(REG_SURFACE_BASE, base);
+      wait_fab(offset);
+      #(0.2ns + 1ns * real'($urandom_range(30)) / 10.0);
+      model.surface_base = domain == 0 ? base : 32'd0;
+      if (domain == 0) begin
+        push_crossing_quads(n);
+        rb_reset();
+      end else if (domain == 1) begin
+        fab_reset();
+        wait_fab(30);
+        wait_status(32'h1, 32'h0, 100, "defaults after rst_fab_n");
+        push_crossing_quads(n);
+      end else begin
+        push_crossing_quads(n);
+        both_reset();
+      end
+      wait_ready();
+      wait_quiet();
+      reg_expect(REG_SURFACE_BASE, model.surface_base);
+    end
+    check_events(0);
+    finish_run();
+  endtask
+
+  // one quad a port, waiting through the reset; each misses and shows the surface in its fill request
+  task automatic push_crossing_quads(int n);
+    int key;
+    for (int s = 0; s < SLICES; s++) begin
+      key = tile_set[s][n % 2];
+      void'(push_quad(s, make_quad(tile_qx(key, n % 16), tile_qy(key, n % 16), STYLE_ANY)));
+    end
+  endtask
+
+  // registers: values, access rules, surface change, invalidate, misroute, clock gating
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] base;
+    int key;
+    int alias_key;
+    power_up();
+
+    step("reset values");
+    wait_cycles(100);
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_expect(REG_SURFACE_BASE, 32'h0);
+    reg_expect(REG_SURFACE_PITCH, 32'h400);
+    reg_expect(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+    reg_expect(REG_STATUS, 32'h0);
+    reg_expect(REG_ERROR, 32'h0);
+    reg_expect(REG_EVENT_SELECT, 32'h0);
+    reg_expect(REG_EVENT_COUNT, 32'h0);
+
+    step("read-write fields, and bits that read as zero");
+    reg_write(REG_SURFACE_BASE, 32'hdead_beef);
+    reg_expect(REG_SURFACE_BASE, 32'hdead_beef);
+    reg_write(REG_SURFACE_PITCH, 32'hffff_abcd);
+    reg_expect(REG_SURFACE_PITCH, 32'h0000_abcd);
+    reg_write(REG_CLOCK_GATE, 32'hffff_ffff);
+    reg_expect(REG_CLOCK_GATE, 32'h0000_ff01);
+    reg_write(REG_EVENT_SELECT, 32'hffff_ffff);
+    reg_expect(REG_EVENT_SELECT, 32'h0000_0077);
+    reg_write(REG_CONTROL, 32'hffff_fff8);
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_write(REG_EVENT_COUNT, 32'hffff_ffff);
+    reg_write(REG_ERROR, 32'hffff_ffff);
+    reg_expect(REG_ERROR, 32'h0);
+    wait_fab(40);
+    reg_expect(REG_STATUS, 32'hff00, 32'hff07);
+    reg_expect(REG_EVENT_COUNT, 32'h0);
+    reg_access(1'b0, 32'hab00_0004, 0, 3'd2, 1'b0, value);
+    if (value != 32'hdead_beef) bench_error($sformatf("SURFACE_BASE through haddr 0xab000004 reads 0x%08x", value));
+
+    step("errors: other sizes and offsets, no effect");
+    reg_access(1'b1, 32'h04, 32'h1111_1111, 3'd0, 1'b1, value);
+    reg_access(1'b1, 32'h04, 32'h2222_2222, 3'd1, 1'b1, value);
+    reg_access(1'b1, 32'h05, 32'h3333_3333, 3'd2, 1'b1, value);
+    reg_access(1'b1, 32'h06, 32'h3333_3333, 3'd1, 1'b1, value);
+    reg_access(1'b1, 32'h20, 32'h4444_4444, 3'd2, 1'b1, value);
+    reg_access(1'b1, 32'hfc, 32'h4444_4444, 3'd2, 1'b1, value);
+    reg_access(1'b0, 32'h24, 32'h0, 3'd2, 1'b1, value);
+    reg_access(1'b0, 32'h03, 32'h0, 3'd0, 1'b1, value);
+    reg_access(1'b0, 32'h08, 32'h0, 3'd3, 1'b1, value);
+    reg_access(1'b1, 32'h00, 32'h0000_0006, 3'd0, 1'b1, value);
+    reg_expect(REG_SURFACE_BASE, 32'hdead_beef);
+    reg_expect(REG_CONTROL, 32'h1);
+
+    step("defaults again, then traffic under a programmed surface");
+    reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+    reg_write(REG_EVENT_SELECT, 32'h0);
+    base = 32'h0800_0000;
+    set_surface(base, 16'h0200);
+    use_tiles(4);
+    random_traffic(4);
+    wait_cycles(300);
+    stop_traffic();
+    wait_quiet();
+    check_events(0);
+    check_events(6);
+
+    step("ENABLE low: nothing is taken");
+    reg_write(REG_CONTROL, 32'h0);
+    wait_fab(20);
+    random_traffic(4);
+    begin
+      longint quads_before;
+      longint readbacks_before;
+      quads_before = sb.quads_total;
+      readbacks_before = sb.readbacks_total;
+      wait_cycles(100);
+      if (sb.quads_total != quads_before || sb.readbacks_total != readbacks_before) bench_error("work accepted with CONTROL.ENABLE low");
+    end
+    reg_write(REG_CONTROL, 32'h1);
+    wait_cycles(200);
+    stop_traffic();
+    wait_quiet();
+
+    step("surface change while lines are valid: it waits for the flush");
+    reg_expect(REG_STATUS, 32'h4, 32'h4);
+    reg_write(REG_SURFACE_BASE, base + 32'h0010_0000);
+    wait_status(32'h1, 32'h1, 50, "SURFACE_PENDING");
+    for (int s = 0; s < SLICES; s++) begin
+      tile_set[s].delete();
+      foreach (model.tiles[k]) if (model.tiles[k].slice == s) tile_set[s].push_back(k);
+      rz_mode[s] = MODE_RANDOM;
+    end
+    sh_mode[0] = MODE_RANDOM;
+    sh_mode[1] = MODE_RANDOM;
+    wait_cycles(100);
+    stop_traffic();
+    wait_quiet();
+    begin
+      int fresh;
+      zrb_tile fresh_tile;
+      fresh = slice_tile(0, 12, 3);
+      model.surface_base = base + 32'h0010_0000;
+      fresh_tile = model.tile(fresh);
+      model.surface_base = base;
+      void'(push_quad(0, make_quad(tile_qx(fresh, 1), tile_qy(fresh, 1), STYLE_WRITE)));
+      wait_cycles(100);
+      if (mem.fill_request_edge.exists(fresh_tile.line)) bench_error("miss allocated while the surface change was pending");
+      reg_write(REG_CONTROL, CONTROL_FLUSH);
+      wait_fab(30);
+      wait_status(32'h3, 32'h0, 2000, "flush and surface change");
+      wait_quiet();
+      foreach (model.tiles[k]) begin
+        if (k != fresh) begin
+          line_data_t data;
+          data = model.memory(model.tiles[k].line);
+          for (int pixel = 0; pixel < 64; pixel++) begin
+            if (line_depth(data, pixel) != model.tiles[k].now(pixel).depth) begin
+              bench_error($sformatf("line 0x%08x not written back by the flush", model.tiles[k].line));
+              break;
+            end
+          end
+        end
+      end
+      begin
+        int stale[$];
+        foreach (model.tiles[k]) if (k != fresh) stale.push_back(k);
+        foreach (stale[n]) model.forget_tile(stale[n]);
+      end
+      model.surface_base = base + 32'h0010_0000;
+    end
+    random_traffic(4);
+    wait_cycles(300);
+    stop_traffic();
+    wait_quiet();
+
+    step("invalidate drops dirty data");
+    quad_style = STYLE_WRITE;
+    random_traffic(4);
+    wait_cycles(200);
+    stop_traffic();
+    quad_style = STYLE_ANY;
+    wait_quiet();
+    begin
+      longint evicts_before;
+      evicts_before = mem.evicts_total;
+      invalidate_lines();
+      if (mem.evicts_total != evicts_before) bench_error("INVALIDATE wrote lines back");
+    end
+    reg_expect(REG_STATUS, 32'h0, 32'h7);
+    random_traffic(4);
+    wait_cycles(200);
+    stop_traffic();
+    wait_quiet();
+
+    step("misrouted quads alias a valid tile of the receiving slice, which must not change");
+    for (int n = 0; n < 3; n++) begin
+      int port;
+      int owner;
+      port = n == 0 ? 0 : (n == 1 ? 3 : 7);
+      owner = (port + 1) % SLICES;
+      key = tile_set[port][0];
+      alias_key = key - port % 4 + owner % 4 + ((owner / 4) - (port / 4)) * 2048;
+      void'(push_quad(port, make_quad(tile_qx(key, 2), tile_qy(key, 2), STYLE_ANY)));
+      void'(push_quad(port, make_quad(tile_qx(alias_key, 2), tile_qy(alias_key, 2), STYLE_WRITE)));
+      void'(push_quad(port, make_quad(tile_qx(key, 2), tile_qy(key, 2), STYLE_ANY)));
+      push_readback(0, tile_qx(key, 2), tile_qy(key, 2), 4'hf, port, -1, 0, cycle + 30);
+      push_readback(1, tile_qx(alias_key, 2), tile_qy(alias_key, 2), 4'hf, port, -1, 0, cycle + 30);
+    end
+    wait_quiet();
+    if (model.misroute_seen != 8'h89) bench_error($sformatf("misroute bookkeeping 0x%02x", model.misroute_seen));
+    reg_expect(REG_ERROR, 32'h89);
+    reg_write(REG_ERROR, 32'h08);
+    reg_expect(REG_ERROR, 32'h81);
+    reg_write(REG_ERROR, 32'h00);
+    reg_expect(REG_ERROR, 32'h81);
+    reg_write(REG_ERROR, 32'h81);
+    reg_expect(REG_ERROR, 32'h00);
+    model.misroute_seen = '0;
+
+    step("clock gating: FORCE_ON, a short and a long idle time");
+    reg_write(REG_CLOCK_GATE, 32'h0000_0401);
+    wait_status(32'hff00, 32'hff00, 50, "FORCE_ON");
+    wait_cycles(200);
+    reg_expect(REG_STATUS, 32'hff00, 32'hff00);
+    reg_write(REG_CLOCK_GATE, 32'h0000_0400);
+    wait_status(32'hff00, 32'h0000, 50, "IDLE_CYCLES 4");
+    reg_write(REG_CLOCK_GATE, 32'h0000_c800);
+    wait_fab(20);
+    push_readback(0, tile_qx(tile_set[0][0], 0), tile_qy(tile_set[0][0], 0));
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h0100, 32'h0100);
+    wait_cycles(300);
+    reg_expect(REG_STATUS, 32'h0000, 32'h0100);
+
+    step("refresh after rst_fab_n: the clk_rb side gets the defaults back");
+    reg_write(REG_CLOCK_GATE, 32'h0000_1001);
+    wait_status(32'hff00, 32'hff00, 50, "FORCE_ON before rst_fab_n");
+    #(0.7ns);
+    fab_reset();
+    reg_expect(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+    wait_status(32'hff00, 32'h0000, 100, "defaults after rst_fab_n");
+    reg_write(REG_SURFACE_BASE, base + 32'h0010_0000);
+    reg_write(REG_SURFACE_PITCH, 32'h0200);
+    wait_fab(30);
+    wait_status(32'h1, 32'h0, 100, "surface rewritten after rst_fab_n");
+
+    step("refresh after rst_rb_n: FORCE_ON returns to clk_rb");
+    reg_write(REG_CLOCK_GATE, 32'h0000_1001);
+    #(0.3ns);
+    rb_reset();
+    wait_ready();
+    wait_status(32'hff00, 32'hff00, 50, "FORCE_ON after rst_rb_n");
+    reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+    random_traffic(4);
+    wait_cycles(200);
+    stop_traffic();
+    wait_quiet();
+    check_events(3);
+    finish_run();
+  endtask
+
+  // idle: slice clocks stop with no quads in flight, and wake for a flush and for a reset
+
+  task automatic test_idle();
+    real idle_start;
+    power_up();
+    set_surface(32'h0900_0000, 16'h0400);
+    random_traffic(4);
+    wait_cycles(600);
+    stop_traffic();
+    wait_quiet();
+    wait_status(32'hff00, 32'h0, 100, "slice clocks stop when idle");
+    idle_start = $realtime;
+    wait_cycles(1500);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    reg_expect(REG_STATUS, 32'h4, 32'hff07);
+
+    step("a flush wakes the gated slices");
+    flush_lines();
+    wait_status(32'hff00, 32'h0, 100, "slice clocks stop after the flush");
+
+    step("dirty lines in gated slices, then rst_rb_n");
+    quad_style = STYLE_WRITE;
+    random_traffic(2);
+    wait_cycles(150);
+    stop_traffic();
+    quad_style = STYLE_ANY;
+    wait_quiet();
+    wait_status(32'hff00, 32'h0, 100, "slice clocks stop before rst_rb_n");
+    #(0.5ns);
+    rb_reset();
+    wait_ready();
+    for (int s = 0; s < SLICES; s++) push_readback(s % 2, tile_qx(tile_set[s][0], 6), tile_qy(tile_set[s][0], 6));
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // random mixture, including commands and resets at quiet points
+
+  task automatic test_random();
+    int action;
+    power_up();
+    set_surface(programmed_base, programmed_pitch);
+    mem.latency_min = 2;
+    mem.latency_max = 50;
+    for (int round = 0; round < 12; round++) begin
+      action = int'(mix(seed * 32'd31 + 32'(round)) % 32'd6);
+      hot_pct = action == 1 ? 50 : 0;
+      mem.evict_ready_pct = 40 + 10 * (round % 6);
+      mem.fill_gap_pct = 5 * (round % 5);
+      for (int s = 0; s < SLICES; s++) pass_ready_pct[s] = 50 + $urandom_range(50);
+      rsp_ready_pct[0] = 50 + $urandom_range(50);
+      rsp_ready_pct[1] = 50 + $urandom_range(50);
+      random_traffic(action == 2 ? 70 : 6);
+      wait_cycles(300);
+      case (action)
+        3: begin
+          stop_traffic();
+          wait_quiet(8000);
+          flush_lines();
+        end
+        4: begin
+          stop_traffic();
+          wait_quiet(8000);
+          invalidate_lines();
+        end
+        5: begin
+          #(0.3ns);
+          rb_reset();
+          after_rb_reset();
+        end
+        default: ;
+      endcase
+    end
+    stop_traffic();
+    wait_quiet(8000);
+    check_events(0);
+    finish_run();
+  endtask
+
+  // run selection and watchdog
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "hazards": test_hazards();
+      "misses": test_misses();
+      "resets": test_resets();
+      "crossings": test_crossings();
+      "registers": test_registers();
+      "idle": test_idle();
+      "random": test_random();
+      default: begin
+        bench_error($sformatf("unknown test %s", test));
+        $finish;
+      end
+    endcase
+  end
+
+  initial begin
+    #(200us);
+    bench_error($sformatf("watchdog: test %s still running at cycle %0d", test, cycle));
+    $finish;
+  end
+
+endmodule
