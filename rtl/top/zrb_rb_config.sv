@@ -29,6 +29,7 @@ module zrb_rb_config
   output logic                          cmd_flush,
   output logic                          cmd_invalidate,
   output logic                          cmd_next,
+  output logic [SLICES-1:0]             event_wake,
 
   // slice status
   input  logic [SLICES-1:0]             slice_open,
@@ -59,6 +60,7 @@ module zrb_rb_config
   logic        surface_pending;
   logic [2:0]  hold_q;
   logic [2:0]  event_slice_q;
+  logic        event_change;
   logic        apply;
   logic [1:0]  cmd_recent_q;
   logic [SLICES-1:0] lines_valid_q;
@@ -146,6 +148,11 @@ module zrb_rb_config
       accept_enable <= enable_q && refreshed_q;
     end
   end
+
+  // a gated slice keeps showing the counter it selected last, so a new
+  // selection opens the gate of the selected slice for at least one edge
+  assign event_change = bundle_load && (bundle_event_slice != event_slice_q || bundle_event_number != cfg_event_number);
+  assign event_wake = event_change ? SLICES'(1) << bundle_event_slice : '0;
 
   // slice status
   always_ff @(posedge clk) begin

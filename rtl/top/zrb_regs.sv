@@ -29,6 +29,7 @@ module zrb_regs
   output logic                    cmd_flush,
   output logic                    cmd_invalidate,
   output logic                    cmd_next,
+  output logic [SLICES-1:0]       event_wake,
 
   // slice status in clk_rb
   input  logic [SLICES-1:0]       slice_open,
@@ -178,6 +179,7 @@ module zrb_regs
     .cmd_flush              (cmd_flush),
     .cmd_invalidate         (cmd_invalidate),
     .cmd_next               (cmd_next),
+    .event_wake             (event_wake),
     .slice_open             (slice_open),
     .slice_lines_valid      (slice_lines_valid),
     .slice_cmd_busy         (slice_cmd_busy),

@@ -145,6 +145,7 @@ module zrb_top
   logic                      cmd_flush;
   logic                      cmd_invalidate;
   logic                      cmd_next;
+  logic [SLICES-1:0]         event_wake;
 
   // root gates
   logic [SLICES-1:0]         slice_clk;
@@ -263,6 +264,7 @@ module zrb_top
     .cmd_flush         (cmd_flush),
     .cmd_invalidate    (cmd_invalidate),
     .cmd_next          (cmd_next),
+    .event_wake        (event_wake),
     .slice_open        (slice_open),
     .slice_lines_valid (stat_lines_valid),
     .slice_cmd_busy    (stat_cmd_busy),
@@ -272,7 +274,7 @@ module zrb_top
 
   // clock enables
   assign slice_work = stat_busy | rb0_wake | rb1_wake | fill_wake | rb0_grant_next | rb1_grant_next
-                      | fill_grant_next | evict_wake | {SLICES{cmd_next}};
+                      | fill_grant_next | evict_wake | event_wake | {SLICES{cmd_next}};
 
   zrb_clock_ctrl u_clock (
     .clk         (clk_rb),
