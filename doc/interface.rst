@@ -356,7 +356,7 @@ Writes to read-only fields are ignored.
      - the selected slice event counter, wrapping
 
 Event numbers: 0 quads accepted, 1 quad misses, 2 readbacks accepted, 3 readback misses, 4 readbacks queued, 5 fills, 6 evicts, 7 bank conflicts.
-``STATUS`` and ``EVENT_COUNT`` are sampled in ``clk_rb`` and cross to ``clk_fab``, so they lag by a few ``clk_fab`` cycles.
+``STATUS`` and ``EVENT_COUNT`` are sampled in ``clk_rb`` and cross to ``clk_fab``, so they show a change in ``clk_rb`` within 12 ``clk_fab`` cycles.
 A command or register write reaches ``clk_rb`` within 12 ``clk_fab`` cycles.
 
 Resets

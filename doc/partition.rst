@@ -43,6 +43,7 @@ Evicts
 * The owner sends beats on ``evict_valid`` with ``evict_line``, ``evict_data`` and ``evict_last``, one beat for each credit.
   It starts each line with ``EVICT_CREDITS`` credits and gets one back on each ``evict_credit`` pulse, as the top's output stage frees an entry.
 * ``evict_done`` pulses when ``mem_evict`` has accepted the last beat of the line.
+  After the last beat of a line the slice sends nothing until ``evict_done``, and ``evict_done`` sets its credits back to ``EVICT_CREDITS``.
   Only then may the slice request a fill into that victim's slot, or a fill of that victim's line from any slot.
 
 Configuration and status
