@@ -257,6 +257,16 @@ package zrb_bench_pkg;
       return history[pixel][history[pixel].size() - 1];
     endfunction
 
+    function string recent(int pixel);
+      string text;
+      int first;
+      text = "";
+      first = history[pixel].size() > 4 ? history[pixel].size() - 4 : 0;
+      for (int n = first; n < history[pixel].size(); n++)
+        text = {text, $sformatf(" [after quad %0d: d=0x%08x s=0x%02x]", history[pixel][n].seq, history[pixel][n].depth, history[pixel][n].stencil)};
+      return text;
+    endfunction
+
     // the pixel holds value after some prefix of at least min_prefix quads
     function bit allows(int pixel, longint min_prefix, logic [31:0] depth, logic [7:0] stencil);
       for (int n = history[pixel].size() - 1; n >= 0; n--) begin
@@ -417,9 +427,8 @@ package zrb_bench_pkg;
           if (sample != 40'd0) bench_error($sformatf("readback port %0d tag 0x%04x quad (%0d,%0d) pixel %0d: masked sample 0x%010x, expected zero",
                                                       port, r.request[RQ_TAG +: 16], qx, qy, i, sample));
         end else if (!t.allows(pixel, r.min_prefix, sample[31:0], sample[39:32])) begin
-          bench_error($sformatf("readback port %0d tag 0x%04x quad (%0d,%0d) pixel %0d: got d=0x%08x s=0x%02x, expected d=0x%08x s=0x%02x or a value after quad %0d of slice %0d",
-                                port, r.request[RQ_TAG +: 16], qx, qy, i, sample[31:0], sample[39:32], t.now(pixel).depth, t.now(pixel).stencil,
-                                r.min_prefix, r.slice));
+          bench_error($sformatf("readback port %0d tag 0x%04x quad (%0d,%0d) pixel %0d accepted at cycle %0d: got d=0x%08x s=0x%02x, needs quad %0d of slice %0d or later; history%s",
+                                port, r.request[RQ_TAG +: 16], qx, qy, i, r.accept_edge, sample[31:0], sample[39:32], r.min_prefix, r.slice, t.recent(pixel)));
         end
       end
     endfunction

@@ -51,9 +51,10 @@ module zrb_mem_model
   // fills of the current generation, by {slice, slot}
   logic [31:0] outstanding_line[int];
 
-  bit generation_known = 1'b0;
-  logic generation = 1'b0;
-  int resets_since_request = 0;
+  // each slice may keep its own generation bit
+  bit generation_known[SLICES];
+  logic generation[SLICES];
+  int resets_since_request[SLICES];
 
   bit evict_open = 1'b0;
   logic [31:0] evict_line = '0;
@@ -82,7 +83,10 @@ module zrb_mem_model
   logic [255:0] evict_waiting_data = '0;
   logic evict_waiting_last = 1'b0;
 
+  bit trace = 1'b0;
+
   initial begin
+    trace = $test$plusargs("trace_memory");
     mem_fill_req_ready = 1'b0;
     mem_fill_valid = 1'b0;
     mem_fill_data = '0;
@@ -92,6 +96,9 @@ module zrb_mem_model
     for (int s = 0; s < SLICES; s++) begin
       fills_since_reset[s] = 0;
       evicts_since_reset[s] = 0;
+      generation_known[s] = 1'b0;
+      generation[s] = 1'b0;
+      resets_since_request[s] = 0;
     end
   end
 
@@ -132,8 +139,8 @@ module zrb_mem_model
     jobs.push_back(job);
   endfunction
 
-  function automatic logic current_generation();
-    return generation_known ? generation ^ logic'(resets_since_request % 2) : 1'b0;
+  function automatic logic current_generation(int slice);
+    return generation_known[slice] ? generation[slice] ^ logic'(resets_since_request[slice] % 2) : 1'b0;
   endfunction
 
   // the integration rule: earlier fills are drained or cancelled at rst_rb_n, and no request is taken until they are gone
@@ -151,8 +158,8 @@ module zrb_mem_model
     evict_open = 1'b0;
     request_waiting = 1'b0;
     evict_waiting = 1'b0;
-    resets_since_request++;
     for (int s = 0; s < SLICES; s++) begin
+      resets_since_request[s]++;
       fills_since_reset[s] = 0;
       evicts_since_reset[s] = 0;
     end
@@ -196,6 +203,9 @@ module zrb_mem_model
         if (outstanding_line[slot] == mem_evict_line) bench_error($sformatf("evict of line 0x%08x while its fill is outstanding", mem_evict_line));
       end
     end
+    if (trace && mem_evict_valid && mem_evict_ready) $display("cycle %0d: evict line 0x%08x beat %0d last %0d", edge_count, mem_evict_line, evict_beats, mem_evict_last);
+    if (trace && mem_fill_req_valid && mem_fill_req_ready) $display("cycle %0d: fill request line 0x%08x id 0x%02x", edge_count, mem_fill_req_line, mem_fill_req_id);
+    if (trace && mem_fill_valid && mem_fill_ready) $display("cycle %0d: fill beat id 0x%02x last %0d", edge_count, mem_fill_id, mem_fill_last);
     if (mem_evict_valid && mem_evict_ready) begin
       if (mem_evict_line != evict_line) bench_error($sformatf("evict beat %0d of line 0x%08x carries line 0x%08x", evict_beats, evict_line, mem_evict_line));
       evict_buffer[evict_beats] = mem_evict_data;
@@ -229,17 +239,20 @@ module zrb_mem_model
 
     // fill requests
     if (mem_fill_req_valid && mem_fill_req_ready) begin
-      key = int'(mem_fill_req_id[4:0]);
       slice = model.line_slice(mem_fill_req_line);
       if (slice >= 0 && slice != int'(mem_fill_req_id[4:2]))
         bench_error($sformatf("fill request of line 0x%08x (slice %0d) with id 0x%02x", mem_fill_req_line, slice, mem_fill_req_id));
-      expected_generation = current_generation();
-      if (generation_known && mem_fill_req_id[5] != expected_generation)
+      key = int'(mem_fill_req_id[4:2]);
+      expected_generation = current_generation(key);
+      if (generation_known[key] && mem_fill_req_id[5] != expected_generation)
         bench_error($sformatf("fill request id 0x%02x: generation %0d, expected %0d after %0d resets", mem_fill_req_id, mem_fill_req_id[5], expected_generation,
-                              resets_since_request));
-      generation_known = 1'b1;
-      generation = mem_fill_req_id[5];
-      resets_since_request = 0;
+                              resets_since_request[key]));
+      generation_known[key] = 1'b1;
+      generation[key] = mem_fill_req_id[5];
+      resets_since_request[key] = 0;
+
+      // one outstanding fill a slot, and one a line
+      key = int'(mem_fill_req_id[4:0]);
       if (outstanding_line.exists(key)) bench_error($sformatf("fill request id 0x%02x while that slot's fill is outstanding", mem_fill_req_id));
       foreach (outstanding_line[slot]) begin
         if (outstanding_line[slot] == mem_fill_req_line) bench_error($sformatf("second fill request of line 0x%08x", mem_fill_req_line));

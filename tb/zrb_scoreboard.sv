@@ -62,6 +62,19 @@ module zrb_scoreboard
     return outstanding[0].num() + outstanding[1].num();
   endfunction
 
+  function automatic string pending_text();
+    string text;
+    int count[SLICES];
+    text = "pass masks by port:";
+    for (int s = 0; s < SLICES; s++) text = {text, $sformatf(" %0d", expected_pass[s].size())};
+    for (int s = 0; s < SLICES; s++) count[s] = 0;
+    foreach (outstanding[0][t]) count[outstanding[0][t].slice]++;
+    foreach (outstanding[1][t]) count[outstanding[1][t].slice]++;
+    text = {text, "; readbacks by slice:"};
+    for (int s = 0; s < SLICES; s++) text = {text, $sformatf(" %0d", count[s])};
+    return text;
+  endfunction
+
   // reset drops everything in flight, and cached data with it
   always @(negedge rst_rb_n) begin
     for (int s = 0; s < SLICES; s++) begin

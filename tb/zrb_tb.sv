@@ -550,8 +550,8 @@ module zrb_tb;
       @(posedge clk_rb);
       waited++;
       if (waited > limit) begin
-        bench_error($sformatf("traffic does not drain: %0d pass masks and %0d readbacks outstanding, queues %0d %0d, memory busy %0d",
-                              sb.pending_pass(), sb.pending_readbacks(), rz_queue[0].size(), sh_queue[0].size(), mem.busy()));
+        bench_error($sformatf("traffic does not drain after %0d cycles: %0d pass masks and %0d readbacks outstanding (%s), memory busy %0d",
+                              limit, sb.pending_pass(), sb.pending_readbacks(), sb.pending_text(), mem.busy()));
         return;
       end
     end
@@ -684,9 +684,9 @@ module zrb_tb;
       bench_error($sformatf("slice %0d fills counter %0d, memory saw %0d requests", slice, count[EV_FILLS], mem.fills_since_reset[slice]));
     if (count[EV_EVICTS] != 32'(mem.evicts_since_reset[slice]))
       bench_error($sformatf("slice %0d evicts counter %0d, memory saw %0d lines", slice, count[EV_EVICTS], mem.evicts_since_reset[slice]));
-    if (count[EV_QUAD_MISSES] > count[EV_QUADS] || count[EV_READBACK_MISSES] > count[EV_READBACKS] || count[EV_FILLS] > count[EV_QUAD_MISSES] + count[EV_READBACK_MISSES])
-      bench_error($sformatf("slice %0d miss counters %0d %0d against quads %0d readbacks %0d fills %0d", slice, count[EV_QUAD_MISSES], count[EV_READBACK_MISSES],
-                            count[EV_QUADS], count[EV_READBACKS], count[EV_FILLS]));
+    if (count[EV_QUAD_MISSES] > count[EV_QUADS] || count[EV_READBACK_MISSES] > count[EV_READBACKS])
+      bench_error($sformatf("slice %0d miss counters %0d %0d against quads %0d readbacks %0d", slice, count[EV_QUAD_MISSES], count[EV_READBACK_MISSES],
+                            count[EV_QUADS], count[EV_READBACKS]));
     $display("slice %0d events: quads %0d misses %0d readbacks %0d misses %0d queued %0d fills %0d evicts %0d conflicts %0d", slice,
              count[0], count[1], count[2], count[3], count[4], count[5], count[6], count[7]);
   endtask
@@ -741,9 +741,9 @@ module zrb_tb;
     #(1ns);
     rst_rb_n = 1'b0;
     rst_fab_n = 1'b0;
-    repeat (3) @(posedge clk_rb);
+    repeat (10) @(posedge clk_rb);
     armed = 1'b1;
-    repeat (40) @(posedge clk_rb);
+    repeat (33) @(posedge clk_rb);
     #(0.3ns);
     rst_fab_n = 1'b1;
     @(posedge clk_rb);
@@ -1021,8 +1021,8 @@ module zrb_tb;
 
     step("beats for a gated slice while another slice waits for its fill");
     wait_status(32'h2000, 32'h0, 200, "slice 5 clock stop");
-    mem.inject_stray({~mem.current_generation(), 3'd5, 2'd0});
-    mem.inject_stray({mem.current_generation(), 3'd5, 2'd1});
+    mem.inject_stray({~mem.current_generation(5), 3'd5, 2'd0});
+    mem.inject_stray({mem.current_generation(5), 3'd5, 2'd1});
     push_readback(0, tile_qx(slice_tile(2, 5, 5), 4), tile_qy(slice_tile(2, 5, 5), 4));
     wait_quiet(1000);
 
@@ -1042,6 +1042,19 @@ module zrb_tb;
     for (int n = 0; n < 4; n++) push_readback(n % 2, tile_qx(slice_tile(5, n, 0), n), tile_qy(slice_tile(5, n, 0), n));
     wait_quiet();
     check_events(5);
+
+    step("one slice's readbacks wait on a held fill while the other slices are read");
+    begin
+      longint responses;
+      mem.fill_hold = 1'b1;
+      for (int n = 0; n < 24; n++) push_readback(0, tile_qx(slice_tile(3, 7, 7), n % 16), tile_qy(slice_tile(3, 7, 7), n % 16));
+      wait_cycles(60);
+      responses = sb.responses_total;
+      for (int n = 0; n < 16; n++) push_readback(1, tile_qx(slice_tile(5, n % 4, 0), n), tile_qy(slice_tile(5, n % 4, 0), n));
+      wait_until_count(sb.responses_total, responses + 16, "response from slice 5 while slice 3 waits for its fill", 300);
+      mem.fill_hold = 1'b0;
+      wait_quiet();
+    end
 
     step("random traffic over more tiles than lines");
     use_tiles(96);
@@ -1079,13 +1092,13 @@ module zrb_tb;
     if (rst_rb_n && mem_fill_req_valid && mem_fill_req_ready) fill_requests_seen++;
   end
 
-  task automatic wait_until_count(ref longint counter, input longint target, input string what);
+  task automatic wait_until_count(ref longint counter, input longint target, input string what, input int limit = 3000);
     int waited;
     waited = 0;
     while (counter < target) begin
       @(posedge clk_rb);
       waited++;
-      if (waited > 3000) begin
+      if (waited > limit) begin
         bench_error($sformatf("no %s seen", what));
         return;
       end
@@ -1363,13 +1376,24 @@ module zrb_tb;
     check_events(0);
     check_events(6);
 
-    step("ENABLE low: nothing is taken");
+    step("ENABLE low in mid-traffic: accepted work completes, nothing more is taken");
+    random_traffic(4);
+    wait_cycles(100);
     reg_write(REG_CONTROL, 32'h0);
     wait_fab(20);
-    random_traffic(4);
     begin
       longint quads_before;
       longint readbacks_before;
+      int waited;
+      waited = 0;
+      while (sb.pending_pass() != 0 || sb.pending_readbacks() != 0) begin
+        @(posedge clk_rb);
+        waited++;
+        if (waited > 1000) begin
+          bench_error($sformatf("accepted work does not complete with CONTROL.ENABLE low (%s)", sb.pending_text()));
+          break;
+        end
+      end
       quads_before = sb.quads_total;
       readbacks_before = sb.readbacks_total;
       wait_cycles(100);

@@ -32,9 +32,9 @@ module zrb_counter_unit (
   output logic [1:0]       lane_blocked
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
 
-  // operation queue, head in entry 0
+  // operation queue, a ring of DEPTH entries
   typedef struct packed {
     logic        clear;
     logic        decrement;
@@ -46,7 +46,12 @@ module zrb_counter_unit (
   } operation_t;
 
   operation_t [DEPTH-1:0] queue;
+  operation_t             head;
+  logic [2:0]             head_index;
+  logic [2:0]             tail_index;
   logic [2:0]             count;
+  logic                   staged_valid;
+  operation_t             staged_op;
   logic                   phase;
   operation_t             clear_op;
   operation_t             park_op;
@@ -57,33 +62,62 @@ module zrb_counter_unit (
   assign clear_op = '{clear: 1'b1, decrement: 1'b0, line: clear_line, bank: 2'd0, quad: 2'd0, mask: 4'd0, address: 23'd0};
   assign park_op = '{clear: 1'b0, decrement: op_decrement, line: op_line, bank: op_bank, quad: op_quad, mask: op_mask, address: op_address};
 
+  // operations from T1 wait a cycle in a stage register, so that they enter the queue together with,
+  // and after, the clear of a line allocated in the same T1 cycle
+  always_ff @(posedge clk_rb) begin
+    if (!rst_rb_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk_rb) begin
+    if (op_valid) begin
+      staged_op <= park_op;
+    end
+  end
+
+  function automatic logic [2:0] next_index(input logic [2:0] index);
+    return (index == 3'(DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
   // a clear takes two cycles at the head, one for each row pair
-  assign pop = (count != 3'd0) & (~queue[0].clear | phase);
+  assign head = queue[head_index];
+  assign pop = (count != 3'd0) & (~head.clear | phase);
   assign after_pop = count - 3'(pop);
-  assign count_next = after_pop + 3'(clear_valid) + 3'(op_valid);
+  assign count_next = after_pop + 3'(clear_valid) + 3'(staged_valid);
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
       count <= '0;
       phase <= 1'b0;
       room <= 1'b0;
+      head_index <= '0;
+      tail_index <= '0;
     end else begin
       count <= count_next;
-      room <= (count_next <= 3'(DEPTH - 2));
-      if (count != 3'd0 && queue[0].clear) begin
+      room <= (count_next <= 3'(DEPTH - 4));
+      if (count != 3'd0 && head.clear) begin
         phase <= ~phase;
+      end
+      if (pop) begin
+        head_index <= next_index(head_index);
+      end
+      if (clear_valid && staged_valid) begin
+        tail_index <= next_index(next_index(tail_index));
+      end else if (clear_valid || staged_valid) begin
+        tail_index <= next_index(tail_index);
       end
     end
   end
 
   always_ff @(posedge clk_rb) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (clear_valid && 3'(i) == after_pop) begin
+      if (clear_valid && 3'(i) == tail_index) begin
         queue[i] <= clear_op;
-      end else if (op_valid && 3'(i) == after_pop + 3'(clear_valid)) begin
-        queue[i] <= park_op;
-      end else if (pop && i < DEPTH - 1) begin
-        queue[i] <= queue[(i + 1) % DEPTH];
+      end else if (staged_valid && 3'(i) == (clear_valid ? next_index(tail_index) : tail_index)) begin
+        queue[i] <= staged_op;
       end
     end
   end
@@ -93,9 +127,9 @@ module zrb_counter_unit (
   logic        head_macro;
   logic [6:0]  head_row;
 
-  assign head_read = (count != 3'd0) & ~queue[0].clear;
-  assign head_macro = queue[0].bank[1];
-  assign head_row = queue[0].clear ? {queue[0].line, phase} : {queue[0].line, queue[0].bank[0]};
+  assign head_read = (count != 3'd0) & ~head.clear;
+  assign head_macro = head.bank[1];
+  assign head_row = head.clear ? {head.line, phase} : {head.line, head.bank[0]};
 
   // stage 2: modify, with the younger of write stage and history forwarded
   logic        modify_valid;
@@ -167,12 +201,12 @@ module zrb_counter_unit (
 
   always_ff @(posedge clk_rb) begin
     if (count != 3'd0) begin
-      modify_clear <= queue[0].clear;
-      modify_decrement <= queue[0].decrement;
-      modify_macro <= queue[0].bank[1];
-      modify_quad <= queue[0].quad;
-      modify_mask <= queue[0].mask;
-      modify_address <= queue[0].address;
+      modify_clear <= head.clear;
+      modify_decrement <= head.decrement;
+      modify_macro <= head.bank[1];
+      modify_quad <= head.quad;
+      modify_mask <= head.mask;
+      modify_address <= head.address;
       modify_row <= head_row;
     end
     if (modify_valid) begin
@@ -193,7 +227,7 @@ module zrb_counter_unit (
   end
 
   assign park_written = write_valid & write_park;
-  assign empty = (count == 3'd0) & ~modify_valid & ~write_valid;
+  assign empty = (count == 3'd0) & ~staged_valid & ~modify_valid & ~write_valid;
 
   // read ports: the queue first, then the lanes, lane priority alternating on a tie
   logic lane_first;
@@ -243,14 +277,25 @@ module zrb_counter_unit (
     );
   end
 
-  // pending parks: queue, modify stage and write stage
+  // pending parks: queue, stage register, modify stage and write stage
+  logic [DEPTH-1:0] occupied;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      occupied[i] = (4'(i) + ((3'(i) >= head_index) ? 4'd0 : 4'(DEPTH)) - {1'b0, head_index}) < {1'b0, count};
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       lane_blocked[p] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (3'(i) < count && !queue[i].clear && !queue[i].decrement && queue[i].address == lane_address[p] && (|(queue[i].mask & lane_mask[p]))) begin
+        if (occupied[i] && !queue[i].clear && !queue[i].decrement && queue[i].address == lane_address[p] && (|(queue[i].mask & lane_mask[p]))) begin
           lane_blocked[p] = 1'b1;
         end
+      end
+      if (staged_valid && !staged_op.decrement && staged_op.address == lane_address[p] && (|(staged_op.mask & lane_mask[p]))) begin
+        lane_blocked[p] = 1'b1;
       end
       if (modify_valid && !modify_clear && !modify_decrement && modify_address == lane_address[p] && (|(modify_mask & lane_mask[p]))) begin
         lane_blocked[p] = 1'b1;

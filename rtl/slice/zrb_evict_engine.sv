@@ -33,7 +33,7 @@ module zrb_evict_engine
   input  logic             evict_done
 );
 
-  // a part is one row of one bank: index {bank, second row}
+  // a part is one row of one bank, indexed {bank, second row}
   function automatic logic [7:0] beat_parts(input logic stencil, input logic pair);
     logic [7:0] parts;
     parts = '0;
@@ -55,6 +55,7 @@ module zrb_evict_engine
   logic [1:0] credits;
   logic       complete;
   logic       send;
+  logic       wait_done;
   logic       next_stencil;
   logic       next_pair;
 
@@ -63,7 +64,7 @@ module zrb_evict_engine
 
   assign idle = ~active;
   assign complete = active & (pending == 8'd0) & (capture == 8'd0) & ~evict_valid;
-  assign send = complete & evict_own & (credits != 2'd0);
+  assign send = complete & evict_own & ~wait_done & (credits != 2'd0);
 
   // read requests, first row of a bank before the second
   logic [3:0] second;
@@ -84,10 +85,20 @@ module zrb_evict_engine
       pending <= '0;
       capture <= '0;
       credits <= 2'(EVICT_CREDITS);
+      wait_done <= 1'b0;
     end else begin
       evict_valid <= send;
       evict_last <= send & (beat == 4'd9);
-      credits <= credits - 2'(send) + 2'(evict_credit);
+      if (evict_done) begin
+        wait_done <= 1'b0;
+      end else if (send && beat == 4'd9) begin
+        wait_done <= 1'b1;
+      end
+      if (evict_done) begin
+        credits <= 2'(EVICT_CREDITS);
+      end else begin
+        credits <= credits - 2'(send) + 2'(evict_credit);
+      end
       for (int b = 0; b < 4; b++) begin
         capture[2 * b] <= read_grant[b] & ~second[b];
         capture[2 * b + 1] <= read_grant[b] & second[b];
@@ -148,17 +159,12 @@ module zrb_evict_engine
     end
   end
 
-  // assemble the beat in the output register
+  // assemble the beat in the output register, a 32-bit word at a time: word w holds depth
+  // from bank {pair, w[2]} or the stencil of quad w from bank {w[2], w[0]}, row w[1]
   always_ff @(posedge clk_rb) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int s = 0; s < 2; s++) begin
-        if (capture[2 * b + s]) begin
-          if (beat[3]) begin
-            evict_data[32 * (4 * (b / 2) + 2 * s + (b % 2)) +: 32] <= bank_stencil[b];
-          end else begin
-            evict_data[128 * (b % 2) +: 128] <= bank_depth[b];
-          end
-        end
+    for (int w = 0; w < 8; w++) begin
+      if (beat[3] ? capture[2 * (2 * (w / 4) + (w % 2)) + (w / 2) % 2] : capture[2 * (2 * 32'(beat[1]) + w / 4)]) begin
+        evict_data[32 * w +: 32] <= beat[3] ? bank_stencil[2 * (w / 4) + (w % 2)] : bank_depth[2 * 32'(beat[1]) + w / 4][32 * (w % 4) +: 32];
       end
     end
   end

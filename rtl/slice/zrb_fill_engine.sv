@@ -19,7 +19,7 @@ module zrb_fill_engine
   input  logic [5:0]         flush_line,
   input  logic [18:0]        flush_tile,
 
-  output logic               slot_free,
+  output logic [2:0]         idle_slots,
 
   // fill requests
   output logic               fill_req_valid,
@@ -60,7 +60,7 @@ module zrb_fill_engine
   localparam int SLOTS = FILL_SLOTS;
   localparam int BUFFERS = FILL_CREDITS;
 
-  // generation bit: toggles once at the start of every reset and is not itself reset
+  // generation bit, toggled once at the start of every reset and not itself reset
   logic generation;
   logic reset_seen;
 
@@ -93,15 +93,7 @@ module zrb_fill_engine
   logic [18:0]      new_victim;
   logic             new_evict;
 
-  always_comb begin
-    new_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_busy[s]) begin
-        new_slot = '0;
-        new_slot[s] = 1'b1;
-      end
-    end
-  end
+  assign new_slot = ~slot_busy & (slot_busy + SLOTS'(1));
 
   assign new_slot_valid = alloc_valid | flush_valid;
   assign new_line = flush_valid ? flush_line : alloc_line;
@@ -207,32 +199,22 @@ module zrb_fill_engine
     end
   end
 
-  // beat buffer
-  logic [BUFFERS-1:0]              buffer_valid;
-  logic [BUFFERS-1:0][1:0]         buffer_slot;
-  logic [BUFFERS-1:0][3:0]         buffer_beat;
-  logic [BUFFERS-1:0][BEAT_W-1:0]  buffer_data;
-  logic [BUFFERS-1:0][7:0]         buffer_pending;
-  logic [BUFFERS-1:0][4:0]         buffer_age;
-  logic [BUFFERS-1:0]              buffer_free;
-  logic [BUFFERS-1:0][7:0]         buffer_pending_next;
-  logic [BUFFERS-1:0]              buffer_finish;
+  // beat buffer, written to the banks from its head
+  logic [BUFFERS-1:0][1:0]        buffer_slot;
+  logic [BUFFERS-1:0][3:0]        buffer_beat;
+  logic [BUFFERS-1:0][BEAT_W-1:0] buffer_data;
+  logic [1:0]                     head;
+  logic [1:0]                     tail;
+  logic [2:0]                     stored;
+  logic                           head_started;
+  logic [7:0]                     head_pending;
+  logic [4:0]                     head_age;
 
   logic [1:0] beat_slot;
   logic       beat_keep;
 
   assign beat_slot = fill_id[1:0];
   assign beat_keep = fill_valid & (fill_id[FILL_ID_W-1] == generation) & slot_busy[beat_slot] & slot_requested[beat_slot] & (slot_received[beat_slot] != 4'(BEATS_PER_LINE));
-
-  always_comb begin
-    buffer_free = '0;
-    for (int e = BUFFERS - 1; e >= 0; e--) begin
-      if (!buffer_valid[e]) begin
-        buffer_free = '0;
-        buffer_free[e] = 1'b1;
-      end
-    end
-  end
 
   function automatic logic [7:0] beat_parts(input logic stencil, input logic pair);
     logic [7:0] parts;
@@ -246,104 +228,78 @@ module zrb_fill_engine
     return parts;
   endfunction
 
-  // one write candidate a bank, first row of a bank before the second
-  logic [3:0][BUFFERS-1:0] bank_pick;
-  logic [3:0]              bank_second;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_pick[b] = '0;
-      for (int e = BUFFERS - 1; e >= 0; e--) begin
-        if (buffer_valid[e] && (buffer_pending[e][2 * b] || buffer_pending[e][2 * b + 1])) begin
-          bank_pick[b] = '0;
-          bank_pick[b][e] = 1'b1;
-        end
-      end
+  always_ff @(posedge clk_rb) begin
+    if (beat_keep) begin
+      buffer_slot[tail] <= beat_slot;
+      buffer_beat[tail] <= slot_received[beat_slot];
+      buffer_data[tail] <= fill_data;
     end
   end
 
+  logic              head_valid;
+  logic [1:0]        head_slot;
+  logic [3:0]        head_beat;
+  logic [BEAT_W-1:0] head_data;
+  logic [7:0]        parts;
+  logic [7:0]        parts_left;
+  logic              head_finish;
+  logic [3:0]        second;
+
+  assign head_valid = (stored != 3'd0);
+  assign head_slot = buffer_slot[head];
+  assign head_beat = buffer_beat[head];
+  assign head_data = buffer_data[head];
+  assign parts = head_started ? head_pending : beat_parts(head_beat[3], head_beat[1]);
+
+  // a depth beat holds banks {pair, 0} and {pair, 1}, a stencil beat two rows of every bank
   for (genvar b = 0; b < 4; b++) begin : g_write
-    logic [1:0]   pick_slot;
-    logic         pick_stencil;
-    logic         pick_high;
-    logic         pick_low;
-    logic [127:0] pick_depth;
-    logic [31:0]  pick_first;
-    logic [31:0]  pick_second;
-    logic         pick_pending;
-
-    // a depth beat holds banks {pair, 0} and {pair, 1}, a stencil beat two rows of every bank
-    always_comb begin
-      pick_slot = '0;
-      pick_stencil = 1'b0;
-      pick_high = 1'b0;
-      pick_low = 1'b0;
-      pick_depth = '0;
-      pick_first = '0;
-      pick_second = '0;
-      pick_pending = 1'b0;
-      for (int e = 0; e < BUFFERS; e++) begin
-        if (bank_pick[b][e]) begin
-          pick_slot = buffer_slot[e];
-          pick_stencil = buffer_beat[e][3];
-          pick_high = buffer_beat[e][2];
-          pick_low = buffer_beat[e][0];
-          pick_depth = buffer_data[e][128 * (b % 2) +: 128];
-          pick_first = buffer_data[e][32 * (4 * (b / 2) + (b % 2)) +: 32];
-          pick_second = buffer_data[e][32 * (4 * (b / 2) + 2 + (b % 2)) +: 32];
-          pick_pending = buffer_pending[e][2 * b];
-        end
-      end
-    end
-
-    assign bank_second[b] = ~pick_pending;
-    assign write_request[b] = |bank_pick[b];
-    assign write_stencil[b] = pick_stencil;
-    assign write_row[b] = pick_stencil ? {slot_line[pick_slot], pick_low, bank_second[b]} : {slot_line[pick_slot], pick_high, pick_low};
-    assign write_depth[b] = pick_depth;
-    assign write_stencil_data[b] = bank_second[b] ? pick_second : pick_first;
+    assign second[b] = ~parts[2 * b];
+    assign write_request[b] = head_valid & (parts[2 * b] | parts[2 * b + 1]);
+    assign write_stencil[b] = head_beat[3];
+    assign write_row[b] = head_beat[3] ? {slot_line[head_slot], head_beat[0], second[b]} : {slot_line[head_slot], head_beat[2], head_beat[0]};
+    assign write_depth[b] = head_data[128 * (b % 2) +: 128];
+    assign write_stencil_data[b] = second[b] ? head_data[32 * (4 * (b / 2) + 2 + (b % 2)) +: 32] : head_data[32 * (4 * (b / 2) + (b % 2)) +: 32];
   end
 
   always_comb begin
-    for (int e = 0; e < BUFFERS; e++) begin
-      buffer_pending_next[e] = buffer_pending[e];
-      for (int b = 0; b < 4; b++) begin
-        if (write_grant[b] && bank_pick[b][e]) begin
-          buffer_pending_next[e][2 * b + 32'(bank_second[b])] = 1'b0;
-        end
+    parts_left = parts;
+    for (int b = 0; b < 4; b++) begin
+      if (write_grant[b]) begin
+        parts_left[2 * b + 32'(second[b])] = 1'b0;
       end
-      buffer_finish[e] = buffer_valid[e] & (buffer_pending_next[e] == 8'd0);
     end
   end
+
+  assign head_finish = head_valid & (parts_left == 8'd0);
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
-      buffer_valid <= '0;
+      head <= '0;
+      tail <= '0;
+      stored <= '0;
+      head_started <= 1'b0;
+      head_age <= '0;
     end else begin
-      for (int e = 0; e < BUFFERS; e++) begin
-        if (beat_keep && buffer_free[e]) begin
-          buffer_valid[e] <= 1'b1;
-        end else if (buffer_finish[e]) begin
-          buffer_valid[e] <= 1'b0;
+      if (beat_keep) begin
+        tail <= tail + 2'd1;
+      end
+      stored <= stored + 3'(beat_keep) - 3'(head_finish);
+      if (head_finish) begin
+        head <= head + 2'd1;
+        head_started <= 1'b0;
+        head_age <= '0;
+      end else if (head_valid) begin
+        head_started <= 1'b1;
+        if (head_age != 5'd16) begin
+          head_age <= head_age + 5'd1;
         end
       end
     end
   end
 
   always_ff @(posedge clk_rb) begin
-    for (int e = 0; e < BUFFERS; e++) begin
-      if (beat_keep && buffer_free[e]) begin
-        buffer_slot[e] <= beat_slot;
-        buffer_beat[e] <= slot_received[beat_slot];
-        buffer_data[e] <= fill_data;
-        buffer_pending[e] <= beat_parts(slot_received[beat_slot][3], slot_received[beat_slot][1]);
-        buffer_age[e] <= '0;
-      end else begin
-        buffer_pending[e] <= buffer_pending_next[e];
-        if (buffer_age[e] != 5'd16) begin
-          buffer_age[e] <= buffer_age[e] + 5'd1;
-        end
-      end
+    if (head_valid) begin
+      head_pending <= parts_left;
     end
   end
 
@@ -352,12 +308,7 @@ module zrb_fill_engine
     if (!rst_rb_n) begin
       starve <= 1'b0;
     end else begin
-      starve <= 1'b0;
-      for (int e = 0; e < BUFFERS; e++) begin
-        if (buffer_valid[e] && !buffer_finish[e] && buffer_age[e] >= 5'd15) begin
-          starve <= 1'b1;
-        end
-      end
+      starve <= head_valid & ~head_finish & (head_age >= 5'd15);
     end
   end
 
@@ -365,12 +316,7 @@ module zrb_fill_engine
   logic [2:0] owed;
   logic [2:0] freed;
 
-  always_comb begin
-    freed = {2'd0, fill_valid & ~beat_keep};
-    for (int e = 0; e < BUFFERS; e++) begin
-      freed = freed + 3'(buffer_finish[e]);
-    end
-  end
+  assign freed = 3'(fill_valid & !beat_keep) + 3'(head_finish);
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
@@ -383,18 +329,9 @@ module zrb_fill_engine
   end
 
   // slot state
-  logic [SLOTS-1:0][2:0] finished_beats;
-  logic [SLOTS-1:0]      done_pick;
+  logic [SLOTS-1:0] done_pick;
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      finished_beats[s] = '0;
-      for (int e = 0; e < BUFFERS; e++) begin
-        if (buffer_finish[e] && buffer_slot[e] == 2'(s)) begin
-          finished_beats[s] = finished_beats[s] + 3'd1;
-        end
-      end
-    end
     done_pick = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (slot_finishing[s]) begin
@@ -443,9 +380,11 @@ module zrb_fill_engine
           if (beat_keep && beat_slot == 2'(s)) begin
             slot_received[s] <= slot_received[s] + 4'd1;
           end
-          slot_written[s] <= slot_written[s] + 4'(finished_beats[s]);
-          if (finished_beats[s] != 3'd0 && slot_written[s] + 4'(finished_beats[s]) == 4'(BEATS_PER_LINE)) begin
-            slot_finishing[s] <= 1'b1;
+          if (head_finish && head_slot == 2'(s)) begin
+            slot_written[s] <= slot_written[s] + 4'd1;
+            if (slot_written[s] == 4'(BEATS_PER_LINE - 1)) begin
+              slot_finishing[s] <= 1'b1;
+            end
           end
           if (evict_finished && evict_finished_slot == 2'(s)) begin
             slot_evict[s] <= 1'b0;
@@ -484,7 +423,7 @@ module zrb_fill_engine
     end
   end
 
-  // a slot is free after this cycle
+  // idle slots after this cycle
   logic [SLOTS-1:0] busy_next;
 
   always_comb begin
@@ -496,13 +435,13 @@ module zrb_fill_engine
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
-      slot_free <= 1'b0;
+      idle_slots <= '0;
     end else begin
-      slot_free <= ~(&busy_next);
+      idle_slots <= 3'(!busy_next[0]) + 3'(!busy_next[1]) + 3'(!busy_next[2]) + 3'(!busy_next[3]);
     end
   end
 
-  assign idle = ~(|slot_busy) & ~(|buffer_valid);
+  assign idle = ~(|slot_busy) & ~head_valid;
   assign busy = ~idle | (owed != 3'd0) | fill_credit | fill_req_valid | calc_busy;
 
 endmodule

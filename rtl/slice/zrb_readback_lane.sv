@@ -24,7 +24,6 @@ module zrb_readback_lane
   input  logic [5:0]          lookup_line,
   input  logic                lookup_filling,
   input  logic                lookup_parked,
-  input  logic [63:0]         lookup_vector,
   output logic                lookup_used,
   output logic                alloc_request,
   input  logic                alloc_done,
@@ -48,26 +47,23 @@ module zrb_readback_lane
   output logic [3:0]          compare_mask,
   input  logic                counter_blocked,
 
-  // quads from the skid to T2
+  // quads in the skid, which includes T1; a quad in T2 reads the bank of the same address in this
+  // cycle with priority, so a readback of that address is refused by its bank read instead
   input  logic [1:0]          skid_valid,
   input  logic [1:0][22:0]    skid_address,
   input  logic [1:0][3:0]     skid_cover,
-  input  logic                t2_valid,
-  input  logic [7:0]          t2_row,
-  input  logic [1:0]          t2_bank,
-  input  logic [3:0]          t2_cover,
 
   // bypass sources
   input  logic                t4_valid,
   input  logic [7:0]          t4_row,
   input  logic [1:0]          t4_bank,
-  input  logic                t5_write,
+  input  logic [127:0]        t4_depth,
+  input  logic [31:0]         t4_stencil,
+  input  logic                t5_valid,
   input  logic [7:0]          t5_row,
   input  logic [1:0]          t5_bank,
   input  logic [127:0]        t5_depth,
   input  logic [31:0]         t5_stencil,
-  input  logic [127:0]        history_depth,
-  input  logic [31:0]         history_stencil,
 
   // registered wake events
   input  logic                fill_done_valid,
@@ -104,11 +100,30 @@ module zrb_readback_lane
   localparam logic [1:0] WAIT_PIPE = 2'd2;
   localparam logic [1:0] WAIT_ALLOC = 2'd3;
 
-  // input queue, head in entry 0; a request is {mask, tag, tile, quad}
+  // cycle 2 register, loaded from the readback queue first, then the input queue, then the port
+  logic        response_room;
+  logic        present;
+  logic        issue;
+  logic        advance;
+  logic        l2_valid;
+  logic        l2_retry;
+  logic [4:0]  l2_index;
+  logic [42:0] request;
+  logic [22:0] address;
+  logic [3:0]  mask;
+  logic [1:0]  bank;
+  logic [1:0]  quad;
+  logic        skid_match;
+  logic        blocked;
+
+  // input queue of {mask, tag, tile, quad}, head in entry 0
   logic [REQ_CREDITS-1:0][42:0] fifo;
   logic [2:0]                   fifo_count;
   logic [2:0]                   fifo_after_pop;
   logic                         fifo_pop;
+  logic                         fifo_push;
+  logic                         take_port;
+  logic                         load_new;
   logic [42:0]                  incoming;
   logic [12:0]                  in_qx;
   logic [12:0]                  in_qy;
@@ -116,21 +131,33 @@ module zrb_readback_lane
   assign in_qx = req_data[RQ_QX +: 13];
   assign in_qy = req_data[RQ_QY +: 13];
   assign incoming = {req_data[RQ_MASK +: 4], req_data[RQ_TAG +: TAG_W], in_qy[12:3], in_qx[12:4], in_qy[1:0], in_qx[1:0]};
+
+  // a new request holds a readback queue entry from the time it enters the cycle 2 register
+  assign advance = ~l2_valid | issue;
+  assign retry_take = advance & retry_valid;
+  assign load_new = advance & ~retry_valid & queue_room & ((fifo_count != 3'd0) | req_valid);
+  assign fifo_pop = load_new & (fifo_count != 3'd0);
+  assign take_port = load_new & (fifo_count == 3'd0);
+  assign fifo_push = req_valid & ~take_port;
   assign fifo_after_pop = fifo_count - 3'(fifo_pop);
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
       fifo_count <= '0;
       req_credit <= 1'b0;
+      l2_valid <= 1'b0;
     end else begin
-      fifo_count <= fifo_after_pop + 3'(req_valid);
-      req_credit <= fifo_pop;
+      fifo_count <= fifo_after_pop + 3'(fifo_push);
+      req_credit <= issue & ~l2_retry;
+      if (advance) begin
+        l2_valid <= retry_valid | load_new;
+      end
     end
   end
 
   always_ff @(posedge clk_rb) begin
     for (int i = 0; i < REQ_CREDITS; i++) begin
-      if (req_valid && fifo_after_pop == 3'(i)) begin
+      if (fifo_push && fifo_after_pop == 3'(i)) begin
         fifo[i] <= incoming;
       end else if (fifo_pop && i < REQ_CREDITS - 1) begin
         fifo[i] <= fifo[(i + 1) % REQ_CREDITS];
@@ -138,25 +165,26 @@ module zrb_readback_lane
     end
   end
 
-  // cycle 2: lookup, bank and counter reads, address compare
-  logic        response_room;
-  logic        use_retry;
-  logic        issue;
-  logic [42:0] request;
-  logic [22:0] address;
-  logic [3:0]  mask;
-  logic [1:0]  bank;
-  logic [1:0]  quad;
-  logic        skid_match;
-  logic        t2_match;
-  logic        blocked;
+  always_ff @(posedge clk_rb) begin
+    if (advance) begin
+      l2_retry <= retry_valid;
+      l2_index <= retry_index;
+      if (retry_valid) begin
+        request <= retry_request;
+      end else if (fifo_count != 3'd0) begin
+        request <= fifo[0];
+      end else begin
+        request <= incoming;
+      end
+    end
+  end
 
-  assign use_retry = retry_valid;
-  assign issue = response_room & (use_retry | ((fifo_count != 3'd0) & queue_room));
-  assign request = use_retry ? retry_request : fifo[0];
-  assign retry_take = issue & use_retry;
-  assign fifo_pop = issue & ~use_retry;
-  assign new_issue = fifo_pop;
+  // cycle 2: lookup, bank and counter reads, address compare
+  // the lookup, bank read, counter read and allocation go ahead without the response buffer check,
+  // which depends on the late grant from the top. A request without room stays and tries again.
+  assign present = l2_valid;
+  assign issue = present & response_room;
+  assign new_issue = load_new;
 
   assign address = request[22:0];
   assign mask = request[42:39];
@@ -164,14 +192,14 @@ module zrb_readback_lane
   assign quad = {address[3], address[1]};
 
   assign lookup_tile = address[22:4];
-  assign lookup_used = issue & lookup_hit;
-  assign alloc_request = issue & ~lookup_hit;
+  assign lookup_used = present & lookup_hit;
+  assign alloc_request = present & ~lookup_hit;
 
-  assign bank_request = issue;
+  assign bank_request = present;
   assign bank_select = bank;
   assign bank_row = {lookup_line, quad};
 
-  assign counter_request = issue & lookup_hit & lookup_parked & ~lookup_filling;
+  assign counter_request = present & lookup_hit & lookup_parked & ~lookup_filling;
   assign counter_macro = bank[1];
   assign counter_row = {lookup_line, bank[0]};
   assign compare_address = address;
@@ -186,8 +214,7 @@ module zrb_readback_lane
     end
   end
 
-  assign t2_match = t2_valid & lookup_vector[t2_row[7:2]] & (t2_row[1:0] == quad) & (t2_bank == bank) & (|(t2_cover & mask));
-  assign blocked = skid_match | t2_match | counter_blocked;
+  assign blocked = skid_match | counter_blocked;
 
   // cycle 3
   logic        l3_valid;
@@ -214,9 +241,9 @@ module zrb_readback_lane
   end
 
   always_ff @(posedge clk_rb) begin
-    if (issue) begin
-      l3_retry <= use_retry;
-      l3_index <= retry_index;
+    if (present) begin
+      l3_retry <= l2_retry;
+      l3_index <= l2_index;
       l3_request <= request;
       l3_line <= lookup_hit ? lookup_line : alloc_line;
       l3_hit <= lookup_hit;
@@ -230,6 +257,14 @@ module zrb_readback_lane
       l3_quad <= quad;
     end
   end
+
+  logic from_t4;
+  logic from_t5;
+
+  // bypass: the read in cycle 2 misses the writes of the quads then in T3 and T4, which are now
+  // in T4 and T5. The younger one wins, taken whole as in the test pipe.
+  assign from_t4 = t4_valid & (t4_row == {l3_line, l3_quad}) & (t4_bank == l3_bank);
+  assign from_t5 = t5_valid & (t5_row == {l3_line, l3_quad}) & (t5_bank == l3_bank);
 
   logic line_event;
 
@@ -251,8 +286,6 @@ module zrb_readback_lane
   logic [127:0] l4_depth;
   logic [31:0]  l4_stencil;
   logic [15:0]  l4_counters;
-  logic         l4_match_t5;
-  logic         l4_match_history;
   logic         l4_line_seen;
   logic         l4_pipe_seen;
   logic         l4_alloc_seen;
@@ -278,11 +311,17 @@ module zrb_readback_lane
       l4_counter_granted <= l3_counter_granted;
       l4_bank_granted <= l3_bank_granted;
       l4_blocked <= l3_blocked;
-      l4_depth <= bank_depth[l3_bank];
-      l4_stencil <= bank_stencil[l3_bank];
+      if (from_t4) begin
+        l4_depth <= t4_depth;
+        l4_stencil <= t4_stencil;
+      end else if (from_t5) begin
+        l4_depth <= t5_depth;
+        l4_stencil <= t5_stencil;
+      end else begin
+        l4_depth <= bank_depth[l3_bank];
+        l4_stencil <= bank_stencil[l3_bank];
+      end
       l4_counters <= counter_data[l3_bank[1]][16 * l3_quad +: 16];
-      l4_match_t5 <= t4_valid & (t4_row == {l3_line, l3_quad}) & (t4_bank == l3_bank);
-      l4_match_history <= t5_write & (t5_row == {l3_line, l3_quad}) & (t5_bank == l3_bank);
       l4_line_seen <= line_event;
       l4_pipe_seen <= pipe_event;
       l4_alloc_seen <= alloc_possible;
@@ -349,19 +388,8 @@ module zrb_readback_lane
   assign queue_free = l4_valid & admit & l4_retry;
   assign new_done = l4_valid & ~l4_retry;
 
-  // bypass: the quad in T5, else the one written in the previous cycle
-  always_comb begin
-    if (l4_match_t5 && t5_write) begin
-      depth = t5_depth;
-      stencil = t5_stencil;
-    end else if (l4_match_history) begin
-      depth = history_depth;
-      stencil = history_stencil;
-    end else begin
-      depth = l4_depth;
-      stencil = l4_stencil;
-    end
-  end
+  assign depth = l4_depth;
+  assign stencil = l4_stencil;
 
   always_comb begin
     response = '0;
@@ -390,13 +418,13 @@ module zrb_readback_lane
     .empty     (response_empty)
   );
 
-  assign event_miss = fifo_pop & ~lookup_hit;
+  assign event_miss = alloc_request & alloc_done;
   assign event_queued = l4_valid & ~admit & ~l4_retry;
   assign event_conflict = l3_valid & ~l3_bank_granted;
   logic unused_request;
 
   assign unused_request = ^{req_data[RB_REQ_W-1:RQ_MASK+4], in_qx[3:2], in_qy[2]};
 
-  assign busy = (fifo_count != 3'd0) | l3_valid | l4_valid | ~response_empty | req_credit;
+  assign busy = (fifo_count != 3'd0) | l2_valid | l3_valid | l4_valid | ~response_empty | req_credit;
 
 endmodule

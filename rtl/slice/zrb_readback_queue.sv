@@ -1,40 +1,40 @@
 module zrb_readback_queue #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 8
 ) (
-  input  logic             clk_rb,
-  input  logic             rst_rb_n,
+  input  logic        clk_rb,
+  input  logic        rst_rb_n,
 
-  // refused readbacks from the lanes' cycle 4
-  input  logic [1:0]       write,
-  input  logic [1:0]       write_new,
-  input  logic [1:0][4:0]  write_index,
-  input  logic [1:0][42:0] write_request,
-  input  logic [1:0][1:0]  write_reason,
-  input  logic [1:0][5:0]  write_line,
-  input  logic [1:0]       write_fill,
-  input  logic [1:0]       free,
+  // refused readbacks from the lane's cycle 4
+  input  logic        write,
+  input  logic        write_new,
+  input  logic [4:0]  write_index,
+  input  logic [42:0] write_request,
+  input  logic [1:0]  write_reason,
+  input  logic [5:0]  write_line,
+  input  logic        write_fill,
+  input  logic        free,
 
   // reservation for new requests between cycle 2 and cycle 4
-  input  logic [1:0]       new_issue,
-  input  logic [1:0]       new_done,
-  output logic             room,
+  input  logic        new_issue,
+  input  logic        new_done,
+  output logic        room,
 
-  // one retry register a lane
-  output logic [1:0]       retry_valid,
-  output logic [1:0][42:0] retry_request,
-  output logic [1:0][4:0]  retry_index,
-  input  logic [1:0]       retry_take,
+  // the oldest-indexed entry ready to retry, taken into the lane's cycle 2 register
+  output logic        retry_valid,
+  output logic [42:0] retry_request,
+  output logic [4:0]  retry_index,
+  input  logic        retry_take,
 
   // registered wake events
-  input  logic             fill_done_valid,
-  input  logic [5:0]       fill_done_line,
-  input  logic             parked_zero_valid,
-  input  logic [5:0]       parked_zero_line,
-  input  logic             pipe_event,
-  input  logic             alloc_possible,
+  input  logic        fill_done_valid,
+  input  logic [5:0]  fill_done_line,
+  input  logic        parked_zero_valid,
+  input  logic [5:0]  parked_zero_line,
+  input  logic        pipe_event,
+  input  logic        alloc_possible,
 
-  output logic             starve,
-  output logic             empty
+  output logic        starve,
+  output logic        empty
 );
 
   localparam logic [1:0] WAIT_NONE = 2'd0;
@@ -45,111 +45,56 @@ module zrb_readback_queue #(
 
   logic [DEPTH-1:0]        valid;
   logic [DEPTH-1:0]        in_flight;
-  logic [DEPTH-1:0]        lane;
   logic [DEPTH-1:0][1:0]   reason;
   logic [DEPTH-1:0][5:0]   line;
   logic [DEPTH-1:0]        fill;
   logic [DEPTH-1:0][4:0]   age;
   logic [DEPTH-1:0][42:0]  request;
 
-  // free entries for new refusals: lane 0 takes the lowest, lane 1 the highest
-  logic [DEPTH-1:0] low_free;
-  logic [DEPTH-1:0] high_free;
+  // entry for a new refusal, and the lowest ready entry for a retry
+  logic [DEPTH-1:0] free_entry;
+  logic [DEPTH-1:0] ready;
+  logic [DEPTH-1:0] pick;
+  logic [DEPTH-1:0] target;
+  logic             load;
+
+  assign free_entry = ~valid & (valid + DEPTH'(1));
 
   always_comb begin
-    low_free = '0;
-    high_free = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        low_free = '0;
-        low_free[i] = 1'b1;
-      end
-    end
     for (int i = 0; i < DEPTH; i++) begin
-      if (!valid[i]) begin
-        high_free = '0;
-        high_free[i] = 1'b1;
-      end
+      ready[i] = valid[i] & ~in_flight[i] & (reason[i] == WAIT_NONE);
+      target[i] = write_new ? free_entry[i] : (write_index == 5'(i));
     end
   end
 
-  // retry selection: the lowest ready entry of each lane
-  logic [1:0][DEPTH-1:0] pick;
-  logic [1:0]            load;
+  assign pick = ready & (~ready + DEPTH'(1));
+  assign retry_valid = |ready;
+  assign load = retry_take;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      pick[p] = '0;
-      for (int i = DEPTH - 1; i >= 0; i--) begin
-        if (valid[i] && !in_flight[i] && reason[i] == WAIT_NONE && lane[i] == 1'(p)) begin
-          pick[p] = '0;
-          pick[p][i] = 1'b1;
-        end
-      end
-      load[p] = (|pick[p]) & (~retry_valid[p] | retry_take[p]);
-    end
-  end
-
-  always_ff @(posedge clk_rb) begin
-    if (!rst_rb_n) begin
-      retry_valid <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (load[p]) begin
-          retry_valid[p] <= 1'b1;
-        end else if (retry_take[p]) begin
-          retry_valid[p] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk_rb) begin
-    for (int p = 0; p < 2; p++) begin
-      if (load[p]) begin
-        retry_request[p] <= '0;
-        retry_index[p] <= '0;
-        for (int i = 0; i < DEPTH; i++) begin
-          if (pick[p][i]) begin
-            retry_request[p] <= request[i];
-            retry_index[p] <= 5'(i);
-          end
-        end
-      end
+    retry_request = '0;
+    retry_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      retry_request = retry_request | ({43{pick[i]}} & request[i]);
+      retry_index = retry_index | ({5{pick[i]}} & 5'(i));
     end
   end
 
   // entries
-  logic [1:0][DEPTH-1:0] target;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (write_new[p]) begin
-          target[p][i] = (p == 0) ? low_free[i] : high_free[i];
-        end else begin
-          target[p][i] = (write_index[p] == 5'(i));
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
       valid <= '0;
       in_flight <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        for (int p = 0; p < 2; p++) begin
-          if (write[p] && target[p][i]) begin
-            valid[i] <= 1'b1;
-            in_flight[i] <= 1'b0;
-          end else if (free[p] && write_index[p] == 5'(i)) begin
-            valid[i] <= 1'b0;
-            in_flight[i] <= 1'b0;
-          end else if (load[p] && pick[p][i]) begin
-            in_flight[i] <= 1'b1;
-          end
+        if (write && target[i]) begin
+          valid[i] <= 1'b1;
+          in_flight[i] <= 1'b0;
+        end else if (free && write_index == 5'(i)) begin
+          valid[i] <= 1'b0;
+          in_flight[i] <= 1'b0;
+        end else if (load && pick[i]) begin
+          in_flight[i] <= 1'b1;
         end
       end
     end
@@ -157,14 +102,10 @@ module zrb_readback_queue #(
 
   always_ff @(posedge clk_rb) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (write[0] && target[0][i]) begin
-        reason[i] <= write_reason[0];
-        line[i] <= write_line[0];
-        fill[i] <= write_fill[0];
-      end else if (write[1] && target[1][i]) begin
-        reason[i] <= write_reason[1];
-        line[i] <= write_line[1];
-        fill[i] <= write_fill[1];
+      if (write && target[i]) begin
+        reason[i] <= write_reason;
+        line[i] <= write_line;
+        fill[i] <= write_fill;
       end else begin
         case (reason[i])
           WAIT_LINE: begin
@@ -191,22 +132,18 @@ module zrb_readback_queue #(
 
   always_ff @(posedge clk_rb) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (write[0] && write_new[0] && target[0][i]) begin
-        lane[i] <= 1'b0;
-        request[i] <= write_request[0];
-      end else if (write[1] && write_new[1] && target[1][i]) begin
-        lane[i] <= 1'b1;
-        request[i] <= write_request[1];
+      if (write && write_new && target[i]) begin
+        request[i] <= write_request;
       end
     end
   end
 
-  // waiting time, not counted while the line is being filled
+  // waiting time, not counted while the line is missing or being filled
   logic starve_next;
 
   always_ff @(posedge clk_rb) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if ((write[0] && write_new[0] && target[0][i]) || (write[1] && write_new[1] && target[1][i])) begin
+      if (write && write_new && target[i]) begin
         age[i] <= '0;
       end else if (valid[i] && !fill[i] && age[i] != 5'd16) begin
         age[i] <= age[i] + 5'd1;
@@ -227,7 +164,7 @@ module zrb_readback_queue #(
   logic [COUNT_W-1:0] taken;
   logic [COUNT_W-1:0] taken_next;
 
-  assign taken_next = taken + COUNT_W'(new_issue[0]) + COUNT_W'(new_issue[1]) - COUNT_W'(new_done[0] & !write[0]) - COUNT_W'(new_done[1] & !write[1]) - COUNT_W'(free[0]) - COUNT_W'(free[1]);
+  assign taken_next = taken + COUNT_W'(new_issue) - COUNT_W'(new_done & !write) - COUNT_W'(free);
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
@@ -236,11 +173,11 @@ module zrb_readback_queue #(
       starve <= 1'b0;
     end else begin
       taken <= taken_next;
-      room <= (taken_next + COUNT_W'(2)) <= COUNT_W'(DEPTH);
+      room <= (taken_next < COUNT_W'(DEPTH));
       starve <= starve_next;
     end
   end
 
-  assign empty = ~(|valid) & (taken == '0) & ~(|retry_valid);
+  assign empty = (taken == '0);
 
 endmodule

@@ -76,6 +76,29 @@ module zrb_slice
   input  logic                    evict_done
 );
 
+  // local copies of the configuration, so that no spine input drives deep logic
+  logic        alloc_hold;
+  logic [31:0] surface_base;
+  logic [15:0] surface_pitch;
+  logic [2:0]  slice;
+
+  // the top changes the surface only while cfg_alloc_hold is high and no line is valid
+  always_ff @(posedge clk_rb) begin
+    if (cfg_alloc_hold || !stat_lines_valid) begin
+      surface_base <= cfg_surface_base;
+      surface_pitch <= cfg_surface_pitch;
+    end
+    slice <= slice_id;
+  end
+
+  always_ff @(posedge clk_rb) begin
+    if (!rst_rb_n) begin
+      alloc_hold <= 1'b1;
+    end else begin
+      alloc_hold <= cfg_alloc_hold;
+    end
+  end
+
   // registered wake events for the readback path
   logic       fill_done_valid;
   logic [5:0] fill_done_line;
@@ -120,15 +143,15 @@ module zrb_slice
   logic [2:0][5:0]  lookup_line;
   logic [2:0]       lookup_filling;
   logic [2:0]       lookup_parked;
-  logic [1:0][63:0] lane_vector;
   logic [2:0]       lookup_used;
   logic [2:0]       alloc_request;
   logic [2:0]       alloc_done;
-  logic             alloc_valid;
   logic [5:0]       alloc_line;
-  logic [18:0]      alloc_tile;
-  logic             alloc_evict;
-  logic [18:0]      alloc_victim_tile;
+  logic             new_valid;
+  logic [5:0]       new_line;
+  logic [18:0]      new_tile;
+  logic             new_evict;
+  logic [18:0]      new_victim_tile;
   logic             park_valid;
   logic [5:0]       park_line;
   logic             replay_go;
@@ -147,10 +170,11 @@ module zrb_slice
   logic         t2_valid;
   logic [1:0]   t2_bank;
   logic [7:0]   t2_row;
-  logic [3:0]   t2_cover;
   logic         t3_valid;
   logic [5:0]   t3_line;
   logic         t4_valid;
+  logic [127:0] t4_depth;
+  logic [31:0]  t4_stencil;
   logic [1:0]   t4_bank;
   logic [7:0]   t4_row;
   logic         t5_valid;
@@ -159,8 +183,6 @@ module zrb_slice
   logic [7:0]   t5_row;
   logic [127:0] t5_depth;
   logic [31:0]  t5_stencil;
-  logic [127:0] history_depth;
-  logic [31:0]  history_stencil;
   logic [1:0]       skid_valid;
   logic [1:0][22:0] skid_address;
   logic [1:0][3:0]  skid_cover;
@@ -176,7 +198,7 @@ module zrb_slice
   zrb_test_pipe u_test (
     .clk_rb            (clk_rb),
     .rst_rb_n          (rst_rb_n),
-    .slice_id          (slice_id),
+    .slice_id          (slice),
     .rz_quad_valid     (rz_quad_valid),
     .rz_quad_ready     (rz_quad_ready),
     .rz_quad_data      (rz_quad_data),
@@ -212,7 +234,6 @@ module zrb_slice
     .t2_valid          (t2_valid),
     .t2_bank           (t2_bank),
     .t2_row            (t2_row),
-    .t2_cover          (t2_cover),
     .t5_write          (t5_write),
     .t5_bank           (t5_bank),
     .t5_row            (t5_row),
@@ -223,11 +244,11 @@ module zrb_slice
     .t3_valid          (t3_valid),
     .t3_line           (t3_line),
     .t4_valid          (t4_valid),
+    .t4_depth          (t4_depth),
+    .t4_stencil        (t4_stencil),
     .t4_bank           (t4_bank),
     .t4_row            (t4_row),
     .t5_valid          (t5_valid),
-    .history_depth     (history_depth),
-    .history_stencil   (history_stencil),
     .skid_valid        (skid_valid),
     .skid_address      (skid_address),
     .skid_cover        (skid_cover),
@@ -241,7 +262,7 @@ module zrb_slice
   );
 
   // tags
-  logic        slot_free;
+  logic [2:0]  idle_slots;
   logic        walk_valid;
   logic        walk_dirty;
   logic [18:0] walk_tile;
@@ -258,17 +279,17 @@ module zrb_slice
     .lookup_line       (lookup_line),
     .lookup_filling    (lookup_filling),
     .lookup_parked     (lookup_parked),
-    .lane_vector       (lane_vector),
     .lookup_used       (lookup_used),
-    .alloc_enable      (slot_free & counter_room & ~cfg_alloc_hold & ~command_block),
+    .alloc_enable      ((idle_slots > 3'(new_valid)) & counter_room & ~alloc_hold & ~command_block),
     .alloc_request     (alloc_request),
     .alloc_done        (alloc_done),
-    .alloc_valid       (alloc_valid),
     .alloc_line        (alloc_line),
-    .alloc_tile        (alloc_tile),
-    .alloc_evict       (alloc_evict),
-    .alloc_victim_tile (alloc_victim_tile),
     .alloc_possible    (alloc_possible),
+    .new_valid         (new_valid),
+    .new_line          (new_line),
+    .new_tile          (new_tile),
+    .new_evict         (new_evict),
+    .new_victim_tile   (new_victim_tile),
     .park_valid        (park_valid),
     .park_line         (park_line),
     .replay_valid      (replay_go),
@@ -281,6 +302,7 @@ module zrb_slice
     .dirty_line        (t5_row[7:2]),
     .fill_done_valid   (fill_done_valid),
     .fill_done_line    (fill_done_line),
+    .walk_active       (command_block),
     .walk_line         (walk_line),
     .walk_valid        (walk_valid),
     .walk_dirty        (walk_dirty),
@@ -309,8 +331,8 @@ module zrb_slice
     .op_quad       (counter_quad),
     .op_mask       (counter_mask),
     .op_address    (counter_address),
-    .clear_valid   (alloc_valid),
-    .clear_line    (alloc_line),
+    .clear_valid   (new_valid),
+    .clear_line    (new_line),
     .room          (counter_room),
     .empty         (counter_empty),
     .park_written  (park_written),
@@ -337,7 +359,7 @@ module zrb_slice
   logic [1:0][42:0] retry_request;
   logic [1:0][4:0]  retry_index;
   logic [1:0]       retry_take;
-  logic             queue_room;
+  logic [1:0]       queue_room;
   logic [1:0]       new_issue;
   logic [1:0]       new_done;
   logic [1:0]       queue_write;
@@ -383,7 +405,7 @@ module zrb_slice
       .retry_request     (retry_request[p]),
       .retry_index       (retry_index[p]),
       .retry_take        (retry_take[p]),
-      .queue_room        (queue_room),
+      .queue_room        (queue_room[p]),
       .new_issue         (new_issue[p]),
       .new_done          (new_done[p]),
       .lookup_tile       (lookup_tile[p + 1]),
@@ -391,7 +413,6 @@ module zrb_slice
       .lookup_line       (lookup_line[p + 1]),
       .lookup_filling    (lookup_filling[p + 1]),
       .lookup_parked     (lookup_parked[p + 1]),
-      .lookup_vector     (lane_vector[p]),
       .lookup_used       (lookup_used[p + 1]),
       .alloc_request     (alloc_request[p + 1]),
       .alloc_done        (alloc_done[p + 1]),
@@ -413,20 +434,16 @@ module zrb_slice
       .skid_valid        (skid_valid),
       .skid_address      (skid_address),
       .skid_cover        (skid_cover),
-      .t2_valid          (t2_valid),
-      .t2_row            (t2_row),
-      .t2_bank           (t2_bank),
-      .t2_cover          (t2_cover),
       .t4_valid          (t4_valid),
       .t4_row            (t4_row),
       .t4_bank           (t4_bank),
-      .t5_write          (t5_write),
+      .t4_depth          (t4_depth),
+      .t4_stencil        (t4_stencil),
+      .t5_valid          (t5_valid),
       .t5_row            (t5_row),
       .t5_bank           (t5_bank),
       .t5_depth          (t5_depth),
       .t5_stencil        (t5_stencil),
-      .history_depth     (history_depth),
-      .history_stencil   (history_stencil),
       .fill_done_valid   (wake_fill),
       .fill_done_line    (wake_fill_line),
       .parked_zero_valid (wake_parked),
@@ -452,36 +469,44 @@ module zrb_slice
     );
   end
 
-  // readback queue
-  zrb_readback_queue #(
-    .DEPTH (RBQ_DEPTH)
-  ) u_queue (
-    .clk_rb            (clk_rb),
-    .rst_rb_n          (rst_rb_n),
-    .write             (queue_write),
-    .write_new         (queue_new),
-    .write_index       (queue_index),
-    .write_request     (queue_request),
-    .write_reason      (queue_reason),
-    .write_line        (queue_line),
-    .write_fill        (queue_fill),
-    .free              (queue_free),
-    .new_issue         (new_issue),
-    .new_done          (new_done),
-    .room              (queue_room),
-    .retry_valid       (retry_valid),
-    .retry_request     (retry_request),
-    .retry_index       (retry_index),
-    .retry_take        (retry_take),
-    .fill_done_valid   (wake_fill),
-    .fill_done_line    (wake_fill_line),
-    .parked_zero_valid (wake_parked),
-    .parked_zero_line  (wake_parked_line),
-    .pipe_event        (wake_pipe),
-    .alloc_possible    (wake_alloc),
-    .starve            (queue_starve),
-    .empty             (queue_empty)
-  );
+  // readback queues, one a lane
+  logic [1:0] queue_starves;
+  logic [1:0] queue_empties;
+
+  for (genvar p = 0; p < 2; p++) begin : g_queue
+    zrb_readback_queue #(
+      .DEPTH ((RBQ_DEPTH + 1 - p) / 2)
+    ) u_queue (
+      .clk_rb            (clk_rb),
+      .rst_rb_n          (rst_rb_n),
+      .write             (queue_write[p]),
+      .write_new         (queue_new[p]),
+      .write_index       (queue_index[p]),
+      .write_request     (queue_request[p]),
+      .write_reason      (queue_reason[p]),
+      .write_line        (queue_line[p]),
+      .write_fill        (queue_fill[p]),
+      .free              (queue_free[p]),
+      .new_issue         (new_issue[p]),
+      .new_done          (new_done[p]),
+      .room              (queue_room[p]),
+      .retry_valid       (retry_valid[p]),
+      .retry_request     (retry_request[p]),
+      .retry_index       (retry_index[p]),
+      .retry_take        (retry_take[p]),
+      .fill_done_valid   (wake_fill),
+      .fill_done_line    (wake_fill_line),
+      .parked_zero_valid (wake_parked),
+      .parked_zero_line  (wake_parked_line),
+      .pipe_event        (wake_pipe),
+      .alloc_possible    (wake_alloc),
+      .starve            (queue_starves[p]),
+      .empty             (queue_empties[p])
+    );
+  end
+
+  assign queue_starve = |queue_starves;
+  assign queue_empty = &queue_empties;
 
   // banks
   logic [3:0]        fill_write_request;
@@ -539,18 +564,18 @@ module zrb_slice
   zrb_fill_engine u_fill (
     .clk_rb              (clk_rb),
     .rst_rb_n            (rst_rb_n),
-    .slice_id            (slice_id),
-    .cfg_surface_base    (cfg_surface_base),
-    .cfg_surface_pitch   (cfg_surface_pitch),
-    .alloc_valid         (alloc_valid),
-    .alloc_line          (alloc_line),
-    .alloc_tile          (alloc_tile),
-    .alloc_evict         (alloc_evict),
-    .alloc_victim_tile   (alloc_victim_tile),
+    .slice_id            (slice),
+    .cfg_surface_base    (surface_base),
+    .cfg_surface_pitch   (surface_pitch),
+    .alloc_valid         (new_valid),
+    .alloc_line          (new_line),
+    .alloc_tile          (new_tile),
+    .alloc_evict         (new_evict),
+    .alloc_victim_tile   (new_victim_tile),
     .flush_valid         (write_back),
     .flush_line          (walk_line),
     .flush_tile          (walk_tile),
-    .slot_free           (slot_free),
+    .idle_slots          (idle_slots),
     .fill_req_valid      (fill_req_valid),
     .fill_req_line       (fill_req_line),
     .fill_req_id         (fill_req_id),
@@ -616,7 +641,7 @@ module zrb_slice
     .cmd_invalidate (cmd_invalidate),
     .drained        (pipe_drained & counter_empty),
     .slots_idle     (fill_idle),
-    .slot_free      (slot_free),
+    .slot_free      (idle_slots != 3'd0),
     .walk_line      (walk_line),
     .walk_valid     (walk_valid),
     .walk_dirty     (walk_dirty),

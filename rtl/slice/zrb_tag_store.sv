@@ -10,19 +10,21 @@ module zrb_tag_store
   output logic [2:0][5:0]  lookup_line,
   output logic [2:0]       lookup_filling,
   output logic [2:0]       lookup_parked,
-  output logic [1:0][63:0] lane_vector,
   input  logic [2:0]       lookup_used,
 
   // allocation, one line a cycle
   input  logic            alloc_enable,
   input  logic [2:0]      alloc_request,
   output logic [2:0]      alloc_done,
-  output logic            alloc_valid,
   output logic [5:0]      alloc_line,
-  output logic [18:0]     alloc_tile,
-  output logic            alloc_evict,
-  output logic [18:0]     alloc_victim_tile,
   output logic            alloc_possible,
+
+  // the allocation of the previous cycle, for the fill engine and the counter clear
+  output logic            new_valid,
+  output logic [5:0]      new_line,
+  output logic [18:0]     new_tile,
+  output logic            new_evict,
+  output logic [18:0]     new_victim_tile,
 
   // parked quads
   input  logic            park_valid,
@@ -42,6 +44,7 @@ module zrb_tag_store
   input  logic [5:0]      fill_done_line,
 
   // command walk
+  input  logic            walk_active,
   input  logic [5:0]      walk_line,
   output logic            walk_valid,
   output logic            walk_dirty,
@@ -52,6 +55,8 @@ module zrb_tag_store
 );
 
   logic [2:0][63:0]       lookup_vector;
+  logic [2:0]             new_hit;
+  logic [63:0]            new_one;
   logic [LINES-1:0][18:0] tag;
   logic [LINES-1:0]       valid;
   logic [LINES-1:0]       filling;
@@ -59,10 +64,13 @@ module zrb_tag_store
   logic [LINES-1:0]       used;
   logic [LINES-1:0][3:0]  parked;
   logic [LINES-1:0]       parked_any;
+  logic                   count_valid;
+  logic                   count_up;
+  logic [5:0]             count_line;
 
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
-      parked_any[i] = (parked[i] != 4'd0);
+      parked_any[i] = (parked[i] != 4'd0) | (count_valid & count_up & count_line == 6'(i));
     end
   end
 
@@ -70,19 +78,21 @@ module zrb_tag_store
   for (genvar p = 0; p < 3; p++) begin : g_lookup
     always_comb begin
       for (int i = 0; i < LINES; i++) begin
-        lookup_vector[p][i] = valid[i] & (tag[i] == lookup_tile[p]);
+        lookup_vector[p][i] = valid[i] & ~new_one[i] & (tag[i] == lookup_tile[p]);
       end
     end
 
     always_comb begin
-      lookup_line[p] = '0;
+      lookup_line[p] = new_hit[p] ? new_line : '0;
       for (int i = 0; i < LINES; i++) begin
         lookup_line[p] = lookup_line[p] | ({6{lookup_vector[p][i]}} & 6'(i));
       end
     end
 
-    assign lookup_hit[p] = |lookup_vector[p];
-    assign lookup_filling[p] = |(lookup_vector[p] & filling);
+    // the line allocated in the previous cycle still holds its old tag, which is masked above
+    assign new_hit[p] = new_valid & (new_tile == lookup_tile[p]);
+    assign lookup_hit[p] = (|lookup_vector[p]) | new_hit[p];
+    assign lookup_filling[p] = (|(lookup_vector[p] & filling)) | new_hit[p];
     assign lookup_parked[p] = |(lookup_vector[p] & parked_any);
   end
 
@@ -93,15 +103,13 @@ module zrb_tag_store
   always_comb begin
     in_flight = '0;
     for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < LINES; i++) begin
-        if (stage_valid[s] && stage_line[s] == 6'(i)) begin
-          in_flight[i] = 1'b1;
-        end
+      if (stage_valid[s]) begin
+        in_flight = in_flight | (64'd1 << stage_line[s]);
       end
     end
   end
 
-  assign busy = filling | parked_any | in_flight;
+  assign busy = filling | parked_any | in_flight | new_one;
 
   // victim register: an invalid line, else a line not used lately, else any idle line
   logic [LINES-1:0] victim;
@@ -109,28 +117,21 @@ module zrb_tag_store
   logic [5:0]       victim_line;
   logic [18:0]      victim_tile;
   logic             victim_dirty;
-  logic [LINES-1:0] allocated;
   logic [LINES-1:0] free_lines;
   logic [LINES-1:0] cold_lines;
   logic [LINES-1:0] idle_lines;
   logic [LINES-1:0] next_victim;
   logic             age_reset;
 
-  assign allocated = alloc_valid ? (64'd1 << alloc_line) : 64'd0;
   assign free_lines = ~valid;
-  assign cold_lines = valid & ~busy & ~used & ~allocated;
-  assign idle_lines = valid & ~busy & ~allocated;
+  // the victim is chosen from registered state only. After an allocation the register names a
+  // filling line for one cycle, which the check below refuses.
+  assign cold_lines = valid & ~busy & ~used;
+  assign idle_lines = valid & ~busy;
 
+  // lowest set bit
   function automatic logic [63:0] first_one(input logic [63:0] vector);
-    logic [63:0] result;
-    result = '0;
-    for (int i = 63; i >= 0; i--) begin
-      if (vector[i]) begin
-        result = '0;
-        result[i] = 1'b1;
-      end
-    end
-    return result;
+    return vector & (~vector + 64'd1);
   endfunction
 
   always_comb begin
@@ -155,16 +156,24 @@ module zrb_tag_store
     end
   end
 
+  // one tag read port, shared by the victim and the command walk, which never allocates
+  logic [LINES-1:0] read_select;
+  logic [18:0]      read_tile;
+
+  assign read_select = walk_active ? (64'd1 << walk_line) : victim;
+
   always_comb begin
     victim_line = '0;
-    victim_tile = '0;
+    read_tile = '0;
     victim_dirty = 1'b0;
     for (int i = 0; i < LINES; i++) begin
       victim_line = victim_line | ({6{victim[i]}} & 6'(i));
-      victim_tile = victim_tile | ({19{victim[i]}} & tag[i]);
+      read_tile = read_tile | ({19{read_select[i]}} & tag[i]);
       victim_dirty = victim_dirty | (victim[i] & valid[i] & dirty[i]);
     end
   end
+
+  assign victim_tile = read_tile;
 
   // the victim must still be idle and not hit by T1 in this cycle
   logic victim_ok;
@@ -174,8 +183,10 @@ module zrb_tag_store
   assign can_allocate = alloc_enable & victim_ok;
   assign alloc_possible = can_allocate;
 
-  // T1 first, then lane 0, then lane 1; a request for the winner's tile shares its fill
-  logic [2:0] winner;
+  // T1 first, then lane 0, then lane 1. A request for the winner's tile shares its fill.
+  logic [2:0]  winner;
+  logic        alloc_valid;
+  logic [18:0] alloc_tile;
 
   always_comb begin
     winner = '0;
@@ -193,14 +204,41 @@ module zrb_tag_store
   assign alloc_valid = |winner;
   assign alloc_line = victim_line;
   assign alloc_tile = winner[0] ? lookup_tile[0] : (winner[1] ? lookup_tile[1] : lookup_tile[2]);
-  assign alloc_evict = victim_dirty;
-  assign alloc_victim_tile = victim_tile;
+
+  // tag and line state are written a cycle after the decision
+  always_ff @(posedge clk_rb) begin
+    if (!rst_rb_n) begin
+      new_valid <= 1'b0;
+    end else begin
+      new_valid <= alloc_valid;
+    end
+  end
+
+  assign new_one = new_valid ? (64'd1 << new_line) : '0;
+
+  always_ff @(posedge clk_rb) begin
+    if (alloc_valid) begin
+      new_line <= victim_line;
+      new_tile <= alloc_tile;
+      new_evict <= victim_dirty;
+      new_victim_tile <= victim_tile;
+    end
+  end
   assign alloc_done[0] = winner[0];
   assign alloc_done[1] = alloc_request[1] & (winner[1] | (winner[0] & lookup_tile[1] == lookup_tile[0]));
   assign alloc_done[2] = alloc_request[2] & (winner[2] | (winner[0] & lookup_tile[2] == lookup_tile[0]) | (winner[1] & lookup_tile[2] == lookup_tile[1]));
 
   // line state
   logic [LINES-1:0] touched;
+  logic [LINES-1:0] allocate_one;
+  logic [LINES-1:0] invalidate_one;
+  logic [LINES-1:0] filled_one;
+  logic [LINES-1:0] dirty_one;
+
+  assign allocate_one = new_one;
+  assign invalidate_one = invalidate ? (64'd1 << walk_line) : '0;
+  assign filled_one = fill_done_valid ? (64'd1 << fill_done_line) : '0;
+  assign dirty_one = dirty_valid ? (64'd1 << dirty_line) : '0;
 
   always_comb begin
     touched = '0;
@@ -219,16 +257,16 @@ module zrb_tag_store
       used <= '0;
     end else begin
       for (int i = 0; i < LINES; i++) begin
-        if (alloc_valid && alloc_line == 6'(i)) begin
+        if (allocate_one[i]) begin
           valid[i] <= 1'b1;
           filling[i] <= 1'b1;
           dirty[i] <= 1'b0;
           used[i] <= 1'b1;
         end else begin
-          if (invalidate && walk_line == 6'(i)) begin
+          if (invalidate_one[i]) begin
             valid[i] <= 1'b0;
           end
-          if (fill_done_valid && fill_done_line == 6'(i)) begin
+          if (filled_one[i]) begin
             filling[i] <= 1'b0;
             used[i] <= 1'b1;
           end else if (touched[i]) begin
@@ -236,7 +274,7 @@ module zrb_tag_store
           end else if (age_reset) begin
             used[i] <= 1'b0;
           end
-          if (dirty_valid && dirty_line == 6'(i)) begin
+          if (dirty_one[i]) begin
             dirty[i] <= 1'b1;
           end
         end
@@ -245,35 +283,50 @@ module zrb_tag_store
   end
 
   always_ff @(posedge clk_rb) begin
-    if (alloc_valid) begin
-      tag[alloc_line] <= alloc_tile;
-    end
-  end
-
-  // parked quad counts; T1 parks or replays at most one quad a cycle
-  always_ff @(posedge clk_rb) begin
-    if (!rst_rb_n) begin
-      parked <= '0;
-    end else begin
-      for (int i = 0; i < LINES; i++) begin
-        if (park_valid && park_line == 6'(i)) begin
-          parked[i] <= parked[i] + 4'd1;
-        end else if (replay_valid && replay_line == 6'(i)) begin
-          parked[i] <= parked[i] - 4'd1;
-        end
+    for (int i = 0; i < LINES; i++) begin
+      if (allocate_one[i]) begin
+        tag[i] <= new_tile;
       end
     end
   end
 
-  assign parked_zero_valid = replay_valid & (parked[replay_line] == 4'd1);
-  assign parked_zero_line = replay_line;
+  // parked quad counts are updated a cycle after T1 parks or replays a quad. A park in flight
+  // already counts, so that the next quad of its line parks behind it.
+  logic [3:0]       count_now;
+  logic [3:0]       count_next;
+
+  always_ff @(posedge clk_rb) begin
+    if (!rst_rb_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= park_valid | replay_valid;
+    end
+  end
+
+  always_ff @(posedge clk_rb) begin
+    count_up <= park_valid;
+    count_line <= park_valid ? park_line : replay_line;
+  end
+
+  assign count_now = parked[count_line];
+  assign count_next = count_up ? count_now + 4'd1 : count_now - 4'd1;
+
+  always_ff @(posedge clk_rb) begin
+    for (int i = 0; i < LINES; i++) begin
+      if (!rst_rb_n || (count_valid && count_line == 6'(i))) begin
+        parked[i] <= rst_rb_n ? count_next : 4'd0;
+      end
+    end
+  end
+
+  assign parked_zero_valid = count_valid & ~count_up & (count_now == 4'd1);
+  assign parked_zero_line = count_line;
 
   // command walk
   assign walk_valid = valid[walk_line];
   assign walk_dirty = dirty[walk_line];
-  assign walk_tile = tag[walk_line];
+  assign walk_tile = read_tile;
 
   assign lines_valid = |valid;
-  assign lane_vector = lookup_vector[2:1];
 
 endmodule

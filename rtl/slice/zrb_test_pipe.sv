@@ -49,7 +49,6 @@ module zrb_test_pipe
   output logic               t2_valid,
   output logic [1:0]         t2_bank,
   output logic [7:0]         t2_row,
-  output logic [3:0]         t2_cover,
   output logic               t5_write,
   output logic [1:0]         t5_bank,
   output logic [7:0]         t5_row,
@@ -62,11 +61,11 @@ module zrb_test_pipe
   output logic               t3_valid,
   output logic [5:0]         t3_line,
   output logic               t4_valid,
+  output logic [127:0]       t4_depth,
+  output logic [31:0]        t4_stencil,
   output logic [1:0]         t4_bank,
   output logic [7:0]         t4_row,
   output logic               t5_valid,
-  output logic [127:0]       history_depth,
-  output logic [31:0]        history_stencil,
   output logic [1:0]         skid_valid,
   output logic [1:0][22:0]   skid_address,
   output logic [1:0][3:0]    skid_cover,
@@ -118,46 +117,61 @@ module zrb_test_pipe
     .empty         (pass_empty)
   );
 
-  // input skid, two entries, head in entry 0
+  // input skid of two entries; a pop moves only the head pointer, because it comes late from the lookup
   logic [1:0]                skid_misroute;
   logic [1:0][PAYLOAD_W-1:0] skid_payload;
   logic [1:0][3:0]           skid_pass;
   logic [12:0]               in_qx;
   logic [12:0]               in_qy;
+  logic                      skid_head;
+  logic                      skid_tail;
   logic [1:0]                skid_count;
-  logic [1:0]                skid_after_pop;
   logic [1:0]                skid_count_next;
   logic                      pop_new;
+  logic                      head_valid;
+  logic                      head_misroute;
+  logic [22:0]               head_address;
+  logic [PAYLOAD_W-1:0]      head_payload;
+  logic [3:0]                head_pass;
+  logic [22:0]               in_address;
+  logic                      in_misroute;
 
   assign in_qx = rz_quad_data[QD_QX +: 13];
   assign in_qy = rz_quad_data[QD_QY +: 13];
   assign skid_count = 2'(skid_valid[0]) + 2'(skid_valid[1]);
-  assign skid_after_pop = skid_count - 2'(pop_new);
-  assign skid_count_next = skid_after_pop + 2'(accept);
+  assign skid_count_next = skid_count - 2'(pop_new) + 2'(accept);
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
       skid_valid <= '0;
+      skid_head <= 1'b0;
+      skid_tail <= 1'b0;
       rz_quad_ready <= 1'b0;
     end else begin
-      skid_valid[0] <= (skid_count_next != 2'd0);
-      skid_valid[1] <= (skid_count_next == 2'd2);
+      for (int i = 0; i < 2; i++) begin
+        if (accept && skid_tail == 1'(i)) begin
+          skid_valid[i] <= 1'b1;
+        end else if (pop_new && skid_head == 1'(i)) begin
+          skid_valid[i] <= 1'b0;
+        end
+      end
+      if (accept) begin
+        skid_tail <= ~skid_tail;
+      end
+      if (pop_new) begin
+        skid_head <= ~skid_head;
+      end
       rz_quad_ready <= (skid_count_next != 2'd2) & pass_room & ~starve;
     end
   end
 
   always_ff @(posedge clk_rb) begin
     for (int i = 0; i < 2; i++) begin
-      if (accept && skid_after_pop == 2'(i)) begin
-        skid_misroute[i] <= ({in_qy[2], in_qx[3:2]} != slice_id);
-        skid_address[i] <= {in_qy[12:3], in_qx[12:4], in_qy[1:0], in_qx[1:0]};
+      if (accept && skid_tail == 1'(i)) begin
+        skid_misroute[i] <= in_misroute;
+        skid_address[i] <= in_address;
         skid_payload[i] <= rz_quad_data[QUAD_W-1:QD_DEPTH];
         skid_pass[i] <= pass_index;
-      end else if (pop_new && i == 0) begin
-        skid_misroute[0] <= skid_misroute[1];
-        skid_address[0] <= skid_address[1];
-        skid_payload[0] <= skid_payload[1];
-        skid_pass[0] <= skid_pass[1];
       end
     end
   end
@@ -167,6 +181,24 @@ module zrb_test_pipe
       skid_cover[i] = skid_payload[i][COVER +: 4];
     end
   end
+
+  // the head address and misroute flag also sit in their own register, which feeds the tag lookup
+  assign in_address = {in_qy[12:3], in_qx[12:4], in_qy[1:0], in_qx[1:0]};
+  assign in_misroute = ({in_qy[2], in_qx[3:2]} != slice_id);
+
+  always_ff @(posedge clk_rb) begin
+    if (pop_new) begin
+      head_address <= skid_valid[~skid_head] ? skid_address[~skid_head] : in_address;
+      head_misroute <= skid_valid[~skid_head] ? skid_misroute[~skid_head] : in_misroute;
+    end else if (!head_valid) begin
+      head_address <= in_address;
+      head_misroute <= in_misroute;
+    end
+  end
+
+  assign head_valid = skid_valid[skid_head];
+  assign head_payload = skid_payload[skid_head];
+  assign head_pass = skid_pass[skid_head];
 
   // wait list
   logic                 wait_valid;
@@ -195,15 +227,15 @@ module zrb_test_pipe
     return (t4_v & t4_w & (t4_b == bank)) | urgent[bank];
   endfunction
 
-  assign head_bank = {skid_address[0][2], skid_address[0][0]};
-  assign head_quad = {skid_address[0][3], skid_address[0][1]};
-  assign lookup_tile = skid_address[0][22:4];
+  assign head_bank = {head_address[2], head_address[0]};
+  assign head_quad = {head_address[3], head_address[1]};
+  assign lookup_tile = head_address[22:4];
 
   assign replay_blocked = bank_blocked(wait_bank, t4_valid, t4_may_write, t4_bank, urgent_banks);
   assign replay_go = wait_valid & ~replay_blocked & counter_room;
-  assign new_try = ~wait_valid & skid_valid[0];
-  assign drop = new_try & skid_misroute[0];
-  assign new_live = new_try & ~skid_misroute[0] & ~new_block;
+  assign new_try = ~wait_valid & head_valid;
+  assign drop = new_try & head_misroute;
+  assign new_live = new_try & ~head_misroute & ~new_block;
   assign hit_clean = new_live & lookup_hit & ~lookup_filling & ~lookup_parked;
   assign proceed = hit_clean & ~bank_blocked(head_bank, t4_valid, t4_may_write, t4_bank, urgent_banks);
   assign park_hit = new_live & lookup_hit & (lookup_filling | lookup_parked) & ~wait_full & counter_room;
@@ -221,8 +253,9 @@ module zrb_test_pipe
   ) u_wait (
     .clk_rb          (clk_rb),
     .rst_rb_n        (rst_rb_n),
+    .capture         (head_valid),
     .push            (park_valid),
-    .push_data       ({skid_pass[0], skid_payload[0]}),
+    .push_data       ({head_pass, head_payload}),
     .push_line       (park_line),
     .push_bank       (head_bank),
     .push_quad       (head_quad),
@@ -245,8 +278,8 @@ module zrb_test_pipe
   assign counter_line = replay_go ? replay_line : park_line;
   assign counter_bank = replay_go ? wait_bank : head_bank;
   assign counter_quad = replay_go ? wait_quad : head_quad;
-  assign counter_mask = replay_go ? wait_data[COVER +: 4] : skid_payload[0][COVER +: 4];
-  assign counter_address = skid_address[0];
+  assign counter_mask = replay_go ? wait_data[COVER +: 4] : head_payload[COVER +: 4];
+  assign counter_address = head_address;
 
   // T2: bank read
   logic [PAYLOAD_W-1:0] t2_payload;
@@ -261,23 +294,23 @@ module zrb_test_pipe
     end
   end
 
+  // the stage is loaded ahead of the late proceed decision, and only its valid bit waits for it
   always_ff @(posedge clk_rb) begin
-    if (replay_go) begin
+    if (wait_valid) begin
       t2_payload <= wait_data[PAYLOAD_W-1:0];
       t2_pass <= wait_data[PAYLOAD_W +: 4];
       t2_row <= {replay_line, wait_quad};
       t2_bank <= wait_bank;
       t2_may_write <= may_write(wait_data[PAYLOAD_W-1:0]);
-    end else if (proceed) begin
-      t2_payload <= skid_payload[0];
-      t2_pass <= skid_pass[0];
+    end else if (head_valid) begin
+      t2_payload <= head_payload;
+      t2_pass <= head_pass;
       t2_row <= {lookup_line, head_quad};
       t2_bank <= head_bank;
-      t2_may_write <= may_write(skid_payload[0]);
+      t2_may_write <= may_write(head_payload);
     end
   end
 
-  assign t2_cover = t2_payload[COVER +: 4];
 
   // T3: registered bank read data
   logic [PAYLOAD_W-1:0] t3_payload;
@@ -306,15 +339,13 @@ module zrb_test_pipe
     end
   end
 
-  // T4: bypass select, depth and stencil test
+  // T4: depth and stencil test on the bypassed row
   logic [PAYLOAD_W-1:0] t4_payload;
   logic [3:0]           t4_pass;
-  logic [127:0]         t4_read_depth;
-  logic [31:0]          t4_read_stencil;
-  logic                 t4_match_t5;
-  logic                 t4_match_history;
   logic [127:0]         stored_depth;
   logic [31:0]          stored_stencil;
+  logic                 from_t4;
+  logic                 from_t5;
   logic [127:0]         result_depth;
   logic [31:0]          result_stencil;
   logic [15:0]          result_pass;
@@ -328,7 +359,12 @@ module zrb_test_pipe
     end
   end
 
-  // the match flags are taken a cycle early against the stages that become T5 and the history
+  // bypass: the row read in T2 misses the writes of the quads then in T3 and T4, which are now in
+  // T4 and T5. The younger one wins. A quad's result is its whole row, equal to the row it found when
+  // it writes nothing, so the select needs only the address compare and the register starts T4.
+  assign from_t4 = t4_valid & (t4_row == t3_row) & (t4_bank == t3_bank);
+  assign from_t5 = t5_valid & (t5_row == t3_row) & (t5_bank == t3_bank);
+
   always_ff @(posedge clk_rb) begin
     if (t3_valid) begin
       t4_payload <= t3_payload;
@@ -336,23 +372,16 @@ module zrb_test_pipe
       t4_row <= t3_row;
       t4_bank <= t3_bank;
       t4_may_write <= t3_may_write;
-      t4_read_depth <= bank_depth[t3_bank];
-      t4_read_stencil <= bank_stencil[t3_bank];
-      t4_match_t5 <= t4_valid & (t4_row == t3_row) & (t4_bank == t3_bank);
-      t4_match_history <= t5_write & (t5_row == t3_row) & (t5_bank == t3_bank);
-    end
-  end
-
-  always_comb begin
-    if (t4_match_t5 && t5_write) begin
-      stored_depth = t5_depth;
-      stored_stencil = t5_stencil;
-    end else if (t4_match_history) begin
-      stored_depth = history_depth;
-      stored_stencil = history_stencil;
-    end else begin
-      stored_depth = t4_read_depth;
-      stored_stencil = t4_read_stencil;
+      if (from_t4) begin
+        stored_depth <= result_depth;
+        stored_stencil <= result_stencil;
+      end else if (from_t5) begin
+        stored_depth <= t5_depth;
+        stored_stencil <= t5_stencil;
+      end else begin
+        stored_depth <= bank_depth[t3_bank];
+        stored_stencil <= bank_stencil[t3_bank];
+      end
     end
   end
 
@@ -389,17 +418,16 @@ module zrb_test_pipe
       t5_pass_mask <= result_pass;
       t5_pass <= t4_pass;
     end
-    if (t5_write) begin
-      history_depth <= t5_depth;
-      history_stencil <= t5_stencil;
-    end
   end
+
+  assign t4_depth = result_depth;
+  assign t4_stencil = result_stencil;
 
   assign pass_write[0] = t5_valid;
   assign pass_write_index[0] = t5_pass;
   assign pass_write_mask[0] = t5_pass_mask;
   assign pass_write[1] = drop;
-  assign pass_write_index[1] = skid_pass[0];
+  assign pass_write_index[1] = head_pass;
   assign pass_write_mask[1] = '0;
 
   // events and status
@@ -416,6 +444,6 @@ module zrb_test_pipe
   assign event_conflict = (wait_valid & replay_blocked) | (hit_clean & ~proceed);
   assign pipe_event = t2_valid | park_valid | drop;
   assign drained = wait_empty & ~t2_valid & ~t3_valid & ~t4_valid & ~t5_valid;
-  assign busy = ~drained | skid_valid[0] | ~pass_empty;
+  assign busy = ~drained | head_valid | ~pass_empty;
 
 endmodule

@@ -4,7 +4,8 @@ module zrb_wait_list #(
   input  logic              clk_rb,
   input  logic              rst_rb_n,
 
-  // parking
+  // parking, with the entry written ahead of the late push decision
+  input  logic              capture,
   input  logic              push,
   input  logic [DATA_W-1:0] push_data,
   input  logic [5:0]        push_line,
@@ -73,15 +74,7 @@ module zrb_wait_list #(
   assign replay_valid = |candidate;
 
   // first free entry
-  always_comb begin
-    free_slot = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        free_slot = '0;
-        free_slot[i] = 1'b1;
-      end
-    end
-  end
+  assign free_slot = ~valid & (valid + ENTRIES'(1));
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
@@ -107,11 +100,13 @@ module zrb_wait_list #(
   // age order: a new entry is younger than every entry present
   always_ff @(posedge clk_rb) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (push && free_slot[i]) begin
+      if (capture && free_slot[i]) begin
         data[i] <= push_data;
         line[i] <= push_line;
         bank[i] <= push_bank;
         quad[i] <= push_quad;
+      end
+      if (push && free_slot[i]) begin
         for (int j = 0; j < ENTRIES; j++) begin
           older[i][j] <= 1'b0;
           older[j][i] <= valid[j];
