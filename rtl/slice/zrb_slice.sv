@@ -1,7 +1,7 @@
 module zrb_slice
   import zrb_pkg::*;
 #(
-  parameter int RBQ_DEPTH = 16
+  parameter int RBQ_DEPTH = 8
 ) (
   input  logic                    clk_rb,
   input  logic                    rst_rb_n,
