@@ -62,11 +62,18 @@ set_output_delay {*}$fab -max 1600 $ahb_out
 set_output_delay {*}$fab -min 0 $ahb_out
 
 # scan ports
-# Every chain is clocked by clk_rb except the top's register chain, which is clk_fab.
-set_input_delay {*}$rb -max 300 [get_ports scan_in*]
-set_input_delay {*}$rb -min 0 [get_ports scan_in*]
-set_output_delay {*}$rb -max 300 [get_ports scan_out*]
-set_output_delay {*}$rb -min 0 [get_ports scan_out*]
+# The top's first chain (bit 192) holds the clk_fab flops, every other chain clk_rb flops.
+set fab_scan [get_ports {scan_in[192] scan_out[192]}]
+set rb_scan_in [delete_from_list [get_ports scan_in*] $fab_scan]
+set rb_scan_out [delete_from_list [get_ports scan_out*] $fab_scan]
+set_input_delay {*}$rb -max 300 $rb_scan_in
+set_input_delay {*}$rb -min 0 $rb_scan_in
+set_output_delay {*}$rb -max 300 $rb_scan_out
+set_output_delay {*}$rb -min 0 $rb_scan_out
+set_input_delay {*}$fab -max 300 [get_ports scan_in[192]]
+set_input_delay {*}$fab -min 0 [get_ports scan_in[192]]
+set_output_delay {*}$fab -max 300 [get_ports scan_out[192]]
+set_output_delay {*}$fab -min 0 [get_ports scan_out[192]]
 
 # resets
 # The pins are asynchronous and reach only the synchronizers' clear pins. Each counts from

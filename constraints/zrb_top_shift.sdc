@@ -28,12 +28,14 @@ foreach master {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
 }
 
 # ports, a fifth of the shift period outside
+# The top's first chain (bit 192) holds the clk_fab flops, every other chain clk_rb flops.
 set rb [at_mean_arrival clk_rb]
 set fab [at_mean_arrival clk_fab]
-set rb_in [get_ports {sh* rz* mem_* scan_in*} -filter "direction == input"]
-set rb_out [get_ports {sh* rz* mem_* scan_out*} -filter "direction == output"]
-set fab_in [get_ports ahb_* -filter "direction == input"]
-set fab_out [get_ports ahb_* -filter "direction == output"]
+set fab_scan [get_ports {scan_in[192] scan_out[192]}]
+set rb_in [delete_from_list [get_ports {sh* rz* mem_* scan_in*} -filter "direction == input"] $fab_scan]
+set rb_out [delete_from_list [get_ports {sh* rz* mem_* scan_out*} -filter "direction == output"] $fab_scan]
+set fab_in [get_ports {ahb_* scan_in[192]} -filter "direction == input"]
+set fab_out [get_ports {ahb_* scan_out[192]} -filter "direction == output"]
 set_input_delay {*}$rb -max 2000 $rb_in
 set_input_delay {*}$rb -min 0 $rb_in
 set_output_delay {*}$rb -max 2000 $rb_out

@@ -3,7 +3,7 @@ design = "designs/zrb_slice.json"
 patience = 2
 
 [files]
-synth = "build/zrb_slice/synth.v"
+synth = "build/zrb_slice/1_synth.v"
 odb = "build/zrb_slice/final.odb"
 gds = "build/zrb_slice/final.gds"
 

@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 slice_views = "build/zrb_slice/views"
+layout = "build/zrb_top/final"
 
 [files]
-synth = "build/zrb_top/synth.v"
-odb = "build/zrb_top/final.odb"
-gds = "build/zrb_top/final.gds"
+synth = "build/zrb_top/1_synth.v"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # the slice, hardened; views written from its final database, one corner a session
 [[macro]]
@@ -80,10 +81,17 @@ scheme = "synchroniser"
 from = ["u_regs.u_bundle_to_rb.req", "u_regs.u_bundle_to_rb.ack", "u_regs.u_status_to_fab.req", "u_regs.u_status_to_fab.ack", "u_regs.refresh_request"]
 reason = "four-phase handshake levels, each through a two-flop synchronizer"
 
+# Synthesis names the bundle and status data registers after the nets that they drive in zrb_regs
+# (bundle_dst and its fields in clk_fab, fab_status_* in clk_rb).
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_bundle_to_rb.data", "u_regs.u_status_to_fab.data"]
-reason = "bundle registers are held from req until ack and loaded in the receiving domain only on the synchronized req edge"
+from = ["u_regs.bundle_dst", "u_regs.rb_enable", "u_regs.rb_flush", "u_regs.rb_invalidate", "u_regs.rb_force_on", "u_regs.rb_sequence"]
+reason = "register bundle: loaded in clk_fab only when req rises and held until ack falls, read in clk_rb only on the synchronized req edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.fab_status_*"]
+reason = "status bundle: loaded in clk_rb only when req rises and held until ack falls, read in clk_fab only on the synchronized req edge"
 
 [power]
 workload = "test=workload"

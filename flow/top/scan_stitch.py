@@ -82,9 +82,10 @@ def serpentine(element):
     return band, x if band % 2 == 0 else -x
 
 
-# west to east strips within each clock, a serpentine through each strip
+# west to east strips within each clock, a serpentine through each strip; clk_fab takes the
+# first ports, as the constraints expect
 groups = []
-for clock in sorted(domains):
+for clock in sorted(domains, key=lambda name: name != "clk_fab"):
     members = sorted(domains[clock], key=lambda element: center(element[0])[0])
     for part in range(share[clock]):
         strip = members[part * len(members) // share[clock]:(part + 1) * len(members) // share[clock]]
