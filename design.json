@@ -54,7 +54,8 @@
       "+test=crossings",
       "+test=registers",
       "+test=idle",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

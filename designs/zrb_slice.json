@@ -43,7 +43,8 @@
       "+test=crossings",
       "+test=registers",
       "+test=idle",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/partition.rst",

@@ -48,7 +48,7 @@ module zrb_ahb_master
     if (armed && !rst_fab_n && !data_phase && !ahb_hreadyout) bench_error("ahb_hreadyout low during rst_fab_n with no transfer selected");
   end
 
-  // one single transfer; the caller starts it just after a clk_fab edge
+  // one single transfer, started by the caller just after a clk_fab edge
   task automatic access(input bit write, input logic [31:0] address, input logic [31:0] write_data, input logic [2:0] size,
                         output logic [31:0] read_data, output bit error);
     int waited;
@@ -78,7 +78,7 @@ module zrb_ahb_master
     ahb_hwrite = 1'($urandom_range(1));
     ahb_hwdata = write ? write_data : $urandom();
 
-    // data phase: wait states, then OKAY, or the two-cycle ERROR
+    // wait states, then OKAY or the two-cycle ERROR
     error_first = 1'b0;
     waited = 0;
     forever begin

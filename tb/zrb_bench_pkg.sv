@@ -189,7 +189,7 @@ package zrb_bench_pkg;
     endcase
   endfunction
 
-  // one pixel of a quad: new depth and stencil, and its four pass mask bits {written, stencil, depth, pass}
+  // new depth and stencil of one pixel, and its pass mask bits {written, stencil, depth, pass}
   function automatic logic [3:0] test_pixel(quad_t q, int i, inout logic [31:0] depth, inout logic [7:0] stencil);
     bit depth_ok;
     bit stencil_ok;
@@ -515,7 +515,7 @@ package zrb_bench_pkg;
     if (stencil_operation(SOP_DECR_WRAP, 8'h00, 8'h00) != 8'hff) bench_error("self test: decr wrap");
     if (stencil_operation(SOP_INVERT, 8'h5a, 8'h00) != 8'ha5) bench_error("self test: invert");
 
-    // stencil fails: fail op under the write mask, no depth write
+    // stencil test fails, so the fail operation applies under the write mask and depth stays
     q = quad_unpack('0);
     q.coverage = 4'b0001;
     q.depth[0] = 32'h3f00_0000;
@@ -533,7 +533,7 @@ package zrb_bench_pkg;
     bits = test_pixel(q, 0, depth, stencil);
     if (bits != 4'b1010 || depth != 32'h3f80_0000 || stencil != 8'hce) bench_error($sformatf("self test: stencil fail case %b %h %h", bits, depth, stencil));
 
-    // depth fails with the write mask zero: not written
+    // depth test fails with a zero write mask, so nothing is written
     q.stencil_func = CMP_ALWAYS;
     q.depth_func = CMP_GREATER;
     q.write_mask = 8'h00;
@@ -542,7 +542,7 @@ package zrb_bench_pkg;
     bits = test_pixel(q, 0, depth, stencil);
     if (bits != 4'b0100 || depth != 32'h3f80_0000 || stencil != 8'h3e) bench_error($sformatf("self test: depth fail case %b %h %h", bits, depth, stencil));
 
-    // both pass, depth write disabled, stencil keep: not written
+    // both tests pass with depth write off and keep, so nothing is written
     q.depth_func = CMP_LESS;
     q.depth_write = 1'b0;
     q.write_mask = 8'hff;

@@ -232,7 +232,7 @@ module zrb_tb;
     .ahb_hresp(ahb_hresp)
   );
 
-  // clocks: clk_rb from +period_ns, clk_fab at 4 ns with an unrelated phase
+  // clk_rb from +period_ns, and clk_fab at 4 ns with an unrelated phase
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     #(2.0ns);
@@ -363,7 +363,7 @@ module zrb_tb;
     return quad_pack(q);
   endfunction
 
-  // workload streams: quads walk two banks of one row parity, readbacks use the other two
+  // workload quads walk two banks of one row parity, and its readbacks use the other two
   function automatic logic [199:0] pattern_quad(int slice);
     int key;
     int step;
@@ -644,7 +644,7 @@ module zrb_tb;
     wait_status(32'h1, 32'h0, 400, "surface change");
   endtask
 
-  // a command takes effect in clk_rb within 12 clk_fab cycles, and its status returns a few cycles later
+  // a command takes effect in clk_rb within 12 clk_fab cycles, and its status returns within 12 more
   task automatic flush_lines();
     longint evicts_before;
     evicts_before = mem.evicts_total;
@@ -720,8 +720,19 @@ module zrb_tb;
     rst_rb_n = 1'b1;
   endtask
 
-  // rst_fab_n released by itself, so that a transfer can be started during it
+  // resets released by themselves, so that a transfer can be started during them
   int fab_reset_left = 0;
+  int rb_reset_left = 0;
+
+  always @(posedge clk_rb) begin
+    if (rb_reset_left > 0) begin
+      rb_reset_left--;
+      if (rb_reset_left == 0) begin
+        #(0.4ns);
+        rst_rb_n = 1'b1;
+      end
+    end
+  end
 
   always @(posedge clk_fab) begin
     if (fab_reset_left > 0) begin
@@ -789,7 +800,7 @@ module zrb_tb;
     $finish;
   endtask
 
-  // workload: measured on hits without bank conflicts
+  // workload on hits without bank conflicts
 
   task automatic test_workload();
     longint quads_start;
@@ -831,7 +842,7 @@ module zrb_tb;
     finish_run();
   endtask
 
-  // latency: single readbacks on hits, from running and from gated slices
+  // latency of single readbacks on hits, from running and from gated slices
 
   task automatic single_readback(int port, int slice, output int latency);
     int key;
@@ -896,7 +907,7 @@ module zrb_tb;
     finish_run();
   endtask
 
-  // hazards: readbacks close behind writes, overdraw, throttled outputs
+  // readbacks close behind writes, overdraw and throttled outputs
 
   task automatic test_hazards();
     int uid;
@@ -914,7 +925,11 @@ module zrb_tb;
     rsp_ready_pct[1] = 75;
 
     step("a readback d cycles after a write to its quad");
+    // slice clocks forced on for the first rounds, so that a quad is taken at its first edge
+    reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT | 32'h1);
+    wait_fab(30);
     for (int round = 0; round < 5; round++) begin
+      if (round == 4) reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
       for (int d = 0; d <= 8; d++) begin
         for (int s = 0; s < SLICES; s++) begin
           if (round < 4 && s / 2 != round) continue;
@@ -967,7 +982,7 @@ module zrb_tb;
     finish_run();
   endtask
 
-  // misses: dirty victims, a held evict port, a re-miss while evicting, fills for a gated slice
+  // dirty victims, a held evict port, a re-miss while evicting and fills for a gated slice
 
   task automatic test_misses();
     int first_tile;
@@ -1179,7 +1194,16 @@ module zrb_tb;
       wait_until_count(sb.readbacks_total, mark + 1, "readback");
       wait_cycles(i);
       #(0.5ns);
-      rb_reset();
+      if (i == 4) begin
+        // the registers answer while clk_rb is in reset
+        rst_rb_n = 1'b0;
+        rb_reset_left = 32;
+        reg_expect(REG_SURFACE_BASE, programmed_base);
+        reg_expect(REG_CONTROL, CONTROL_ENABLE);
+        while (!rst_rb_n) @(posedge clk_rb);
+      end else begin
+        rb_reset();
+      end
       after_rb_reset();
     end
 
@@ -1306,7 +1330,7 @@ module zrb_tb;
     end
   endtask
 
-  // registers: values, access rules, surface change, invalidate, misroute, clock gating
+  // register values and access rules, surface change, invalidate, misroute and clock gating
 
   task automatic test_registers();
     logic [31:0] value;
@@ -1511,6 +1535,7 @@ module zrb_tb;
     wait_fab(20);
     push_readback(0, tile_qx(tile_set[0][0], 0), tile_qy(tile_set[0][0], 0));
     wait_quiet();
+    wait_fab(15);
     reg_expect(REG_STATUS, 32'h0100, 32'h0100);
     wait_cycles(300);
     reg_expect(REG_STATUS, 32'h0000, 32'h0100);
@@ -1542,7 +1567,7 @@ module zrb_tb;
     finish_run();
   endtask
 
-  // idle: slice clocks stop with no quads in flight, and wake for a flush and for a reset
+  // slice clocks stop with no quads in flight, and wake for a flush and for a reset
 
   task automatic test_idle();
     real idle_start;
