@@ -220,6 +220,8 @@ The memory side answers each fill request with ten beats carrying the same id, i
 Beats of different ids may interleave.
 Beats whose id names a slot with no outstanding request, or the other generation, are accepted and discarded.
 Evicted lines leave on ``mem_evict_*`` as ten consecutive beats with the line number on each beat and ``mem_evict_last`` on the tenth.
+No beat of another line comes between them, though ``mem_evict_valid`` may be low between beats.
+A line on ``mem_evict`` holds every quad whose pass mask has returned before its first beat.
 
 Ordering
 --------
@@ -252,6 +254,13 @@ When requests meet on one resource:
      - the evict's last beat is accepted before the fill is requested
    * - an AHB write during traffic
      - takes effect in ``clk_rb`` a few cycles later; ``SURFACE_BASE`` and ``SURFACE_PITCH`` only once no line is valid
+
+Latency and throughput
+----------------------
+
+Hit latency is counted in ``clk_rb`` edges from the edge at which a request transfers on ``shP_req`` to the edge at which its response transfers on ``shP_rsp`` with ``shP_rsp_ready`` high.
+An uncontended hit takes 7 edges from a slice whose clock runs and 8 from a gated slice, against the limit of 10.
+On hits without bank conflicts the block sustains one test quad a cycle on every rasterizer port and one readback a cycle on each shader port, also when both shader ports read one slice in different banks.
 
 Registers
 ---------
@@ -356,6 +365,14 @@ Writes to read-only fields are ignored.
      - the selected slice event counter, wrapping
 
 Event numbers: 0 quads accepted, 1 quad misses, 2 readbacks accepted, 3 readback misses, 4 readbacks queued, 5 fills, 6 evicts, 7 bank conflicts.
+Quads accepted include misrouted quads.
+A miss is counted once for each line allocation, by the test pipe or the readback lane that made it; a quad or readback that finds its line already filling is not a miss.
+Fills count fill requests granted to the memory side, and evicts count lines whose last beat has been sent.
+Beats discarded by the generation or idle-slot rule are not counted.
+Bits not listed read as zero and ignore writes.
+``ahb_haddr[31:8]`` is ignored, and an offset that is not a multiple of four is an offset not listed.
+``SURFACE_PENDING`` is 1 while a value received from ``clk_fab`` differs from the value in effect, so writing back the value in effect clears it.
+``CLOCK_RUNNING`` follows the root gates, which are open during ``rst_rb_n`` and for 8 cycles after it.
 ``STATUS`` and ``EVENT_COUNT`` are sampled in ``clk_rb`` and cross to ``clk_fab``, so they show a change in ``clk_rb`` within 12 ``clk_fab`` cycles.
 A command or register write reaches ``clk_rb`` within 12 ``clk_fab`` cycles.
 
@@ -371,6 +388,7 @@ Registers keep their values.
 ``rst_fab_n`` asserted returns the registers to their reset values.
 ``ahb_hreadyout`` stays high while it is asserted and no transfer is selected.
 A transfer selected while the register logic is still in reset, including the first cycle after the pin is released, is held with ``ahb_hreadyout`` low in its data phase and completed once the logic is released.
+The outcome of a transfer whose data phase is under way when ``rst_fab_n`` is asserted is undefined.
 The reset values are then sent to ``clk_rb``, where the surface values take effect under the usual rule.
 
 Minimum assertion: 32 ``clk_rb`` cycles for ``rst_rb_n`` and 8 ``clk_fab`` cycles for ``rst_fab_n``, with both clocks running.
