@@ -70,7 +70,7 @@ Overflow is the global router's congestion estimate taken on the placed database
      -
    * - B2
      - bench
-     - commit 2b
+     - commit 4c01d25
      - RTL simulation
      - 10 of 10 runs pass
      -
