@@ -123,10 +123,10 @@ ci:
 	@! grep -q '^FAIL' $(CI_DIR)/function.txt $(CI_DIR)/flow.txt
 
 ci-function-slice:
-	signoff run signoff/zrb_slice.toml --only lock,design,bench -j 4 --out $(CI_DIR)/function_slice
+	signoff run signoff/zrb_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function_slice
 
 ci-function-top:
-	signoff run signoff/zrb_top.toml --only lock,design,bench -j 4 --out $(CI_DIR)/function_top
+	signoff run signoff/zrb_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function_top
 
 ci-slice-place: slice-place
 

@@ -64,6 +64,19 @@ proc report_stage {reports stage} {
   puts $summary "hold_wns_ps [format %.1f [worst_slack -min]]"
   puts $summary "hold_tns_ps [format %.1f [total_negative_slack -min]]"
   puts $summary "hold_violations [sta::endpoint_violation_count min]"
+  set vt_count [dict create RVT 0 LVT 0 SLVT 0 other 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master] || [[$inst getMaster] isBlock]} continue
+    switch -glob $master {
+      *_ASAP7_75t_R { dict incr vt_count RVT }
+      *_ASAP7_75t_L { dict incr vt_count LVT }
+      *_ASAP7_75t_SL { dict incr vt_count SLVT }
+      default { dict incr vt_count other }
+    }
+  }
+  puts $summary "cells [tcl::mathop::+ {*}[dict values $vt_count]]"
+  dict for {vt count} $vt_count { puts $summary "cells_$vt $count" }
   close $summary
   report_tns > $prefix.tns.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt

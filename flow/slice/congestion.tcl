@@ -4,6 +4,5 @@ read_platform_liberty $::env(MACROS)
 set_platform_rc M6
 
 # trial global route of the placed design, for congestion only
-source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 set_global_routing_layer_adjustment M2-M6 0.25
-global_route -allow_congestion -congestion_report_file $::env(REPORTS)/4_place.congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $::env(REPORTS)/4_place.congestion.rpt -verbose

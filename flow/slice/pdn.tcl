@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6, partition pins on M6
-# the M5 pitch stays under the 4.7 um of rows in a bank channel, so that every channel holds a strap pair
+# the M5 pitch stays under the narrowest run of rows between macros, so that each run holds a strap pair
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

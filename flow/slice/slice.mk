@@ -11,11 +11,11 @@ SLICE_PERIOD_PS := 1142.8
 SLICE_CHAINS := $(shell sed -n 's/.*SLICE_CHAINS = \([0-9]*\);.*/\1/p' rtl/common/zrb_pkg.sv)
 SLICE_CORE_SIZE ?=
 SLICE_PLACE_DENSITY ?= 0.62
-SLICE_REPAIR_PASSES ?= 10
+SLICE_REPAIR_PASSES ?= 100
 SS_LIB := $(BUILD_DIR)/platform/asap7_ss.lib
 COMMON_TCL := flow/common/platform.tcl
 
-.PHONY: slice slice-synth slice-scan slice-floorplan slice-pdn slice-global slice-place slice-picture slice-clean
+.PHONY: slice slice-synth slice-scan slice-floorplan slice-pdn slice-global slice-place slice-picture slice-congestion slice-clean
 slice: slice-place slice-picture
 slice-synth: $(SLICE_DIR)/1_synth.v
 slice-scan: $(SLICE_DIR)/2_1_scan.odb
@@ -24,6 +24,7 @@ slice-pdn: $(SLICE_DIR)/3_pdn.odb
 slice-global: $(SLICE_DIR)/4_2_scan.odb
 slice-place: $(SLICE_DIR)/4_place.odb
 slice-picture: $(SLICE_REPORTS)/4_place.png
+slice-congestion: $(SLICE_REPORTS)/4_place.congestion.rpt
 
 # 1 synthesis
 $(SLICE_DIR)/1.stamp: FORCE
@@ -89,6 +90,10 @@ $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4.stamp
 
 $(SLICE_REPORTS)/4_place.png: $(SLICE_DIR)/4_place.odb flow/common/picture.tcl
 	PICTURE_DB=$< PICTURE_OUT=$(basename $@) $(OPENROAD_PICTURE) flow/common/picture.tcl > $(SLICE_LOGS)/4_picture.log
+
+$(SLICE_REPORTS)/4_place.congestion.rpt: $(SLICE_DIR)/4_place.odb flow/slice/congestion.tcl
+	MACROS="$(SLICE_MACROS)" STAGE_IN=$< REPORTS=$(SLICE_REPORTS) $(OPENROAD) flow/slice/congestion.tcl > $(SLICE_LOGS)/4_congestion.log
+	grep -A10 "Final congestion report" $(SLICE_LOGS)/4_congestion.log
 
 slice-clean:
 	rm -rf $(SLICE_DIR)
