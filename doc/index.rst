@@ -10,4 +10,5 @@ Clifden-ZRB is the framebuffer-fetch depth-stencil readback unit of a GPU render
    interface
    partition
    integration
+   ordering_model
    design_review

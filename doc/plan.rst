@@ -295,6 +295,32 @@ A fill into a slot is requested only after the top reports with ``evict_done`` t
 Every slot keeps its victim's line address until ``evict_done``, and each new miss compares against all of them.
 A fill of line L is held while L is being evicted from any slot of its slice, because it would otherwise read the old line from memory.
 
+Rules settled by the ordering models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ordering models (*Ordering model*) settled these points, which the RTL follows.
+
+* A new quad moves from T0 to T1 only while the wait list has a free entry. Stalling at T1 with a full list, as first planned, blocks the replays that would empty it.
+* A readback refused in cycle 4 always finds a queue entry, because a new readback enters cycle 2 only while queued readbacks plus those in cycles 3 and 4 are fewer than the queue size. Queued retries take cycle 2 ahead of new readbacks.
+* A refused readback gives back its response buffer entry.
+* A counter update stays covered by the address compare until it is written, and a line's counter clear is written before the line becomes valid.
+* The readback compare covers the skid, T0 and T1, and the T1 bank wait is against the quad in T4 by stage.
+* The generation bit alone does not survive two resets within the memory latency, so the integration rule on ``mem_fill_req_ready`` is required.
+* Parked quads and a replay in progress make a line busy for victim choice.
+
+Changes made in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL departs from the plan in these points.
+Each keeps the ordering invariant by the argument given with it, and the testbench passes with them, but they have not yet been through a review of their own.
+
+* The readback queue is split per lane, lane p taking (RBQ_DEPTH + 1 - p) / 2 entries.
+* The bypass selects whole rows when the read data is registered at the end of T3 (and of readback cycle 3), choosing among the quad in T4, the quad in T5 and the bank. A quad's result row equals the row it read when it writes nothing, so the younger source needs no merge, and the T5 register serves as the one-entry write history.
+* The address compare leaves out T2. A quad in T2 reads its bank in that cycle with priority, so a readback to the same bank is refused its bank read anyway.
+* T1 waits on the quad in T4 only when that quad can write.
+* A queued readback that has waited 16 cycles for anything but a missing or filling line drops ``rz_quad_ready``, which is broader than a wait for its bank.
+* Allocation priority is T1, then lane 0, then lane 1, with one free cycle after each allocation.
+
 Bank budget
 ~~~~~~~~~~~
 
@@ -647,8 +673,11 @@ Targets
 Sizes after synthesis
 ---------------------
 
-The figures below are the estimates that size the floorplan.
-Each is replaced by its measured value after synthesis and the first placement.
+The figures below are the estimates that sized the floorplan, with the values measured after synthesis and the first placements (runs S2 and T2).
+The slice is about 1.85 times its estimate.
+The storage the plan fixes comes to about 11,000 flops, and the three 64-way tag compares take about 8,000 cells, so no RBQ_DEPTH in its range comes near 26,000.
+RBQ_DEPTH is set to 8, the end of the range nearest the estimate, and the planned slice size is corrected to about 48,000 cells.
+Figures still marked "to be measured" wait for the clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -658,31 +687,31 @@ Each is replaced by its measured value after synthesis and the first placement.
      - measured
    * - slice cells
      - 26,000
-     - to be measured
+     - 48,116 after synthesis (RBQ_DEPTH 16); planned size corrected to about 48,000
    * - slice standard-cell area
      - 3,600 um2
-     - to be measured
+     - 7,899 um2 with scan flops
    * - slice hold buffers on fakeram inputs
      - about 2,000
      - to be measured
    * - top cells
      - 15,000
-     - to be measured
+     - 14,781 after synthesis
    * - partition area
      - 14,500 um2
-     - to be measured
+     - 23,276 um2 (die), 22,771 um2 core
    * - partition outline
      - 135 x 107 um
-     - to be measured
+     - 163.9 x 142.0 um
    * - spine signals
      - 1,250
      - to be measured
    * - spine height
      - 65 to 75 um
-     - to be measured
+     - 70.2 um
    * - die outline
      - 590 x 295 um
-     - to be measured
+     - 734.4 x 367.2 um, from a slice of 166.2 x 144.5 um placed before the last resize
    * - top clock trunk and H-tree with root gate
      - 230 ps
      - to be measured
