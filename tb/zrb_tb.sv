@@ -911,6 +911,7 @@ module zrb_tb;
 
   task automatic test_hazards();
     int uid;
+    int stream_wait;
     int key;
     int quad;
     int run_length;
@@ -960,6 +961,28 @@ module zrb_tb;
       end
       wait_quiet(800);
     end
+
+    step("a long quad stream in one bank, with readbacks of that bank released into it");
+    // bank 0 holds quads 0, 2, 8 and 10 of a tile; the stream keeps the bank busy every cycle
+    key = tile_set[0][0];
+    for (int n = 0; n < 240; n++) begin
+      quad = n % 4 == 0 ? 0 : n % 4 == 1 ? 2 : n % 4 == 2 ? 8 : 10;
+      void'(push_quad(0, make_quad(tile_qx(key, quad), tile_qy(key, quad), STYLE_WRITE), cycle + 2));
+    end
+    push_readback(0, tile_qx(key, 2), tile_qy(key, 2), 4'hf, -1, -1, 0, cycle + 40);
+    push_readback(1, tile_qx(key, 8), tile_qy(key, 8), 4'hf, -1, -1, 0, cycle + 44);
+    wait_cycles(48);
+    stream_wait = 0;
+    while (sh_queue[0].size() != 0 || sh_queue[1].size() != 0 || sb.pending_readbacks() != 0) begin
+      @(posedge clk_rb);
+      stream_wait++;
+      if (stream_wait > 2000) break;
+    end
+    if (rz_queue[0].size() < 40)
+      bench_error($sformatf("readbacks in a busy bank waited %0d cycles, until the quad stream had nearly ended (%0d quads left)", stream_wait, rz_queue[0].size()));
+    else
+      $display("readbacks in a busy bank served after %0d cycles, %0d quads of the stream still to come", stream_wait, rz_queue[0].size());
+    wait_quiet(2000);
 
     step("random traffic on a few hot quads");
     hot_pct = 60;
