@@ -159,6 +159,8 @@ module zrb_counter_unit (
   logic        from_write;
   logic        from_history;
   logic [63:0] base_row;
+  logic [15:0] quad_counters;
+  logic [15:0] quad_next;
   logic [63:0] new_row;
 
   assign from_write = write_valid & (write_row == modify_row) & (write_both | write_macro == modify_macro);
@@ -172,14 +174,24 @@ module zrb_counter_unit (
     end else begin
       base_row = read_data[modify_macro];
     end
-    new_row = base_row;
+    quad_counters = base_row[16 * modify_quad +: 16];
+    quad_next = quad_counters;
     for (int i = 0; i < 4; i++) begin
       if (modify_mask[i]) begin
         if (modify_decrement) begin
-          new_row[16 * modify_quad + 4 * i +: 4] = base_row[16 * modify_quad + 4 * i +: 4] - 4'd1;
+          quad_next[4 * i +: 4] = quad_counters[4 * i +: 4] - 4'd1;
         end else begin
-          new_row[16 * modify_quad + 4 * i +: 4] = base_row[16 * modify_quad + 4 * i +: 4] + 4'd1;
+          quad_next[4 * i +: 4] = quad_counters[4 * i +: 4] + 4'd1;
         end
+      end
+    end
+
+    // constant write offsets, because a variable one becomes a shift by a negative amount in the
+    // netlist, which Verilator simulates as no shift
+    new_row = base_row;
+    for (int q = 0; q < 4; q++) begin
+      if (modify_quad == 2'(q)) begin
+        new_row[16 * q +: 16] = quad_next;
       end
     end
     if (modify_clear) begin
