@@ -38,6 +38,16 @@ Overflow is the global router's congestion estimate taken on the placed database
      - 519 (H 7, V 8 on the worst edge)
      - not routed
      - die 163.9 x 142.0 um, 58,951 placed cells
+   * - S3
+     - ``zrb_slice``
+     - commit a630950, RBQ_DEPTH 8, clean checkout through CI
+     - placement
+     - -39.8
+     - -3.9
+     - +19.8
+     - not measured
+     - not routed
+     - die 162.1 x 140.1 um, 45,826 cells synthesized, 56,006 placed
    * - T1
      - ``zrb_top``
      - work tree of 22:30, placeholder slice views

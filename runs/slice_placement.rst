@@ -64,3 +64,32 @@ With 7,899 um2 of standard cells (scan flops included) and 7,584 um2 of macros a
 
 Not run: clock tree, routing, extraction, sign-off timing.
 The S2 database was placed from the work tree of 22:55 with RBQ_DEPTH at 16; the committed RTL has RBQ_DEPTH at 8 and is placed by CI on every landing.
+
+S3: clean checkout of commit a630950
+------------------------------------
+
+The CI entry point was run on a fresh clone of commit a630950 (RBQ_DEPTH 8), so this run rebuilds every stage from committed files.
+
+.. code-block:: text
+
+   cells            45826   (synthesis)
+   flops            10750
+   gated_flops_pct  91.0
+   setup_wns_ps -39.8
+   setup_tns_ps -3881.2
+   setup_violations 166
+   hold_wns_ps 19.8
+   cells 56006   cells_RVT 53309   cells_LVT 2697   cells_SLVT 0
+   chains 24, longest 448, shortest 447
+
+Worst paths now start at the spine input ``rb0_rsp_grant`` and end in lane 0's input FIFO:
+
+.. code-block:: text
+
+   -39.8 rb0_rsp_grant -> g_lane[0].u_lane.fifo[15]_reg
+   -39.2 rb0_rsp_grant -> g_lane[0].u_lane.fifo[12]_reg
+
+The grant is a registered top output that arrives with the slice's spine input budget, and it still steers the FIFO's load in the same cycle.
+Registering it at the slice boundary is the next RTL change.
+The outline follows the smaller cell area: die 162.1 x 140.1 um, core 161.0 x 138.0 um, bank channels 15.1 um, shared band 53.0 um.
+Stage times on 8 threads: placement flow 1,266 s, early sign-off 136 s.

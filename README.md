@@ -14,23 +14,23 @@ The slice after placement (run S2): depth, stencil and counter macros along the 
 The design is not signed off.
 Both levels are synthesized at full size and placed on their designed floorplans; no level has a clock tree, routing or GDS yet.
 The testbench passes all ten runs on the RTL, and the ordering protocol is model-checked.
-Figures below come from the runs in `runs/` on the commits named there.
+Figures below come from the runs in `runs/` on the commits named there; S3 is a clean checkout of commit a630950 run through `.ci/run`.
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
 |---|---|---|---|---|
 | test quads a cycle on hits, no bank conflicts | 8 | 8.000 | B2, commit 4c01d25 | met in RTL simulation |
 | readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | B2 | met in RTL simulation |
 | readback hit latency | at most 10 cycles | 8 (7 from a running slice) | B2 | met in RTL simulation |
-| setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -61.6 ps placed, ideal clock; top -83 ps inside the top | S2, T2 | open: no clock tree or routing |
-| hold at SS and FF | slack at least 0 | +21.0 ps at SS, placed, ideal clock; FF not run | S2 | open |
-| partition starting utilization | 52% | 52.0% | S2 | met |
+| setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -39.8 ps placed, ideal clock; top -83 ps inside the top, -421 ps into slice pins | S3, T2 | open: no clock tree or routing |
+| hold at SS and FF | slack at least 0 | slice +19.8 ps at SS, placed, ideal clock; FF not run | S3 | open |
+| partition starting utilization | 52% | 52.0% | S3 | met |
 | channels between partitions | at most 12 um | 9.0 um | T2 | met |
-| flops behind clock gates | at least 90% | 90.1% of slice flops after synthesis; top not counted | S2 | open at the top |
+| flops behind clock gates | at least 90% | 91.0% of slice flops after synthesis; top not counted | S3 | open at the top |
 | clock skew and insertion delay | 100 ps, 595 ps | not measured | | open: no clock tree |
 | idle power | at most 15% of full load | not measured | | open |
 | static IR drop | at most 3% per rail | not measured | | open |
-| no SLVT instance | 0 | 0 in the placed slice; the flow reads no SLVT view | S2 | open until routed databases and GDS exist |
-| cells | 26,000 a slice, 15,000 top (estimates) | 48,116 a slice, 14,781 top, after synthesis | S2, T2 | the slice estimate is corrected in the plan |
+| no SLVT instance | 0 | 0 in the placed slice; the flow reads no SLVT view | S3 | open until routed databases and GDS exist |
+| cells | 26,000 a slice, 15,000 top (estimates) | 45,826 a slice (RBQ_DEPTH 8), 14,781 top, after synthesis | S3, T2 | the slice estimate is corrected in the plan |
 
 Open items are also listed in `signoff/pending`.
 
