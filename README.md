@@ -14,6 +14,8 @@ The slice after placement (run S2): depth, stencil and counter macros along the 
 The design is not signed off.
 Both levels are synthesized at full size and placed on their designed floorplans; no level has a clock tree, routing or GDS yet.
 The testbench passes all ten runs on the RTL, and the ordering protocol is model-checked.
+Mutant testing runs in CI; the first draw leaves survivors, which are listed as open and need better tests.
+The top's placed timing rests on slice views from an earlier slice database, and the latest view has a wrong clock-to-`scan_out` arc, so the top's figures below are from run T2.
 Figures below come from the runs in `runs/` on the commits named there; S3 is a clean checkout of commit a630950 run through `.ci/run`.
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
