@@ -68,6 +68,16 @@ Overflow is the global router's congestion estimate taken on the placed database
      - not measured
      - not routed
      - die 734.4 x 367.2 um
+   * - T3
+     - ``zrb_top``
+     - commit a630950, views of slice S3, clean checkout through CI
+     - placement
+     - -3,242 (view fault, not a timing result)
+     - -13,754
+     - -2,884 (same fault)
+     - not measured
+     - not routed
+     - die 717.1 x 358.6 um, 30,554 placed cells
    * - B1
      - bench
      - commit de9c1a6 less two slice fixes

@@ -29,4 +29,18 @@ That view is wrong; its cause (the timing model of the stitched chain under the 
 
 .. image:: img/zrb_top_place.png
 
+T3: clean checkout of commit a630950
+------------------------------------
+
+The CI entry point placed the top on views of slice S3 (162.1 x 140.1 um), giving a die of 717.1 x 358.6 um (257,131 um2, 2:1) with the same spine and channels.
+Every CI step passed (9 of 9, 41 minutes on 15 cores).
+The placed figures repeat the view fault above and are not a timing result:
+
+.. code-block:: text
+
+   setup_wns_ps -3242.1
+   hold_wns_ps -2884.0
+   cells 30554   cells_RVT 29782   cells_LVT 772   cells_SLVT 0
+   -3242.1 _23494_ -> u_slice7
+
 Not run: clock tree, routing, power-grid analysis, sign-off timing.

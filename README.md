@@ -16,7 +16,8 @@ Both levels are synthesized at full size and placed on their designed floorplans
 The testbench passes all ten runs on the RTL, and the ordering protocol is model-checked.
 Mutant testing runs in CI; the first draw leaves survivors, which are listed as open and need better tests.
 The top's placed timing rests on slice views from an earlier slice database, and the latest view has a wrong clock-to-`scan_out` arc, so the top's figures below are from run T2.
-Figures below come from the runs in `runs/` on the commits named there; S3 is a clean checkout of commit a630950 run through `.ci/run`.
+Figures below come from the runs in `runs/` on the commits named there; S3 and T3 are a clean checkout of commit a630950 run through `.ci/run`, which passed all nine steps in 41 minutes.
+The die is 717.1 x 358.6 um with slices of 162.1 x 140.1 um (T3).
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
 |---|---|---|---|---|
