@@ -6,14 +6,54 @@ set_platform_rc M7
 read_sdc $::env(SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* ASYNC* DHL* DLL*}
 
-# port buffers and constants near their loads, then slew, capacitance, fanout and setup
+# port buffers and constants near their loads, then slew, capacitance, fanout and setup;
+# scan_en and test_mode are freed so that their nets are buffered too
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Each rasterizer port's control path (port buffer, mask gate, wake register) is moved into
+# the edge band between its pin and the partition, because the slice's own edge budget leaves
+# the top only tens of picoseconds there.
+set block [ord::get_db_block]
+set die_top [[$block getDieArea] yMax]
+proc band_move {inst x y} {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} return
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+}
+for {set index 0} {$index < 8} {incr index} {
+  set box [[$block findInst u_slice$index] getBBox]
+  set y [expr {$index < 4 ? ([$box yMax] + $die_top) / 2 : [$box yMin] / 2}]
+  foreach name {quad_valid pass_ready quad_ready pass_valid} {
+    set bterm [$block findBTerm rz${index}_$name]
+    set pin_box [$bterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set port_net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach buffer_pin [$port_net getITerms] {
+        set buffer [$buffer_pin getInst]
+        band_move $buffer $x $y
+        foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+          band_move [$load getInst] $x $y
+        }
+      }
+    } else {
+      set buffer [[$port_net getFirstOutput] getInst]
+      band_move $buffer $x $y
+      band_move [[[[$buffer findITerm A] getNet] getFirstOutput] getInst] $x $y
+    }
+  }
+}
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 repair_design
 repair_timing -setup -skip_last_gasp
+detailed_placement
 
+# again on legal positions
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

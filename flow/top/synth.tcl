@@ -10,10 +10,12 @@ read_liberty -lib $::env(SLICE_LIB)
 read_slang --top zrb_top --ignore-assertions {*}$::env(SYNTH_FILES)
 hierarchy -check -top zrb_top
 
-# the reset synchronizers (the only asynchronous flops) and the slice reset registers
-# are equal in logic but placed apart, so they must not merge
-setattr -set keep 1 {t:$aldff}
+# The reset synchronizers (the only asynchronous flops), the slice reset registers and the
+# evict owner with its select copies are equal in logic but placed apart. Only registers that
+# all carry keep stay apart: opt_merge folds an unmarked twin into a marked one.
+setattr -set keep 1 {t:$aldff} {t:$adff}
 setattr -set keep 1 w:slice_rst_n %ci1 {t:$dff} %i
+setattr -set keep 1 w:u_evict.select_q w:u_evict.slice_evict_own %u %ci1 {t:$dff} %i
 
 # generic synthesis, flat
 synth -top zrb_top -flatten -run :fine

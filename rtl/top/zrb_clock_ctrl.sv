@@ -26,6 +26,7 @@ module zrb_clock_ctrl
   logic [SLICES-1:0]       rz_valid_q;
   logic [SLICES-1:0][7:0]  idle_q;
   logic [SLICES-1:0][7:0]  idle_step;
+  logic [7:0]              idle_limit;
   logic [SLICES-1:0]       busy;
   logic [SLICES-1:0]       open_next;
 
@@ -50,11 +51,15 @@ module zrb_clock_ctrl
 
   assign busy = work | (rz_valid_q & {SLICES{quad_enable}});
 
+  // The gate stays open while the next idle count is below idle_cycles. That is compared
+  // as idle_q < idle_cycles - 1, once for all slices, to keep the increment out of the path.
+  assign idle_limit = (idle_cycles == '0) ? '0 : idle_cycles - 1'b1;
+
   // idle count and gate enable
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       idle_step[s] = (idle_q[s] == 8'hff) ? idle_q[s] : idle_q[s] + 1'b1;
-      open_next[s] = force_on || hold_q != '0 || busy[s] || idle_step[s] < idle_cycles;
+      open_next[s] = force_on || hold_q != '0 || busy[s] || idle_q[s] < idle_limit;
     end
   end
 

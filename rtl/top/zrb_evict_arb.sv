@@ -29,15 +29,22 @@ module zrb_evict_arb
   localparam int DEPTH = EVICT_CREDITS + 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
+  // The owner select is held in one copy for each quarter of the beat, because a single
+  // register per slice drove 289 mux inputs spread along the spine.
+  localparam int BEAT_BITS = 1 + LINE_W + BEAT_W;
+  localparam int COPIES = 4;
+  localparam int COPY_BITS = (BEAT_BITS + COPIES - 1) / COPIES;
+
   logic                    allow;
   logic [SLICES-1:0]       pick;
   logic [SLICES-1:0]       own_next;
   logic [SLICES-1:0]       credit_next;
   logic [SLICES-1:0]       done_next;
   logic                    push;
-  logic [LINE_W-1:0]       push_line;
-  logic [BEAT_W-1:0]       push_data;
-  logic                    push_last;
+  logic [SLICES-1:0][COPIES-1:0]    select_q;
+  logic [SLICES-1:0][BEAT_BITS-1:0] slice_beat;
+  logic [BEAT_BITS-1:0]             push_beat;
+  logic                             push_last;
   logic                    head_valid;
   logic                    pop;
   logic [COUNT_W-1:0]      count_q;
@@ -64,24 +71,25 @@ module zrb_evict_arb
   assign push = (slice_evict_valid & slice_evict_own) != '0;
 
   always_comb begin
-    push_line = '0;
-    push_data = '0;
-    push_last = 1'b0;
+    push_beat = '0;
     for (int s = 0; s < SLICES; s++) begin
-      push_line = push_line | (slice_evict_line[s] & {LINE_W{slice_evict_own[s]}});
-      push_data = push_data | (slice_evict_data[s] & {BEAT_W{slice_evict_own[s]}});
-      push_last = push_last | (slice_evict_last[s] & slice_evict_own[s]);
+      slice_beat[s] = {slice_evict_last[s], slice_evict_line[s], slice_evict_data[s]};
+      for (int b = 0; b < BEAT_BITS; b++) begin
+        push_beat[b] = push_beat[b] | (slice_beat[s][b] & select_q[s][b / COPY_BITS]);
+      end
     end
   end
 
+  assign push_last = push_beat[BEAT_BITS-1];
+
   zrb_xbar_fifo #(
-    .WIDTH (1 + LINE_W + BEAT_W),
+    .WIDTH (BEAT_BITS),
     .DEPTH (DEPTH)
   ) u_output (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (push),
-    .push_data  ({push_last, push_line, push_data}),
+    .push_data  (push_beat),
     .pop        (pop),
     .head_valid (head_valid),
     .head_data  ({mem_evict_last, mem_evict_line, mem_evict_data}),
@@ -138,6 +146,19 @@ module zrb_evict_arb
       slice_evict_own <= own_next;
       slice_evict_credit <= credit_next;
       slice_evict_done <= done_next;
+    end
+  end
+
+  // each copy a register of its own, so that synthesis keeps them apart
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          select_q[s][c] <= 1'b0;
+        end else begin
+          select_q[s][c] <= own_next[s];
+        end
+      end
     end
   end
 

@@ -130,9 +130,13 @@ module zrb_top
 
   // resets
   logic rb_rst_n;
-  logic port_rst_n;
   logic fab_rst_n;
   logic [SLICES-1:0] slice_rst_n;
+
+  // port masks
+  logic [1:0]        shader_mask_n;
+  logic              memory_mask_n;
+  logic [SLICES-1:0] raster_mask_n;
 
   // settings
   logic                      accept_enable;
@@ -218,14 +222,30 @@ module zrb_top
     .rst_sync_n (rb_rst_n)
   );
 
-  // ready and valid outputs are masked by their own synchronizer, which clears at
-  // the assertion edge, so no port transfers from then on. It is kept apart from
-  // the logic reset tree to keep the port paths short.
-  zrb_reset_sync u_port_reset (
+  // Ready and valid outputs are masked by synchronizers that clear at the assertion
+  // edge, so no port transfers from then on. Each port group has its own beside its
+  // pins, apart from the logic reset tree, to keep the port paths short.
+  for (genvar p = 0; p < 2; p++) begin : g_shader_mask
+    zrb_reset_sync u_sync (
+      .clk        (clk_rb),
+      .rst_n      (rst_rb_n),
+      .rst_sync_n (shader_mask_n[p])
+    );
+  end
+
+  zrb_reset_sync u_memory_mask (
     .clk        (clk_rb),
     .rst_n      (rst_rb_n),
-    .rst_sync_n (port_rst_n)
+    .rst_sync_n (memory_mask_n)
   );
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_raster_mask
+    zrb_reset_sync u_sync (
+      .clk        (clk_rb),
+      .rst_n      (rst_rb_n),
+      .rst_sync_n (raster_mask_n[s])
+    );
+  end
 
   zrb_reset_sync u_fab_reset (
     .clk        (clk_fab),
@@ -233,9 +253,11 @@ module zrb_top
     .rst_sync_n (fab_rst_n)
   );
 
-  // one reset register per slice
-  always_ff @(posedge clk_rb) begin
-    slice_rst_n <= {SLICES{rb_rst_n}};
+  // one reset register per slice, each placed beside its slice
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    always_ff @(posedge clk_rb) begin
+      slice_rst_n[s] <= rb_rst_n;
+    end
   end
 
   // registers and the crossings between clocks
@@ -294,7 +316,7 @@ module zrb_top
   zrb_req_port u_req0 (
     .clk             (clk_rb),
     .rst_n           (rb_rst_n),
-    .rst_mask_n      (port_rst_n),
+    .rst_mask_n      (shader_mask_n[0]),
     .accept_enable   (accept_enable),
     .sh_req_valid    (sh0_req_valid),
     .sh_req_ready    (sh0_req_ready),
@@ -309,7 +331,7 @@ module zrb_top
   zrb_req_port u_req1 (
     .clk             (clk_rb),
     .rst_n           (rb_rst_n),
-    .rst_mask_n      (port_rst_n),
+    .rst_mask_n      (shader_mask_n[1]),
     .accept_enable   (accept_enable),
     .sh_req_valid    (sh1_req_valid),
     .sh_req_ready    (sh1_req_ready),
@@ -325,7 +347,7 @@ module zrb_top
   zrb_rsp_port u_rsp0 (
     .clk             (clk_rb),
     .rst_n           (rb_rst_n),
-    .rst_mask_n      (port_rst_n),
+    .rst_mask_n      (shader_mask_n[0]),
     .slice_rsp_valid (rb0_rsp_valid),
     .slice_rsp_more  (rb0_rsp_more),
     .slice_rsp_data  (rb0_rsp_data),
@@ -339,7 +361,7 @@ module zrb_top
   zrb_rsp_port u_rsp1 (
     .clk             (clk_rb),
     .rst_n           (rb_rst_n),
-    .rst_mask_n      (port_rst_n),
+    .rst_mask_n      (shader_mask_n[1]),
     .slice_rsp_valid (rb1_rsp_valid),
     .slice_rsp_more  (rb1_rsp_more),
     .slice_rsp_data  (rb1_rsp_data),
@@ -354,7 +376,7 @@ module zrb_top
   zrb_fill_arb u_fill_arb (
     .clk                (clk_rb),
     .rst_n              (rb_rst_n),
-    .rst_mask_n         (port_rst_n),
+    .rst_mask_n         (memory_mask_n),
     .slice_req_valid    (fill_req_valid),
     .slice_req_line     (fill_req_line),
     .slice_req_id       (fill_req_id),
@@ -369,7 +391,7 @@ module zrb_top
   zrb_fill_route u_fill_route (
     .clk              (clk_rb),
     .rst_n            (rb_rst_n),
-    .rst_mask_n       (port_rst_n),
+    .rst_mask_n       (memory_mask_n),
     .mem_fill_valid   (mem_fill_valid),
     .mem_fill_ready   (mem_fill_ready),
     .mem_fill_data    (mem_fill_data),
@@ -388,7 +410,7 @@ module zrb_top
   zrb_evict_arb u_evict (
     .clk                (clk_rb),
     .rst_n              (rb_rst_n),
-    .rst_mask_n         (port_rst_n),
+    .rst_mask_n         (memory_mask_n),
     .slice_evict_req    (evict_req),
     .slice_evict_own    (evict_own),
     .slice_evict_valid  (evict_valid & slice_fresh),
@@ -409,7 +431,7 @@ module zrb_top
   // edges in which its port transfers
   assign rz_quad_valid = {rz7_quad_valid, rz6_quad_valid, rz5_quad_valid, rz4_quad_valid,
                           rz3_quad_valid, rz2_quad_valid, rz1_quad_valid, rz0_quad_valid};
-  assign pass_mask = slice_open & {SLICES{port_rst_n}};
+  assign pass_mask = slice_open & raster_mask_n;
   assign quad_mask = pass_mask & {SLICES{accept_enable}};
 
   assign rz0_quad_ready = slice_quad_ready[0] && quad_mask[0];

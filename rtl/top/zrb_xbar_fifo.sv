@@ -12,18 +12,17 @@ module zrb_xbar_fifo #(
   output logic             space
 );
 
-  localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
-  localparam logic [PTR_W-1:0] LAST = PTR_W'(DEPTH - 1);
 
+  // The head always sits in entry 0 and the others move up on a pop, so the head leaves
+  // straight from its register with no read mux, because it drives the spine or a port.
   logic [WIDTH-1:0]   entry [DEPTH];
-  logic [PTR_W-1:0]   write_ptr;
-  logic [PTR_W-1:0]   read_ptr;
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] count_next;
+  logic [COUNT_W-1:0] slot;
 
   assign head_valid = count != '0;
-  assign head_data = entry[read_ptr];
+  assign head_data = entry[0];
 
   always_comb begin
     count_next = count;
@@ -34,29 +33,28 @@ module zrb_xbar_fifo #(
     end
   end
 
-  // pointers and occupancy
+  // occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
       count <= '0;
       space <= 1'b0;
     end else begin
       count <= count_next;
       space <= count_next < COUNT_W'(DEPTH);
-      if (push) begin
-        write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
-      end
-      if (pop) begin
-        read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
-      end
     end
   end
 
-  // storage
+  // a new entry lands behind those that stay
+  assign slot = pop ? count - 1'b1 : count;
+
+  // The data select depends on the occupancy only, so that push (from a port) reaches
+  // only the enables. An entry that a pop frees may take push_data without a push, which
+  // is harmless because it is not valid.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= push_data;
+    for (int k = 0; k < DEPTH; k++) begin
+      if ((push && slot == COUNT_W'(k)) || (pop && k < DEPTH - 1)) begin
+        entry[k] <= (slot == COUNT_W'(k)) ? push_data : entry[(k < DEPTH - 1) ? k + 1 : k];
+      end
     end
   end
 

@@ -1,0 +1,36 @@
+source flow/top/setup.tcl
+source flow/top/measure.tcl
+set reports $::env(TOP_BUILD)/reports
+
+read_db $::env(STAGE_IN)
+read_top_corners
+set_platform_rc M7
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+file delete -force $reports/6_route.drc.rpt
+detailed_route -output_drc $reports/6_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+
+# fill and decap after routing: their only metal is the rails, which the grid already covers
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# the router writes its marker report only when a marker is left
+set markers 0
+if {[file exists $reports/6_route.drc.rpt]} {
+  set report [open $reports/6_route.drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+# saved ahead of extraction, which drops the router's patches
+save_stage $::env(STAGE_OUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_top_stage 6_route
+set summary [open $reports/6_route.summary.txt a]
+puts $summary "router_markers $markers"
+close $summary
