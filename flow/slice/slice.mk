@@ -12,10 +12,17 @@ SLICE_CHAINS := $(shell sed -n 's/.*SLICE_CHAINS = \([0-9]*\);.*/\1/p' rtl/commo
 SLICE_CORE_SIZE ?=
 SLICE_PLACE_DENSITY ?= 0.62
 SLICE_REPAIR_PASSES ?= 100
+SLICE_HOLD_MARGIN ?= 10
+SLICE_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.0
+SLICE_VIEWS := $(SLICE_DIR)/views
+SLICE_ECO_ROUNDS ?= 3
+SLICE_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SS_LIB := $(BUILD_DIR)/platform/asap7_ss.lib
+CORNER_LIBS := $(foreach corner,ss tt ff,$(BUILD_DIR)/platform/asap7_$(corner).lib)
 COMMON_TCL := flow/common/platform.tcl
 
-.PHONY: slice slice-synth slice-scan slice-floorplan slice-pdn slice-global slice-place slice-picture slice-congestion slice-clean
+.PHONY: slice slice-synth slice-scan slice-floorplan slice-pdn slice-global slice-place slice-picture slice-congestion slice-clean \
+  slice-cts slice-groute slice-route slice-eco slice-final slice-views
 slice: slice-place slice-picture
 slice-synth: $(SLICE_DIR)/1_synth.v
 slice-scan: $(SLICE_DIR)/2_1_scan.odb
@@ -24,7 +31,13 @@ slice-pdn: $(SLICE_DIR)/3_pdn.odb
 slice-global: $(SLICE_DIR)/4_2_scan.odb
 slice-place: $(SLICE_DIR)/4_place.odb
 slice-picture: $(SLICE_REPORTS)/4_place.png
-slice-congestion: $(SLICE_REPORTS)/4_place.congestion.rpt
+slice-congestion: $(SLICE_REPORTS)/4_place.congestion.rpt $(SLICE_REPORTS)/4_place_congestion.png
+slice-cts: $(SLICE_DIR)/5_cts.odb
+slice-groute: $(SLICE_DIR)/6_1_groute.odb $(SLICE_REPORTS)/6_1_groute_congestion.png
+slice-route: $(SLICE_DIR)/6_route.odb
+slice-eco: $(SLICE_DIR)/6_2_eco.odb
+slice-final: $(SLICE_DIR)/final.gds $(SLICE_REPORTS)/final.png $(SLICE_REPORTS)/final_timing.txt
+slice-views: $(SLICE_VIEWS)/zrb_slice.lef $(SLICE_VIEWS)/zrb_slice.gds
 
 # 1 synthesis
 $(SLICE_DIR)/1.stamp: FORCE
@@ -94,6 +107,104 @@ $(SLICE_REPORTS)/4_place.png: $(SLICE_DIR)/4_place.odb flow/common/picture.tcl
 $(SLICE_REPORTS)/4_place.congestion.rpt: $(SLICE_DIR)/4_place.odb flow/slice/congestion.tcl
 	MACROS="$(SLICE_MACROS)" STAGE_IN=$< REPORTS=$(SLICE_REPORTS) $(OPENROAD) flow/slice/congestion.tcl > $(SLICE_LOGS)/4_congestion.log
 	grep -A10 "Final congestion report" $(SLICE_LOGS)/4_congestion.log
+
+# 5 clock tree, then setup and hold repair at the slow and fast corners
+SLICE_CTS_TCL := flow/slice/cts.tcl flow/slice/clock_tree.tcl flow/slice/measure.tcl $(COMMON_TCL)
+
+$(SLICE_DIR)/5.stamp: $(SLICE_DIR)/4_place.odb FORCE
+	$(call stamp,$(SLICE_DIR)/4_place.odb $(SLICE_CTS_TCL) $(SLICE_SDC),$(SLICE_HOLD_MARGIN))
+
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5.stamp | $(CORNER_LIBS)
+	MACROS="$(SLICE_MACROS)" STAGE_IN=$(SLICE_DIR)/4_place.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) SDC=$(SLICE_SDC) \
+	  HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/slice/cts.tcl > $(SLICE_LOGS)/5_cts.log
+	cat $(SLICE_REPORTS)/5_cts.summary.txt
+
+# 6.1 global route, timing repair on its parasitics
+$(SLICE_DIR)/6_1.stamp: $(SLICE_DIR)/5_cts.odb FORCE
+	$(call stamp,$(SLICE_DIR)/5_cts.odb flow/slice/groute.tcl flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_LAYER_ADJUSTMENT) $(SLICE_HOLD_MARGIN))
+
+$(SLICE_DIR)/6_1_groute.odb: $(SLICE_DIR)/6_1.stamp
+	MACROS="$(SLICE_MACROS)" STAGE_IN=$(SLICE_DIR)/5_cts.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) SDC=$(SLICE_SDC) \
+	  LAYER_ADJUSTMENT="$(SLICE_LAYER_ADJUSTMENT)" HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/slice/groute.tcl > $(SLICE_LOGS)/6_1_groute.log
+	grep -A10 "Final congestion report" $(SLICE_LOGS)/6_1_groute.log | head -12
+	cat $(SLICE_REPORTS)/6_1_groute.summary.txt
+
+$(SLICE_REPORTS)/4_place_congestion.png: $(SLICE_REPORTS)/4_place.congestion.rpt flow/slice/congestion_map.py
+	$(SLICE_KLAYOUT_PYTHON) flow/slice/congestion_map.py $(SLICE_REPORTS)/floorplan.json $< $(SLICE_LOGS)/4_congestion.log $@
+
+$(SLICE_REPORTS)/6_1_groute_congestion.png: $(SLICE_DIR)/6_1_groute.odb flow/slice/congestion_map.py
+	$(SLICE_KLAYOUT_PYTHON) flow/slice/congestion_map.py $(SLICE_REPORTS)/floorplan.json \
+	  $(SLICE_REPORTS)/6_1_groute.congestion.rpt $(SLICE_LOGS)/6_1_groute.log $@
+
+# 6 detailed route, fill and decap
+$(SLICE_DIR)/6.stamp: $(SLICE_DIR)/6_1_groute.odb FORCE
+	$(call stamp,$(SLICE_DIR)/6_1_groute.odb flow/slice/route.tcl $(COMMON_TCL))
+
+$(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6.stamp
+	STAGE_IN=$(SLICE_DIR)/6_1_groute.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) \
+	  $(OPENROAD) flow/slice/route.tcl > $(SLICE_LOGS)/6_route.log
+	cat $(SLICE_REPORTS)/6_route.summary.txt
+
+# 6.2 setup ECO on the routed database: RVT to LVT on failing paths, no wire changes
+$(SLICE_DIR)/6_2.stamp: $(SLICE_DIR)/6_route.odb FORCE
+	$(call stamp,$(SLICE_DIR)/6_route.odb flow/slice/eco.tcl flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_ECO_ROUNDS))
+
+$(SLICE_DIR)/6_2_eco.odb: $(SLICE_DIR)/6_2.stamp | $(CORNER_LIBS)
+	MACROS="$(SLICE_MACROS)" STAGE_IN=$(SLICE_DIR)/6_route.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) SDC=$(SLICE_SDC) \
+	  ECO_SPEF=$(SLICE_DIR)/6_2_eco.spef ECO_ROUNDS=$(SLICE_ECO_ROUNDS) $(OPENROAD) flow/slice/eco.tcl > $(SLICE_LOGS)/6_2_eco.log
+	grep "^round\|swaps kept" $(SLICE_LOGS)/6_2_eco.log
+	cat $(SLICE_REPORTS)/6_2_eco.summary.txt
+
+# 7 final database, DEF, netlist, extracted parasitics; timing one mode and corner a session
+$(SLICE_DIR)/7.stamp: $(SLICE_DIR)/6_2_eco.odb FORCE
+	$(call stamp,$(SLICE_DIR)/6_2_eco.odb flow/slice/final.tcl $(COMMON_TCL))
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/7.stamp
+	STAGE_IN=$(SLICE_DIR)/6_2_eco.odb STAGE_OUT=$@ FINAL_DEF=$(SLICE_DIR)/final.def FINAL_NETLIST=$(SLICE_DIR)/final.v \
+	  FINAL_SPEF=$(SLICE_DIR)/final.spef $(OPENROAD) flow/slice/final.tcl > $(SLICE_LOGS)/7_final.log
+
+$(SLICE_REPORTS)/final_timing.txt: $(SLICE_DIR)/final.odb flow/slice/final_timing.tcl flow/slice/measure.tcl \
+  constraints/zrb_slice_func.sdc constraints/zrb_slice_shift.sdc | $(CORNER_LIBS)
+	for mode in func shift; do for corner in ss tt ff; do \
+	  THREADS=1 MACROS="$(SLICE_MACROS)" STAGE_IN=$< SPEF=$(SLICE_DIR)/final.spef REPORTS=$(SLICE_REPORTS) STAGE=final \
+	    MODE=$$mode CORNER=$$corner SDC=constraints/zrb_slice_$$mode.sdc \
+	    openroad -no_init -exit -threads 1 flow/slice/final_timing.tcl > $(SLICE_LOGS)/7_timing_$${mode}_$$corner.log & \
+	  jobs="$$jobs $$!"; \
+	done; done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
+	for mode in func shift; do for corner in ss tt ff; do \
+	  echo "$$mode $$corner"; grep -v "^cells" $(SLICE_REPORTS)/final_$${mode}_$$corner.summary.txt | sed 's/^/  /'; \
+	done; done > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# GDS from the platform's RVT and LVT cell layouts; the .lyt names its LEFs from the DEF's folder
+$(SLICE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEF) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE_DIR)
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb $(SLICE_DIR)/klayout.lyt flow/slice/gds_check.py
+	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=zrb_slice -rd in_def=$(SLICE_DIR)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LOGS)/7_gds.log 2>&1
+	$(SLICE_KLAYOUT_PYTHON) flow/slice/gds_check.py $@.tmp zrb_slice fakeram fakeregfile | tee $(SLICE_REPORTS)/final_gds.txt
+	mv $@.tmp $@
+
+$(SLICE_REPORTS)/final.png: $(SLICE_DIR)/final.odb flow/common/picture.tcl
+	PICTURE_DB=$< PICTURE_OUT=$(basename $@) $(OPENROAD_PICTURE) flow/common/picture.tcl > $(SLICE_LOGS)/7_picture.log
+
+# views for the top, one corner a session, from the routed database and its extracted parasitics
+$(SLICE_VIEWS)/zrb_slice.lef: $(SLICE_DIR)/final.odb flow/top/slice_views.tcl $(SLICE_SDC) | $(CORNER_LIBS)
+	@mkdir -p $(SLICE_VIEWS)
+	for corner in ff tt ss; do \
+	  CORNER=$$corner SLICE_ODB=$< SLICE_SPEF=$(SLICE_DIR)/final.spef SLICE_SDC=$(SLICE_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+	    $(OPENROAD) flow/top/slice_views.tcl > $(SLICE_LOGS)/8_views_$$corner.log || exit 1; \
+	done
+
+$(SLICE_VIEWS)/zrb_slice.gds: $(SLICE_DIR)/final.gds
+	@mkdir -p $(SLICE_VIEWS)
+	cp $< $@
 
 slice-clean:
 	rm -rf $(SLICE_DIR)

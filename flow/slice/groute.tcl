@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/slice/measure.tcl
+set reports $::env(REPORTS)
+set corners {ss ff}
+
+read_db $::env(STAGE_IN)
+read_platform_liberty $::env(MACROS) $corners
+set_platform_rc M6
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
+unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# capacity left to each layer
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/6_1_groute.congestion.rpt -verbose
+
+# timing on global-route parasitics
+estimate_parasitics -global_routing
+report_slice_stage $reports 6_1_groute_before_repair $corners 0
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_groute_design.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_groute_timing.congestion.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slice_stage $reports 6_1_groute $corners
+save_stage $::env(STAGE_OUT)

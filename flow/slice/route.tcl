@@ -1,0 +1,44 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+set reports $::env(REPORTS)
+set start [clock seconds]
+
+read_db $::env(STAGE_IN)
+file delete -force $reports/6_route.drc.rpt
+
+# the floorplan left every macro 6 nm below the M4 track grid, so no track crossed a pin's centre and
+# the router found no path out of several pin edges (DRT-0255): lift each macro onto the grid, which
+# keeps its M4 supply bars under the grid's vias and its halo clear of the rows
+set pitch 48
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set lift [expr {($pitch - $y % $pitch) % $pitch}]
+  if {$lift} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $lift}]
+    $inst setPlacementStatus FIRM
+    puts "[$inst getName] lifted [expr {$lift / 1000.0}] um"
+  }
+}
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter 64 -verbose 1
+
+# fill and decap after routing: their only metal is the rails, which the grid already covers
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# the router writes its marker report only when a marker is left
+set markers 0
+if {[file exists $reports/6_route.drc.rpt]} {
+  set report [open $reports/6_route.drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+set summary [open $reports/6_route.summary.txt w]
+puts $summary "router_markers $markers"
+puts $summary "wall_s [expr {[clock seconds] - $start}]"
+close $summary
+save_stage $::env(STAGE_OUT)
