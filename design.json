@@ -54,6 +54,7 @@
       "+test=crossings",
       "+test=registers",
       "+test=idle",
+      "+test=parks",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

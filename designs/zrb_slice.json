@@ -43,6 +43,7 @@
       "+test=crossings",
       "+test=registers",
       "+test=idle",
+      "+test=parks",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -672,6 +672,12 @@ module zrb_tb;
     reg_read(REG_EVENT_COUNT, value);
   endtask
 
+  // one miss a line allocation; off unless +strict_miss_count, because the RTL also counts a miss in a lane
+  // that shares an allocation made in the same cycle
+  bit strict_miss_count = 1'b0;
+
+  initial if ($test$plusargs("strict_miss_count")) strict_miss_count = 1'b1;
+
   // the exact counters against what the ports saw since rst_rb_n, the others for consistency
   task automatic check_events(int slice, bit quads_exact = 1'b1);
     logic [31:0] count[EVENTS];
@@ -684,6 +690,9 @@ module zrb_tb;
       bench_error($sformatf("slice %0d fills counter %0d, memory saw %0d requests", slice, count[EV_FILLS], mem.fills_since_reset[slice]));
     if (count[EV_EVICTS] != 32'(mem.evicts_since_reset[slice]))
       bench_error($sformatf("slice %0d evicts counter %0d, memory saw %0d lines", slice, count[EV_EVICTS], mem.evicts_since_reset[slice]));
+    if (strict_miss_count && count[EV_QUAD_MISSES] + count[EV_READBACK_MISSES] != count[EV_FILLS])
+      bench_error($sformatf("slice %0d: %0d quad misses and %0d readback misses against %0d line allocations (fills)", slice, count[EV_QUAD_MISSES],
+                            count[EV_READBACK_MISSES], count[EV_FILLS]));
     if (count[EV_QUAD_MISSES] > count[EV_QUADS] || count[EV_READBACK_MISSES] > count[EV_READBACKS])
       bench_error($sformatf("slice %0d miss counters %0d %0d against quads %0d readbacks %0d", slice, count[EV_QUAD_MISSES], count[EV_READBACK_MISSES],
                             count[EV_QUADS], count[EV_READBACKS]));
@@ -894,17 +903,94 @@ module zrb_tb;
       if (latency > worst_gated) worst_gated = latency;
     end
 
-    step("running without FORCE_ON: right after other work on the slice");
-    for (int n = 0; n < 4; n++) begin
-      push_readback(0, tile_qx(tile_set[n][0], 0), tile_qy(tile_set[n][0], 0));
+    step("running without FORCE_ON: right after other work on the slice, well inside IDLE_CYCLES");
+    for (int n = 0; n < 2 * SLICES; n++) begin
+      push_readback(n % 2, tile_qx(tile_set[n % SLICES][0], 0), tile_qy(tile_set[n % SLICES][0], 0));
       wait_quiet(200);
-      wait_cycles(3);
-      single_readback(1, n, latency);
+      wait_cycles(10);
+      single_readback(1 - n % 2, n % SLICES, latency);
       if (latency > worst_running) worst_running = latency;
     end
     $display("readback hit latency: %0d cycles with the slice clock running, %0d from a gated slice", worst_running, worst_gated);
+    if (worst_running > 7) bench_error($sformatf("hit latency %0d cycles from a running slice, more than 7", worst_running));
+    if (worst_gated > 8) bench_error($sformatf("hit latency %0d cycles from a gated slice, more than 8", worst_gated));
     $display("FIGURE readback_hit_latency_cycles %0d", worst_running > worst_gated ? worst_running : worst_gated);
     finish_run();
+  endtask
+
+  // quad n of a run through the four quads of one bank of a tile
+  function automatic int bank_quad(int bank, int n);
+    return 8 * ((n / 2) % 2) + 4 * (bank / 2) + 2 * (n % 2) + bank % 2;
+  endfunction
+
+  // a quad that tests depth and writes nothing
+  function automatic logic [199:0] reading_quad(logic [12:0] qx, logic [12:0] qy);
+    quad_t q;
+    q = quad_unpack(make_quad(qx, qy, STYLE_ANY));
+    q.coverage = 4'hf;
+    q.depth_test = 1'b1;
+    q.depth_write = 1'b0;
+    q.stencil_enable = 1'b0;
+    return quad_pack(q);
+  endfunction
+
+  // writing quads in one bank wait while the quad in T4 writes that bank, so at least one quad in three waits
+  // and the conflict count rises by a third of the stream at least; quads that write nothing pass at one a cycle
+  localparam int WRITING_QUADS = 1800;
+  localparam int READING_QUADS = 600;
+
+  task automatic one_bank_streams();
+    logic [31:0] start_count[SLICES];
+    logic [31:0] end_count[SLICES];
+    int first_uid[SLICES];
+    int last_uid[SLICES];
+    int key;
+    int bank;
+    real rate;
+    for (int s = 0; s < SLICES; s++) read_event(s, EV_BANK_CONFLICTS, start_count[s]);
+    for (int s = 0; s < SLICES; s++) begin
+      key = tile_set[s][0];
+      bank = s % 4;
+      for (int n = 0; n < WRITING_QUADS; n++)
+        void'(push_quad(s, make_quad(tile_qx(key, bank_quad(bank, n)), tile_qy(key, bank_quad(bank, n)), STYLE_WRITE), cycle + 2));
+    end
+
+    // a readback on each lane of every slice, in the stream's bank, is served long before the stream ends; the lanes
+    // take turns, so that each one's own wait stops the stream
+    for (int p = 0; p < 2; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        key = tile_set[s][0];
+        push_readback(p, tile_qx(key, bank_quad(s % 4, 1 + p)), tile_qy(key, bank_quad(s % 4, 1 + p)), 4'hf, -1, -1, 0, cycle + 40 + 300 * p);
+      end
+    end
+    while (sh_queue[0].size() != 0 || sh_queue[1].size() != 0 || sb.pending_readbacks() != 0) @(posedge clk_rb);
+    for (int s = 0; s < SLICES; s++)
+      if (rz_queue[s].size() < WRITING_QUADS / 2)
+        bench_error($sformatf("slice %0d: readbacks in the stream's bank served with only %0d of %0d quads left", s, rz_queue[s].size(), WRITING_QUADS));
+    wait_quiet(8000);
+    for (int s = 0; s < SLICES; s++) begin
+      read_event(s, EV_BANK_CONFLICTS, end_count[s]);
+      if (end_count[s] - start_count[s] < WRITING_QUADS / 3)
+        bench_error($sformatf("slice %0d: %0d bank conflicts counted over a one-bank stream of %0d writing quads", s, end_count[s] - start_count[s],
+                              WRITING_QUADS));
+    end
+    $display("conflicts over one-bank streams of %0d writing quads: %0d %0d %0d %0d %0d %0d %0d %0d", WRITING_QUADS, end_count[0] - start_count[0],
+             end_count[1] - start_count[1], end_count[2] - start_count[2], end_count[3] - start_count[3], end_count[4] - start_count[4],
+             end_count[5] - start_count[5], end_count[6] - start_count[6], end_count[7] - start_count[7]);
+
+    for (int s = 0; s < SLICES; s++) begin
+      key = tile_set[s][1];
+      bank = (s + 1) % 4;
+      for (int n = 0; n < READING_QUADS; n++) begin
+        last_uid[s] = push_quad(s, reading_quad(tile_qx(key, bank_quad(bank, n)), tile_qy(key, bank_quad(bank, n))), cycle + 2);
+        if (n == 0) first_uid[s] = last_uid[s];
+      end
+    end
+    wait_quiet(4000);
+    for (int s = 0; s < SLICES; s++) begin
+      rate = real'(READING_QUADS - 1) / real'(quad_accept_cycle[last_uid[s]] - quad_accept_cycle[first_uid[s]]);
+      if (rate < 0.95) bench_error($sformatf("slice %0d: a one-bank stream of quads that write nothing passes at %0.3f quads a cycle", s, rate));
+    end
   endtask
 
   // readbacks close behind writes, overdraw and throttled outputs
@@ -983,6 +1069,33 @@ module zrb_tb;
     else
       $display("readbacks in a busy bank served after %0d cycles, %0d quads of the stream still to come", stream_wait, rz_queue[0].size());
     wait_quiet(2000);
+
+    step("a long quad stream in one bank while a fill of that bank waits");
+    begin
+      int fresh;
+      for (int s = 0; s < SLICES; s++) pass_ready_pct[s] = 100;
+      key = tile_set[0][0];
+      fresh = slice_tile(0, 9, 9);
+      for (int n = 0; n < 400; n++) void'(push_quad(0, make_quad(tile_qx(key, bank_quad(0, n)), tile_qy(key, bank_quad(0, n)), STYLE_WRITE), cycle + 2));
+      push_readback(1, tile_qx(fresh, 5), tile_qy(fresh, 5), 4'hf, -1, -1, 0, cycle + 60);
+      wait_cycles(64);
+      stream_wait = 0;
+      while (sh_queue[1].size() != 0 || sb.pending_readbacks() != 0) begin
+        @(posedge clk_rb);
+        stream_wait++;
+        if (stream_wait > 3000) break;
+      end
+      if (rz_queue[0].size() < 100)
+        bench_error($sformatf("a miss in a busy bank waited %0d cycles for its fill, until the quad stream had nearly ended (%0d quads left)", stream_wait,
+                              rz_queue[0].size()));
+      else
+        $display("fill into a busy bank written and read after %0d cycles, %0d quads of the stream still to come", stream_wait, rz_queue[0].size());
+      wait_quiet(3000);
+    end
+
+    step("one-bank streams on every port: writing quads wait for the bank, others do not");
+    one_bank_streams();
+    for (int s = 0; s < SLICES; s++) pass_ready_pct[s] = 75;
 
     step("random traffic on a few hot quads");
     hot_pct = 60;
@@ -1113,6 +1226,170 @@ module zrb_tb;
     stop_traffic();
     wait_quiet(8000);
     check_events(0);
+
+    step("writing quads over more tiles than lines on every slice, fill requests and evict beats taken slowly");
+    begin
+      longint evicts_start[SLICES];
+      for (int s = 0; s < SLICES; s++) evicts_start[s] = mem.evicts_since_reset[s];
+      quad_style = STYLE_WRITE;
+      mem.latency_min = 20;
+      mem.latency_max = 80;
+      mem.evict_ready_pct = 40;
+      mem.request_ready_pct = 50;
+      for (int s = 0; s < SLICES; s++) rz_mode[s] = MODE_RANDOM;
+      wait_cycles(4000);
+      stop_traffic();
+      quad_style = STYLE_ANY;
+      wait_quiet(10000);
+      for (int s = 0; s < SLICES; s++)
+        if (mem.evicts_since_reset[s] - evicts_start[s] < 2)
+          bench_error($sformatf("testbench: slice %0d wrote back only %0d lines under writing misses", s, mem.evicts_since_reset[s] - evicts_start[s]));
+      $display("lines written back under writing misses: %0d %0d %0d %0d %0d %0d %0d %0d", mem.evicts_since_reset[0] - evicts_start[0],
+               mem.evicts_since_reset[1] - evicts_start[1], mem.evicts_since_reset[2] - evicts_start[2], mem.evicts_since_reset[3] - evicts_start[3],
+               mem.evicts_since_reset[4] - evicts_start[4], mem.evicts_since_reset[5] - evicts_start[5], mem.evicts_since_reset[6] - evicts_start[6],
+               mem.evicts_since_reset[7] - evicts_start[7]);
+    end
+    check_events(5);
+    mem.evict_ready_pct = 100;
+    mem.request_ready_pct = 100;
+    flush_lines();
+    finish_run();
+  endtask
+
+  // quads parked on a missing line, with readbacks of their pixels before and after the fill lands
+
+  task automatic test_parks();
+    int key;
+    int quads;
+    int uid;
+    int hot[4];
+    int quad;
+    bit hold;
+    power_up();
+    set_surface(32'h0a00_0000, 16'h0400);
+    use_tiles(2);
+    warm_tiles();
+
+    // a readback waiting for a fill is not waiting for a bank, so it must not stop the quads of its slice
+    step("quads of other lines flow while a readback waits for a held fill");
+    begin
+      int first_uid[SLICES];
+      int last_uid[SLICES];
+      real rate;
+      mem.fill_hold = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        // three readbacks a lane wait for two held fills, and a hit follows on each lane
+        for (int n = 0; n < 6; n++) begin
+          key = slice_tile(s, 5 + n % 2, 5);
+          push_readback(n / 3, tile_qx(key, 3 + 2 * n), tile_qy(key, 3 + 2 * n));
+        end
+        push_readback(0, tile_qx(tile_set[s][0], 3), tile_qy(tile_set[s][0], 3), 4'hf, -1, -1, 0, cycle + 30);
+        push_readback(1, tile_qx(tile_set[s][1], 4), tile_qy(tile_set[s][1], 4), 4'hf, -1, -1, 0, cycle + 30);
+        for (int n = 0; n < 240; n++) begin
+          last_uid[s] = push_quad(s, make_quad(tile_qx(tile_set[s][n % 2], bank_quad(n % 4, n / 4)), tile_qy(tile_set[s][n % 2], bank_quad(n % 4, n / 4)),
+                                               STYLE_ANY), cycle + 50);
+          if (n == 0) first_uid[s] = last_uid[s];
+        end
+      end
+      wait_cycles(320);
+      for (int s = 0; s < SLICES; s++) begin
+        if (!quad_accept_cycle.exists(last_uid[s])) begin
+          bench_error($sformatf("slice %0d: %0d of 240 quads taken in 270 cycles while a readback waited for a held fill", s, 240 - rz_queue[s].size()));
+        end else begin
+          rate = real'(239) / real'(quad_accept_cycle[last_uid[s]] - quad_accept_cycle[first_uid[s]]);
+          if (rate < 0.9) bench_error($sformatf("slice %0d: quads pass at %0.3f a cycle while a readback waits for a held fill", s, rate));
+        end
+      end
+      $display("quads passed while %0d readbacks waited for held fills", sb.pending_readbacks());
+      mem.fill_hold = 1'b0;
+      wait_quiet();
+    end
+
+    // the waiting time of the last queue entry of a lane counts too, while the entries before it wait for fills
+    for (int p = 0; p < 2; p++) begin
+      int held;
+      int waited;
+      step($sformatf("lane %0d: a readback in a busy bank is served while three others wait for held fills", p));
+      mem.fill_hold = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        key = slice_tile(s, 7 + p, 6);
+        for (int n = 0; n < 3; n++) push_readback(p, tile_qx(key, 5 * n), tile_qy(key, 5 * n));
+      end
+      held = 3 * SLICES;
+      for (int s = 0; s < SLICES; s++) begin
+        key = tile_set[s][0];
+        for (int n = 0; n < 300; n++) void'(push_quad(s, make_quad(tile_qx(key, bank_quad(s % 4, n)), tile_qy(key, bank_quad(s % 4, n)), STYLE_WRITE), cycle + 10));
+      end
+      for (int s = 0; s < SLICES; s++) push_readback(p, tile_qx(tile_set[s][0], bank_quad(s % 4, 2)), tile_qy(tile_set[s][0], bank_quad(s % 4, 2)), 4'hf, -1, -1, 0,
+                                                     cycle + 60);
+      waited = 0;
+      while ((sh_queue[p].size() != 0 || sb.pending_readbacks() > held) && waited < 2000) begin
+        @(posedge clk_rb);
+        waited++;
+      end
+      for (int s = 0; s < SLICES; s++)
+        if (rz_queue[s].size() < 100) bench_error($sformatf("slice %0d lane %0d: a readback in a busy bank waited until its quad stream had nearly ended", s, p));
+      mem.fill_hold = 1'b0;
+      wait_quiet(4000);
+    end
+
+    mem.latency_min = 8;
+    mem.latency_max = 60;
+    for (int round = 0; round < 36; round++) begin
+      if (round % 12 == 0) begin
+        // slice clocks forced on, then stopped as soon as a slice is idle, then the default idle time
+        reg_write(REG_CLOCK_GATE, round == 0 ? CLOCK_GATE_DEFAULT | 32'h1 : (round == 12 ? 32'h0 : CLOCK_GATE_DEFAULT));
+        wait_fab(30);
+        step($sformatf("parked quads, CLOCK_GATE 0x%08x", round == 0 ? CLOCK_GATE_DEFAULT | 32'h1 : (round == 12 ? 32'h0 : CLOCK_GATE_DEFAULT)));
+      end
+      hold = round % 2 == 0;
+      mem.fill_hold = hold;
+      for (int s = 0; s < SLICES; s++) begin
+        key = slice_tile(s, round % 12, 8 + round / 12);
+        for (int n = 0; n < 4; n++) hot[n] = $urandom_range(15);
+        quads = 4 + $urandom_range(10);
+        if (round % 3 == 2) begin
+          // eight quads on one quad replay three at a time after the fill, so readbacks of it on both lanes
+          // find nonzero counters when they retry
+          for (int n = 0; n < 8; n++) uid = push_quad(s, make_quad(tile_qx(key, hot[0]), tile_qy(key, hot[0]), STYLE_WRITE), cycle + 2);
+          push_readback(s % 2, tile_qx(key, hot[0]), tile_qy(key, hot[0]), 4'hf, s, uid, 0);
+          push_readback(1 - s % 2, tile_qx(key, hot[0]), tile_qy(key, hot[0]), 4'hf, s, uid, 2);
+          quads = 0;
+        end
+        for (int n = 0; n < quads; n++) begin
+          quad = $urandom_range(1) ? hot[$urandom_range(3)] : $urandom_range(15);
+          uid = push_quad(s, make_quad(tile_qx(key, quad), tile_qy(key, quad), STYLE_WRITE), cycle + 2);
+          if ($urandom_range(9) < 6) begin
+            if ($urandom_range(3) == 0) quad = hot[$urandom_range(3)];
+            push_readback($urandom_range(1), tile_qx(key, quad), tile_qy(key, quad), $urandom_range(3) == 0 ? 4'($urandom_range(1, 15)) : 4'hf, s, uid,
+                          $urandom_range(8));
+          end
+        end
+      end
+      if (hold) begin
+        wait_cycles(60 + $urandom_range(40));
+        mem.fill_hold = 1'b0;
+      end
+      wait_quiet(4000);
+    end
+    reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+    for (int s = 0; s < SLICES; s += 3) check_events(s);
+    flush_lines();
+
+    step("lines that only readbacks touched are not written back");
+    begin
+      longint evicts_before;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int n = 0; n < 32; n++) begin
+          key = slice_tile(s, n % 16, 12 + n / 16);
+          push_readback((s + n) % 2, tile_qx(key, n % 16), tile_qy(key, n % 16));
+        end
+      end
+      wait_quiet(6000);
+      evicts_before = mem.evicts_total;
+      flush_lines();
+      if (mem.evicts_total != evicts_before) bench_error($sformatf("a flush after readbacks alone wrote back %0d lines", mem.evicts_total - evicts_before));
+    end
     finish_run();
   endtask
 
@@ -1467,20 +1744,31 @@ module zrb_tb;
     wait_quiet();
     begin
       int fresh;
+      int fresh_keys[$];
       zrb_tile fresh_tile;
-      fresh = slice_tile(0, 12, 3);
+      // misses of both lanes and of T1 wait while the change is pending, and are served under the new surface
       model.surface_base = base + 32'h0010_0000;
-      fresh_tile = model.tile(fresh);
+      for (int s = 0; s < SLICES; s++) begin
+        fresh = slice_tile(s, 12, 3);
+        fresh_keys.push_back(fresh);
+        void'(model.tile(fresh));
+      end
       model.surface_base = base;
+      fresh = fresh_keys[0];
       void'(push_quad(0, make_quad(tile_qx(fresh, 1), tile_qy(fresh, 1), STYLE_WRITE)));
+      for (int s = 0; s < SLICES; s++) push_readback(s % 2, tile_qx(fresh_keys[s], 2 + s), tile_qy(fresh_keys[s], 2 + s), 4'hf, 0, -1, 0, cycle + 20);
+      for (int s = 0; s < SLICES; s++) push_readback(1 - s % 2, tile_qx(fresh_keys[s], 5), tile_qy(fresh_keys[s], 5), 4'hf, 0, -1, 0, cycle + 20);
       wait_cycles(100);
-      if (mem.fill_request_edge.exists(fresh_tile.line)) bench_error("miss allocated while the surface change was pending");
+      foreach (fresh_keys[n]) begin
+        fresh_tile = model.tiles[fresh_keys[n]];
+        if (mem.fill_request_edge.exists(fresh_tile.line)) bench_error($sformatf("miss on tile %0d allocated while the surface change was pending", fresh_keys[n]));
+      end
       reg_write(REG_CONTROL, CONTROL_FLUSH);
       wait_fab(30);
       wait_status(32'h3, 32'h0, 2000, "flush and surface change");
       wait_quiet();
       foreach (model.tiles[k]) begin
-        if (k != fresh) begin
+        if (!(k inside {fresh_keys})) begin
           line_data_t data;
           data = model.memory(model.tiles[k].line);
           for (int pixel = 0; pixel < 64; pixel++) begin
@@ -1493,7 +1781,7 @@ module zrb_tb;
       end
       begin
         int stale[$];
-        foreach (model.tiles[k]) if (k != fresh) stale.push_back(k);
+        foreach (model.tiles[k]) if (!(k inside {fresh_keys})) stale.push_back(k);
         foreach (stale[n]) model.forget_tile(stale[n]);
       end
       model.surface_base = base + 32'h0010_0000;
@@ -1586,6 +1874,19 @@ module zrb_tb;
     wait_cycles(200);
     stop_traffic();
     wait_quiet();
+
+    step("a pitch with most bits set, tiles far from the origin, line numbers that wrap");
+    invalidate_lines();
+    set_surface(32'hffc0_1234, 16'hb5a7);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int n = 0; n < 4; n++) begin
+        key = slice_tile(s, 300 + 53 * n, 1 << (n + 6) | 37 * n);
+        push_readback((s + n) % 2, tile_qx(key, 9), tile_qy(key, 9));
+        void'(push_quad(s, make_quad(tile_qx(key, n), tile_qy(key, n), STYLE_WRITE)));
+      end
+    end
+    wait_quiet();
+    flush_lines();
     check_events(3);
     finish_run();
   endtask
@@ -1610,6 +1911,18 @@ module zrb_tb;
     step("a flush wakes the gated slices");
     flush_lines();
     wait_status(32'hff00, 32'h0, 100, "slice clocks stop after the flush");
+
+    step("a flush while quads and readbacks are in flight: it waits for the pipes to drain");
+    quad_style = STYLE_WRITE;
+    random_traffic(4);
+    wait_cycles(100);
+    reg_write(REG_CONTROL, CONTROL_FLUSH);
+    wait_fab(8);
+    stop_traffic();
+    quad_style = STYLE_ANY;
+    wait_quiet();
+    wait_status(32'h2, 32'h0, 400, "flush in mid-traffic");
+    flush_lines();
 
     step("dirty lines in gated slices, then rst_rb_n");
     quad_style = STYLE_WRITE;
@@ -1683,6 +1996,7 @@ module zrb_tb;
       "crossings": test_crossings();
       "registers": test_registers();
       "idle": test_idle();
+      "parks": test_parks();
       "random": test_random();
       default: begin
         bench_error($sformatf("unknown test %s", test));
