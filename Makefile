@@ -3,12 +3,13 @@
 include flow/common/common.mk
 include flow/slice/slice.mk
 
-.PHONY: all model bench
+.PHONY: all model
 all: slice
 
 model:
 	$(MAKE) -C model
 
-bench:
-
--include flow/top.mk
+include flow/top.mk
+include flow/checks.mk
+include flow/sim.mk
+include flow/signoff.mk
