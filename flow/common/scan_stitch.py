@@ -64,11 +64,18 @@ for chain, group in enumerate(groups):
         term.disconnect()
         term.connect(previous)
         previous = flop.findITerm("QN").getNet()
+    # the port leaves its tie-off for the last flop, and the old driver chain goes
     tied = scan_out[chain].getNet()
     scan_out[chain].disconnect()
     scan_out[chain].connect(previous)
-    if tied is not None and not tied.getBTerms() and not tied.getITerms():
+    while tied is not None and not tied.getBTerms() and len(tied.getITerms()) <= 1:
+        drivers = [term.getInst() for term in tied.getITerms()]
+        inputs = [term.getNet() for inst in drivers for term in inst.getITerms()
+                  if term.isInputSignal() and term.getNet() is not None]
+        for inst in drivers:
+            odb.dbInst_destroy(inst)
         odb.dbNet_destroy(tied)
+        tied = inputs[0] if inputs else None
 
 # tie cells left without loads
 for inst in list(block.getInsts()):
