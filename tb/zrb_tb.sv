@@ -672,12 +672,6 @@ module zrb_tb;
     reg_read(REG_EVENT_COUNT, value);
   endtask
 
-  // one miss a line allocation; off unless +strict_miss_count, because the RTL also counts a miss in a lane
-  // that shares an allocation made in the same cycle
-  bit strict_miss_count = 1'b0;
-
-  initial if ($test$plusargs("strict_miss_count")) strict_miss_count = 1'b1;
-
   // the exact counters against what the ports saw since rst_rb_n, the others for consistency
   task automatic check_events(int slice, bit quads_exact = 1'b1);
     logic [31:0] count[EVENTS];
@@ -690,7 +684,8 @@ module zrb_tb;
       bench_error($sformatf("slice %0d fills counter %0d, memory saw %0d requests", slice, count[EV_FILLS], mem.fills_since_reset[slice]));
     if (count[EV_EVICTS] != 32'(mem.evicts_since_reset[slice]))
       bench_error($sformatf("slice %0d evicts counter %0d, memory saw %0d lines", slice, count[EV_EVICTS], mem.evicts_since_reset[slice]));
-    if (strict_miss_count && count[EV_QUAD_MISSES] + count[EV_READBACK_MISSES] != count[EV_FILLS])
+    // one miss a line allocation
+    if (count[EV_QUAD_MISSES] + count[EV_READBACK_MISSES] != count[EV_FILLS])
       bench_error($sformatf("slice %0d: %0d quad misses and %0d readback misses against %0d line allocations (fills)", slice, count[EV_QUAD_MISSES],
                             count[EV_READBACK_MISSES], count[EV_FILLS]));
     if (count[EV_QUAD_MISSES] > count[EV_QUADS] || count[EV_READBACK_MISSES] > count[EV_READBACKS])

@@ -27,6 +27,7 @@ module zrb_readback_lane
   output logic                lookup_used,
   output logic                alloc_request,
   input  logic                alloc_done,
+  input  logic                alloc_owner,
   input  logic [5:0]          alloc_line,
 
   // bank read
@@ -418,7 +419,8 @@ module zrb_readback_lane
     .empty     (response_empty)
   );
 
-  assign event_miss = alloc_request & alloc_done;
+  // a request that shares another requester's allocation is not a miss of its own
+  assign event_miss = alloc_owner;
   assign event_queued = l4_valid & ~admit & ~l4_retry;
   assign event_conflict = l3_valid & ~l3_bank_granted;
   logic unused_request;

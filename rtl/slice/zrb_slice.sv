@@ -146,6 +146,7 @@ module zrb_slice
   logic [2:0]       lookup_used;
   logic [2:0]       alloc_request;
   logic [2:0]       alloc_done;
+  logic [1:0]       lane_alloc_owner;
   logic [5:0]       alloc_line;
   logic             new_valid;
   logic [5:0]       new_line;
@@ -283,6 +284,7 @@ module zrb_slice
     .alloc_enable      ((idle_slots > 3'(new_valid)) & counter_room & ~alloc_hold & ~command_block),
     .alloc_request     (alloc_request),
     .alloc_done        (alloc_done),
+    .lane_alloc_owner  (lane_alloc_owner),
     .alloc_line        (alloc_line),
     .alloc_possible    (alloc_possible),
     .new_valid         (new_valid),
@@ -416,6 +418,7 @@ module zrb_slice
       .lookup_used       (lookup_used[p + 1]),
       .alloc_request     (alloc_request[p + 1]),
       .alloc_done        (alloc_done[p + 1]),
+      .alloc_owner       (lane_alloc_owner[p]),
       .alloc_line        (alloc_line),
       .bank_request      (lane_bank_request[p]),
       .bank_select       (lane_bank[p]),

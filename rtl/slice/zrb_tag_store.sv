@@ -16,6 +16,7 @@ module zrb_tag_store
   input  logic            alloc_enable,
   input  logic [2:0]      alloc_request,
   output logic [2:0]      alloc_done,
+  output logic [1:0]      lane_alloc_owner,
   output logic [5:0]      alloc_line,
   output logic            alloc_possible,
 
@@ -224,6 +225,7 @@ module zrb_tag_store
       new_victim_tile <= victim_tile;
     end
   end
+  assign lane_alloc_owner = winner[2:1];
   assign alloc_done[0] = winner[0];
   assign alloc_done[1] = alloc_request[1] & (winner[1] | (winner[0] & lookup_tile[1] == lookup_tile[0]));
   assign alloc_done[2] = alloc_request[2] & (winner[2] | (winner[0] & lookup_tile[2] == lookup_tile[0]) | (winner[1] & lookup_tile[2] == lookup_tile[1]));
