@@ -4,7 +4,7 @@ Design review
 Before design work the plan was checked against *Clifden-ZRB: block implementation specification* by working concrete cases through it.
 Each row below is a case that failed, with its severity, the fix now in the plan, and the testbench run (``+test=NAME``), ordering model or layout stage that covers it.
 Rows DR-01 to DR-25 come from that review of the first plan.
-Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the same way.
+Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the same way, and rows RV-06 to RV-08 are faults that the testbench, the four-state simulation and the scan shift simulation found in the design.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - serious
      - A combinational ``mem_fill_ready`` had about 78 ps, and one registered ready for all slices deadlocked on a gated slice.
      - Two-beat skid with a registered ready, per-slice beat buffers with credits, a buffered beat opens the gate.
-     - misses, idle, placed timing at SS
+     - misses, idle; run T5 (top clock tree, estimated wires): ``mem_fill_ready`` +28.7 ps setup, +198 ps hold at SS
    * - DR-10
      - serious
      - After ``rst_rb_n`` beats of a fill requested before the reset landed in a new line.
@@ -94,12 +94,12 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - minor
      - A 55 um spine needed 63% of its M4 and M6 tracks before power straps.
      - Spine planned at 65 to 75 um.
-     - top global route
+     - top global route, run T6 (70.2 um spine: 735 overflow on M3 only, M4 37% and M6 24% used)
    * - DR-17
      - minor
      - 250 ps in the top and 300 ps in the slice left 17 ps of the insertion cap after derate.
      - 230 ps in the top including the root gate.
-     - flat clock report
+     - flat clock report, run F2: not met (975 ps insertion, 242 ps skew on estimated wires)
    * - DR-18
      - serious
      - Both shader ports on one tile in different banks got one readback a cycle through a single slice port.
@@ -124,12 +124,12 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - minor
      - About 2,000 hold buffers a slice were missing from the cell count, and the SRAM timing is typical only.
      - None in the design. SRAM timing carries a 10% derate and SRAM figures are estimates.
-     - hold repair report
+     - hold repair report, run S4: 4,871 hold buffers in the slice's clock-tree stage and 707 more at global route (S5)
    * - DR-23
      - serious
      - The top clock tree on M4 and M5 took 310 to 375 ps, so insertion reached 610 to 675 ps.
      - Trunk and H-tree on M6 and M7 with wide spacing and LVT drivers.
-     - flat clock report
+     - flat clock report, runs T5 and F2: LVT skeleton with a wide-spacing rule is built, but the router left it off M7 (open)
    * - DR-24
      - minor
      - A rasterizer valid straight to a root gate enable had only tens of picoseconds at SS.
@@ -166,4 +166,20 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - A transfer selected while the register logic is in reset is held in the data-phase register with ``ahb_hreadyout`` low, then performed.
      - resets, registers
 
-Results of these runs are to be measured and are kept with the run records.
+   * - RV-06
+     - minor
+     - A readback lane that shared a line allocation made by T1 or the other lane in the same cycle also counted a miss, so misses exceeded fills.
+     - The lane counts a miss only when it owns the allocation.
+     - resets, random (the bench checks that misses equal line allocations in every run)
+   * - RV-07
+     - minor
+     - ``mem_evict_last`` is unknown after reset until the first evict beat, because it is a bit of the evict output queue's head entry, which is not reset. ``mem_evict_valid`` is low then.
+     - Open: to be made known after reset in the next RTL change of the top.
+     - four-state reset simulation (``make sim-xcheck``), which fails on it
+   * - RV-08
+     - minor
+     - The slice's chain stitch left the 24 old ``scan_out`` drivers (a tie cell and a buffer each) in the database, so the written netlist drives each ``scan_out`` bit twice.
+     - The stitch now removes each old driver chain with its net, as the top's stitch does (48 cells). The databases of runs S4 to S6 were stitched before the change and still carry them.
+     - scan shift simulation (``make sim-scan-slice``), whose chain trace flags it
+
+Results of these runs are kept with the run records.

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this page.
-Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty, and ideal clocks, since no level has a clock tree yet.
-Overflow is the global router's congestion estimate taken on the placed database; no level is routed, so no DRC count exists yet.
+Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty, with ideal clocks up to placement and propagated clocks from the clock tree on; hold is at FF where a run has a tree.
+Parasitics are estimated from placement or taken from the global router, since no level has finished detailed routing.
+Overflow is the global router's congestion figure, and the DRC column gives the detailed router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -98,5 +99,95 @@ Overflow is the global router's congestion estimate taken on the placed database
      -
      -
      -
+   * - S4
+     - ``zrb_slice``
+     - commit 4e74806 (slice RTL), flow of 97b90c3
+     - clock tree
+     - -226.6
+     - -69.9
+     - +8.0 (FF)
+     -
+     - not routed
+     - 62,642 cells, 77.5% of the core
+   * - S5
+     - ``zrb_slice``
+     - as S4
+     - global route
+     - -234.7
+     - -125.8
+     - -1.0 (FF, one endpoint)
+     - 0
+     - not routed
+     - 63,406 cells, 77.8% of the core
+   * - S6
+     - ``zrb_slice``
+     - as S4
+     - detailed route, stopped in iteration 1
+     - not timed
+     -
+     -
+     - 0
+     - 32,883 after iteration 0
+     - as S5
+   * - T4
+     - ``zrb_top``
+     - commit 775da23, views of S3
+     - placement
+     - -84.5
+     - -0.41
+     - +19.5 (SS)
+     - not measured
+     - not routed
+     - die 717.1 x 358.6 um, 29,441 cells
+   * - T5
+     - ``zrb_top``
+     - as T4, views of S5
+     - clock tree
+     - -303.9
+     - -49.7
+     - +4.8 (FF)
+     -
+     - not routed
+     - 33,960 cells
+   * - T6
+     - ``zrb_top``
+     - as T5
+     - global route, stopped in repair, database not saved
+     - -340.2 before repair
+     - -118.7
+     - -47.8 (FF, before repair)
+     - 735 (M3 only)
+     - not routed
+     - as T5
+   * - F1
+     - both, flat
+     - S3 and T4
+     - placement, ideal clocks
+     - -61.1
+     - -0.64
+     - -4.2 (FF)
+     -
+     -
+     -
+   * - F2
+     - both, flat
+     - S5 and T5
+     - clock trees
+     - -397.4
+     - not recorded
+     - -134.2 (FF)
+     -
+     -
+     - insertion 974.8 ps, skew 242.1 ps
+   * - M1
+     - bench
+     - commit b733420
+     - RTL simulation, mutants, coverage
+     - 11 of 11 runs pass
+     -
+     -
+     -
+     -
+     - mutants top 29/30 and 16/20, slice 28/30 and 16/20
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`.
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks).

@@ -25,5 +25,4 @@ foreach slice $slices {
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 report_activity_annotation
 report_power -digits 6 > $::env(REPORT)
-report_power -instances $slices -digits 6 > $::env(REPORT).slices
 puts "power: [file tail $::env(REPORT)] from $::env(SAIF)"
