@@ -136,3 +136,9 @@ That case passes on the RTL (a fill into a busy bank is written and read after 1
 
 The branch not taken at both levels is the evict read still refused after 16 cycles in the evict engine; it can be reached, so it stays counted.
 Survivors of M1: at the top a reset synchronizer releasing one edge early (the ports still wait for the register refresh, so no output differs), two of the fill and evict slot bookkeeping (open), and one latency-only change; at the slice three latency-only changes, one counter bit that is never set and unread counter reads.
+
+Clean checkout
+--------------
+
+A clean clone of commit a501a4a with the miss-count change of 7042c12 passed all nine CI steps (``make ci``, four threads a stage, 47 minutes).
+A clean clone of commit 7042c12, with the stitch change of 87dca8a, then passed the slice's placement, early sign-off and floorplan steps (run S7): the slice placed at -44.8 ps with the new RTL, and its database has no old ``scan_out`` nets.

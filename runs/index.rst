@@ -49,6 +49,16 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - not measured
      - not routed
      - die 162.1 x 140.1 um, 45,826 cells synthesized, 56,006 placed
+   * - S7
+     - ``zrb_slice``
+     - commit 7042c12, clean checkout through the CI steps
+     - placement
+     - -44.8
+     - -2.2
+     - +19.7
+     - not measured
+     - not routed
+     - 45,798 cells synthesized
    * - T1
      - ``zrb_top``
      - work tree of 22:30, placeholder slice views
