@@ -4,7 +4,7 @@ Design review
 Before design work the plan was checked against *Clifden-ZRB: block implementation specification* by working concrete cases through it.
 Each row below is a case that failed, with its severity, the fix now in the plan, and the testbench run (``+test=NAME``), ordering model or layout stage that covers it.
 Rows DR-01 to DR-25 come from that review of the first plan.
-Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the same way, and rows RV-06 to RV-08 are faults that the testbench, the four-state simulation and the scan shift simulation found in the design.
+Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the same way, rows RV-06 to RV-08 are faults that the testbench, the four-state simulation and the scan shift simulation found in the design, and row RV-09 is a timing fault that the slice's clock-tree run found.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +174,18 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
    * - RV-07
      - minor
      - ``mem_evict_last`` is unknown after reset until the first evict beat, because it is a bit of the evict output queue's head entry, which is not reset. ``mem_evict_valid`` is low then.
-     - Open: to be made known after reset in the next RTL change of the top.
-     - four-state reset simulation (``make sim-xcheck``), which fails on it
+     - The evict arbiter now drives ``mem_evict_last`` as the head entry's flag and the head's valid bit, so the output is low while no beat is offered and known from reset on; ``mem_evict_valid`` and every beat are unchanged.
+     - four-state reset simulation (``make sim-xcheck``): 26 of 26 one-bit outputs known after reset (it failed on this output before the change)
    * - RV-08
      - minor
      - The slice's chain stitch left the 24 old ``scan_out`` drivers (a tie cell and a buffer each) in the database, so the written netlist drives each ``scan_out`` bit twice.
      - The stitch now removes each old driver chain with its net, as the top's stitch does (48 cells). The databases of runs S4 to S6 were stitched before the change and still carry them.
      - scan shift simulation (``make sim-scan-slice``), whose chain trace flags it
+
+   * - RV-09
+     - minor
+     - The late ``rb*_rsp_grant`` of the top reached the clock-gate enables of each readback lane's response buffer (the grant moved entries down and chose where a push lands), so the enable path started at the port budget and ended at a clock gate clocked 170 ps before the registers: -226.6 ps at SS after the slice's tree (run S4), the slice's worst path.
+     - Each entry's clock-gate enable now comes from the stored count alone (a push lands at stored or stored - 1, an occupied entry may move down); the grant only selects each entry's next value. An entry at or above the stored count holds no response and is written before it is read, so the responses are unchanged.
+     - bench (every run; the hazards run throttles ``sh*_rsp_ready``) and the slice's mutants
 
 Results of these runs are kept with the run records.

@@ -55,9 +55,28 @@ def serpentine(inst):
     return band, x if band % 2 == 0 else -x
 
 
+def gate_order(group):
+    """Flops that share a clock net (one clock gate, or the free tree) follow each other, the nets in
+    serpentine order of their middles, so that a shift hop crosses clock branches once per net:
+    hops between branches of unequal insertion need hold buffers."""
+    by_net = {}
+    for inst in group:
+        net = inst.findITerm("CLK").getNet()
+        by_net.setdefault(net.getName() if net is not None else "", []).append(inst)
+    def middle(members):
+        xs, ys = zip(*(center(i) for i in members))
+        x, y = sum(xs) / len(xs), sum(ys) / len(ys)
+        band = int(y // (ROW_BAND * 8))
+        return band, x if band % 2 == 0 else -x
+    ordered = []
+    for name in sorted(by_net, key=lambda n: middle(by_net[n])):
+        ordered.extend(sorted(by_net[name], key=serpentine))
+    return ordered
+
+
 # stitch: scan_in -> SI ... QN -> SI ... QN -> scan_out
 for chain, group in enumerate(groups):
-    group.sort(key=serpentine)
+    group[:] = gate_order(group)
     previous = scan_in[chain].getNet()
     for flop in group:
         term = flop.findITerm("SI")

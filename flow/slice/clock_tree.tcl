@@ -132,3 +132,103 @@ proc hang_sram_clocks {block root pins master buffer_delay reach} {
   }
 }
 
+
+# registers below a clock gate, through the buffers of its subtree
+proc gated_registers {gate} {
+  set found {}
+  set todo [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend todo [[$inst getFirstOutput] getNet]
+      } elseif {[string match *DF* $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# clock arrival of every register and clock gate by instance name as timing gives it (the database
+# escapes brackets; get_pins would take them for a pattern)
+proc register_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set arrivals [get_full_name [$pin instance]] [get_property $pin arrival_max_rise]
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"] {
+    dict set arrivals [get_full_name [$pin instance]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc registers_mean_arrival {arrivals insts} {
+  set total 0.0
+  foreach inst $insts {
+    set total [expr {$total + [dict get $arrivals [string map {\\ ""} [$inst getName]]]}]
+  }
+  return [expr {$total / [llength $insts]}]
+}
+
+# The tree builder takes each clock gate for a register: it balances the gate's clock pin to the
+# free registers, so the gate and its subtree (40 to 180 ps at SS) come on top and gated registers
+# arrive late (S4: 281 to 404 ps). Each gate whose registers are more than threshold ps late is fed
+# from the free-tree net within reach whose arrival, plus an Elmore guess of the new M5 wire, best
+# takes the lateness off; at most per_net gates join one net. Returns the number of gates moved.
+proc advance_late_gates {block root reach threshold per_net} {
+  set free {}
+  set candidates {}
+  foreach net [ungated_tree_nets [$block findNet $root]] {
+    lappend free {*}[register_sinks $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      lappend candidates [list $net {*}[$inst getLocation] $arrival]
+    }
+  }
+  set free_insts {}
+  foreach iterm $free { lappend free_insts [$iterm getInst] }
+  set arrivals [register_arrivals]
+  set target [registers_mean_arrival $arrivals $free_insts]
+  set moved 0
+  set joined [dict create]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set registers [gated_registers $gate]
+    if {![llength $registers]} continue
+    set late [expr {[registers_mean_arrival $arrivals $registers] - $target}]
+    if {$late < $threshold} continue
+    set clock_pin [$gate findITerm CLK]
+    set wanted [expr {[dict get $arrivals [string map {\\ ""} [$gate getName]]] - $late}]
+    lassign [$gate getLocation] x y
+    set best ""
+    set error [expr {$late - $threshold}]
+    foreach candidate $candidates {
+      lassign $candidate net driver_x driver_y arrival
+      if {[dict exists $joined [$net getName]] && [dict get $joined [$net getName]] >= $per_net} continue
+      set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+      if {$length > $reach} continue
+      set wire [expr {0.0016 * $length * $length + 0.035 * $length}]
+      set miss [expr {abs($arrival + $wire - $wanted)}]
+      if {$miss < $error} {
+        set error $miss
+        set best $net
+      }
+    }
+    if {$best eq "" || $best eq [$clock_pin getNet]} continue
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr joined [$best getName]
+    incr moved
+    puts [format "%s: registers %.1f ps late, fed from %s (%.1f ps off)" [$gate getName] $late [$best getName] $error]
+  }
+  puts [format "free registers' mean clock arrival %.1f ps, %d gates moved" $target $moved]
+  return $moved
+}

@@ -25,6 +25,11 @@ puts "leaf buffers moved to their registers: [center_leaf_buffers $block]"
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+# two rounds, since a moved gate changes the arrivals of its new net's other loads
+for {set round 0} {$round < 2} {incr round} {
+  advance_late_gates $block clk_rb 60 15 4
+  estimate_parasitics -placement
+}
 hang_sram_clocks $block clk_rb $sram_clocks [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 20 200
 global_connect
 detailed_placement

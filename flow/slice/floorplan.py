@@ -92,9 +92,14 @@ top = core[3]
 placements = []
 
 
+# macro pins lie 12 nm above a multiple of the M4 pitch in the macro, as do the M4 tracks in the
+# core: a macro whose origin is off that 48 nm grid has no track through its pins' centres (DRT-0255)
+MACRO_GRID = 48
+
+
 def place(inst, x, y, orient):
     inst.setOrient(orient)
-    inst.setLocation(to_dbu(x), to_dbu(y))
+    inst.setLocation(to_dbu(x), to_dbu(y) - to_dbu(y) % MACRO_GRID)
     inst.setPlacementStatus("FIRM")
     box = inst.getBBox()
     placements.append({
@@ -110,7 +115,7 @@ for pair in (0, 2):
     place(depth[pair], x, top - depth_height, "MY")
     x += depth_width + channel
     place(stencil[pair], x, top - stencil_height, "R0")
-    place(counter[pair // 2], x, top - stencil_height - counter_height, "R0")
+    place(counter[pair // 2], x, stencil[pair].getBBox().yMin() / dbu - counter_height, "R0")
     x += narrow_width
     place(stencil[pair + 1], x, top - stencil_height, "MY")
     x += narrow_width + channel

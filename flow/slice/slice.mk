@@ -9,11 +9,14 @@ SLICE_MACRO_LEFS := $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 SLICE_SDC := constraints/zrb_slice_func.sdc
 SLICE_PERIOD_PS := 1142.8
 SLICE_CHAINS := $(shell sed -n 's/.*SLICE_CHAINS = \([0-9]*\);.*/\1/p' rtl/common/zrb_pkg.sv)
-SLICE_CORE_SIZE ?=
+# the partition outline, frozen at the RTL freeze (derived from the synthesised area at 52%)
+SLICE_CORE_SIZE ?= 160.596 137.970
 SLICE_PLACE_DENSITY ?= 0.62
 SLICE_REPAIR_PASSES ?= 100
 SLICE_HOLD_MARGIN ?= 10
-SLICE_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.0
+# M2 and M3 held most of the markers of the first detailed route (S6: M2 eolKeepOut 8,491, shorts
+# 2,920; M3 spacing 2,744): leave more of them to pin access
+SLICE_LAYER_ADJUSTMENT ?= M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.0
 SLICE_VIEWS := $(SLICE_DIR)/views
 SLICE_ECO_ROUNDS ?= 3
 SLICE_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -63,6 +63,9 @@ for {set index 0} {$index < 8} {incr index} {
   set gate [$block findInst [format {u_clock.g_root\[%d\].u_gate.u_icg} $index]]
   set slice [$block findInst u_slice$index]
   lassign [pin_xy [$slice findITerm clk_rb]] pin_x pin_y
+  # an LVT x4 gate: the RVT x2 that synthesis maps took 62 to 74 ps into the slice pin, with a
+  # 93 ps slew there (T5)
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
   set width [microns [[$gate getMaster] getWidth]]
   set height [microns [[$gate getMaster] getHeight]]
   set y [expr {$index < 4 ? $pin_y - 1.08 - 2 * $height : $pin_y + 1.08 + $height}]
@@ -75,9 +78,10 @@ for {set index 0} {$index < 8} {incr index} {
 set skeleton_insts {}
 set skeleton_nets {}
 set trunk [skeleton_buffer clk_rb_root $trunk_buffer $port_x [expr {$die_top - 6.0}] $clock_net]
-set centre [skeleton_buffer clk_rb_centre $trunk_buffer $port_x $spine_centre $trunk]
 set taps {}
 foreach half {west east} pair {{0 1} {2 3}} {
+  # a centre buffer for each half: one for both drove 63.5 fF in 74 ps (T5)
+  set centre [skeleton_buffer clk_rb_centre_$half $trunk_buffer $port_x $spine_centre $trunk]
   set x [expr {([lindex $columns [lindex $pair 0]] + [lindex $columns [lindex $pair 1]]) / 2}]
   set branch [skeleton_buffer clk_rb_$half $trunk_buffer $x $spine_centre $centre]
   foreach column $pair {

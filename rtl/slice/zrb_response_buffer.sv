@@ -51,13 +51,33 @@ module zrb_response_buffer
     end
   end
 
-  // head is entry 0, entries move down on a grant
+  // head is entry 0, entries move down on a grant. The grant comes late from the top, so it only
+  // selects each entry's next value: the entry's clock-gate enable is taken from the stored count
+  // alone (a push lands at stored or stored - 1; an occupied entry may move down). An entry at or
+  // above stored holds no response, and its value is never read before a push writes it.
+  logic [ENTRIES-1:0]               entry_enable;
+  logic [ENTRIES-1:0][RB_RSP_W-1:0] entry_next;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_enable[i] = push & ((stored == COUNT_W'(i)) | (stored == COUNT_W'(i + 1)));
+      entry_next[i] = entry[i];
+      if (i < ENTRIES - 1) begin
+        entry_enable[i] = entry_enable[i] | (stored > COUNT_W'(i + 1));
+        if (rsp_grant) begin
+          entry_next[i] = entry[i + 1];
+        end
+      end
+      if (push && position == COUNT_W'(i)) begin
+        entry_next[i] = push_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk_rb) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (push && position == COUNT_W'(i)) begin
-        entry[i] <= push_data;
-      end else if (rsp_grant && i < ENTRIES - 1) begin
-        entry[i] <= entry[i + 1];
+      if (entry_enable[i]) begin
+        entry[i] <= entry_next[i];
       end
     end
   end

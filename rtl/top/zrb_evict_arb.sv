@@ -46,6 +46,7 @@ module zrb_evict_arb
   logic [BEAT_BITS-1:0]             push_beat;
   logic                             push_last;
   logic                    head_valid;
+  logic                    head_last;
   logic                    pop;
   logic [COUNT_W-1:0]      count_q;
   logic [COUNT_W-1:0]      owed_q;
@@ -92,12 +93,15 @@ module zrb_evict_arb
     .push_data  (push_beat),
     .pop        (pop),
     .head_valid (head_valid),
-    .head_data  ({mem_evict_last, mem_evict_line, mem_evict_data}),
+    .head_data  ({head_last, mem_evict_line, mem_evict_data}),
     // verilator lint_off PINCONNECTEMPTY
     .space      ()
     // verilator lint_on PINCONNECTEMPTY
   );
 
+  // the head entry is not reset: the last-beat flag is held low while no beat is offered, so that
+  // it is known from reset on
+  assign mem_evict_last = head_last && head_valid;
   assign mem_evict_valid = head_valid && rst_mask_n;
   assign pop = mem_evict_valid && mem_evict_ready;
 
