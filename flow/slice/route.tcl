@@ -5,9 +5,10 @@ set start [clock seconds]
 read_db $::env(STAGE_IN)
 file delete -force $reports/6_route.drc.rpt
 
-# the floorplan left every macro 6 nm below the M4 track grid, so no track crossed a pin's centre and
-# the router found no path out of several pin edges (DRT-0255): lift each macro onto the grid, which
-# keeps its M4 supply bars under the grid's vias and its halo clear of the rows
+# A macro off the M4 track grid has no track through its pins' centres, and the router finds no
+# path out of its pin edges (DRT-0255, run S6). The floorplan places the macros on the grid; any
+# macro still off it is lifted onto it here, which keeps its M4 supply bars under the grid's vias
+# and its halo clear of the rows.
 set pitch 48
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -22,7 +23,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set_routing_layers -signal M2-M6 -clock M4-M6
-detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter 64 -verbose 1
+# the iterations are bounded so that the stage ends with a database: S6 took 73 minutes for
+# iteration 0 alone; markers left at the end are reported and judged by sign-off
+detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter $::env(END_ITER) -verbose 1
 
 # fill and decap after routing: their only metal is the rails, which the grid already covers
 filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R

@@ -17,6 +17,7 @@ SLICE_HOLD_MARGIN ?= 10
 # M2 and M3 held most of the markers of the first detailed route (S6: M2 eolKeepOut 8,491, shorts
 # 2,920; M3 spacing 2,744): leave more of them to pin access
 SLICE_LAYER_ADJUSTMENT ?= M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.0
+SLICE_DROUTE_END_ITER ?= 20
 SLICE_VIEWS := $(SLICE_DIR)/views
 SLICE_ECO_ROUNDS ?= 3
 SLICE_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -141,10 +142,10 @@ $(SLICE_REPORTS)/6_1_groute_congestion.png: $(SLICE_DIR)/6_1_groute.odb flow/sli
 
 # 6 detailed route, fill and decap
 $(SLICE_DIR)/6.stamp: $(SLICE_DIR)/6_1_groute.odb FORCE
-	$(call stamp,$(SLICE_DIR)/6_1_groute.odb flow/slice/route.tcl $(COMMON_TCL))
+	$(call stamp,$(SLICE_DIR)/6_1_groute.odb flow/slice/route.tcl $(COMMON_TCL),$(SLICE_DROUTE_END_ITER))
 
 $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6.stamp
-	STAGE_IN=$(SLICE_DIR)/6_1_groute.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) \
+	STAGE_IN=$(SLICE_DIR)/6_1_groute.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) END_ITER=$(SLICE_DROUTE_END_ITER) \
 	  $(OPENROAD) flow/slice/route.tcl > $(SLICE_LOGS)/6_route.log
 	cat $(SLICE_REPORTS)/6_route.summary.txt
 
