@@ -670,6 +670,29 @@ Targets
    * - SLVT instances
      - none at any level
 
+RTL freeze and outlines
+-----------------------
+
+The RTL of both levels is frozen at commit d59a61b.
+From then on an RTL change needs a reason from a report, a review finding or a failing test, and is entered in the design review.
+The outlines are fixed at the same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width x height
+     - area
+   * - partition (``zrb_slice``), die
+     - 161.676 x 140.130 um
+     - 22,655.7 um2
+   * - partition, core
+     - 160.596 x 137.970 um
+     - 22,157.4 um2, of which 7,584 um2 macros; 7,583 um2 of standard cells with scan flops start at 52.0% of the rest
+   * - die (``zrb_top``)
+     - 717.12 x 358.56 um (2:1)
+     - 257,130.5 um2, spine 70.2 um, channels between partitions 9.0 um
+
 Sizes after synthesis
 ---------------------
 

@@ -15,6 +15,7 @@ TOP_PLACEHOLDER_SIZE := 135.0 106.92
 TOP_VIEW_FILES := $(TOP_SLICE_VIEWS)/zrb_slice.lef $(foreach corner,SS TT FF,$(TOP_SLICE_VIEWS)/zrb_slice_$(corner).lib)
 TOP_SLICE_GDS ?= $(BUILD_DIR)/zrb_slice/views/zrb_slice.gds
 TOP_HOLD_MARGIN ?= 10
+TOP_DROUTE_END_ITER ?= 20
 # the slices' register insertion at SS when the views carry a planned one
 TOP_SLICE_INSERTION_PS ?=
 
@@ -129,10 +130,10 @@ $(TOP_DIR)/6_1_groute.odb: $(TOP_DIR)/6_1.stamp
 	cat $(TOP_REPORTS)/6_1_groute.summary.txt
 
 $(TOP_DIR)/6.stamp: $(TOP_DIR)/6_1_groute.odb FORCE
-	$(call stamp,$(TOP_DIR)/6_1_groute.odb flow/top/detail_route.tcl flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL))
+	$(call stamp,$(TOP_DIR)/6_1_groute.odb flow/top/detail_route.tcl flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL),$(TOP_DROUTE_END_ITER))
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6.stamp
-	STAGE_IN=$(TOP_DIR)/6_1_groute.odb STAGE_OUT=$@ SDC=$(TOP_SDC) \
+	STAGE_IN=$(TOP_DIR)/6_1_groute.odb STAGE_OUT=$@ SDC=$(TOP_SDC) END_ITER=$(TOP_DROUTE_END_ITER) \
 	  $(TOP_OPENROAD) flow/top/detail_route.tcl > $(TOP_LOGS)/6_route.log
 	cat $(TOP_REPORTS)/6_route.summary.txt
 

@@ -199,5 +199,55 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - mutants top 29/30 and 16/20, slice 28/30 and 16/20
+   * - S8
+     - ``zrb_slice``
+     - commit d59a61b (RTL freeze), flow of 673fc57 and later
+     - detailed route (iteration 2 of at most 20 running at the last record)
+     - -129.9 placed; -225.7 tree; -261.6 global route
+     - -49.4; -128.6; not recorded
+     - +6.9 (FF, tree); -32.0 (FF, global route)
+     - 0
+     - 31,601 after iteration 0, 6,970 after iteration 1
+     - 52,164 placed cells, 56,297 at global route, 63.6% of the free core
+   * - T7
+     - ``zrb_top``
+     - commit d59a61b, views of S5
+     - clock tree
+     - -113.2 placed; -266.2 tree
+     - -0.73; -42.8
+     - +10.0 (FF)
+     -
+     - not routed
+     - 33,300 cells
+   * - T8
+     - ``zrb_top``
+     - as T7, flow of 673fc57 and later
+     - detailed route (iteration 1 running at the last record)
+     - -400.3 (global route)
+     - -109.4
+     - -36.1 (FF, one endpoint)
+     - 528 (M3 245, M6 241, M7 42)
+     - 16,601 after iteration 0
+     - 33,390 cells
+   * - M2
+     - bench
+     - commit d59a61b
+     - RTL simulation, mutants, coverage
+     - every item passes at both levels
+     -
+     -
+     -
+     -
+     - four-state reset check 26 of 26
+   * - C3
+     - CI
+     - clean clone of d59a61b, 4 threads a stage
+     - ``make ci``
+     - 9 of 9 steps pass
+     -
+     -
+     -
+     -
+     - 3,014 s
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, M2, C3).

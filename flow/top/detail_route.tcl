@@ -10,8 +10,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 file delete -force $reports/6_route.drc.rpt
-detailed_route -output_drc $reports/6_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+# bounded, as in the slice, so that the stage always ends with a database
+source flow/top/route_layers.tcl
+detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter $::env(END_ITER) -verbose 1
 
 # fill and decap after routing: their only metal is the rails, which the grid already covers
 filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R

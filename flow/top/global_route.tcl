@@ -21,11 +21,12 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 # took over 10 minutes without a move.
 estimate_parasitics -global_routing
 report_top_stage 6_1_groute_before_repair
+# After repair the whole design is routed again: the incremental route after repair did not end
+# in T6 (stopped after 10 minutes) and ended without a database in T8's first attempt.
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_groute_repair.congestion.rpt
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/6_1_groute_repair.congestion.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing
