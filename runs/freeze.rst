@@ -84,6 +84,9 @@ What the changes did:
   A keep threshold between the two passes (repairs kept below an overflow of about 0.3) is the next trial.
 * The scan order by clock net cut the tree stage's hold buffers from 4,871 to 1,243.
 * The gate moves (87 gates in two rounds) cut the register spread at the tree from 123 ps (S4) to 109 ps, but global routing spread it to 193 ps: a few SRAM and gate branches were routed far longer than their estimate (bank 3's depth macro clocked at 518 ps late).
+* The latest branch at global route is the clock of bank 3's depth macro (518.5 ps at SS): its own buffer ``clkbuf_sram_6`` (BUFx4f) drives 25.6 fF in 208.8 ps, so legal placement left it far from the macro pin it was placed beside.
+  The same read path then crosses the partition into readback lane 0 (an AO21x1 driving 18.6 fF with a 297 ps slew).
+  The SRAM clock buffers need a legal place next to their pin and a check of their wire after legalization.
 * The worst setup paths after the tree still end at clock-gate enables (-225.7 ps from ``rb0_rsp_grant`` through the lane's issue logic and ``room``, -202.6 ps from ``new_valid_reg``): RV-09 took the grant off the response buffer's own gates, but the grant still reaches other gates through ``room``.
 
 Detailed routing of S8 (``make slice-route``, 12 threads, at most 20 iterations):
@@ -101,9 +104,11 @@ Detailed routing of S8 (``make slice-route``, 12 threads, at most 20 iterations)
      - 6,970
      - 60 min
    * - 2
-     - see the run's state in the README
-     -
+     - 6,146
+     - 56 min
 
+After iteration 2 the markers fell by only 12% an iteration, so the run had not ended at this record: the slice has no routed database yet.
+What is left is mostly M2 end-of-line keep-out (1,503), M3 spacing (1,069), M4 end-of-line keep-out (526), M3 and M2 shorts (288 and 282) and V3 cut spacing (163); where they lie is read from the router's marker report, which it writes only at the end of the stage.
 Iteration 0 used the same processor time as in S6 (7 h 50 min), so the lower density changed the router's work little: most markers of iteration 0 are again on M2 (end-of-line keep-out 7,983, shorts 2,668, spacing 765) and M3 (spacing 2,426, recheck 2,892).
 
 Top, runs T7 and T8
@@ -155,7 +160,9 @@ T8 is its global and detailed route.
 The skeleton on M6 and M7 holds the slice pins at about 300 ps after global routing, where T6's trunk on M4 and M5 gave 385 to 439 ps.
 The worst setup endpoints are slice pins: ``accept_enable`` into ``u_slice0`` (-266.2 ps at the tree) and the ``rz*_quad_valid`` ports through the port mask (-193 to -209 ps), that is the rasterizer budget split found in T4, made worse by the slice views' clock path.
 Ready outputs (DR-09) at global route: ``mem_fill_ready`` +37.8 ps, ``mem_fill_req_valid`` +6.0 ps, ``mem_evict_valid`` +43.8 ps, ``sh0_req_ready`` -50.8 ps, ``sh1_req_ready`` -63.1 ps, ``rz0_quad_ready`` -119.6 ps, ``rz4_quad_ready`` -96.9 ps of setup slack, and over +180 ps of hold.
-The clock-pin slew of 310 ps is at leaf nets of the top's own registers, far over the 60 ps limit at TT; its net is not yet identified.
+The clock-pin slew of 310 ps is at the west-edge registers of shader port 0's ingress (``u_req0.u_ingress.entry[0][136..143]``, ``u_req0.head_target``): the leaf buffer ``clkbuf_3_7_0__13479_`` below a clock gate drives six sinks over 44.5 fF, and the last wire alone takes 103 ps, now that leaf nets route as signals on the lower layers.
+The same path shows the top's registers balanced to the slices by three BUFx2 delay cells and an RVT ICGx1 after the tap (250 ps), which brings them to 706 ps.
+A bound on the leaf clusters' diameter, or moving leaf buffers to their sinks as the slice's stage does, is the next change.
 
 The first two global routes of T8 did not end usefully: with all clock nets on M6 and M7 the router dropped the spacing rule one net a round (stopped after 35 minutes); with the delay-buffer nets still under the rule, six minutes a round (stopped); and the incremental route after repair ended without a database, as it had stalled in T6.
 The stage now routes the whole design again after repair.
