@@ -177,3 +177,38 @@ The four-state reset check passes on all 26 one-bit outputs.
 C3: ``make ci`` on a clean clone of d59a61b, with an empty home and 4 threads a stage: 9 of 9 steps PASS in 3,014 s (slice placement 1,416 s, top placement 1,302 s).
 
 Pictures: ``img/zrb_slice_s8_groute.png`` (slice at global route) and ``img/zrb_top_t8_groute_density.png`` (top's cell density at global route, spine between the partition rows), made by ``flow/common/picture.tcl`` from the two global-route databases.
+
+Scan shift on S8 (``make sim-scan-slice`` on the placed database, chains ordered by clock net): 24 of 24 chains pass, with no error in the chain trace.
+
+Flat timing, run F3
+-------------------
+
+``make checks-flat`` on the global-route databases of S8 (slice) and T8 (top), each with parasitics estimated from its global route and propagated clocks, one mode and corner a session (483,854 instances):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - worst paths
+   * - func, SS
+     - -237.6 ps, 11,836 endpoints
+     - -106.4 ps, 438 endpoints
+     - setup: ``rz*_pass_ready`` into each slice's ``rz_quad_ready_reg``; hold: ``scan_in`` ports into the first flop of the slices' chains (``u_tags.tag[965]_reg/SI``)
+   * - func, FF
+     - +49.7 ps
+     - -82.9 ps, 4,338 endpoints
+     - hold: ``sh0_req_data`` into the request ingress (``rb0_req_data[*]``)
+   * - shift, SS
+     - met
+     - +26.7 ps
+     -
+   * - shift, FF
+     - met
+     - -19.6 ps
+     - hold: ``u_fill_route.credit_q[13]`` to ``credit_q[14]`` in the top
+
+``clk_rb`` insertion is 920.2 ps at SS against 595 ps (at ``u_req0``'s ingress, the leaf with the 310 ps slew) and the skew 196.9 ps against 100 ps, both FAIL: the top's registers arrive at 807.9 to 920.2 ps and the partitions' registers at 723.3 to 914.7 ps.
+Against F2 (974.8 ps, 242.1 ps) the skeleton on M6 and M7 and the stronger root gates took about 55 ps off the insertion and 45 ps off the skew; the slices' own spread and the top's delay cells ahead of its clock gates are what is left.
+The check's report is ``build/checks/reports_f3/flat_timing.txt``; it ended with exit 2 on the two clock FAIL lines.

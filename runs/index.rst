@@ -229,6 +229,16 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - 528 (M3 245, M6 241, M7 42)
      - 16,601 after iteration 0
      - 33,390 cells
+   * - F3
+     - flat
+     - S8 and T8 at global route
+     - flat timing, global-route parasitics
+     - -237.6
+     - -705.9
+     - -106.4 (SS), -82.9 (FF)
+     -
+     -
+     - insertion 920.2 ps, skew 196.9 ps
    * - M2
      - bench
      - commit d59a61b
@@ -250,4 +260,4 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      - 3,014 s
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, M2, C3).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3).

@@ -18,7 +18,7 @@ Both levels are rebuilt from the frozen RTL through placement, clock trees and g
 So there is still no routed database, GDS, extracted timing or full `signoff` run of either level.
 The testbench passes all eleven runs on the frozen RTL, the mutant and coverage bars are met at both levels (run M2), the four-state reset check passes on all 26 one-bit outputs, and the ordering protocol is model-checked.
 CI passes on a clean clone of the freeze commit (run C3, 9 of 9 steps).
-Figures below come from the runs in `runs/`; S8, T7, T8, M2 and C3 were made from commit d59a61b and the flow of commit 673fc57 and the work tree that followed it (recorded in `runs/freeze.rst`).
+Figures below come from the runs in `runs/`; S8, T7, T8, F3, M2 and C3 were made from commit d59a61b and the flow of commit 673fc57 and the work tree that followed it (recorded in `runs/freeze.rst`).
 The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.130 um (22,655.7 um2 each, core 160.596 x 137.970 um), a spine of 70.2 um and channels of 9.0 um.
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
@@ -26,12 +26,12 @@ The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.1
 | test quads a cycle on hits, no bank conflicts | 8 | 8.000 | M2, commit d59a61b | met in RTL simulation |
 | readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | M2 | met in RTL simulation |
 | readback hit latency | at most 10 cycles | 8 | M2 | met in RTL simulation |
-| setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -261.6 ps (global route), -129.9 ps placed; top -400.3 ps (global route), -113.2 ps placed; flat -397.4 ps (F2, earlier RTL) | S8, T8, T7, F2 | open |
-| hold at SS and FF | slack at least 0 | slice -32.0 ps at FF (15 endpoints, global route); top -36.1 ps at FF (one endpoint); flat -134.2 ps at FF (F2) | S8, T8, F2 | open |
+| setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -261.6 ps (global route), -129.9 ps placed; top -400.3 ps (global route), -113.2 ps placed; flat -237.6 ps | S8, T8, T7, F3 | open |
+| hold at SS and FF | slack at least 0 | slice -32.0 ps at FF (15 endpoints, global route); top -36.1 ps at FF (one endpoint); flat -106.4 ps at SS, -82.9 ps at FF | S8, T8, F3 | open |
 | partition starting utilization | 52% | 52.0% (7,583 um2 of cells in the core outside the macros) | S8 | met |
 | channels between partitions | at most 12 um | 9.0 um | T7 | met |
 | flops behind clock gates | at least 90% | 91.0% of the slice after synthesis; design 90.6% (S5, T4) | S8 | met on the last measure, by a small margin |
-| clock insertion delay, skew (flat) | 595 ps, 100 ps | top registers to 705.7 ps, skew 115.4 ps across all registers (T8 estimate); flat 974.8 ps, 242.1 ps (F2) | T8, F2 | open |
+| clock insertion delay, skew (flat) | 595 ps, 100 ps | 920.2 ps, 196.9 ps at SS (global-route parasitics) | F3 | open |
 | idle power | at most 15% of full load | not measured | | open |
 | static IR drop, summed over the levels | at most 3% per rail | not measured | | open |
 | no SLVT instance | 0 | 0 in every database of both levels | S8, T8 | open until a GDS exists |
