@@ -106,8 +106,18 @@ Detailed routing of S8 (``make slice-route``, 12 threads, at most 20 iterations)
    * - 2
      - 6,146
      - 56 min
+   * - 3 / 4 / 6
+     - 436 / 106 / 6
+     -
+   * - 8 to the end
+     - 2
+     - 3 h 53 min for the whole route
 
-After iteration 2 the markers fell by only 12% an iteration, so the run had not ended at this record: the slice has no routed database yet.
+The later iterations converged: 436 markers after iteration 3, 106 after 4, 19 after 5, 6 after 6 and 7, and 2 from iteration 8 to the end of the bounded run, after 3 h 53 min of routing (38 h of processor time).
+The stage then stopped in fill placement with DPL-0050 ("No fillers found for LVTN"): the filler list named only RVT fill and decap cells, and the rows of LVT cells need LVT fill.
+The stage saved nothing before that point, so the routed slice was lost and the slice still has no routed database, GDS or views.
+Both route stages now save the routed database before fill, and list the LVT fill and decap cells too; that list placed 61,880 fill cells on the S8 global-route database without an error (a trial, not a route).
+After iteration 2 the markers had fallen by only 12% an iteration.
 What is left is mostly M2 end-of-line keep-out (1,503), M3 spacing (1,069), M4 end-of-line keep-out (526), M3 and M2 shorts (288 and 282) and V3 cut spacing (163); where they lie is read from the router's marker report, which it writes only at the end of the stage.
 Iteration 0 used the same processor time as in S6 (7 h 50 min), so the lower density changed the router's work little: most markers of iteration 0 are again on M2 (end-of-line keep-out 7,983, shorts 2,668, spacing 765) and M3 (spacing 2,426, recheck 2,892).
 
@@ -166,7 +176,7 @@ A bound on the leaf clusters' diameter, or moving leaf buffers to their sinks as
 
 The first two global routes of T8 did not end usefully: with all clock nets on M6 and M7 the router dropped the spacing rule one net a round (stopped after 35 minutes); with the delay-buffer nets still under the rule, six minutes a round (stopped); and the incremental route after repair ended without a database, as it had stalled in T6.
 The stage now routes the whole design again after repair.
-Detailed routing of T8 ended iteration 0 with 16,601 markers after 47 minutes at 3 threads.
+Detailed routing of T8 ended iteration 0 with 16,601 markers after 47 minutes at 3 threads, and reached 2,184 markers at 80% of iteration 1; it was then stopped, because its stage carried the same fill list as the slice's and would have ended the same way.
 
 Function and CI on the frozen RTL (runs M2 and C3)
 --------------------------------------------------

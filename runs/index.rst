@@ -202,12 +202,12 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - S8
      - ``zrb_slice``
      - commit d59a61b (RTL freeze), flow of 673fc57 and later
-     - detailed route, 6,146 markers after iteration 2 of at most 20 (still running at this record)
+     - detailed route: 2 markers at the end of the bounded run (3 h 53 min), then the stage stopped in fill placement (DPL-0050) without saving
      - -129.9 placed; -225.7 tree; -261.6 global route
      - -49.4; -128.6; not recorded
      - +6.9 (FF, tree); -32.0 (FF, global route)
      - 0
-     - 31,601 / 6,970 / 6,146 after iterations 0 / 1 / 2
+     - 31,601 / 6,970 / 6,146 / 436 / 106 after iterations 0 to 4; 2 at the end
      - 52,164 placed cells, 56,297 at global route, 63.6% of the free core
    * - T7
      - ``zrb_top``

@@ -15,8 +15,14 @@ source flow/top/route_layers.tcl
 detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter $::env(END_ITER) -verbose 1
 
 # fill and decap after routing: their only metal is the rails, which the grid already covers
+# Both flavours: the filler stops on LVT rows without LVT fill (DPL-0050 "No fillers found for
+# LVTN"), which ended S8's route stage after 3 h 53 min of routing with nothing saved; the routed
+# database is now saved before fill as well.
+save_stage [file rootname $::env(STAGE_OUT)]_unfilled.odb
 filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 

@@ -14,7 +14,9 @@ The top's placement density at global route (run T8), with the eight partitions 
 
 The design is not signed off.
 The RTL of both levels is frozen at commit d59a61b, and the partition and die outlines are fixed there (see *Plan*, section RTL freeze and outlines).
-Both levels are rebuilt from the frozen RTL through placement, clock trees and global routing, and both were in detailed routing at this record (runs S8 and T8): the slice had 6,146 router markers after three of its at most 20 iterations (about 55 minutes an iteration), the top 16,601 after its first.
+Both levels are rebuilt from the frozen RTL through placement, clock trees and global routing (runs S8 and T8).
+The slice's detailed route converged to 2 router markers in 3 h 53 min, but the stage then stopped in fill placement (no LVT fill cells in its list) and saved nothing; the list and a save before fill are fixed, and the route is to be run again.
+The top's detailed route (16,601 markers after its first iteration) was stopped in its second, since its stage carried the same fill list.
 So there is still no routed database, GDS, extracted timing or full `signoff` run of either level.
 The testbench passes all eleven runs on the frozen RTL, the mutant and coverage bars are met at both levels (run M2), the four-state reset check passes on all 26 one-bit outputs, and the ordering protocol is model-checked.
 CI passes on a clean clone of the freeze commit (run C3, 9 of 9 steps).
