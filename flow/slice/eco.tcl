@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/slice/measure.tcl
+source $::env(FLOW_DIR)/slice/eco_lib.tcl
 set reports $::env(REPORTS)
 set corners {ss ff}
 
@@ -7,15 +8,10 @@ read_db $::env(STAGE_IN)
 read_platform_liberty $::env(MACROS) $corners
 set_platform_rc M6
 
-# extracted parasitics of the routed wires, at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(ECO_SPEF)
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# the global router's estimate, since extraction drops the router's patches from the database
+estimate_routed
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_slice_stage $reports 6_2_eco_before $corners
 

@@ -20,6 +20,8 @@ SLICE_LAYER_ADJUSTMENT ?= M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.0
 SLICE_DROUTE_END_ITER ?= 20
 SLICE_VIEWS := $(SLICE_DIR)/views
 SLICE_ECO_ROUNDS ?= 3
+# setup repair passes of the routed-database ECO
+SLICE_ECO_SETUP_PASSES ?= 2
 SLICE_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SS_LIB := $(BUILD_DIR)/platform/asap7_ss.lib
 CORNER_LIBS := $(foreach corner,ss tt ff,$(BUILD_DIR)/platform/asap7_$(corner).lib)
@@ -39,7 +41,7 @@ slice-congestion: $(SLICE_REPORTS)/4_place.congestion.rpt $(SLICE_REPORTS)/4_pla
 slice-cts: $(SLICE_DIR)/5_cts.odb
 slice-groute: $(SLICE_DIR)/6_1_groute.odb $(SLICE_REPORTS)/6_1_groute_congestion.png
 slice-route: $(SLICE_DIR)/6_route.odb
-slice-eco: $(SLICE_DIR)/6_2_eco.odb
+slice-eco: $(SLICE_DIR)/6_3_eco_route.odb
 slice-final: $(SLICE_DIR)/final.gds $(SLICE_REPORTS)/final.png $(SLICE_REPORTS)/final_timing.txt
 slice-views: $(SLICE_VIEWS)/zrb_slice.lef $(SLICE_VIEWS)/zrb_slice.gds
 
@@ -151,20 +153,33 @@ $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6.stamp
 
 # 6.2 setup ECO on the routed database: RVT to LVT on failing paths, no wire changes
 $(SLICE_DIR)/6_2.stamp: $(SLICE_DIR)/6_route.odb FORCE
-	$(call stamp,$(SLICE_DIR)/6_route.odb flow/slice/eco.tcl flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_ECO_ROUNDS))
+	$(call stamp,$(SLICE_DIR)/6_route.odb flow/slice/eco.tcl flow/slice/eco_lib.tcl flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_ECO_ROUNDS))
 
 $(SLICE_DIR)/6_2_eco.odb: $(SLICE_DIR)/6_2.stamp | $(CORNER_LIBS)
 	MACROS="$(SLICE_MACROS)" STAGE_IN=$(SLICE_DIR)/6_route.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) SDC=$(SLICE_SDC) \
-	  ECO_SPEF=$(SLICE_DIR)/6_2_eco.spef ECO_ROUNDS=$(SLICE_ECO_ROUNDS) $(OPENROAD) flow/slice/eco.tcl > $(SLICE_LOGS)/6_2_eco.log
+	  ECO_ROUNDS=$(SLICE_ECO_ROUNDS) $(OPENROAD) flow/slice/eco.tcl > $(SLICE_LOGS)/6_2_eco.log
 	grep "^round\|swaps kept" $(SLICE_LOGS)/6_2_eco.log
 	cat $(SLICE_REPORTS)/6_2_eco.summary.txt
 
+# 6.3 timing ECO with incremental routing: hold and bounded setup repair on extracted
+# parasitics, changed nets routed again
+$(SLICE_DIR)/6_3.stamp: $(SLICE_DIR)/6_2_eco.odb FORCE
+	$(call stamp,$(SLICE_DIR)/6_2_eco.odb flow/slice/eco_route.tcl flow/slice/eco_lib.tcl \
+	  flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_HOLD_MARGIN) $(SLICE_ECO_SETUP_PASSES) $(SLICE_DROUTE_END_ITER))
+
+$(SLICE_DIR)/6_3_eco_route.odb: $(SLICE_DIR)/6_3.stamp | $(CORNER_LIBS)
+	MACROS="$(SLICE_MACROS)" STAGE_IN=$(SLICE_DIR)/6_2_eco.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) SDC=$(SLICE_SDC) \
+	  ECO_SPEF=$(SLICE_DIR)/6_3_eco_route.spef HOLD_MARGIN=$(SLICE_HOLD_MARGIN) ECO_SETUP_PASSES=$(SLICE_ECO_SETUP_PASSES) \
+	  END_ITER=$(SLICE_DROUTE_END_ITER) $(OPENROAD) flow/slice/eco_route.tcl > $(SLICE_LOGS)/6_3_eco_route.log
+	grep "nets routed again\|repair \(start\|end\)\|repairs on" $(SLICE_LOGS)/6_3_eco_route.log
+	cat $(SLICE_REPORTS)/6_3_eco_route.summary.txt
+
 # 7 final database, DEF, netlist, extracted parasitics; timing one mode and corner a session
-$(SLICE_DIR)/7.stamp: $(SLICE_DIR)/6_2_eco.odb FORCE
-	$(call stamp,$(SLICE_DIR)/6_2_eco.odb flow/slice/final.tcl $(COMMON_TCL))
+$(SLICE_DIR)/7.stamp: $(SLICE_DIR)/6_3_eco_route.odb FORCE
+	$(call stamp,$(SLICE_DIR)/6_3_eco_route.odb flow/slice/final.tcl $(COMMON_TCL))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/7.stamp
-	STAGE_IN=$(SLICE_DIR)/6_2_eco.odb STAGE_OUT=$@ FINAL_DEF=$(SLICE_DIR)/final.def FINAL_NETLIST=$(SLICE_DIR)/final.v \
+	STAGE_IN=$(SLICE_DIR)/6_3_eco_route.odb STAGE_OUT=$@ FINAL_DEF=$(SLICE_DIR)/final.def FINAL_NETLIST=$(SLICE_DIR)/final.v \
 	  FINAL_SPEF=$(SLICE_DIR)/final.spef $(OPENROAD) flow/slice/final.tcl > $(SLICE_LOGS)/7_final.log
 
 $(SLICE_REPORTS)/final_timing.txt: $(SLICE_DIR)/final.odb flow/slice/final_timing.tcl flow/slice/measure.tcl \
