@@ -24,7 +24,7 @@ TOP_OPENROAD := $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_PYTHON := $(TOP_ENV) openroad -python -exit -threads $(TOP_THREADS)
 TOP_TCL := flow/top/setup.tcl flow/common/platform.tcl
 
-.PHONY: top top-views top-synth top-floorplan top-place top-cts top-route top-final top-picture top-congestion top-check top-check-bad \
+.PHONY: top top-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-picture top-congestion top-check top-check-bad \
   top-clean
 
 top: top-final top-picture
@@ -137,15 +137,27 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6.stamp
 	  $(TOP_OPENROAD) flow/top/detail_route.tcl > $(TOP_LOGS)/6_route.log
 	cat $(TOP_REPORTS)/6_route.summary.txt
 
+# 6.2 nets with router markers routed again alone; timing on extracted parasitics
+$(TOP_DIR)/6_2.stamp: $(TOP_DIR)/6_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/6_route.odb $(TOP_REPORTS)/6_route.drc.rpt flow/top/eco_route.tcl flow/top/route_layers.tcl \
+	  flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL),$(TOP_DROUTE_END_ITER))
+
+$(TOP_DIR)/6_2_eco_route.odb: $(TOP_DIR)/6_2.stamp
+	STAGE_IN=$(TOP_DIR)/6_route.odb STAGE_OUT=$@ SDC=$(TOP_SDC) END_ITER=$(TOP_DROUTE_END_ITER) \
+	  ROUTE_DRC=$(TOP_REPORTS)/6_route.drc.rpt ECO_SPEF=$(TOP_DIR)/6_2_eco_route.spef \
+	  $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_LOGS)/6_2_eco_route.log
+	grep "router markers" $(TOP_LOGS)/6_2_eco_route.log
+	cat $(TOP_REPORTS)/6_2_eco_route.summary.txt
+
 # 7 final database, DEF, netlist and GDS with the slice's layout merged in
-$(TOP_DIR)/7.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp,$(TOP_DIR)/6_route.odb flow/top/final.tcl $(wildcard $(TOP_SLICE_GDS)) $(TOP_SLICE_VIEWS)/zrb_slice.lef,$(TOP_SLICE_GDS))
+$(TOP_DIR)/7.stamp: $(TOP_DIR)/6_2_eco_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/6_2_eco_route.odb flow/top/final.tcl $(wildcard $(TOP_SLICE_GDS)) $(TOP_SLICE_VIEWS)/zrb_slice.lef,$(TOP_SLICE_GDS))
 
 TOP_KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEF) $(TOP_SLICE_VIEWS)/zrb_slice.lef
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/7.stamp
-	STAGE_IN=$(TOP_DIR)/6_route.odb STAGE_OUT=$@ $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_LOGS)/7_final.log
+	STAGE_IN=$(TOP_DIR)/6_2_eco_route.odb STAGE_OUT=$@ $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_LOGS)/7_final.log
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_KLAYOUT_LEFS) --reference-dir $(TOP_DIR)
 	cd $(TOP_DIR) && GDS_ALLOW_EMPTY='fake.*$(if $(wildcard $(TOP_SLICE_GDS)),,|zrb_slice)' klayout -zz -rd design_name=zrb_top -rd in_def=final.def \
@@ -166,6 +178,7 @@ top-floorplan: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/6_2_eco_route.odb
 top-final: $(TOP_DIR)/final.odb
 top-picture: $(TOP_REPORTS)/final.png
 top-congestion: $(TOP_REPORTS)/6_1_groute_congestion.png
