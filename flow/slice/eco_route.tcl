@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# fill out before estimating: removing it afterwards stops the resizer (EST-0104)
+remove_fillers
+
 # repairs on the global router's estimate: extraction drops the router's patches from the
 # database, and nets that the resizer makes or changes would have no parasitics in a SPEF
 estimate_routed
@@ -24,7 +27,6 @@ set before [net_signatures $block]
 # (-261.6 to -193.1 ps setup, FF hold +10.1 to -17.8 ps), so hold is repaired after it
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
 unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-remove_fillers
 puts [format "repair start: setup %.1f ps SS, hold %.1f ps FF" [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -54,10 +56,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# nets with the route stage's markers are routed again too
+set marked {}
+if {[file exists $reports/6_route.drc.rpt]} {
+  set report [open $reports/6_route.drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS} && $name ni $marked} { lappend marked $name }
+    }
+  }
+  close $report
+}
+puts "nets with router markers: [llength $marked] ($marked)"
+
 set after [net_signatures $block]
 set rerouted 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $marked} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

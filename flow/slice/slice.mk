@@ -164,7 +164,7 @@ $(SLICE_DIR)/6_2_eco.odb: $(SLICE_DIR)/6_2.stamp | $(CORNER_LIBS)
 # 6.3 timing ECO with incremental routing: hold and bounded setup repair on extracted
 # parasitics, changed nets routed again
 $(SLICE_DIR)/6_3.stamp: $(SLICE_DIR)/6_2_eco.odb FORCE
-	$(call stamp,$(SLICE_DIR)/6_2_eco.odb flow/slice/eco_route.tcl flow/slice/eco_lib.tcl \
+	$(call stamp,$(SLICE_DIR)/6_2_eco.odb $(SLICE_REPORTS)/6_route.drc.rpt flow/slice/eco_route.tcl flow/slice/eco_lib.tcl \
 	  flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_HOLD_MARGIN) $(SLICE_ECO_SETUP_PASSES) $(SLICE_DROUTE_END_ITER))
 
 $(SLICE_DIR)/6_3_eco_route.odb: $(SLICE_DIR)/6_3.stamp | $(CORNER_LIBS)
