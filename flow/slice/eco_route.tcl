@@ -32,7 +32,8 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp
+# no buffer removal: merging nets on the routed database stops the global router (GRT-0013)
+repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts [format "repair end: setup %.1f ps SS, hold %.1f ps FF" [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
 

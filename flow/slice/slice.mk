@@ -175,11 +175,14 @@ $(SLICE_DIR)/6_3_eco_route.odb: $(SLICE_DIR)/6_3.stamp | $(CORNER_LIBS)
 	cat $(SLICE_REPORTS)/6_3_eco_route.summary.txt
 
 # 7 final database, DEF, netlist, extracted parasitics; timing one mode and corner a session
-$(SLICE_DIR)/7.stamp: $(SLICE_DIR)/6_3_eco_route.odb FORCE
-	$(call stamp,$(SLICE_DIR)/6_3_eco_route.odb flow/slice/final.tcl $(COMMON_TCL))
+# SLICE_FINAL_SOURCE names the routed database that becomes final (6_2_eco skips the routed
+# timing ECO)
+SLICE_FINAL_SOURCE ?= 6_3_eco_route
+$(SLICE_DIR)/7.stamp: $(SLICE_DIR)/$(SLICE_FINAL_SOURCE).odb FORCE
+	$(call stamp,$(SLICE_DIR)/$(SLICE_FINAL_SOURCE).odb flow/slice/final.tcl $(COMMON_TCL))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/7.stamp
-	STAGE_IN=$(SLICE_DIR)/6_3_eco_route.odb STAGE_OUT=$@ FINAL_DEF=$(SLICE_DIR)/final.def FINAL_NETLIST=$(SLICE_DIR)/final.v \
+	STAGE_IN=$(SLICE_DIR)/$(SLICE_FINAL_SOURCE).odb STAGE_OUT=$@ FINAL_DEF=$(SLICE_DIR)/final.def FINAL_NETLIST=$(SLICE_DIR)/final.v \
 	  FINAL_SPEF=$(SLICE_DIR)/final.spef $(OPENROAD) flow/slice/final.tcl > $(SLICE_LOGS)/7_final.log
 
 $(SLICE_REPORTS)/final_timing.txt: $(SLICE_DIR)/final.odb flow/slice/final_timing.tcl flow/slice/measure.tcl \
