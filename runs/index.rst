@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this page.
 Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty, with ideal clocks up to placement and propagated clocks from the clock tree on; hold is at FF where a run has a tree.
-Parasitics are estimated from placement or taken from the global router, since no level has finished detailed routing.
+Parasitics are estimated from placement or taken from the global router up to S8 and T8, and extracted from the routed wires in S9 and T9.
 Overflow is the global router's congestion figure, and the DRC column gives the detailed router's markers.
 
 .. list-table::
@@ -259,5 +259,25 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 3,014 s
+   * - S9
+     - ``zrb_slice``
+     - commit d59a61b, flow of 5429748 to b75d788
+     - detailed route, VT-swap ECO, final database and GDS; routed timing ECO unfinished
+     - -233.9 (func SS, extracted)
+     - -170.3
+     - -24.2 (FF, 13 endpoints)
+     - 0
+     - 2 (one clock net)
+     - 118,177 cells with fill, 20,131 LVT
+   * - T9
+     - ``zrb_top``
+     - commit d59a61b, views of S5, flow of 5429748 to 865a38a
+     - detailed route, reroute ECO, final database and GDS with the slice's layout
+     - -366.9 (SS, extracted)
+     - -89.7
+     - -14.7 (FF, one endpoint)
+     - 528 (T8)
+     - 45 after the route, 44 after the ECO (one net over ``u_slice2``)
+     - 282,663 cells with fill
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first full sign-off runs).

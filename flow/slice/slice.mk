@@ -208,10 +208,10 @@ $(SLICE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb $(SLICE_DIR)/klayout.lyt flow/slice/gds_check.py
 	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=zrb_slice -rd in_def=$(SLICE_DIR)/final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" \
-	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(SLICE_DIR)/final.tmp.gds -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LOGS)/7_gds.log 2>&1
-	$(SLICE_KLAYOUT_PYTHON) flow/slice/gds_check.py $@.tmp zrb_slice fakeram fakeregfile | tee $(SLICE_REPORTS)/final_gds.txt
-	mv $@.tmp $@
+	$(SLICE_KLAYOUT_PYTHON) flow/slice/gds_check.py $(SLICE_DIR)/final.tmp.gds zrb_slice fakeram fakeregfile | tee $(SLICE_REPORTS)/final_gds.txt
+	mv $(SLICE_DIR)/final.tmp.gds $@
 
 $(SLICE_REPORTS)/final.png: $(SLICE_DIR)/final.odb flow/common/picture.tcl
 	PICTURE_DB=$< PICTURE_OUT=$(basename $@) $(OPENROAD_PICTURE) flow/common/picture.tcl > $(SLICE_LOGS)/7_picture.log
