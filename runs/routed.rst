@@ -99,9 +99,37 @@ The stage removed ``net35441``'s wire and routed it alone again: the router ende
 
 The worst setup path is unchanged in kind: ``accept_enable`` into ``u_slice0``'s rasterizer pin (-366.9 ps), then ``rz*_quad_valid`` through the port mask (-215 to -229 ps), the rasterizer budget split that keeps issue 2 of the placement open.
 
+Sign-off of S9, partial
+-----------------------
+
+``signoff run signoff/zrb_slice.toml -j 6 --record`` on S9's final database, GDS and synthesised netlist had reported these checks when this record was written (its remaining checks were still running):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what failed
+   * - lock, placement, size, grid, design, crossings, equiv, lvs, parasitics, corners
+     - PASS
+     -
+   * - structure
+     - FAIL, 5 of 6
+     - 46 slice inputs are never read (``fill_id[2]`` to ``fill_id[4]``, ``fill_last``, ``rb0_req_data[15]`` and 41 more) and are not listed under ``[[allow]]`` with a reason
+   * - electrical
+     - FAIL, 6 of 13
+     - max slew in both modes at every corner: 2,287 pins over at SS (worst 652 ps at ``_66608_/A2``), 1,603 at TT, 1,880 at FF
+   * - slack
+     - FAIL, 31 of 36
+     - func setup at SS -233.9 ps (2,031 endpoints), TT -103.4 ps, FF -37.3 ps, all from ``rst_rb_n`` into ``_75314_/ENA``; hold at FF -24.2 ps in both modes (13 endpoints into bank 3's depth macro)
+
+Its slack figures equal the flow's own final timing to 0.1 ps.
+LVS traced the GDS's metal and vias to the cells' pins (the kit has no LVS deck) with the SRAMs as black boxes.
+
 Not run or not finished
 -----------------------
 
 * The slice's routed timing ECO (detailed route of 3,611 nets) is unfinished; the final database is the VT-swap ECO's.
+* The slice's sign-off run had not finished routing, DRC, power, IR and the function checks at the time of this record, and the top's has not been run.
 * No ``repair_design`` runs after global routing at either level, which leaves the slice's 2,305 slew violations.
 * The top's route stage reports timing without parasitics; its ECO stage reports the extracted figures.

@@ -17,7 +17,7 @@ The RTL of both levels is frozen at commit d59a61b, and the partition and die ou
 Both levels are routed and have a final database and GDS (runs S9 and T9, recorded in `runs/routed.rst`).
 The slice's route ends with 2 router markers on one clock net, and the top's with 44 on one net that crosses a partition on M6.
 The slice's final database is its VT-swap ECO; the routed timing ECO (setup and hold repair with an incremental route) did not finish its route in S9.
-A full `signoff` run of the slice was made on S9 (its figures are in `runs/signoff.csv`, its result in `runs/routed.rst`); the top's full run has not been made.
+A full `signoff` run of the slice on S9 had finished 11 of its checks at the time of the last record (setup, hold, slew and unread inputs fail, LVS, equivalence, crossings, grid and placement pass; `runs/routed.rst`); no full run of the top has been made, and `runs/signoff.csv` is not written yet.
 The testbench passes all eleven runs on the frozen RTL, the mutant and coverage bars are met at both levels (run M2), the four-state reset check passes on all 26 one-bit outputs, and the ordering protocol is model-checked.
 CI passes on a clean clone of the freeze commit (run C3, 9 of 9 steps).
 Figures below come from the runs in `runs/`: S8, T7, T8, F3, M2 and C3 from commit d59a61b with the flow of 673fc57 (`runs/freeze.rst`), and S9 and T9 from the same RTL with the flow up to commit b75d788.
