@@ -48,6 +48,10 @@ set spine_outputs [get_ports {event_count[*] stat_* err_misroute rb?_req_credit 
   rb?_rsp_data[*] fill_req_valid fill_req_line[*] fill_req_id[*] fill_credit evict_req evict_valid evict_line[*]
   evict_data[*] evict_last}]
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
+# rst_rb_n comes from the top's reset register for this slice, which drives only this pin:
+# the top's leg is a clock-to-output and one short wire, so the slice gets the rest of the cycle
+# for its reset fanout into every clock-gate enable (S9: -233.9 ps on the half-cycle budget)
+set_input_delay {*}$outside -max [expr {0.2 * $period}] [get_ports rst_rb_n]
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

@@ -73,8 +73,9 @@ proc center_leaf_buffers {block} {
 
 # each sram clock pin gets a buffer of its own beside it, fed from the ungated tree net whose
 # driver is within reach and whose arrival, plus the buffer and an Elmore guess of the new M5
-# wire, is nearest the registers' mean
-proc hang_sram_clocks {block root pins master buffer_delay reach} {
+# wire, is nearest the registers' mean. Reaches are tried in order: in S9 a reach of 200 um fed
+# bank 3's depth buffer over 151 um, and the slow edge at its input made it take 209 ps.
+proc hang_sram_clocks {block root pins master buffer_delay reaches} {
   set total 0.0
   set count 0
   set macros [::clock_arrival::macros]
@@ -106,16 +107,20 @@ proc hang_sram_clocks {block root pins master buffer_delay reach} {
     }
     set best ""
     set error 1e9
-    foreach candidate $candidates {
-      lassign $candidate net driver_x driver_y arrival
-      set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
-      if {$length > $reach} continue
-      set wire [expr {0.0016 * $length * $length + 0.035 * $length}]
-      set miss [expr {abs($arrival + $buffer_delay + $wire - $target)}]
-      if {$miss < $error} {
-        set error $miss
-        set best $net
+    foreach reach $reaches {
+      foreach candidate $candidates {
+        lassign $candidate net driver_x driver_y arrival
+        set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+        if {$length > $reach} continue
+        set wire [expr {0.0016 * $length * $length + 0.035 * $length}]
+        set miss [expr {abs($arrival + $buffer_delay + $wire - $target)}]
+        if {$miss < $error} {
+          set error $miss
+          set best $net
+          set best_length $length
+        }
       }
+      if {$best ne ""} break
     }
     if {$best eq ""} { error "no tree net within reach of [$sram getName]" }
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
@@ -126,8 +131,8 @@ proc hang_sram_clocks {block root pins master buffer_delay reach} {
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "%s/%s from %s, %.1f ps off the register mean of %.1f ps" [$sram getName] [[$iterm getMTerm] getName] \
-      [$best getName] $error $target]
+    puts [format "%s/%s from %s over %.1f um, %.1f ps off the register mean of %.1f ps" [$sram getName] \
+      [[$iterm getMTerm] getName] [$best getName] $best_length $error $target]
     incr index
   }
 }
@@ -231,4 +236,26 @@ proc advance_late_gates {block root reach threshold per_net} {
   }
   puts [format "free registers' mean clock arrival %.1f ps, %d gates moved" $target $moved]
   return $moved
+}
+
+# where legal placement left each sram clock buffer, against its macro pin and its driver
+proc report_sram_buffers {block} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set to_pin 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set box [$iterm getBBox]
+      set to_pin [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    }
+    set to_driver 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      set to_driver [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    }
+    puts [format "sram clock buffer %s: %.1f um to its pin, %.1f um from its driver" [$inst getName] \
+      [expr {$to_pin / 1000.0}] [expr {$to_driver / 1000.0}]]
+  }
 }

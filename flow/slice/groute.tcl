@@ -23,7 +23,9 @@ global_route -allow_congestion -congestion_iterations 30 -congestion_report_file
 # timing on global-route parasitics
 estimate_parasitics -global_routing
 report_slice_stage $reports 6_1_groute_before_repair $corners 0
-repair_design
+# margins for the routed wires, which the global route underestimates: S9 had 2,305 slew misses
+# at SS after extraction with none left here
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_groute_design.congestion.rpt

@@ -37,6 +37,11 @@ if {[file exists $reports/6_route.drc.rpt]} {
 save_stage $::env(STAGE_OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# extraction alone leaves timing without wires (T9 read 3.3 fF on the root buffer's net)
+write_spef [file rootname $::env(STAGE_OUT)].spef
+foreach corner {ss ff} {
+  read_spef -corner $corner [file rootname $::env(STAGE_OUT)].spef
+}
 report_top_stage 6_route
 set summary [open $reports/6_route.summary.txt a]
 puts $summary "router_markers $markers"
