@@ -187,5 +187,10 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - The late ``rb*_rsp_grant`` of the top reached the clock-gate enables of each readback lane's response buffer (the grant moved entries down and chose where a push lands), so the enable path started at the port budget and ended at a clock gate clocked 170 ps before the registers: -226.6 ps at SS after the slice's tree (run S4), the slice's worst path.
      - Each entry's clock-gate enable now comes from the stored count alone (a push lands at stored or stored - 1, an occupied entry may move down); the grant only selects each entry's next value. An entry at or above the stored count holds no response and is written before it is read, so the responses are unchanged.
      - bench (every run; the hazards run throttles ``sh*_rsp_ready``) and the slice's mutants
+   * - RV-10
+     - minor
+     - One ``accept_enable`` register in the register block masked all eight rasterizer ports, so its wire crossed the die to the far partitions: -366.9 ps at SS into ``u_slice0``'s ``rz_quad_valid`` after routing (run T9), the top's worst path.
+     - The top keeps a copy of the register for each rasterizer port (``slice_accept``), loaded from the same next value with the same reset, and synthesis keeps the copies apart. The shader ports and the clock control still read ``accept_enable``, which equals every copy in every cycle.
+     - bench (every run drives all eight rasterizer ports; the registers run changes the enable during traffic) and the top's mutants
 
 Results of these runs are kept with the run records.

@@ -73,9 +73,10 @@ proc center_leaf_buffers {block} {
 
 # each sram clock pin gets a buffer of its own beside it, fed from the ungated tree net whose
 # driver is within reach and whose arrival, plus the buffer and an Elmore guess of the new M5
-# wire, is nearest the registers' mean. Reaches are tried in order: in S9 a reach of 200 um fed
-# bank 3's depth buffer over 151 um, and the slow edge at its input made it take 209 ps.
-proc hang_sram_clocks {block root pins master buffer_delay reaches} {
+# wire, is nearest the registers' mean. A feed longer than the first reach gets a repeater
+# halfway: in S9 bank 3's depth buffer was fed over 151 um, and the slow edge at its input made
+# it take 209 ps.
+proc hang_sram_clocks {block root pins master buffer_delay near reach} {
   set total 0.0
   set count 0
   set macros [::clock_arrival::macros]
@@ -107,20 +108,24 @@ proc hang_sram_clocks {block root pins master buffer_delay reaches} {
     }
     set best ""
     set error 1e9
-    foreach reach $reaches {
-      foreach candidate $candidates {
-        lassign $candidate net driver_x driver_y arrival
-        set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
-        if {$length > $reach} continue
+    foreach candidate $candidates {
+      lassign $candidate net driver_x driver_y arrival
+      set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+      if {$length > $reach} continue
+      if {$length > $near} {
+        set half [expr {$length / 2}]
+        set wire [expr {2 * (0.0016 * $half * $half + 0.035 * $half) + $buffer_delay}]
+      } else {
         set wire [expr {0.0016 * $length * $length + 0.035 * $length}]
-        set miss [expr {abs($arrival + $buffer_delay + $wire - $target)}]
-        if {$miss < $error} {
-          set error $miss
-          set best $net
-          set best_length $length
-        }
       }
-      if {$best ne ""} break
+      set miss [expr {abs($arrival + $buffer_delay + $wire - $target)}]
+      if {$miss < $error} {
+        set error $miss
+        set best $net
+        set best_length $length
+        set best_x $driver_x
+        set best_y $driver_y
+      }
     }
     if {$best eq ""} { error "no tree net within reach of [$sram getName]" }
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
@@ -128,7 +133,17 @@ proc hang_sram_clocks {block root pins master buffer_delay reaches} {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    set feed $best
+    if {$best_length > $near} {
+      set repeater [odb::dbInst_create $block $master clkbuf_sram_${index}_feed]
+      $repeater setLocation [expr {($best_x + $x) / 2}] [expr {($best_y + $y) / 2}]
+      $repeater setPlacementStatus PLACED
+      set feed [odb::dbNet_create $block clknet_sram_${index}_feed]
+      $feed setSigType CLOCK
+      [$repeater findITerm A] connect $best
+      [$repeater findITerm Y] connect $feed
+    }
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     puts [format "%s/%s from %s over %.1f um, %.1f ps off the register mean of %.1f ps" [$sram getName] \

@@ -30,7 +30,7 @@ for {set round 0} {$round < 2} {incr round} {
   advance_late_gates $block clk_rb 60 15 4
   estimate_parasitics -placement
 }
-hang_sram_clocks $block clk_rb $sram_clocks [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 20 {60 200}
+hang_sram_clocks $block clk_rb $sram_clocks [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 20 60 200
 global_connect
 detailed_placement
 

@@ -30,6 +30,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_groute_design.congestion.rpt
 estimate_parasitics -global_routing
+
+# bounded setup repair ahead of hold repair (a trial on S8 took -261.6 to -193.1 ps in two passes,
+# and hold repair after it kept hold); buffer removal merges nets that the router cannot follow
+repair_timing -setup -max_passes 2 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -20,6 +20,7 @@ module zrb_rb_config
 
   // settings in effect
   output logic                          accept_enable,
+  output logic                          accept_next,
   output logic [31:0]                   cfg_surface_base,
   output logic [15:0]                   cfg_surface_pitch,
   output logic                          cfg_alloc_hold,
@@ -133,6 +134,8 @@ module zrb_rb_config
   end
 
   // shader and rasterizer ports open once a bundle has arrived and taken effect
+  assign accept_next = enable_q && refreshed_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refresh_request <= 1'b1;
@@ -145,7 +148,7 @@ module zrb_rb_config
       if (!refresh_request && !bundle_load && !surface_pending) begin
         refreshed_q <= 1'b1;
       end
-      accept_enable <= enable_q && refreshed_q;
+      accept_enable <= accept_next;
     end
   end
 

@@ -20,6 +20,7 @@ module zrb_regs
 
   // settings in clk_rb
   output logic                    accept_enable,
+  output logic                    accept_next,
   output logic [31:0]             cfg_surface_base,
   output logic [15:0]             cfg_surface_pitch,
   output logic                    cfg_alloc_hold,
@@ -170,6 +171,7 @@ module zrb_regs
     .bundle_event_number    (rb_event_number),
     .refresh_request        (refresh_request),
     .accept_enable          (accept_enable),
+    .accept_next            (accept_next),
     .cfg_surface_base       (cfg_surface_base),
     .cfg_surface_pitch      (cfg_surface_pitch),
     .cfg_alloc_hold         (cfg_alloc_hold),

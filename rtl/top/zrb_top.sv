@@ -140,6 +140,8 @@ module zrb_top
 
   // settings
   logic                      accept_enable;
+  logic                      accept_next;
+  logic [SLICES-1:0]         slice_accept;
   logic [31:0]               cfg_surface_base;
   logic [15:0]               cfg_surface_pitch;
   logic                      cfg_alloc_hold;
@@ -260,6 +262,18 @@ module zrb_top
     end
   end
 
+  // a copy of accept_enable for each rasterizer port, placed beside it: the one register drove
+  // all eight port masks across the die (T9: -366.9 ps into u_slice0's rasterizer pin)
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_accept
+    always_ff @(posedge clk_rb) begin
+      if (!rb_rst_n) begin
+        slice_accept[s] <= 1'b0;
+      end else begin
+        slice_accept[s] <= accept_next;
+      end
+    end
+  end
+
   // registers and the crossings between clocks
   zrb_regs u_regs (
     .clk_fab           (clk_fab),
@@ -277,6 +291,7 @@ module zrb_top
     .ahb_hrdata        (ahb_hrdata),
     .ahb_hresp         (ahb_hresp),
     .accept_enable     (accept_enable),
+    .accept_next       (accept_next),
     .cfg_surface_base  (cfg_surface_base),
     .cfg_surface_pitch (cfg_surface_pitch),
     .cfg_alloc_hold    (cfg_alloc_hold),
@@ -432,7 +447,7 @@ module zrb_top
   assign rz_quad_valid = {rz7_quad_valid, rz6_quad_valid, rz5_quad_valid, rz4_quad_valid,
                           rz3_quad_valid, rz2_quad_valid, rz1_quad_valid, rz0_quad_valid};
   assign pass_mask = slice_open & raster_mask_n;
-  assign quad_mask = pass_mask & {SLICES{accept_enable}};
+  assign quad_mask = pass_mask & slice_accept;
 
   assign rz0_quad_ready = slice_quad_ready[0] && quad_mask[0];
   assign rz0_pass_valid = slice_pass_valid[0] && pass_mask[0];
