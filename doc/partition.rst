@@ -61,3 +61,25 @@ Scan
 
 ``scan_in`` and ``scan_out`` are the slice's ``SLICE_CHAINS`` chains, stitched after placement, with ``scan_en`` and ``test_mode`` from the top's ports.
 In the RTL ``scan_out`` is tied low.
+
+Timing budgets
+--------------
+
+Each port of the slice has a budget outside it in functional mode, counted from the mean clock arrival at the slice's registers, and the slice keeps the rest of the cycle less the 35 ps setup uncertainty.
+The top is timed against the slice's Liberty views, so it sees the slice's real share, and the flat timing checks the sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the slice
+     - reason
+   * - ``rz_*``, ``scan_in``, ``scan_out``
+     - 460 ps
+     - the rasterizer budget of the block's ports, which lie beside the slice's rasterizer edge
+   * - ``rst_rb_n``
+     - 228.5 ps
+     - driven by the top's reset register for this slice, which drives this pin only
+   * - every other port
+     - 571.4 ps
+     - the spine crossings, half the cycle in each level

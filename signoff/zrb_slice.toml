@@ -39,7 +39,7 @@ optional = true
 [[timing.port]]
 name = "rst_rb_n"
 modes = ["func"]
-input_ns = [0.0, 0.2286]
+input_ns = [0.0, 0.2285]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6
 
