@@ -269,6 +269,7 @@ Offsets are ``ahb_haddr[7:0]``; all are 32 bits and only word accesses are legal
 An access of another size, or to an offset not listed, gets a two-cycle ERROR response and has no effect.
 Writes to read-only fields are ignored.
 ``ahb_hprot``, ``ahb_hburst`` and ``ahb_hmastlock`` are ignored.
+A transfer starts in a cycle with ``ahb_htrans[1]`` high (NONSEQ or SEQ), so BUSY is treated as IDLE.
 
 .. list-table::
    :header-rows: 1

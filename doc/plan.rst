@@ -675,6 +675,19 @@ RTL freeze and outlines
 
 The RTL of both levels is frozen at commit d59a61b.
 From then on an RTL change needs a reason from a report, a review finding or a failing test, and is entered in the design review.
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - level
+     - change
+     - reason
+   * - b04d199
+     - top
+     - a copy of ``accept_enable`` for each rasterizer port (RV-10)
+     - the top's worst path after routing, -366.9 ps at SS (run T9)
 The outlines are fixed at the same commit:
 
 .. list-table::

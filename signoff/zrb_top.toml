@@ -93,5 +93,21 @@ scheme = "qualified"
 from = ["u_regs.fab_status_*"]
 reason = "status bundle: loaded in clk_rb only when req rises and held until ack falls, read in clk_fab only on the synchronized req edge"
 
+# AHB-Lite inputs that the register block never reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the registers decode ahb_haddr[7:0] only; the interconnect's decoder selects the block"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "ignored by the register block (interface, registers): every beat is a single word access"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts when ahb_htrans[1] is high (NONSEQ or SEQ); IDLE and BUSY are both no transfer"
+
 [power]
 workload = "test=workload"

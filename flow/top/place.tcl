@@ -47,13 +47,16 @@ for {set index 0} {$index < 8} {incr index} {
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 repair_design
-repair_timing -setup -skip_last_gasp
+# No gate cloning: a clone sits by its far registers with a clock half a tree ahead of them, and
+# the four clones made here were the top's worst endpoints after its tree (shader valid into a
+# clone's enable, -440.2 ps at global route)
+repair_timing -setup -skip_last_gasp -skip_gate_cloning
 detailed_placement
 
 # again on legal positions
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_gate_cloning
 detailed_placement
 optimize_mirroring
 check_placement -verbose
