@@ -139,14 +139,14 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6.stamp
 
 # 6.2 nets with router markers routed again alone; timing on extracted parasitics
 $(TOP_DIR)/6_2.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp,$(TOP_DIR)/6_route.odb $(TOP_REPORTS)/6_route.drc.rpt flow/top/eco_route.tcl flow/top/route_layers.tcl \
+	$(call stamp,$(TOP_DIR)/6_route.odb $(wildcard $(TOP_REPORTS)/6_route.drc.rpt) flow/top/eco_route.tcl flow/top/route_layers.tcl \
 	  flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL),$(TOP_DROUTE_END_ITER))
 
 $(TOP_DIR)/6_2_eco_route.odb: $(TOP_DIR)/6_2.stamp
 	STAGE_IN=$(TOP_DIR)/6_route.odb STAGE_OUT=$@ SDC=$(TOP_SDC) END_ITER=$(TOP_DROUTE_END_ITER) \
 	  ROUTE_DRC=$(TOP_REPORTS)/6_route.drc.rpt ECO_SPEF=$(TOP_DIR)/6_2_eco_route.spef \
 	  $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_LOGS)/6_2_eco_route.log
-	grep "router markers" $(TOP_LOGS)/6_2_eco_route.log
+	grep "router markers" $(TOP_LOGS)/6_2_eco_route.log || true
 	cat $(TOP_REPORTS)/6_2_eco_route.summary.txt
 
 # 7 final database, DEF, netlist and GDS with the slice's layout merged in

@@ -11,32 +11,36 @@ set_propagated_clock [all_clocks]
 source flow/top/route_layers.tcl
 
 # nets named in the router's markers
+# the router writes its marker report only when a marker is left
 set names {}
-set report [open $::env(ROUTE_DRC)]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {^\s*srcs:} $line]} continue
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+if {[file exists $::env(ROUTE_DRC)]} {
+  set report [open $::env(ROUTE_DRC)]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
   }
+  close $report
 }
-close $report
 puts "nets with router markers: [llength $names] ($names)"
 
 # T9 left one net (from the spine to the north edge across u_slice2) on M6 over the partition's
 # obstruction: its wire is removed and it is routed again alone
 set block [ord::get_db_block]
-global_route -start_incremental
-foreach name $names {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/6_2_eco_route.congestion.rpt
-
 file delete -force $reports/6_2_eco_route.drc.rpt
-detailed_route -output_drc $reports/6_2_eco_route.drc.rpt -droute_end_iter $::env(END_ITER) -verbose 1
-global_connect
+if {[llength $names]} {
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/6_2_eco_route.congestion.rpt
+  detailed_route -output_drc $reports/6_2_eco_route.drc.rpt -droute_end_iter $::env(END_ITER) -verbose 1
+  global_connect
+}
 
 set markers 0
 if {[file exists $reports/6_2_eco_route.drc.rpt]} {
