@@ -1140,6 +1140,25 @@ module zrb_tb;
     end
     wait_quiet(8000);
 
+    // the request port is held by a fill of slice 5, so the first fill of slice 1 stays ungranted while the
+    // line number unit serves the evicts of the next two victims
+    step("slice 1: three misses on dirty victims while its first fill request waits for the request port");
+    begin
+      int waited;
+      mem.request_ready_pct = 0;
+      push_readback(0, tile_qx(slice_tile(5, 8, 0), 2), tile_qy(slice_tile(5, 8, 0), 2));
+      waited = 0;
+      while (!mem_fill_req_valid && waited < 200) begin
+        @(posedge clk_rb);
+        waited++;
+      end
+      for (int n = 0; n < 3; n++) push_readback(n % 2, tile_qx(slice_tile(1, n, 5), 7), tile_qy(slice_tile(1, n, 5), 7));
+      wait_cycles(200);
+      if (mem.evicts_since_reset[1] < 3) bench_error($sformatf("testbench: slice 1 wrote back %0d victims while its fill request waited", mem.evicts_since_reset[1]));
+      mem.request_ready_pct = 100;
+      wait_quiet();
+    end
+
     step("both slices need the evict port while it is held");
     mem.evict_hold = 1'b1;
     for (int n = 60; n < 64; n++) tile_set[1].push_back(slice_tile(1, n % 16, n / 16));
@@ -1368,6 +1387,56 @@ module zrb_tb;
       wait_quiet(4000);
     end
     reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+
+    // eight quads replay in one bank at three in six cycles, and the first pass mask shows that the fill has landed
+    step("readbacks of pixels with no parked quad while the parked quads of their line replay: hits");
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        longint returned_before;
+        int waited;
+        key = slice_tile(s, p, 11);
+        mem.fill_hold = 1'b1;
+        for (int n = 0; n < 8; n++) void'(push_quad(s, make_quad(tile_qx(key, bank_quad(0, n % 4)), tile_qy(key, bank_quad(0, n % 4)), STYLE_WRITE), cycle + 2));
+        wait_cycles(40);
+        returned_before = model.returned[s];
+        mem.fill_hold = 1'b0;
+        waited = 0;
+        while (model.returned[s] == returned_before && waited < 400) begin
+          @(posedge clk_rb);
+          waited++;
+        end
+        sb.latency_max = 0;
+        for (int n = 0; n < 6; n++) push_readback(p, tile_qx(key, bank_quad(3, n % 4)), tile_qy(key, bank_quad(3, n % 4)));
+        wait_quiet(1000);
+        if (sb.latency_max > 7)
+          bench_error($sformatf("slice %0d lane %0d: a readback of a pixel with no parked quad took %0d cycles while its line replayed", s, p, sb.latency_max));
+      end
+    end
+
+    // five quads of one bank park ahead of quad p, a quad of the next bank and a second quad of the bank of p,
+    // so that the counter row of p is updated twice, two cycles apart; the readback of p retries when the fill
+    // lands and must wait for p. It uses one lane, because two lanes on one bank and one counter macro take
+    // the bank and counter grants in turn until the line has no parked quads.
+    for (int variant = 0; variant < 2; variant++) begin
+      int parked_bank;
+      int other_bank;
+      int last_uid;
+      step($sformatf("readbacks of a parked quad in bank %0d while older quads of its line replay", 2 * variant));
+      parked_bank = 2 * variant;
+      other_bank = 2 - 2 * variant;
+      mem.fill_hold = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        key = slice_tile(s, 2 + variant, 11);
+        for (int n = 0; n < 5; n++) void'(push_quad(s, make_quad(tile_qx(key, bank_quad(other_bank, n % 4)), tile_qy(key, bank_quad(other_bank, n % 4)), STYLE_WRITE), cycle + 2));
+        void'(push_quad(s, make_quad(tile_qx(key, bank_quad(parked_bank, 0)), tile_qy(key, bank_quad(parked_bank, 0)), STYLE_WRITE), cycle + 2));
+        void'(push_quad(s, make_quad(tile_qx(key, bank_quad(parked_bank + 1, 0)), tile_qy(key, bank_quad(parked_bank + 1, 0)), STYLE_WRITE), cycle + 2));
+        last_uid = push_quad(s, make_quad(tile_qx(key, bank_quad(parked_bank, 1)), tile_qy(key, bank_quad(parked_bank, 1)), STYLE_WRITE), cycle + 2);
+        push_readback((s + variant) % 2, tile_qx(key, bank_quad(parked_bank, 0)), tile_qy(key, bank_quad(parked_bank, 0)), 4'hf, s, last_uid, 4);
+      end
+      wait_cycles(60);
+      mem.fill_hold = 1'b0;
+      wait_quiet(4000);
+    end
     for (int s = 0; s < SLICES; s += 3) check_events(s);
     flush_lines();
 
