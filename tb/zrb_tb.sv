@@ -1413,6 +1413,38 @@ module zrb_tb;
       end
     end
 
+    // seven quads of bank 2 park ahead of a quad of bank 0 that covers pixel 0 alone. Bank 0 has its own
+    // counter macro, so the readback of the bank 0 quad in the counter slot of a parked bank 2 quad, and the
+    // readback of the three uncovered pixels of the parked quad, find zero counters and are hits.
+    step("readbacks of unparked pixels beside parked ones in the other counter macro and in a parked quad: hits");
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        quad_t single;
+        longint returned_before;
+        int waited;
+        key = slice_tile(s, 4 + p, 11);
+        mem.fill_hold = 1'b1;
+        for (int n = 0; n < 7; n++) void'(push_quad(s, make_quad(tile_qx(key, bank_quad(2, (n + 3) % 4)), tile_qy(key, bank_quad(2, (n + 3) % 4)), STYLE_WRITE), cycle + 2));
+        single = quad_unpack(make_quad(tile_qx(key, bank_quad(0, 1)), tile_qy(key, bank_quad(0, 1)), STYLE_WRITE));
+        single.coverage = 4'b0001;
+        void'(push_quad(s, quad_pack(single), cycle + 2));
+        wait_cycles(40);
+        returned_before = model.returned[s];
+        mem.fill_hold = 1'b0;
+        waited = 0;
+        while (model.returned[s] == returned_before && waited < 400) begin
+          @(posedge clk_rb);
+          waited++;
+        end
+        sb.latency_max = 0;
+        push_readback(p, tile_qx(key, bank_quad(0, 0)), tile_qy(key, bank_quad(0, 0)));
+        push_readback(p, tile_qx(key, bank_quad(0, 1)), tile_qy(key, bank_quad(0, 1)), 4'b1110);
+        wait_quiet(1000);
+        if (sb.latency_max > 7)
+          bench_error($sformatf("slice %0d lane %0d: a readback of unparked pixels in bank 0 took %0d cycles while its line replayed", s, p, sb.latency_max));
+      end
+    end
+
     // five quads of one bank park ahead of quad p, a quad of the next bank and a second quad of the bank of p,
     // so that the counter row of p is updated twice, two cycles apart; the readback of p retries when the fill
     // lands and must wait for p. It uses one lane, because two lanes on one bank and one counter macro take
