@@ -16,6 +16,8 @@ TOP_VIEW_FILES := $(TOP_SLICE_VIEWS)/zrb_slice.lef $(foreach corner,SS TT FF,$(T
 TOP_SLICE_GDS ?= $(BUILD_DIR)/zrb_slice/views/zrb_slice.gds
 TOP_HOLD_MARGIN ?= 10
 TOP_DROUTE_END_ITER ?= 20
+# the top's ECO routes the nets of the router's markers again only when this is 1
+TOP_ECO_REROUTE ?= 0
 # the slices' register insertion at SS when the views carry a planned one
 TOP_SLICE_INSERTION_PS ?=
 
@@ -140,11 +142,11 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6.stamp
 # 6.2 nets with router markers routed again alone; timing on extracted parasitics
 $(TOP_DIR)/6_2.stamp: $(TOP_DIR)/6_route.odb FORCE
 	$(call stamp,$(TOP_DIR)/6_route.odb $(wildcard $(TOP_REPORTS)/6_route.drc.rpt) flow/top/eco_route.tcl flow/top/route_layers.tcl \
-	  flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL),$(TOP_DROUTE_END_ITER))
+	  flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL),$(TOP_DROUTE_END_ITER) $(TOP_ECO_REROUTE))
 
 $(TOP_DIR)/6_2_eco_route.odb: $(TOP_DIR)/6_2.stamp
 	STAGE_IN=$(TOP_DIR)/6_route.odb STAGE_OUT=$@ SDC=$(TOP_SDC) END_ITER=$(TOP_DROUTE_END_ITER) \
-	  ROUTE_DRC=$(TOP_REPORTS)/6_route.drc.rpt ECO_SPEF=$(TOP_DIR)/6_2_eco_route.spef \
+	  ROUTE_DRC=$(TOP_REPORTS)/6_route.drc.rpt ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_SPEF=$(TOP_DIR)/6_2_eco_route.spef \
 	  $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_LOGS)/6_2_eco_route.log
 	grep "router markers" $(TOP_LOGS)/6_2_eco_route.log || true
 	cat $(TOP_REPORTS)/6_2_eco_route.summary.txt

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this page.
 Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty, with ideal clocks up to placement and propagated clocks from the clock tree on; hold is at FF where a run has a tree.
-Parasitics are estimated from placement or taken from the global router up to S8 and T8, and extracted from the routed wires in S9 and T9.
+Parasitics are estimated from placement or taken from the global router up to S8 and T8, and extracted from the routed wires from S9 and T9 on.
 Overflow is the global router's congestion figure, and the DRC column gives the detailed router's markers.
 
 .. list-table::
@@ -280,4 +280,45 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - 45 after the route, 44 after the ECO (one net over ``u_slice2``)
      - 282,663 cells with fill
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first full sign-off runs).
+   * - S10
+     - ``zrb_slice``
+     - commit d59a61b, flow of b04d199, clean build folder
+     - detailed route, VT-swap ECO, final database and GDS, full sign-off (FAIL: clocks, structure's stale row; open: slack, electrical)
+     - -211.6 (global route); -191.5 (func SS, extracted)
+     - -80.0
+     - -8.2 (FF, 6 endpoints)
+     - 0
+     - 0 after iteration 13 (1 h 39 min)
+     - 121,937 cells with fill, 20,522 LVT
+   * - T10a
+     - ``zrb_top``
+     - commit b04d199, views of S10's tree database
+     - global route
+     - -29.0 placed; -349.5 tree; -440.2 global route
+     -
+     - -30.0 (FF, global route)
+     -
+     - not routed
+     -
+   * - T10
+     - ``zrb_top``
+     - commit b04d199, views of S10's global route, flow of e930b4e and later
+     - detailed route, ECO (extraction only), final database and GDS with S10's layout
+     - -71.0 placed; -382.6 global route; -359.8 (SS, extracted)
+     - -99.1
+     - -29.9 (FF, 72 endpoints)
+     - 0
+     - 30 (three nets across partitions)
+     - 299,645 cells with fill, 8,104 LVT
+   * - M3
+     - bench
+     - commits 3351974 and fddcf71
+     - RTL simulation, mutants, coverage
+     - 11 of 11 runs pass at both levels
+     -
+     -
+     -
+     -
+     - mutants top 29/30 and 19/20, slice 28/30 and 20/20
+
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, M3 and the full sign-off runs).

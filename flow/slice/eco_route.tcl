@@ -33,7 +33,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 # no buffer removal: merging nets on the routed database stops the global router (GRT-0013)
-repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
+if {$::env(ECO_SETUP_PASSES) > 0} {
+  repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
+}
+
+# slew and capacitance after the last moves of the global-route stage, which nothing repaired
+# (S10: 342 slew misses at SS); the margin covers the estimate's short wires
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts [format "repair end: setup %.1f ps SS, hold %.1f ps FF" [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
 

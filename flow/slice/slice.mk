@@ -20,8 +20,9 @@ SLICE_LAYER_ADJUSTMENT ?= M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.0
 SLICE_DROUTE_END_ITER ?= 20
 SLICE_VIEWS := $(SLICE_DIR)/views
 SLICE_ECO_ROUNDS ?= 3
-# setup repair passes of the routed-database ECO
-SLICE_ECO_SETUP_PASSES ?= 2
+# setup repair passes of the routed-database ECO (in S9 two passes changed 3,611 nets, whose
+# route did not end)
+SLICE_ECO_SETUP_PASSES ?= 0
 SLICE_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SS_LIB := $(BUILD_DIR)/platform/asap7_ss.lib
 CORNER_LIBS := $(foreach corner,ss tt ff,$(BUILD_DIR)/platform/asap7_$(corner).lib)
@@ -175,9 +176,10 @@ $(SLICE_DIR)/6_3_eco_route.odb: $(SLICE_DIR)/6_3.stamp | $(CORNER_LIBS)
 	cat $(SLICE_REPORTS)/6_3_eco_route.summary.txt
 
 # 7 final database, DEF, netlist, extracted parasitics; timing one mode and corner a session
-# SLICE_FINAL_SOURCE names the routed database that becomes final (6_2_eco skips the routed
-# timing ECO)
-SLICE_FINAL_SOURCE ?= 6_3_eco_route
+# SLICE_FINAL_SOURCE names the routed database that becomes final. The routed timing ECO
+# (6_3_eco_route) is not the default: its detailed route did not end on S9 and stopped with
+# DRT-1231 on S10.
+SLICE_FINAL_SOURCE ?= 6_2_eco
 $(SLICE_DIR)/7.stamp: $(SLICE_DIR)/$(SLICE_FINAL_SOURCE).odb FORCE
 	$(call stamp,$(SLICE_DIR)/$(SLICE_FINAL_SOURCE).odb flow/slice/final.tcl $(COMMON_TCL))
 

@@ -11,9 +11,11 @@ set_propagated_clock [all_clocks]
 source flow/top/route_layers.tcl
 
 # nets named in the router's markers
-# the router writes its marker report only when a marker is left
+# the router writes its marker report only when a marker is left. Routing the marked nets again
+# alone did not help (T9: 45 markers to 44; T10: 30 to about 100 after six rounds), so it is
+# off unless asked for.
 set names {}
-if {[file exists $::env(ROUTE_DRC)]} {
+if {$::env(ECO_REROUTE) && [file exists $::env(ROUTE_DRC)]} {
   set report [open $::env(ROUTE_DRC)]
   foreach line [split [read $report] "\n"] {
     if {![regexp {^\s*srcs:} $line]} continue
@@ -42,9 +44,11 @@ if {[llength $names]} {
   global_connect
 }
 
+# without a reroute the route stage's markers stand
 set markers 0
-if {[file exists $reports/6_2_eco_route.drc.rpt]} {
-  set report [open $reports/6_2_eco_route.drc.rpt]
+set marker_report [expr {[llength $names] ? "$reports/6_2_eco_route.drc.rpt" : $::env(ROUTE_DRC)}]
+if {[file exists $marker_report]} {
+  set report [open $marker_report]
   set markers [regexp -all -line {^\s*violation type} [read $report]]
   close $report
 }
