@@ -47,9 +47,8 @@ for {set index 0} {$index < 8} {incr index} {
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 repair_design
-# No gate cloning: a clone sits by its far registers with a clock half a tree ahead of them, and
-# the four clones made here were the top's worst endpoints after its tree (shader valid into a
-# clone's enable, -440.2 ps at global route)
+# No gate cloning: with it the top reached -440.2 ps at global route (T10a), without it -382.6 ps
+# (T10). The four cloned gates whose enables are the worst endpoints come from the tree builder.
 repair_timing -setup -skip_last_gasp -skip_gate_cloning
 detailed_placement
 
