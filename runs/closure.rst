@@ -166,6 +166,81 @@ The router jogs them through M6 over the partition's obstruction (shorts 20, cut
 Routing the three nets again alone (the old ECO) went from 30 to about 100 markers in six rounds and was stopped; the ECO now keeps the route's wires and only extracts and times.
 The port copies need their clock or their mask net kept off the partition (a flop in the spine channel beside each partition, or a lane of M7 kept free over the partitions), which is open.
 
+Sign-off of T10
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/zrb_top.toml -j 8 --record`` on T10's final database and GDS, with the slice views and GDS of S10 (written from its final database, one corner a session), after the final stage's net renaming.
+A first run before the renaming failed parasitics: 170 delay nets of the clock stage share their names with their buffers, and the SPEF name map took them for instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what failed
+   * - lock, size, equiv, crossings, placement, structure, design, grid, rtl, parasitics, corners, bench, macros, coverage, power, gatesim, constrained, exceptions, sdc, mutants
+     - PASS
+     -
+   * - slack
+     - FAIL, 31 of 36
+     - func setup -354.3 ps at SS (2,318 endpoints, TNS -90.7 ns), -156.2 ps at TT, -40.0 ps at FF, all from ``sh0_req_valid`` into ``clone_1__25585_``; output setup -174.3 ps at SS into ``scan_out[195]`` from ``slice_accept[1]``; hold met
+   * - electrical
+     - FAIL, 7 of 13
+     - slew at 166 pins at SS (worst 512 ps at ``_22867_/A``), 27 at TT, 20 at FF
+   * - clocks
+     - FAIL, 11 of 16
+     - port-register skew 196.6 ps at SS (``slice_accept[1]`` at 767.5 ps against a mean of 570.9 ps); clock-pin slew 459.7 ps at TT at 54 pins (``clk_fab`` at ``u_fab_reset.meta_n``)
+   * - ir
+     - FAIL, 0 of 2
+     - 6.07% on VDD (42.5 mV at a spine clock buffer), 5.45% on VSS (38.1 mV over ``u_slice5``), against 2%
+   * - routing
+     - FAIL, 4 of 8
+     - 34 markers (20 M6 shorts, 8 V6 cut spacing, 6 M7 spacing) and 5 shorts to VDD and VSS, all on ``net40038``, ``net40039`` and ``net45415``
+   * - lvs
+     - FAIL, 6 of 7
+     - one short joins VDD, VSS, ``net40038`` and ``net40039``
+   * - levels
+     - FAIL
+     - the slice's run says FAIL
+   * - drc
+     - PASS
+     - on 519 of 2,592 windows (about 51 minutes); 174,344 markers in 20 rules that stock blocks break too are not judged
+
+Its verdict is SIGNOFF FAIL: 22 checks pass and seven fail.
+The own IR check then summed the two runs' drops: 6.47% on VDD (0.40% slice, 6.07% top) and 6.16% on VSS (0.71%, 5.45%) against 3%, FAIL; the SRAM power in both analyses is at least the specification's figures (59.2 mW a slice).
+
+Flat timing, run F4
+-------------------
+
+``scripts/flat_timing.tcl`` read both levels' final netlists with the parasitics extracted from each database (every slice copy with the slice's), one mode and corner a session, after the top's final stage had renamed its nets apart from its instances (the first flat run lost the same 170 delay nets from the SPEF name map).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - worst paths
+   * - func, SS
+     - -302.1 ps, 8,413 endpoints, TNS -392.1 ns
+     - -115.5 ps, 24 endpoints
+     - setup: ``sh*_req_valid`` into the cloned clock gates; hold: ``scan_in`` into the slices' chains (``u_slice5/u_tags.tag[965]_reg/SI``)
+   * - func, FF
+     - not checked (setup is judged at SS)
+     - -76.6 ps, 84 endpoints
+     - the same scan inputs
+   * - shift, SS
+     - met
+     - +36.7 ps
+     -
+   * - shift, FF
+     - not checked
+     - +8.9 ps
+     -
+
+``clk_rb`` insertion is 819.4 ps against 595 ps (at the port copy ``slice_accept[1]``, whose clock crosses a partition) and the skew 318.9 ps against 100 ps: the slices' registers arrive at 500.5 to 666.7 ps and the top's at 555.2 to 819.4 ps.
+The functional hold misses on ``scan_in`` come from its port budget (no minimum delay outside the block) against the slices' late chain heads; in shift mode they pass.
+
 Bench, run M3
 -------------
 
@@ -192,5 +267,6 @@ Every run of both benches passes; simulation takes about 10 s a level.
 Not run or not finished
 -----------------------
 
-* The top's full sign-off, flat timing and IR sum are in the records below when they ran.
-* The slice's port-register skew and the clock-pin slew at TT have no fix yet.
+* The routed timing ECO on S10 (``6_3_eco_route``, now with ``repair_design`` and hold repair only) repaired on the global router's estimate, 72 slew misses with 115 buffers on 70 nets and 110 hold endpoints with 115 hold buffers (FF hold -12.1 to +10.0 ps, setup unchanged at -190.2 ps), and left 423 nets to route again; its detailed route stopped at 50% of iteration 0 (1,273 markers) with DRT-1231, a pin without an access point. The final database is therefore the VT-swap ECO's, which is now the default.
+* The own idle-power check has not run: its gate-level model of both levels was not built in this pass.
+* Nothing fixes yet the slice's port-register skew, its clock-pin slew at TT, the four unbuffered scan ports, the top's cloned clock gates, its partition-crossing nets to the rasterizer-edge row, the top's grid drop or ``clk_fab``'s slew.

@@ -303,13 +303,23 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - T10
      - ``zrb_top``
      - commit b04d199, views of S10's global route, flow of e930b4e and later
-     - detailed route, ECO (extraction only), final database and GDS with S10's layout
+     - detailed route, ECO (extraction only), final database and GDS with S10's layout, full sign-off (FAIL: routing, ir, lvs, slack, clocks, electrical, levels)
      - -71.0 placed; -382.6 global route; -359.8 (SS, extracted)
      - -99.1
      - -29.9 (FF, 72 endpoints)
      - 0
      - 30 (three nets across partitions)
      - 299,645 cells with fill, 8,104 LVT
+   * - F4
+     - flat
+     - S10 and T10, routed and extracted
+     - flat timing
+     - -302.1
+     - -392.1
+     - -115.5 (SS), -76.6 (FF)
+     -
+     -
+     - insertion 819.4 ps, skew 318.9 ps
    * - M3
      - bench
      - commits 3351974 and fddcf71
@@ -321,4 +331,4 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      - mutants top 29/30 and 19/20, slice 28/30 and 20/20
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, M3 and the full sign-off runs).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs).
