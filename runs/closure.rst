@@ -264,6 +264,35 @@ New bench steps (commits 3351974 and fddcf71) answer the survivors of the functi
 
 Every run of both benches passes; simulation takes about 10 s a level.
 
+Own checks and CI
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on S10 and T10
+   * - starting utilization (slice)
+     - PASS, 52.0%
+   * - channel widths
+     - PASS, 8.964 to 9.012 um
+   * - flops behind clock gates
+     - PASS, design 90.6% (slice 91.0%, top alone 81.4%)
+   * - Vt mix, databases and GDS
+     - PASS at both levels, 0 SLVT
+   * - IR summed over the levels
+     - FAIL, 6.47% VDD and 6.16% VSS
+   * - flat insertion and skew
+     - FAIL, 819.4 ps and 318.9 ps
+   * - scan shift through the slice's 24 chains (final netlist)
+     - PASS, trace and shift
+   * - four-state reset check
+     - PASS, 26 of 26 one-bit outputs known
+   * - bad inputs (``make checks-bad``)
+     - every check fails on its damaged input; the clock-gating case now bypasses a gate's whole subtree, since on the routed slice the old case moved no flop and the check passed it
+
+C4: ``bash .ci/run`` on a clean clone of commit 170d645 with an empty home passed 9 of 9 steps in 1,534 s at 8 threads a stage (slice placement 833 s, top placement 566 s, top function checks 809 s).
+
 Not run or not finished
 -----------------------
 

@@ -320,6 +320,16 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - insertion 819.4 ps, skew 318.9 ps
+   * - C4
+     - CI
+     - clean clone of 170d645, 8 threads a stage
+     - ``bash .ci/run``
+     - 9 of 9 steps pass
+     -
+     -
+     -
+     -
+     - 1,534 s
    * - M3
      - bench
      - commits 3351974 and fddcf71
