@@ -688,6 +688,7 @@ Changes since the freeze:
      - top
      - a copy of ``accept_enable`` for each rasterizer port (RV-10)
      - the top's worst path after routing, -366.9 ps at SS (run T9)
+
 The outlines are fixed at the same commit:
 
 .. list-table::
