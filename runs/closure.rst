@@ -286,6 +286,8 @@ Own checks and CI
      - FAIL, 819.4 ps and 318.9 ps
    * - scan shift through the slice's 24 chains (final netlist)
      - PASS, trace and shift
+   * - scan shift through the design's 208 chains (top and slice final netlists)
+     - PASS, trace and shift
    * - four-state reset check
      - PASS, 26 of 26 one-bit outputs known
    * - bad inputs (``make checks-bad``)

@@ -18,7 +18,7 @@ Both levels were rebuilt from an empty build folder and routed (runs S10 and T10
 The slice routes with no marker. Its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT, and on a pending row that has since been removed.
 The top's route ends with 30 markers on three nets that cross a partition and short to its power pins, so its routing and LVS fail; its setup (-354.3 ps at SS), slew, clocks and IR drop fail as well (`runs/closure.rst`).
 The top was built against the slice views of S10's global route and signed off against those of its final database.
-The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (run M3); the scan shift through the slice's chains and the four-state reset check pass, and the idle-power check has not run.
+The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (run M3); the scan shift through every chain of both levels (208 in the design) and the four-state reset check pass, and the idle-power check has not run.
 Figures below come from the runs in `runs/`: S10, T10 and M3 from commits b04d199 to 170d645 (the flow of each stage is named in the record), earlier ones as marked.
 The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.130 um (22,655.7 um2 each, core 160.596 x 137.970 um), a spine of 70.2 um and channels of 9.0 um.
 
