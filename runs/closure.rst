@@ -299,5 +299,5 @@ Not run or not finished
 -----------------------
 
 * The routed timing ECO on S10 (``6_3_eco_route``, now with ``repair_design`` and hold repair only) repaired on the global router's estimate, 72 slew misses with 115 buffers on 70 nets and 110 hold endpoints with 115 hold buffers (FF hold -12.1 to +10.0 ps, setup unchanged at -190.2 ps), and left 423 nets to route again; its detailed route stopped at 50% of iteration 0 (1,273 markers) with DRT-1231, a pin without an access point. The final database is therefore the VT-swap ECO's, which is now the default.
-* The own idle-power check has not run: its gate-level model of both levels was not built in this pass.
+* The own idle-power check has not run: its gate-level model of both levels (797 C++ files at -O0) had compiled three files after five minutes and was stopped.
 * Nothing fixes yet the slice's port-register skew, its clock-pin slew at TT, the four unbuffered scan ports, the top's cloned clock gates, its partition-crossing nets to the rasterizer-edge row, the top's grid drop or ``clk_fab``'s slew.
