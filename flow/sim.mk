@@ -134,19 +134,26 @@ sim-xcheck-bad: $(SIM_DIR)/xcheck/bad/xcheck.vvp
 	@echo "four-state bad case: failed as it must"
 
 # idle and full-load power: the bench on both netlists, activity per window, OpenSTA at TT
-# The model is compiled without optimisation: at -Os its one-time code alone took hours.
 SIM_POWER := $(SIM_DIR)/power
 
 $(SIM_POWER)/counting_cells.v: $(SIM_DIR)/cells/asap7_cells.v tests/power/counting_cells.py
 	@mkdir -p $(@D)
 	python3 tests/power/counting_cells.py $< $@
 
-$(SIM_POWER)/obj/Vpower_tb: $(SIM_DIR)/netlist/zrb_slice.v $(SIM_DIR)/netlist/zrb_top.v $(SIM_POWER)/counting_cells.v \
+# The model leaves out the fill, decap and tap cells, which have no pins but are most of the
+# top's instances. OpenSTA still reads the whole netlists.
+$(SIM_POWER)/netlist/%.v: $(SIM_DIR)/netlist/%.v
+	@mkdir -p $(@D)
+	grep -v -E '^ *[A-Za-z0-9_]+ [^ ]+ \(\);$$' $< > $@
+
+# Scoped DFG optimisation is turned off. It took 620 of the 1,010 s of verilation, and a bench run
+# takes seconds without it.
+$(SIM_POWER)/obj/Vpower_tb: $(SIM_POWER)/netlist/zrb_slice.v $(SIM_POWER)/netlist/zrb_top.v $(SIM_POWER)/counting_cells.v \
   $(SIM_MODELS) $(SIM_BENCH) tests/power/power_activity.sv tests/power/power_tb.sv
 	@mkdir -p $(@D)
-	$(SIM_VERILATOR) --top-module power_tb rtl/common/zrb_pkg.sv tests/power/power_activity.sv $(SIM_POWER)/counting_cells.v \
-	  $(SIM_MODELS) $(SIM_DIR)/netlist/zrb_slice.v $(SIM_DIR)/netlist/zrb_top.v $(SIM_BENCH) tests/power/power_tb.sv \
-	  --Mdir $(@D) -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O0" > $(SIM_POWER)/build.log 2>&1
+	$(SIM_VERILATOR) --top-module power_tb -fno-dfg-scoped rtl/common/zrb_pkg.sv tests/power/power_activity.sv \
+	  $(SIM_POWER)/counting_cells.v $(SIM_MODELS) $(SIM_POWER)/netlist/zrb_slice.v $(SIM_POWER)/netlist/zrb_top.v \
+	  $(SIM_BENCH) tests/power/power_tb.sv --Mdir $(@D) -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1" > $(SIM_POWER)/build.log 2>&1
 
 $(SIM_POWER)/zrb_slice.spef: $(SIM_DIR)/slice.stamp tests/power/parasitics.tcl
 	@mkdir -p $(@D)

@@ -1,22 +1,6 @@
 package power_activity;
 
+  // opened by power_tb for +activity. Without it the file stays 0 and the counting cells write nothing.
   int file = 0;
-
-  function automatic longint unsigned now();
-    return longint'($realtime * 1000.0);
-  endfunction
-
-  // one line a cell output; flushed at once, because final blocks run in no fixed order
-  function automatic void record(string scope, string pin, longint unsigned toggles, longint unsigned high);
-    string name;
-    if (file == 0) begin
-      if (!$value$plusargs("activity=%s", name)) begin
-        return;
-      end
-      file = $fopen(name, "w");
-    end
-    $fwrite(file, "%s %s %0d %0d\n", scope, pin, toggles, high);
-    $fflush(file);
-  endfunction
 
 endpackage

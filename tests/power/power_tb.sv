@@ -5,12 +5,14 @@ module power_tb;
   // every cell counts from time zero, so a window is the difference of two runs that stop at
   // its two ends
   initial begin
+    string name;
     real stop_ns;
 
-    if ($test$plusargs("activity=")) begin
+    if ($value$plusargs("activity=%s", name)) begin
       if (!$value$plusargs("stop_ns=%f", stop_ns)) begin
         $fatal(1, "+activity needs +stop_ns");
       end
+      power_activity::file = $fopen(name, "w");
       #(stop_ns * 1ns);
       $display("activity written at %0.1f ns", $realtime);
       $finish;
