@@ -40,8 +40,60 @@ if {$::env(ECO_SETUP_PASSES) > 0} {
 # slew and capacitance after the last moves of the global-route stage, which nothing repaired
 # (S10: 342 slew misses at SS); the margin covers the estimate's short wires
 repair_design -slew_margin 20 -cap_margin 20
+
+# clock drivers named by sign-off's clock check (a sink's slew, a late port register) go one size up
+foreach sink $::env(ECO_CLOCK_SINKS) {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $sink]] -filter "direction==output"]
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$inst getMaster] getName]
+  set larger [dict get {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R} $master]
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  puts "clock driver [$inst getName] of $sink: $master to $larger"
+}
+puts [format "after clock drivers: setup %.1f ps SS, hold %.1f ps FF" [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
+
+source $::env(FLOW_DIR)/slice/useful_skew.tcl
+set skew_buffers [useful_skew $block BUFx2_ASAP7_75t_L $::env(ECO_SKEW_ROUNDS) $::env(ECO_SKEW_MARGIN) \
+  $::env(ECO_SKEW_CEILING) $::env(SDC)]
+puts "useful skew: $skew_buffers clock buffers"
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# scan ports that meet a flop directly (the chains are stitched after the port buffers) get one,
+# after the repairs, since the resizer stops on nets made here (GRT addDirtyNet)
+foreach name $::env(ECO_PORT_BUFFERS) {
+  set port [$block findBTerm $name]
+  set outer [$port getNet]
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_buffer_$label]
+  set inner [odb::dbNet_create $block port_net_$label]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $port connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+  lassign [$port getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "port buffer on $name at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+global_connect
+
 puts [format "repair end: setup %.1f ps SS, hold %.1f ps FF" [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
+report_checks -path_delay min -corner ff -format end -group_path_count 8
 
 # the incremental route opens after the repairs, since estimating inside it stops the resizer
 # (EST-0104)
@@ -77,11 +129,60 @@ if {[file exists $reports/6_route.drc.rpt]} {
 }
 puts "nets with router markers: [llength $marked] ($marked)"
 
+# A new or moved cell changes its neighbours' pin access, and their old wires then end where the
+# router finds no access point (DRT-1231 on S10's first trial). So the nets of the cells beside a
+# changed cell in its row are routed again too (within two microns, and in the rows above and
+# below, that was 24,316 nets, and the first pass left 30,122 markers).
 set after [net_signatures $block]
-set rerouted 0
+set changed {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $marked} continue
+  dict set changed $name 1
+}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} { lappend moved $inst; continue }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} { lappend moved $inst }
+}
+set halo_x 300
+set halo_y 0
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / 10000}] [expr {[$box yMin] / 10000}]" $inst
+}
+set neighbours 0
+foreach inst $moved {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / 10000}]
+  set row [expr {[$box yMin] / 10000}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $bins $key]} continue
+      foreach other [dict get $bins $key] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $halo_x || [$near xMin] > [$box xMax] + $halo_x} continue
+        if {[$near yMax] <= [$box yMin] - $halo_y || [$near yMin] >= [$box yMax] + $halo_y} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} continue
+          if {![dict exists $changed [$net getName]]} {
+            dict set changed [$net getName] 1
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "cells new or moved: [llength $moved], nets of their neighbours: $neighbours"
+set rerouted 0
+foreach name [dict keys $changed] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -92,7 +193,17 @@ global_route -end_incremental -congestion_report_file $reports/6_3_eco_route.con
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 file delete -force $reports/6_3_eco_route.drc.rpt
-detailed_route -output_drc $reports/6_3_eco_route.drc.rpt -droute_end_iter $::env(END_ITER) -verbose 1
+if {[catch {detailed_route -output_drc $reports/6_3_eco_route.drc.rpt -droute_end_iter $::env(END_ITER) -verbose 1} message]} {
+  # a pin still without access point: every signal wire goes, and the guides stay
+  puts "detailed route stopped ($message), routing every signal net again on its guides"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete -force $reports/6_3_eco_route.drc.rpt
+  detailed_route -output_drc $reports/6_3_eco_route.drc.rpt -droute_end_iter $::env(END_ITER) -verbose 1
+}
 filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L

@@ -23,6 +23,17 @@ SLICE_ECO_ROUNDS ?= 3
 # setup repair passes of the routed-database ECO (in S9 two passes changed 3,611 nets, whose
 # route did not end)
 SLICE_ECO_SETUP_PASSES ?= 0
+# sinks whose clock driver the routed ECO makes one size larger: the one clock pin over 60 ps at TT
+# and the latest of lane 0's skid address registers, 0.9 ps over the port-register skew (S10 sign-off)
+SLICE_ECO_CLOCK_SINKS ?= u_test.u_wait.data[1389]_reg/CLK g_lane[0].u_lane.skid_address[6]_reg/CLK
+# scan ports that the chains reach with no port buffer (S10 sign-off)
+SLICE_ECO_PORT_BUFFERS ?= scan_in[0] scan_in[1] scan_out[19] scan_out[23]
+# useful skew in the routed ECO: rounds of one clock buffer each, and the setup slack kept on
+# every path out of a register whose clock moves
+SLICE_ECO_SKEW_ROUNDS ?= 12
+SLICE_ECO_SKEW_MARGIN ?= 15
+# and the latest a moved register may be clocked, after the mean at SS
+SLICE_ECO_SKEW_CEILING ?= 45
 SLICE_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SS_LIB := $(BUILD_DIR)/platform/asap7_ss.lib
 CORNER_LIBS := $(foreach corner,ss tt ff,$(BUILD_DIR)/platform/asap7_$(corner).lib)
@@ -165,14 +176,17 @@ $(SLICE_DIR)/6_2_eco.odb: $(SLICE_DIR)/6_2.stamp | $(CORNER_LIBS)
 # 6.3 timing ECO with incremental routing: hold and bounded setup repair on extracted
 # parasitics, changed nets routed again
 $(SLICE_DIR)/6_3.stamp: $(SLICE_DIR)/6_2_eco.odb FORCE
-	$(call stamp,$(SLICE_DIR)/6_2_eco.odb $(SLICE_REPORTS)/6_route.drc.rpt flow/slice/eco_route.tcl flow/slice/eco_lib.tcl \
-	  flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_HOLD_MARGIN) $(SLICE_ECO_SETUP_PASSES) $(SLICE_DROUTE_END_ITER))
+	$(call stamp,$(SLICE_DIR)/6_2_eco.odb $(SLICE_REPORTS)/6_route.drc.rpt flow/slice/eco_route.tcl flow/slice/eco_lib.tcl flow/slice/useful_skew.tcl \
+	  flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_HOLD_MARGIN) $(SLICE_ECO_SETUP_PASSES) $(SLICE_DROUTE_END_ITER) \
+	  $(SLICE_ECO_CLOCK_SINKS) $(SLICE_ECO_PORT_BUFFERS) $(SLICE_ECO_SKEW_ROUNDS) $(SLICE_ECO_SKEW_MARGIN) $(SLICE_ECO_SKEW_CEILING))
 
 $(SLICE_DIR)/6_3_eco_route.odb: $(SLICE_DIR)/6_3.stamp | $(CORNER_LIBS)
 	MACROS="$(SLICE_MACROS)" STAGE_IN=$(SLICE_DIR)/6_2_eco.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) SDC=$(SLICE_SDC) \
 	  ECO_SPEF=$(SLICE_DIR)/6_3_eco_route.spef HOLD_MARGIN=$(SLICE_HOLD_MARGIN) ECO_SETUP_PASSES=$(SLICE_ECO_SETUP_PASSES) \
-	  END_ITER=$(SLICE_DROUTE_END_ITER) $(OPENROAD) flow/slice/eco_route.tcl > $(SLICE_LOGS)/6_3_eco_route.log
-	grep "nets routed again\|repair \(start\|end\)\|repairs on" $(SLICE_LOGS)/6_3_eco_route.log
+	  END_ITER=$(SLICE_DROUTE_END_ITER) ECO_CLOCK_SINKS="$(SLICE_ECO_CLOCK_SINKS)" ECO_PORT_BUFFERS="$(SLICE_ECO_PORT_BUFFERS)" \
+	  ECO_SKEW_ROUNDS=$(SLICE_ECO_SKEW_ROUNDS) ECO_SKEW_MARGIN=$(SLICE_ECO_SKEW_MARGIN) ECO_SKEW_CEILING=$(SLICE_ECO_SKEW_CEILING) \
+	  $(OPENROAD) flow/slice/eco_route.tcl > $(SLICE_LOGS)/6_3_eco_route.log
+	grep "nets routed again\|repair \(start\|end\)\|repairs on\|clock driver\|port buffer\|neighbours\|detailed route stopped\|useful skew" $(SLICE_LOGS)/6_3_eco_route.log
 	cat $(SLICE_REPORTS)/6_3_eco_route.summary.txt
 
 # 7 final database, DEF, netlist, extracted parasitics; timing one mode and corner a session
