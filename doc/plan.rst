@@ -526,6 +526,9 @@ The spine carries about 1,250 horizontal signals (estimate) on M4 and M6.
      - 295
 
 Channels between neighbouring partitions are planned at 8 to 10 um and never exceed 12 um.
+No top signal crosses a partition, since the slices' M6 supply pins lie under the only free layer (M7) there.
+The global router gets no capacity over the partitions, except 2 um along the pin edges, and a net between the spine and an edge band is buffered at the mouth of the nearest channel, so it runs through the channel.
+The copies of ``accept_enable`` sit in the spine beside their partition, where the clock tree is, and reach the mask gates in the edge band through a channel.
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -585,11 +588,14 @@ The M6 and M7 tree is estimated at 235 to 250 ps, above its 230 ps share.
 That still fits the cap with 17 to 33 ps of margin after the derate, and the flat clock report decides whether the slice share has to shrink.
 Skew is at most 100 ps across all ``clk_rb`` registers of all levels, measured flat.
 
+The slice's routed timing ECO clocks some registers later on purpose (useful skew): a register whose input misses setup while every path from it has room gets a clock buffer ahead of it on its leaf, one at a time, and no moved register is clocked more than 45 ps after the mean at SS, so registers on port paths stay inside the port-register skew.
+
 Power
 -----
 
-M8 and M9 carry a mesh over the die, fed at bump positions that the power-grid script states.
-M7 straps join the mesh to the partitions' M6 pins.
+M8 and M9 carry a mesh over the die at a 10.8 um pitch, fed over the M9 straps.
+M7 straps at 10.668 um, eight pairs to a partition pitch, join the mesh to the partitions' M6 pins, with one pair either side of each partition's centre line.
+The static drop analysis takes a partition's current into each of its M6 supply pins at the partition's centre line, so the drop along the pins to the nearest strap pair decides the top's share.
 Partitions use M1 and M2 rails and M5 and M6 straps, with M5 over the macros, whose supplies are on M4.
 
 Static IR drop is at most 3% per rail, shared out because the drops of the levels add.

@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 slice_views = "build/zrb_slice/views"
+slice_report = "build/signoff/zrb_slice/report.json"
 layout = "build/zrb_top/final"
 
 [files]
@@ -17,7 +18,7 @@ name = "zrb_slice"
 lef = "$slice_views/zrb_slice.lef"
 gds = "$slice_views/zrb_slice.gds"
 lib = { slow = "$slice_views/zrb_slice_SS.lib", typical = "$slice_views/zrb_slice_TT.lib", fast = "$slice_views/zrb_slice_FF.lib" }
-report = "build/signoff/zrb_slice/report.json"
+report = "$slice_report"
 
 # memories inside the slice
 [[macro]]

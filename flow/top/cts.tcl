@@ -172,6 +172,39 @@ if {[llength $clone_nets]} {
     -root_buf BUFx12f_ASAP7_75t_L -wire_unit 20 -apply_ndr none -dont_use_dummy_load
 }
 set_propagated_clock [all_clocks]
+
+# Leaves that the tree builder spread far (T10: one clk_fab leaf from x 487 to 713 um, 460 ps of
+# slew at TT) get a buffer for each group of sinks more than 50 um from the leaf's driver
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [pin_xy $driver] driver_x driver_y
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 50} continue
+    dict lappend groups "[expr {int($x / 40)}] [expr {int($y / 40)}]" $iterm
+  }
+  dict for {key iterms} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [pin_xy $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set location [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location $location \
+      -buffer_name clk_split -net_name clk_split
+    incr split
+  }
+}
+puts "clock: $split buffers for far groups of leaf sinks"
 estimate_parasitics -placement
 
 # Balance: each group of top registers (a column's ungated registers, or one clock gate's)

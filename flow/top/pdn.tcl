@@ -14,9 +14,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
+# A slice's current enters the top's grid at each of its M6 supply pins, midway along the pin
+# in the static drop analysis, so a pair of M7 straps stands either side of every partition's
+# centre line (eight pairs to a partition pitch of 170.688 um). With straps at 21.6 um the drop
+# from there to the nearest strap along the pins was most of the 6.07% (T10); on a trial of this
+# grid with the slices' power alone it fell from 5.55% to 1.59% on VDD.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.668 -offset 6.034
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
