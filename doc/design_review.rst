@@ -192,5 +192,15 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - One ``accept_enable`` register in the register block masked all eight rasterizer ports, so its wire crossed the die to the far partitions: -366.9 ps at SS into ``u_slice0``'s ``rz_quad_valid`` after routing (run T9), the top's worst path.
      - The top keeps a copy of the register for each rasterizer port (``slice_accept``), loaded from the same next value with the same reset, and synthesis keeps the copies apart. The shader ports and the clock control still read ``accept_enable``, which equals every copy in every cycle.
      - bench (every run drives all eight rasterizer ports; the registers run changes the enable during traffic) and the top's mutants
+   * - RV-11
+     - serious
+     - Top nets between the spine and the edge bands ran over a partition on M7, the only layer free there, and the router jogged them onto M6 across the slices' supply pins: 30 markers and one short of VDD, VSS and two clock nets (run T10).
+     - No top signal crosses a partition: the global router has no capacity over them, and each net between the spine and an edge band gets a buffer at the mouth of the nearest channel. The port copies of ``accept_enable`` sit in the spine.
+     - routing and LVS in the top's sign-off (run T11: no marker, no short)
+   * - RV-12
+     - minor
+     - The top's M7 straps stood 21.6 um apart with no regard to the partitions, and each slice's current, taken in along its M6 pins from the partition's centre line, ran up to 10.8 um along 0.288 um pins: 6.07% static drop on VDD against 2% (run T10).
+     - A pair of M7 straps stands either side of every partition's centre line (10.668 um pitch) and M8 and M9 are at 10.8 um.
+     - static drop in the top's sign-off (run T11: 2.39% on VDD, VSS within 2%), which is still over the limit
 
 Results of these runs are kept with the run records.

@@ -340,5 +340,15 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - mutants top 29/30 and 19/20, slice 28/30 and 20/20
+   * - T11
+     - ``zrb_top``
+     - commit b04d199, views of S10's global route, flow of 36c55cf
+     - detailed route, ECO (extraction only), final database and GDS, full sign-off
+     - -30.1 placed; -379.0 global route; -371.3 (SS, extracted); -354.8 (sign-off)
+     - -95.2
+     - -0.7 (FF, 3 endpoints); met in sign-off
+     - 0
+     - 0
+     - cells 283,481 with fill; static drop 2.39% VDD, 1.49% VSS
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5 and their sign-off runs).

@@ -25,16 +25,16 @@ zrb_top,bench_load_start_ns,855.6
 zrb_top,bench_readback_hit_latency_cycles,8
 zrb_top,bench_readback_quads_per_cycle,2
 zrb_top,bench_test_quads_per_cycle,8
-zrb_top,cell_area_um2,4565.51
+zrb_top,cell_area_um2,4479.79
 zrb_top,core_area_um2,256589
 zrb_top,die_area_um2,257131
 zrb_top,excepted_endpoints,892
 zrb_top,exceptions,16
-zrb_top,hold_slack_ns,0.003399
+zrb_top,hold_slack_ns,0.0017
 zrb_top,max_delays_ns,11.1428
 zrb_top,period_ns,1.1428
-zrb_top,power_mw,550.216
-zrb_top,setup_slack_ns,-0.354308
+zrb_top,power_mw,549.813
+zrb_top,setup_slack_ns,-0.354793
 zrb_top,synth_cells,16296
 zrb_top,timed_endpoints,26618
-zrb_top,wire_length_um,1.75289e+06
+zrb_top,wire_length_um,1.748e+06

@@ -1,0 +1,146 @@
+Top grid, partition crossings and the slice's routed ECO
+=========================================================
+
+These runs took the failures of S10 and T10 that the RTL does not cause: the top's static drop, the three top nets that shorted to the slices' supply pins, the clock trees of ``clk_fab`` and of the port copies, slew after the global-route repairs, the slice's hold, clock and scan-port items.
+The RTL is that of commit b04d199, as in S10 and T10.
+Slack is at SS (0.63 V, 100 C), TT and FF with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty and propagated clocks, on parasitics extracted from the routed wires unless a row says otherwise.
+The top ran at 4 threads a stage, the slice's ECO at 8.
+
+Changes against S10 and T10
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+     - cause in S10 or T10
+   * - top grid: a pair of M7 straps either side of each partition's centre line (10.668 um pitch, eight pairs to a partition pitch), M8 and M9 at 10.8 um
+     - 36c55cf
+     - static drop 6.07% on VDD and 5.45% on VSS against 2% (T10 sign-off)
+   * - no global-route capacity over the partitions (2 um kept along their pin edges), and a buffer at the nearest channel mouth for each net between the spine and an edge band
+     - 36c55cf
+     - 30 router markers and a short of VDD, VSS and two nets, on three nets jogged through M6 over a partition (T10)
+   * - the port copies of ``accept_enable`` in the spine beside their partition
+     - 36c55cf
+     - their clocks crossed a partition to the edge band, with port-register skew of 196.6 ps (T10)
+   * - clock sinks more than 50 um from their leaf driver get a buffer of their own after the tree
+     - 36c55cf
+     - one ``clk_fab`` leaf from x 487 to 713 um, 459.7 ps of clock-pin slew at TT (T10)
+   * - slew repair after hold repair in the top's global-route stage
+     - 36c55cf
+     - 166 slew misses at SS (T10)
+   * - slice routed ECO: two clock drivers one size up, a buffer at each of four scan ports, useful skew, hold repair, the nets of changed cells and of their row neighbours routed again
+     - 8c197b0
+     - FF hold -8.2 ps, port-register skew 58.0 ps against 57.1 ps, one clock pin at 67.9 ps at TT, four unbuffered scan ports, setup -191.5 ps (S10)
+
+Top grid trial
+--------------
+
+The sign-off drop analysis takes a slice's current into each of its M6 supply pins at the partition's centre line (``u_slice1`` at x 273.222 um in ``ir/VDD.voltage.csv``, with the M6 segments either side carrying 2.2 and 2.0 mA), so the drop along 0.288 um pins to the nearest M7 strap, up to 10.8 um away, was most of T10's.
+Candidate grids were tried on T10's scan database with the slices' 67.76 mW each as the only load and sign-off's layer resistances (a scratch run of the analysis, not a sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - drop VDD / VSS
+   * - T10: M7 0.544 um at 21.6 um, M8 and M9 1.6 um at 21.6 um
+     - 5.55% / 5.45%
+   * - M7 at 21.336 um with a pair on each centre line
+     - 3.36% / 3.44%
+   * - M7 at 10.668 um, M8 at 10.8 um
+     - 1.86% / 1.79%
+   * - M7 at 10.668 um, M8 and M9 at 10.8 um (taken)
+     - 1.59% / 1.49%
+   * - as taken, M8 2.0 um wide
+     - 1.54% / 1.40%
+   * - as taken, M7 1.088 um and M8 2.0 um wide
+     - 1.53% / 1.30%
+
+The widths stay at those that passed the deck before (0.544 um on M7, 1.6 um on M8 and M9), since the wider straps gained under 0.1 point.
+The standard cells add their own drop in the spine: T11's sign-off reads 2.39% on VDD, at a spine cell beside ``u_slice0``'s south edge, and passes VSS.
+
+Top, run T11
+------------
+
+T11 took slice views from S10's global-route database, as T10 did, and the flow of commit 36c55cf from the power grid on.
+A first global route with the blockage alone (no channel buffers) left 1,593 overflows on three nets that the router still took straight over a partition; it was stopped before detailed routing.
+With the channel buffers (11 nets) the overflow was 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T10
+     - T11
+   * - placed setup WNS at SS
+     - -71.0 ps
+     - -30.1 ps (2 endpoints)
+   * - setup WNS at SS after the tree
+     - -306.0 ps
+     - -344.0 ps
+   * - setup WNS at SS / hold WNS at FF, global route
+     - -382.6 ps / -20.0 ps
+     - -379.0 ps (2,138 endpoints) / +2.1 ps
+   * - detailed route
+     - 30 markers after 20 iterations, 1 h 21 min
+     - 0 markers after 6 iterations, 1 h 1 min (17,314 after iteration 0)
+   * - setup WNS / TNS at SS, extracted
+     - -359.8 ps / -99.1 ns, 2,149 endpoints
+     - -371.3 ps / -95.2 ns, 2,141 endpoints
+   * - hold WNS at FF, extracted
+     - -29.9 ps, 72 endpoints
+     - -0.7 ps, 3 endpoints
+   * - clock arrival at SS: top registers, slice pins
+     - 551.8 to 811.7 ps, 259.5 to 310.7 ps
+     - 562.1 to 706.0 ps, 265.7 to 277.3 ps
+   * - worst clock-pin slew at SS
+     - 467.9 ps
+     - 162.1 ps
+
+The worst endpoints are still the clock gates that the tree builder clones beside far registers, with ``sh*_req_valid`` on its 570 ps budget at their enables.
+The port copies in the spine moved their skew onto their data: ``slice_accept[0]`` reaches ``u_slice0``'s ``rz_quad_valid`` through the repeaters that placement had put on the straight line over the partition and then through the channel, -293.4 ps at global route.
+A copy placed at the channel mouth in the spine, before the placement repair, would leave those repeaters on the channel's line.
+
+The layout picture of T11 is ``img/zrb_top_t11_final_density.png``.
+
+Sign-off of T11
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/zrb_top.toml -j 8 --record -D slice_views=build/zrb_slice/views_s10 -D slice_report=build/signoff_s10/zrb_slice_report.json``, with copies of S10's views and sign-off report, so that the slice's later runs could not change them during the top's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T10
+     - T11
+   * - routing
+     - FAIL: 34 markers, 5 shorts to VDD and VSS on three nets
+     - every rule and trace item passes; the check fails only on its pending row, since removed
+   * - lvs
+     - FAIL: one short joins VDD, VSS and two nets
+     - every item passes; fails only on its pending row, since removed
+   * - ir
+     - FAIL: 6.07% VDD, 5.45% VSS
+     - FAIL: 2.39% VDD (16.7 mV); VSS 1.49% passes
+   * - clocks
+     - FAIL: port-register skew 196.6 ps; clock-pin slew 459.7 ps at TT at 54 pins
+     - FAIL: port-register skew 97.3 ps (3 of 2,202 port registers, the copies ``slice_accept[0]`` and ``[1]``); clock-pin slew 153.0 ps at TT at one pin (``slice_rst_n[1]``)
+   * - electrical
+     - FAIL: 166 slew misses at SS, 27 at TT, 20 at FF
+     - FAIL: 67 at SS, 3 at TT and FF (worst 578 ps on the ``scan_en`` and ``test_mode`` nets at root gate 1)
+   * - slack
+     - FAIL: setup -354.3 ps at SS (2,318 endpoints, TNS -90.7 ns), output setup -174.3 ps
+     - FAIL: setup -354.8 ps at SS (2,094 endpoints, TNS -72.1 ns), -167.2 ps at TT, -55.5 ps at FF; output setup -83.6 ps; hold met
+   * - levels
+     - FAIL: the slice's sign-off fails
+     - FAIL: the same (S10's report)
+   * - drc
+     - PASS
+     - PASS (519 of 2,592 windows)
+
+Every other check passed, as for T10 (22 in all, with drc, equiv, crossings, parasitics, power, gatesim and mutants).
+The run wrote its figures to ``signoff.csv`` (setup slack -0.355 ns, hold slack +0.0017 ns, power 549.8 mW).
+The remaining port-register skew and the copies' data paths come from the same placement: the copies want the clock of the spine and the paths of the edge band, and a channel-mouth position for both is open.
