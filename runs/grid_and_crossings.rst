@@ -144,3 +144,67 @@ Sign-off of T11
 Every other check passed, as for T10 (22 in all, with drc, equiv, crossings, parasitics, power, gatesim and mutants).
 The run wrote its figures to ``signoff.csv`` (setup slack -0.355 ns, hold slack +0.0017 ns, power 549.8 mW).
 The remaining port-register skew and the copies' data paths come from the same placement: the copies want the clock of the spine and the paths of the edge band, and a channel-mouth position for both is open.
+
+Slice, routed ECO S11 (not finished)
+------------------------------------
+
+S11 ran the routed ECO stage (``make slice-eco``, commit 8c197b0, 8 threads) on S10's VT-swap database, with the global router's estimate for the repairs.
+Its own lines:
+
+.. code-block:: text
+
+   repair start: setup -190.2 ps SS, hold -12.1 ps FF
+   [INFO RSZ-0038] Inserted 115 buffers in 70 nets.
+   clock driver clkbuf_4_8_0__40740_ of u_test.u_wait.data[1389]_reg/CLK: BUFx12f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+   clock driver clkbuf_leaf_16__40825_ of g_lane[0].u_lane.skid_address[6]_reg/CLK: BUFx12f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+   useful skew round 1: 120 buffers before 610 sinks, setup -180.8 ps SS, hold -22.3 ps FF
+   useful skew round 2: 82 buffers before 189 sinks, setup -166.8 ps SS, hold -22.3 ps FF
+   useful skew round 3: 54 buffers before 177 sinks, setup -152.2 ps SS, hold -26.2 ps FF
+   useful skew round 7: 2 buffers before 2 sinks, setup -156.6 ps SS, hold -20.7 ps FF
+   useful skew: 334 clock buffers
+   [INFO RSZ-0032] Inserted 556 hold buffers.
+   repair end: setup -156.6 ps SS, hold -27.1 ps FF
+   cells new or moved: 1018, nets of their neighbours: 3557
+   nets routed again: 5374
+   [ERROR DRT-1231] Pin u_tags.tag\[111\]_reg/SE does not have access point
+   detailed route stopped (DRT-1231), routing every signal net again on its guides
+   [INFO DRT-0199]   Number of violations = 39409.
+   [INFO DRT-0199]   Number of violations = 12861.
+
+Useful skew stops at -156.6 ps (uncapped, in an earlier trial of the stage, at -145.9 ps): the worst paths then run between registers that both miss setup at their inputs, such as ``counter_address`` into the counter unit's clock gate, and need RTL.
+The cap of 45 ps after the mean keeps every moved register inside the port-register skew without listing it; an earlier trial without it moved lane 0's FIFO registers, which capture ``rb0_rsp_grant``, up to 190 ps.
+Two trials of the stage show what the ECO route costs: rerouting the nets of every cell within 2 um of a changed cell (24,316 nets, in a trial without useful skew) left 30,122 markers after the first pass and 41,962 early in the second, and was stopped; rerouting only the row neighbours' nets (3,557) hit DRT-1231 on an untouched scan-enable pin.
+The fallback, every signal net routed again on the guides, had 12,357 markers part way through its third pass after 1 h 35 min at 8 threads, and was stopped, so S11 has no final database, no timing after extraction and no sign-off.
+S10 stays the slice of record. The next step is to fold the repairs and the useful skew into the global-route stage and route once, or to keep new cells one site clear of their neighbours in the ECO's legalization.
+The one hold endpoint left in the ECO's estimate (``u_tags.tag[965]_reg/SI``, -27.1 ps) appeared only after the scan-port buffers, whose new nets had no parasitics yet; it was not timed after routing, since the route did not end.
+
+Flat timing F5 and own checks
+-----------------------------
+
+F5 timed S10's and T11's final netlists together, each copy with its extracted SPEF (``scripts/flat_timing.tcl`` one mode and corner a session, ``scripts/check_flat_timing.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F4 (S10 and T10)
+     - F5 (S10 and T11)
+   * - func setup at SS
+     - -302.1 ps, 8,413 endpoints
+     - -294.2 ps, 7,826 endpoints (``sh0_req_valid`` into ``clone_1__25585_``)
+   * - func hold at SS / FF
+     - -115.5 ps / -76.6 ps
+     - -86.4 ps / -57.2 ps (``scan_in`` into the slices' chain heads)
+   * - shift setup and hold
+     - met
+     - met (hold +7.7 ps at FF)
+   * - ``clk_rb`` insertion / skew at SS
+     - 819.4 ps / 318.9 ps
+     - 717.7 ps / 211.0 ps (top registers 564.3 to 717.7 ps, slice registers 506.6 to 633.1 ps)
+
+The own checks on T11 (``make checks-top``, ``make checks-ir``) pass: channels 8.964 to 9.012 um, 90.6% of the design's flops behind a clock gate (top alone 81.4%), no SLVT instance in the database or the GDS (290,509 RVT and 7,948 LVT instances), and the static drop summed over the levels is 2.79% on VDD (0.40% slice, 2.39% top) and 2.21% on VSS, within 3%.
+
+CI trial C5
+-----------
+
+``bash .ci/run`` on a clean clone of commit df0d236 with an empty home passed 9 of 9 steps in 1,552 s, while the slice's ECO route and flat timing shared the machine.

@@ -350,5 +350,35 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - 0
      - 0
      - cells 283,481 with fill; static drop 2.39% VDD, 1.49% VSS
+   * - S11
+     - ``zrb_slice``
+     - commit d59a61b, S10's VT-swap database, flow of 8c197b0
+     - routed ECO: repairs, useful skew (334 clock buffers) and 556 hold buffers; incremental route stopped with DRT-1231, full reroute stopped after 1 h 35 min
+     - -156.6 (global-route estimate, before routing)
+     -
+     - -27.1 (FF, estimate, one endpoint after the scan-port buffers)
+     -
+     - 12,357 in the third pass when stopped
+     - no final database
+   * - F5
+     - flat
+     - S10 and T11, routed and extracted
+     - flat timing
+     - -294.2
+     - -361.1
+     - -86.4 (SS), -57.2 (FF)
+     -
+     -
+     - insertion 717.7 ps, skew 211.0 ps
+   * - C5
+     - CI
+     - clean clone of df0d236, 8 threads a stage
+     - ``bash .ci/run``
+     - 9 of 9 steps pass
+     -
+     -
+     -
+     -
+     - 1,552 s
 
 Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5 and their sign-off runs).

@@ -8,18 +8,18 @@ It is implemented on ASAP7 with RVT and LVT cells only, at 875 MHz.
 ![zrb_slice routed](runs/img/zrb_slice_s10_final.png)
 
 The routed slice (run S10): depth, stencil and counter macros along the rasterizer edge, shared logic toward the spine.
-The top's cell density after routing (run T10), with the eight partitions and the spine, is in `runs/img/zrb_top_t10_final_density.png`.
+The top's cell density after routing (run T11), with the eight partitions and the spine, is in `runs/img/zrb_top_t11_final_density.png`.
 
 ## Status
 
-The design is not signed off.
+The design is not signed off: setup fails at both levels by 150 to 370 ps at SS, which the RTL has to take out (the paths and their causes are in `signoff/pending`).
 The RTL of both levels is frozen at commit d59a61b, with one change since at the top (a copy of `accept_enable` for each rasterizer port, commit b04d199, listed in the plan under RTL freeze and outlines); the partition and die outlines are fixed there.
-Both levels were rebuilt from an empty build folder and routed (runs S10 and T10, recorded in `runs/closure.rst`), and `signoff` ran in full on both, in both modes, with its figures in `runs/signoff.csv`.
-The slice routes with no marker. Its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT, and on a pending row that has since been removed.
-The top's route ends with 30 markers on three nets that cross a partition and short to its power pins, so its routing and LVS fail; its setup (-354.3 ps at SS), slew, clocks and IR drop fail as well (`runs/closure.rst`).
-The top was built against the slice views of S10's global route and signed off against those of its final database.
-The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (run M3); the scan shift through every chain of both levels (208 in the design) and the four-state reset check pass, and the idle-power check has not run.
-Figures below come from the runs in `runs/`: S10, T10 and M3 from commits b04d199 to 170d645 (the flow of each stage is named in the record), earlier ones as marked.
+The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
+The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC, which T10 failed on three nets shorted across a partition.
+Its sign-off fails on setup (-354.8 ps at SS, from port-fed clock-gate enables that the tree builder cloned), static drop on VDD (2.39% against 2%, down from 6.07%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
+A routed ECO of the slice (S11: hold and slew repair, useful skew capped so that port registers keep their skew, the clock and scan-port items) reached -156.6 ps before routing, but its incremental route stopped with DRT-1231 and the full route that followed had not converged after 1 h 35 min and was stopped; it is not part of any figure below.
+The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (run M3 and the sign-off runs); the scan shift through every chain of both levels and the four-state reset check pass (on S10 and T10), and idle standard-cell power is 7.5% of full load (on S10 and T10).
+Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf (the flow of each stage is named in the record), earlier ones as marked.
 The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.130 um (22,655.7 um2 each, core 160.596 x 137.970 um), a spine of 70.2 um and channels of 9.0 um.
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
@@ -27,20 +27,20 @@ The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.1
 | test quads a cycle on hits, no bank conflicts | 8 | 8.000 | M3, commit fddcf71 | met in RTL simulation |
 | readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | M3 | met in RTL simulation |
 | readback hit latency | at most 10 cycles | 8 | M3 | met in RTL simulation |
-| setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -191.5 ps, top -354.3 ps (sign-off, slice views), flat -302.1 ps, all routed and extracted | S10, T10 | open |
-| hold at SS and FF | slack at least 0 | slice -8.2 ps at FF (6 endpoints); top met in sign-off; flat -115.5 ps at SS and -76.6 ps at FF (scan inputs into the slices' chains in functional mode) | S10, T10 | open |
+| setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -191.5 ps, top -354.8 ps (sign-off, slice views), flat -294.2 ps, all routed and extracted | S10, T11, F5 | open |
+| hold at SS and FF | slack at least 0 | slice -8.2 ps at FF (6 endpoints); top met in sign-off; flat -86.4 ps at SS and -57.2 ps at FF (scan inputs into the slices' chains in functional mode) | S10, T11, F5 | open |
 | partition starting utilization | 52% | 52.0% (7,583 um2 of cells in the core outside the macros) | S10 | met |
-| channels between partitions | at most 12 um | 8.964 to 9.012 um | T10 | met |
-| flops behind clock gates | at least 90% | slice 91.0%, design 90.6% (top alone 81.4%) | S10, T10 | met, by a small margin |
-| clock insertion delay, skew (flat) | 595 ps, 100 ps | 819.4 ps, 318.9 ps at SS (slices' registers 500.5 to 666.7 ps, top's 555.2 to 819.4 ps) | S10, T10 | open |
-| idle power | at most 15% of full load | not measured | | open |
-| static IR drop | 1% a partition, 2% top, 3% summed per rail | slice passes its 1%; top 6.07% VDD, 5.45% VSS | S10, T10 | open |
-| no SLVT instance | 0 | 0 in both levels' final databases and GDS (slice 101,415 RVT, 20,522 LVT) | S10, T10 | met |
-| cells | 26,000 a slice, 15,000 top (estimates) | 45,647 a slice after synthesis, 56,735 at global route; 34,790 top at global route | S10, T10 | the slice estimate is corrected in the plan |
-| router markers | 0 | slice 0, top 30 (three nets across partitions) | S10, T10 | open at the top |
+| channels between partitions | at most 12 um | 8.964 to 9.012 um | T11 | met |
+| flops behind clock gates | at least 90% | slice 91.0%, design 90.6% (top alone 81.4%) | S10, T11 | met, by a small margin |
+| clock insertion delay, skew (flat) | 595 ps, 100 ps | 717.7 ps, 211.0 ps at SS (slices' registers 506.6 to 633.1 ps, top's 564.3 to 717.7 ps) | F5 | open |
+| idle power | at most 15% of full load | 7.5% of standard-cell power (11.36 mW idle, 151.45 mW at full load, TT); an upper bound, since OpenSTA clocks the gated flops at the full rate | S10, T10 | met |
+| static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
+| no SLVT instance | 0 | 0 in both levels' final databases and GDS | S10, T11 | met |
+| cells | 26,000 a slice, 15,000 top (estimates) | 45,647 a slice after synthesis, 56,735 at global route; 33,993 top at global route | S10, T11 | the slice estimate is corrected in the plan |
+| router markers | 0 | slice 0, top 0 | S10, T11 | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
-Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-09).
+Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-12).
 
 ## Layout of the repository
 
@@ -62,10 +62,10 @@ Faults found in the design are in the design review (`doc/design_review.rst`, RV
 
 The test command is `bash .ci/run`, which runs `make ci`.
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, places the slice (synthesis, scan, floorplan, power grid, global and detailed placement) and the top, runs `signoff run --early` on both placed levels, and checks both against the floorplan and scan targets.
-It takes about 26 minutes with 8 threads a stage (run C4, a clean clone of commit 170d645 with an empty home, 9 of 9 steps).
+It takes about 26 minutes with 8 threads a stage (run C5, a clean clone of commit df0d236 with an empty home, 9 of 9 steps in 1,552 s).
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on the slice and then the top, and runs the own checks and simulations; it takes hours and runs outside CI.
-Other targets: `make slice-place`, `make slice-route`, `make slice-final` (the VT-swap ECO becomes final; `SLICE_FINAL_SOURCE=6_3_eco_route` takes the routed timing ECO instead, whose route stopped with DRT-1231 in S10), `make slice-eco`, `make top-eco` (`TOP_ECO_REROUTE=1` routes the nets of the router's markers again), `make slice-views`, `make top-place`, `make top-final`, `make checks-slice`, `make checks-top`, `make checks-flat`, `make checks-bad`, `make sim-scan-slice`, `make sim-scan-top`, `make sim-xcheck`, `make model`.
+Other targets: `make slice-place`, `make slice-route`, `make slice-final` (the VT-swap ECO becomes final; `SLICE_FINAL_SOURCE=6_3_eco_route` takes the routed timing ECO with useful skew instead, whose incremental route stops with DRT-1231 and falls back to a full route of several hours), `make slice-eco`, `make top-eco` (`TOP_ECO_REROUTE=1` routes the nets of the router's markers again), `make slice-views`, `make top-place`, `make top-final`, `make checks-slice`, `make checks-top`, `make checks-flat`, `make checks-bad`, `make sim-scan-slice`, `make sim-scan-top`, `make sim-xcheck`, `make model`.
 Make `build/` a link to a folder outside the checkout if runs should survive a clean checkout.
 
 ## Tools
