@@ -202,5 +202,15 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - The top's M7 straps stood 21.6 um apart with no regard to the partitions, and each slice's current, taken in along its M6 pins from the partition's centre line, ran up to 10.8 um along 0.288 um pins: 6.07% static drop on VDD against 2% (run T10).
      - A pair of M7 straps stands either side of every partition's centre line (10.668 um pitch) and M8 and M9 are at 10.8 um.
      - static drop in the top's sign-off (run T11: 2.39% on VDD, VSS within 2%), which is still over the limit
+   * - RV-13
+     - serious
+     - The slice misses setup at SS by up to 191.5 ps after routing (run S10, 1,421 endpoints): ``rb*_rsp_grant`` arrives at half the cycle and runs through the lane's pop and issue logic into its input FIFO (759 endpoints), and ``counter_address`` and ``new_line`` reach the counter unit's clock gate through about twenty levels, with paths into both of them missing too.
+     - None yet. Useful skew in the routed ECO took the estimate to -156.6 ps (run S11, not routed); the rest needs a register stage or a shorter decode in the RTL, which is open.
+     - setup in the slice's sign-off
+   * - RV-14
+     - serious
+     - The tree builder clones the clock gates of the request crossbar's data registers toward the slices (``rb*_req_data``, 64 registers a clone) beside their far registers, and ``sh*_req_valid``, with its 570 ps budget, reaches the clones' enables: -354.8 ps at SS (run T11).
+     - None yet: the enable needs a register stage, or these registers a recirculating enable instead of a clock gate, which is an RTL change after the freeze.
+     - setup in the top's sign-off
 
 Results of these runs are kept with the run records.

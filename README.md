@@ -40,7 +40,7 @@ The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.1
 | router markers | 0 | slice 0, top 0 | S10, T11 | met |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
-Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-12).
+Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-14).
 
 ## Layout of the repository
 
