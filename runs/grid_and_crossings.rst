@@ -202,7 +202,10 @@ F5 timed S10's and T11's final netlists together, each copy with its extracted S
      - 819.4 ps / 318.9 ps
      - 717.7 ps / 211.0 ps (top registers 564.3 to 717.7 ps, slice registers 506.6 to 633.1 ps)
 
-The own checks on T11 (``make checks-top``, ``make checks-ir``) pass: channels 8.964 to 9.012 um, 90.6% of the design's flops behind a clock gate (top alone 81.4%), no SLVT instance in the database or the GDS (290,509 RVT and 7,948 LVT instances), and the static drop summed over the levels is 2.79% on VDD (0.40% slice, 2.39% top) and 2.21% on VSS, within 3%.
+The own checks on T11 (``make checks-top``, ``make checks-ir``, ``make sim-scan-top``, ``make sim-power`` then ``make checks-power``) pass: channels 8.964 to 9.012 um, 90.6% of the design's flops behind a clock gate (top alone 81.4%), no SLVT instance in the database or the GDS (290,509 RVT and 7,948 LVT instances), the static drop summed over the levels is 2.79% on VDD (0.40% slice, 2.39% top) and 2.21% on VSS, within 3%, the scan shift passes through all 208 chains of S10 and T11, and idle standard-cell power is 7.3% of full load (11.031 mW against 151.148 mW at TT, within 15%).
+The idle-power check ran for the first time with the faster model (commit bd9c427: 10.6 minutes to build with 4 jobs, about 35 minutes in all); on S10 and T10 it had read 7.5%.
+Its idle figure is an upper bound: OpenSTA gives the clock pins under the slices' closed gates the full clock rate (a gated slice flop shows 62 nW of internal power, about that of a clocked top flop), so most of the idle Sequential row (4.79 mW) is this.
+``make checks-bad`` still fails every check on its bad input.
 
 CI trial C5
 -----------

@@ -18,7 +18,7 @@ The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and i
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC, which T10 failed on three nets shorted across a partition.
 Its sign-off fails on setup (-354.8 ps at SS, from port-fed clock-gate enables that the tree builder cloned), static drop on VDD (2.39% against 2%, down from 6.07%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
 A routed ECO of the slice (S11: hold and slew repair, useful skew capped so that port registers keep their skew, the clock and scan-port items) reached -156.6 ps before routing, but its incremental route stopped with DRT-1231 and the full route that followed had not converged after 1 h 35 min and was stopped; it is not part of any figure below.
-The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (run M3 and the sign-off runs); the scan shift through every chain of both levels and the four-state reset check pass (on S10 and T10), and idle standard-cell power is 7.5% of full load (on S10 and T10).
+The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (run M3 and the sign-off runs); the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
 Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf (the flow of each stage is named in the record), earlier ones as marked.
 The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.130 um (22,655.7 um2 each, core 160.596 x 137.970 um), a spine of 70.2 um and channels of 9.0 um.
 
@@ -33,7 +33,7 @@ The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.1
 | channels between partitions | at most 12 um | 8.964 to 9.012 um | T11 | met |
 | flops behind clock gates | at least 90% | slice 91.0%, design 90.6% (top alone 81.4%) | S10, T11 | met, by a small margin |
 | clock insertion delay, skew (flat) | 595 ps, 100 ps | 717.7 ps, 211.0 ps at SS (slices' registers 506.6 to 633.1 ps, top's 564.3 to 717.7 ps) | F5 | open |
-| idle power | at most 15% of full load | 7.5% of standard-cell power (11.36 mW idle, 151.45 mW at full load, TT); an upper bound, since OpenSTA clocks the gated flops at the full rate | S10, T10 | met |
+| idle power | at most 15% of full load | 7.3% of standard-cell power (11.03 mW idle, 151.15 mW at full load, TT); an upper bound, since OpenSTA clocks the gated slice flops at the full rate | S10, T11 | met |
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
 | no SLVT instance | 0 | 0 in both levels' final databases and GDS | S10, T11 | met |
 | cells | 26,000 a slice, 15,000 top (estimates) | 45,647 a slice after synthesis, 56,735 at global route; 33,993 top at global route | S10, T11 | the slice estimate is corrected in the plan |
