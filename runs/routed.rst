@@ -97,7 +97,7 @@ The stage removed ``net35441``'s wire and routed it alone again: the router ende
      -
      - 45 after the route, 44 after the ECO (one net)
 
-The worst setup path is unchanged in kind: ``accept_enable`` into ``u_slice0``'s rasterizer pin (-366.9 ps), then ``rz*_quad_valid`` through the port mask (-215 to -229 ps), the rasterizer budget split that keeps issue 2 of the placement open.
+The worst setup path is unchanged in kind: ``accept_enable`` into ``u_slice0``'s rasterizer pin (-366.9 ps), then ``rz*_quad_valid`` through the port mask (-215 to -229 ps), the rasterizer budget split that keeps the placed timing target open.
 
 Sign-off of S9, partial
 -----------------------
