@@ -211,3 +211,5 @@ CI trial C5
 -----------
 
 ``bash .ci/run`` on a clean clone of commit df0d236 with an empty home passed 9 of 9 steps in 1,552 s, while the slice's ECO route and flat timing shared the machine.
+
+A second trial (C6) on commit ba2de04, the records of this page included, passed 9 of 9 steps in 1,308 s.

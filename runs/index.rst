@@ -380,5 +380,15 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 1,552 s
+   * - C6
+     - CI
+     - clean clone of ba2de04, 8 threads a stage
+     - ``bash .ci/run``
+     - 9 of 9 steps pass
+     -
+     -
+     -
+     -
+     - 1,308 s
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5 and their sign-off runs).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs).
