@@ -215,7 +215,16 @@ module zrb_tag_store
     end
   end
 
-  assign new_one = new_valid ? (64'd1 << new_line) : '0;
+  // the allocated line one-hot, registered from the one-hot victim, so that the lookup mask does not
+  // decode new_line in T1's cycle (run S10: new_line through the decode and the lookup into T1's
+  // decision, -177.7 ps at SS)
+  always_ff @(posedge clk_rb) begin
+    if (!rst_rb_n) begin
+      new_one <= '0;
+    end else begin
+      new_one <= alloc_valid ? victim : '0;
+    end
+  end
 
   always_ff @(posedge clk_rb) begin
     if (alloc_valid) begin

@@ -157,6 +157,20 @@ module zrb_rb_config
   assign event_change = bundle_load && (bundle_event_slice != event_slice_q || bundle_event_number != cfg_event_number);
   assign event_wake = event_change ? SLICES'(1) << bundle_event_slice : '0;
 
+  // the selected slice's counter is registered by a register of its own slice before the select,
+  // so that no path runs from every slice's pins through the select (run T11: -240.0 ps at SS)
+  logic [SLICES-1:0][31:0] event_near_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n) begin
+        event_near_q[s] <= '0;
+      end else if (event_slice_q == 3'(s)) begin
+        event_near_q[s] <= slice_event_count[s];
+      end
+    end
+  end
+
   // slice status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,7 +180,7 @@ module zrb_rb_config
     end else begin
       lines_valid_q <= slice_lines_valid;
       cmd_busy_q <= slice_cmd_busy;
-      event_count_q <= slice_event_count[event_slice_q];
+      event_count_q <= event_near_q[event_slice_q];
     end
   end
 

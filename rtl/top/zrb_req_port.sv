@@ -37,8 +37,9 @@ module zrb_req_port
   assign target = SLICES'(1) << slice_number;
 
   zrb_xbar_fifo #(
-    .WIDTH (SLICES + RB_REQ_W),
-    .DEPTH (2)
+    .WIDTH         (SLICES + RB_REQ_W),
+    .DEPTH         (2),
+    .COUNT_ENABLES (1'b1)
   ) u_ingress (
     .clk        (clk),
     .rst_n      (rst_n),
