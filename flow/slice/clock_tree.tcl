@@ -274,3 +274,46 @@ proc report_sram_buffers {block} {
       [expr {$to_pin / 1000.0}] [expr {$to_driver / 1000.0}]]
   }
 }
+
+# The tree builder can leave a sink that it took off the root net unconnected (S12: the clock pin of
+# one clock gate with 202 registers behind it was open after clock_tree_synthesis, and its registers
+# had no clock arrival). Each clock pin that was on the root net before the tree and is open after it
+# joins the ungated leaf net whose driver is nearest. Returns the number of pins joined.
+proc root_clock_pins {block root} {
+  set pins {}
+  foreach iterm [[$block findNet $root] getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins $iterm }
+  }
+  return $pins
+}
+
+proc join_open_clock_pins {block root pins} {
+  set leaves {}
+  foreach net [ungated_tree_nets [$block findNet $root]] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend leaves [list $net {*}[[$iterm getInst] getLocation]] }
+    }
+  }
+  set joined 0
+  foreach iterm $pins {
+    if {[$iterm getNet] ne "NULL"} continue
+    if {![llength $leaves]} { error "no leaf net of $root to join [[$iterm getInst] getName]" }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set distance 1e12
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        set best $net
+      }
+    }
+    $iterm connect $best
+    incr joined
+    puts [format "open clock pin %s/%s joined to %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {$distance / 1000.0}]]
+  }
+  return $joined
+}

@@ -15,11 +15,13 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set sram_clocks [detach_sram_clocks $block clk_rb]
+set root_pins [root_clock_pins $block clk_rb]
 
 # the tree avoids no macro, so that no leaf buffer lands far from its registers
 set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
   -dont_use_dummy_load -no_obstruction_aware -macro_clustering_size 4 -macro_clustering_max_diameter 30
+puts "open clock pins joined to the tree: [join_open_clock_pins $block clk_rb $root_pins]"
 puts "leaf buffers moved to their registers: [center_leaf_buffers $block]"
 
 set ::clock_tree_built 1

@@ -34,7 +34,20 @@ estimate_parasitics -global_routing
 # bounded setup repair ahead of hold repair (a trial on S8 took -261.6 to -193.1 ps in two passes,
 # and hold repair after it kept hold); buffer removal merges nets that the router cannot follow
 repair_timing -setup -max_passes 2 -skip_last_gasp -skip_buffer_removal
+
+# capped useful skew before the detailed route, since the routed ECO's reroute of the changed nets
+# did not end (S11: -190.2 to -156.6 ps on the routed estimate, then DRT-1231 and a full reroute
+# stopped after 1 h 35 min)
+source $::env(FLOW_DIR)/slice/useful_skew.tcl
+set block [ord::get_db_block]
+set skew_buffers [useful_skew $block BUFx2_ASAP7_75t_L $::env(SKEW_ROUNDS) $::env(SKEW_MARGIN) $::env(SKEW_CEILING) $::env(SDC)]
+puts "useful skew: $skew_buffers clock buffers"
+estimate_parasitics -global_routing
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# hold buffers and the moves above load nets that the first repair had left just inside the limits
+# (S10: 342 slew misses at SS in sign-off)
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_groute_timing.congestion.rpt

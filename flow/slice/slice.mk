@@ -13,7 +13,8 @@ SLICE_CHAINS := $(shell sed -n 's/.*SLICE_CHAINS = \([0-9]*\);.*/\1/p' rtl/commo
 SLICE_CORE_SIZE ?= 160.596 137.970
 SLICE_PLACE_DENSITY ?= 0.62
 SLICE_REPAIR_PASSES ?= 100
-SLICE_HOLD_MARGIN ?= 10
+# the routed hold at FF missed by 8.2 ps at six bank SRAM inputs with 10 ps at global route (S10)
+SLICE_HOLD_MARGIN ?= 20
 # M2 and M3 held most of the markers of the first detailed route (S6: M2 eolKeepOut 8,491, shorts
 # 2,920; M3 spacing 2,744): leave more of them to pin access
 SLICE_LAYER_ADJUSTMENT ?= M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.0
@@ -28,7 +29,7 @@ SLICE_ECO_SETUP_PASSES ?= 0
 SLICE_ECO_CLOCK_SINKS ?= u_test.u_wait.data[1389]_reg/CLK g_lane[0].u_lane.skid_address[6]_reg/CLK
 # scan ports that the chains reach with no port buffer (S10 sign-off)
 SLICE_ECO_PORT_BUFFERS ?= scan_in[0] scan_in[1] scan_out[19] scan_out[23]
-# useful skew in the routed ECO: rounds of one clock buffer each, and the setup slack kept on
+# useful skew at global route and in the routed ECO: rounds of one clock buffer each, and the setup slack kept on
 # every path out of a register whose clock moves
 SLICE_ECO_SKEW_ROUNDS ?= 12
 SLICE_ECO_SKEW_MARGIN ?= 15
@@ -139,11 +140,13 @@ $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5.stamp | $(CORNER_LIBS)
 
 # 6.1 global route, timing repair on its parasitics
 $(SLICE_DIR)/6_1.stamp: $(SLICE_DIR)/5_cts.odb FORCE
-	$(call stamp,$(SLICE_DIR)/5_cts.odb flow/slice/groute.tcl flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_LAYER_ADJUSTMENT) $(SLICE_HOLD_MARGIN))
+	$(call stamp,$(SLICE_DIR)/5_cts.odb flow/slice/groute.tcl flow/slice/useful_skew.tcl flow/slice/measure.tcl $(SLICE_SDC) $(COMMON_TCL),$(SLICE_LAYER_ADJUSTMENT) $(SLICE_HOLD_MARGIN) \
+	  $(SLICE_ECO_SKEW_ROUNDS) $(SLICE_ECO_SKEW_MARGIN) $(SLICE_ECO_SKEW_CEILING))
 
 $(SLICE_DIR)/6_1_groute.odb: $(SLICE_DIR)/6_1.stamp
 	MACROS="$(SLICE_MACROS)" STAGE_IN=$(SLICE_DIR)/5_cts.odb STAGE_OUT=$@ REPORTS=$(SLICE_REPORTS) SDC=$(SLICE_SDC) \
-	  LAYER_ADJUSTMENT="$(SLICE_LAYER_ADJUSTMENT)" HOLD_MARGIN=$(SLICE_HOLD_MARGIN) $(OPENROAD) flow/slice/groute.tcl > $(SLICE_LOGS)/6_1_groute.log
+	  LAYER_ADJUSTMENT="$(SLICE_LAYER_ADJUSTMENT)" HOLD_MARGIN=$(SLICE_HOLD_MARGIN) SKEW_ROUNDS=$(SLICE_ECO_SKEW_ROUNDS) \
+	  SKEW_MARGIN=$(SLICE_ECO_SKEW_MARGIN) SKEW_CEILING=$(SLICE_ECO_SKEW_CEILING) $(OPENROAD) flow/slice/groute.tcl > $(SLICE_LOGS)/6_1_groute.log
 	grep -A10 "Final congestion report" $(SLICE_LOGS)/6_1_groute.log | head -12
 	cat $(SLICE_REPORTS)/6_1_groute.summary.txt
 
