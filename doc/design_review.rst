@@ -205,12 +205,12 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
    * - RV-13
      - serious
      - The slice misses setup at SS by up to 191.5 ps after routing (run S10, 1,421 endpoints): ``rb*_rsp_grant`` arrives at half the cycle and runs through the lane's pop and issue logic into its input FIFO (759 endpoints), and ``counter_address`` and ``new_line`` reach the counter unit's clock gate through about twenty levels, with paths into both of them missing too.
-     - None yet. Useful skew in the routed ECO took the estimate to -156.6 ps (run S11, not routed); the rest needs a register stage or a shorter decode in the RTL, which is open.
+     - RTL changes of commit c113734: the response buffer counts room from its registers alone, with a fifth entry so that a lane keeps one readback a cycle, and takes the grant only as a select between two next values; the tag store registers the allocated line's one-hot. Neither family is among the placed paths of run S12 (placed setup -127.8 ps, against -181.2 ps for S10); the slice is still short of setup (S12 at global route, in the run record), and its worst paths are now ``compare_address`` into the counter SRAMs and the T1 loop through the 64-tag compare. Open until a routed sign-off passes.
      - setup in the slice's sign-off
    * - RV-14
      - serious
      - The tree builder clones the clock gates of the request crossbar's data registers toward the slices (``rb*_req_data``, 64 registers a clone) beside their far registers, and ``sh*_req_valid``, with its 570 ps budget, reaches the clones' enables: -354.8 ps at SS (run T11).
-     - None yet: the enable needs a register stage, or these registers a recirculating enable instead of a clock gate, which is an RTL change after the freeze.
+     - RTL changes of commit c113734: the request port's ingress FIFO takes each entry's clock-gate enable from its count register alone, so that ``sh*_req_valid`` only selects data; the register block keeps a copy of each slice's event counter ahead of the eight-way select. Run T12 (views of S12's tree) places at -38.2 ps, with the fill and request pins of the slices worst; the setup at sign-off is open until a routed run.
      - setup in the top's sign-off
 
 Results of these runs are kept with the run records.

@@ -694,6 +694,22 @@ Changes since the freeze:
      - top
      - a copy of ``accept_enable`` for each rasterizer port (RV-10)
      - the top's worst path after routing, -366.9 ps at SS (run T9)
+   * - c113734
+     - slice
+     - the response buffer counts room from its registers alone and has five entries; the grant only selects each entry's next value (RV-13)
+     - ``rb*_rsp_grant`` into the lane's input FIFO, -191.5 ps at SS (S10 sign-off)
+   * - c113734
+     - slice
+     - the tag store registers the allocated line's one-hot (RV-13)
+     - ``new_line`` through the lookup into T1, -177.7 ps at SS (S10 sign-off)
+   * - c113734
+     - top
+     - the request port's ingress FIFO takes its clock-gate enables from its count alone (RV-14)
+     - ``sh*_req_valid`` into cloned clock-gate enables, -354.8 ps at SS (T11 sign-off)
+   * - c113734
+     - top
+     - a copy of each slice's event counter ahead of the register block's select (RV-14)
+     - the event-count select, -240.0 ps at SS (T11 sign-off)
 
 The outlines are fixed at the same commit:
 

@@ -390,5 +390,45 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 1,308 s
+   * - S12
+     - ``zrb_slice``
+     - commit c113734 (RTL fixes of RV-13), flow of 0cfe2da, empty build folder
+     - global route (not routed)
+     - -127.8 placed; -166.2 tree; -348.1 global route before repair, -153.0 at the end of the global-route stage
+     - -22.8 placed; -111.6 tree; -42.2 global route
+     - +17.8 (FF, tree); -17.2 (FF, global route, 3 endpoints)
+     - 0
+     - not routed
+     - 50,695 cells synthesized, 57,621 placed, 76% of the core
+   * - T12a
+     - ``zrb_top``
+     - commit c113734 (RTL fixes of RV-14), views of S12's placement
+     - placement
+     - -50.6
+     - -0.5
+     - +21.0
+     -
+     - not routed
+     - 31,193 placed cells
+   * - T12
+     - ``zrb_top``
+     - commit c113734, views of S12's tree database
+     - global route (not routed)
+     - -38.2 placed (8 endpoints, into the slices' fill and request pins); -192.6 tree; -358.8 global route
+     - -0.2 placed; -14.5 tree; -99.3 global route
+     - +20.7 placed; +5.0 (FF, global route)
+     - 0
+     - not routed
+     - 31,083 placed cells
+   * - C7
+     - CI
+     - clean clone of 0cfe2da, 8 threads a stage
+     - ``bash .ci/run``
+     - 9 of 9 steps pass, beside the S12 and T12 runs
+     -
+     -
+     -
+     -
+     - 4,057 s
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7).

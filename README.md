@@ -13,7 +13,9 @@ The top's cell density after routing (run T11), with the eight partitions and th
 ## Status
 
 The design is not signed off: setup fails at both levels by 150 to 370 ps at SS, which the RTL has to take out (the paths and their causes are in `signoff/pending`).
-The RTL of both levels is frozen at commit d59a61b, with one change since at the top (a copy of `accept_enable` for each rasterizer port, commit b04d199, listed in the plan under RTL freeze and outlines); the partition and die outlines are fixed there.
+The RTL of both levels is frozen at commit d59a61b, with changes since that each answer a sign-off report (listed in the plan under RTL freeze and outlines): a copy of `accept_enable` for each rasterizer port (commit b04d199), and at commit c113734 the response buffer's room and grant, the tag store's allocation one-hot, the request ingress FIFO's clock-gate enables and the event counter's select (design review RV-13 and RV-14); the partition and die outlines are fixed at the freeze.
+The changes of commit c113734 are measured only up to global route so far (runs S12 and T12 in `runs/rtl_fixes.rst`): the slice places at -127.8 ps (S10: -181.2 ps) with neither of its two removed families among its worst paths, and reaches -153.0 ps at global route (S10: -211.6 ps), its worst paths now the tag store's compare of `compare_address`; the top (T12) has lost the `sh*_req_valid` and event-count families but still reads -358.8 ps at global route, from the port copies of `accept_enable` through the channels.
+No routed database or sign-off run has these changes yet, so every sign-off figure below is still that of S10 and T11.
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC, which T10 failed on three nets shorted across a partition.
 Its sign-off fails on setup (-354.8 ps at SS, from port-fed clock-gate enables that the tree builder cloned), static drop on VDD (2.39% against 2%, down from 6.07%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
@@ -31,7 +33,7 @@ The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.1
 | hold at SS and FF | slack at least 0 | slice -8.2 ps at FF (6 endpoints); top met in sign-off; flat -86.4 ps at SS and -57.2 ps at FF (scan inputs into the slices' chains in functional mode) | S10, T11, F5 | open |
 | partition starting utilization | 52% | 52.0% (7,583 um2 of cells in the core outside the macros) | S10 | met |
 | channels between partitions | at most 12 um | 8.964 to 9.012 um | T11 | met |
-| flops behind clock gates | at least 90% | slice 91.0%, design 90.6% (top alone 81.4%) | S10, T11 | met, by a small margin |
+| flops behind clock gates | at least 90% | slice 91.0%, design 90.6% (top alone 81.4%); with the RTL of commit c113734 slice 90.8%, design 90.2% (top alone 75.9%) | S10, T11; S12, T12a | met, by a small margin |
 | clock insertion delay, skew (flat) | 595 ps, 100 ps | 717.7 ps, 211.0 ps at SS (slices' registers 506.6 to 633.1 ps, top's 564.3 to 717.7 ps) | F5 | open |
 | idle power | at most 15% of full load | 7.3% of standard-cell power (11.03 mW idle, 151.15 mW at full load, TT); an upper bound, since OpenSTA clocks the gated slice flops at the full rate | S10, T11 | met |
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
@@ -62,7 +64,7 @@ Faults found in the design are in the design review (`doc/design_review.rst`, RV
 
 The test command is `bash .ci/run`, which runs `make ci`.
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, places the slice (synthesis, scan, floorplan, power grid, global and detailed placement) and the top, runs `signoff run --early` on both placed levels, and checks both against the floorplan and scan targets.
-It takes about 26 minutes with 8 threads a stage (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s).
+It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores.
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on the slice and then the top, and runs the own checks and simulations; it takes hours and runs outside CI.
 Other targets: `make slice-place`, `make slice-route`, `make slice-final` (the VT-swap ECO becomes final; `SLICE_FINAL_SOURCE=6_3_eco_route` takes the routed timing ECO with useful skew instead, whose incremental route stops with DRT-1231 and falls back to a full route of several hours), `make slice-eco`, `make top-eco` (`TOP_ECO_REROUTE=1` routes the nets of the router's markers again), `make slice-views`, `make top-place`, `make top-final`, `make checks-slice`, `make checks-top`, `make checks-flat`, `make checks-bad`, `make sim-scan-slice`, `make sim-scan-top`, `make sim-xcheck`, `make model`.
