@@ -20,8 +20,13 @@ TOP_DROUTE_END_ITER ?= 20
 TOP_ECO_REROUTE ?= 0
 # the slices' register insertion at SS when the views carry a planned one
 TOP_SLICE_INSERTION_PS ?=
+# where the port copies of accept_enable go: spine (beside their partition) or mouth (at the
+# mouth of the channel west of their partition, with a clock branch of their own; trial T13,
+# whose global route overflowed)
+TOP_PORT_COPIES ?= spine
 
-TOP_ENV := THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_DIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_INSERTION_PS=$(TOP_SLICE_INSERTION_PS)
+TOP_ENV := THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_DIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_INSERTION_PS=$(TOP_SLICE_INSERTION_PS) \
+  PORT_COPIES=$(TOP_PORT_COPIES)
 TOP_OPENROAD := $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_PYTHON := $(TOP_ENV) openroad -python -exit -threads $(TOP_THREADS)
 TOP_TCL := flow/top/setup.tcl flow/common/platform.tcl
@@ -91,7 +96,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3.stamp
 
 # 4 global placement, chains by location, repair and legal placement
 $(TOP_DIR)/4_1.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(TOP_DIR)/3_pdn.odb flow/top/global_place.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES))
+	$(call stamp,$(TOP_DIR)/3_pdn.odb flow/top/global_place.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_PORT_COPIES))
 
 $(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/4_1.stamp
 	STAGE_IN=$(TOP_DIR)/3_pdn.odb STAGE_OUT=$@ SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/top/global_place.tcl > $(TOP_LOGS)/4_1_global.log
@@ -107,7 +112,7 @@ $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_2.stamp
 	  $(TOP_REPORTS)/4_2_chains.txt > $(TOP_LOGS)/4_2_scan.log
 
 $(TOP_DIR)/4.stamp: $(TOP_DIR)/4_2_scan.odb FORCE
-	$(call stamp,$(TOP_DIR)/4_2_scan.odb flow/top/place.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES))
+	$(call stamp,$(TOP_DIR)/4_2_scan.odb flow/top/place.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_PORT_COPIES))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4.stamp
 	STAGE_IN=$(TOP_DIR)/4_2_scan.odb STAGE_OUT=$@ SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/4_place.log
@@ -115,7 +120,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4.stamp
 
 # 5 clock trees, then setup and hold repair at the slow and fast corners
 $(TOP_DIR)/5.stamp: $(TOP_DIR)/4_place.odb FORCE
-	$(call stamp,$(TOP_DIR)/4_place.odb flow/top/cts.tcl flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_HOLD_MARGIN) $(TOP_SLICE_INSERTION_PS))
+	$(call stamp,$(TOP_DIR)/4_place.odb flow/top/cts.tcl flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_HOLD_MARGIN) $(TOP_SLICE_INSERTION_PS) $(TOP_PORT_COPIES))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5.stamp | $(TOP_LIBS)
 	STAGE_IN=$(TOP_DIR)/4_place.odb STAGE_OUT=$@ SDC=$(TOP_SDC) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \

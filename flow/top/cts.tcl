@@ -135,6 +135,32 @@ foreach tap $taps column {0 1 2 3} {
   }
 }
 
+# With PORT_COPIES mouth, each port copy of accept_enable sits at a channel mouth in the edge band,
+# 150 to 180 um from the spine (global placement): the tree builder reached it over one long leaf wire (trial T13a: arrival
+# 820.2 ps against a mean of 627.8 ps, 237 ps of slew at its clock pin). It gets a head of its own
+# beside the tap and a repeater where the channel meets the spine, in the channel's middle and
+# beside the copy; the balance below brings its arrival to the partitions' registers. With the
+# head at the channel, the tap's net ran along the spine to it on M6 under the wide-spacing rule,
+# and the global router dropped the rule net by net (trial T13b).
+set copy_buffer BUFx6f_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {$::env(PORT_COPIES) ne "mouth"} break
+  if {![regexp {^slice_accept\\\[(\d)\\\]} [$inst getName] match index]} continue
+  set tap [lindex $taps [expr {$index % 4}]]
+  lassign [pin_xy [$inst findITerm CLK]] x y
+  set edge [expr {$index < 4 ? $spine_high - 1.0 : $spine_low + 1.0}]
+  set near [expr {$index < 4 ? $y - 1.5 : $y + 1.5}]
+  # the head and its delay buffers beside the tap, so that the tap's net stays short in the spine
+  set tap_xy [[[$tap getFirstOutput] getInst] getLocation]
+  set net [skeleton_buffer clk_rb_head_copy$index BUFx4f_ASAP7_75t_L [microns [lindex $tap_xy 0]] $spine_centre $tap]
+  foreach stop [list $edge [expr {($edge + $near) / 2}] $near] part {edge middle near} {
+    set net [skeleton_buffer clk_rb_copy${index}_$part $copy_buffer $x $stop $net]
+  }
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $net
+  puts "clock: port copy [$inst getName] on its own branch from [$tap getName]"
+}
+
 # Double spacing (of M6 and M7) on the skeleton; widths stay at the minimum, because the
 # width tables allow no double width
 create_ndr -name clock_trunk -spacing 0.064

@@ -44,18 +44,22 @@ for {set index 0} {$index < 8} {incr index} {
     }
   }
 }
-# The copies of accept_enable go into the spine beside their partition, where the clock tree
-# is: in the edge band their clocks crossed the partition (T10: port-register skew 196.6 ps,
-# shorts on the crossing). Their paths to the mask gates have the slice's whole edge budget.
-foreach inst [$block getInsts] {
-  if {![regexp {^slice_accept\\\[(\d)\\\]} [$inst getName] match index]} continue
-  set box [[$block findInst u_slice$index] getBBox]
-  set pin_box [[$block findBTerm rz${index}_quad_valid] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set height [[$inst getMaster] getHeight]
-  set y [expr {$index < 4 ? [$box yMin] - 4 * $height : [$box yMax] + 3 * $height}]
-  $inst setLocation $x $y
-  puts "port copy [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+# The copies of accept_enable go into the spine beside their partition (PORT_COPIES spine, the
+# default), where the clock tree is: in the edge band their clocks crossed the partition (T10:
+# port-register skew 196.6 ps, shorts on the crossing). Their paths to the mask gates have the
+# slice's whole edge budget. With PORT_COPIES mouth, global placement has put them at the mouths
+# of the channels instead (trial T13).
+if {$::env(PORT_COPIES) eq "spine"} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^slice_accept\\\[(\d)\\\]} [$inst getName] match index]} continue
+    set box [[$block findInst u_slice$index] getBBox]
+    set pin_box [[$block findBTerm rz${index}_quad_valid] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set height [[$inst getMaster] getHeight]
+    set y [expr {$index < 4 ? [$box yMin] - 4 * $height : [$box yMax] + 3 * $height}]
+    $inst setLocation $x $y
+    puts "port copy [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  }
 }
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H

@@ -5,14 +5,16 @@
 # round after round (35 minutes without an end); with the delay-buffer nets that inherit the
 # wide-spacing rule in it (54 nets), it dropped the rule one net a round, 6 minutes a round.
 # So only the skeleton (the port net and the buffer outputs clk_rb_*_out that the clock stage
-# builds) keeps the clock type and the wide-spacing rule; the other clock nets route as signals
+# builds) keeps the clock type and the wide-spacing rule; the port copies' branches up the
+# channels do not (with them on M6 and M7 the router dropped the rule round after round again,
+# trial T13b); the other clock nets route as signals
 # at the default rule. Timing follows the clocks of the SDC, not the net type.
 set block [ord::get_db_block]
 set skeleton 0
 set leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  if {[$net getName] eq "clk_rb" || [string match clk_rb_*_out [$net getName]]} {
+  if {[$net getName] eq "clk_rb" || ([string match clk_rb_*_out [$net getName]] && ![string match clk_rb_*copy* [$net getName]])} {
     incr skeleton
   } else {
     $net setSigType SIGNAL

@@ -93,6 +93,32 @@ for clock in sorted(domains, key=lambda name: name != "clk_fab"):
 
 ports_in = {term.getName(): term for term in block.getBTerms() if term.getName().startswith("scan_in[")}
 ports_out = {term.getName(): term for term in block.getBTerms() if term.getName().startswith("scan_out[")}
+
+
+def port_center(term):
+    box = term.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+# Each chain ends on the single flop of its clock nearest its scan_out port, since the last flop's
+# output is timed to the port in every mode: the serpentine ended the west strips' chains on the
+# port copies of accept_enable, 680 um from the east edge's ports (T11: -83.6 ps into scan_out[194]).
+# The hop to that flop is a flop-to-flop path of the shift.
+taken = set()
+for chain, (clock, group) in enumerate(groups):
+    port_x, port_y = port_center(ports_out[f"scan_out[{first_port + chain}]"])
+    candidates = [element for other_clock, other in groups if other_clock == clock for element in other
+                  if len(element) == 1 and id(element) not in taken]
+    if not candidates:
+        continue
+    last = min(candidates, key=lambda element: abs(center(element[0])[0] - port_x) + abs(center(element[0])[1] - port_y))
+    taken.add(id(last))
+    for other_clock, other in groups:
+        if any(element is last for element in other):
+            other[:] = [element for element in other if element is not last]
+            break
+    group.append(last)
+
 lines = []
 for chain, (clock, group) in enumerate(groups):
     port = first_port + chain
@@ -115,7 +141,10 @@ for chain, (clock, group) in enumerate(groups):
         odb.dbInst_destroy(driver)
         odb.dbNet_destroy(tied)
         tied = inputs[0] if inputs else None
-    lines.append(f"chain {port} clock {clock} flops {len(order)} first {order[0].getName()} last {order[-1].getName()}")
+    end_x, end_y = center(order[-1])
+    port_x, port_y = port_center(out)
+    lines.append(f"chain {port} clock {clock} flops {len(order)} first {order[0].getName()} last {order[-1].getName()}"
+                 f" {abs(end_x - port_x) + abs(end_y - port_y):.1f} um from its port")
 
 sizes = [sum(map(len, group)) for _, group in groups]
 with open(report, "w") as handle:
