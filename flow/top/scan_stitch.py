@@ -103,21 +103,35 @@ def port_center(term):
 # Each chain ends on the single flop of its clock nearest its scan_out port, since the last flop's
 # output is timed to the port in every mode: the serpentine ended the west strips' chains on the
 # port copies of accept_enable, 680 um from the east edge's ports (T11: -83.6 ps into scan_out[194]).
-# The hop to that flop is a flop-to-flop path of the shift.
+# It starts on the one nearest its scan_in port, since a port net that runs to a flop in an edge
+# band crosses the partitions between (trial T13c: scan_in[194] to a port copy in the south band,
+# buffered on the straight line over partition 6). The hops to those flops are flop-to-flop paths of
+# the shift.
 taken = set()
-for chain, (clock, group) in enumerate(groups):
-    port_x, port_y = port_center(ports_out[f"scan_out[{first_port + chain}]"])
+
+
+def nearest_to(port, clock):
+    port_x, port_y = port_center(port)
     candidates = [element for other_clock, other in groups if other_clock == clock for element in other
                   if len(element) == 1 and id(element) not in taken]
     if not candidates:
-        continue
-    last = min(candidates, key=lambda element: abs(center(element[0])[0] - port_x) + abs(center(element[0])[1] - port_y))
-    taken.add(id(last))
+        return None
+    chosen = min(candidates, key=lambda element: abs(center(element[0])[0] - port_x) + abs(center(element[0])[1] - port_y))
+    taken.add(id(chosen))
     for other_clock, other in groups:
-        if any(element is last for element in other):
-            other[:] = [element for element in other if element is not last]
+        if any(element is chosen for element in other):
+            other[:] = [element for element in other if element is not chosen]
             break
-    group.append(last)
+    return chosen
+
+
+for chain, (clock, group) in enumerate(groups):
+    last = nearest_to(ports_out[f"scan_out[{first_port + chain}]"], clock)
+    if last is not None:
+        group.append(last)
+    first = nearest_to(ports_in[f"scan_in[{first_port + chain}]"], clock)
+    if first is not None:
+        group.insert(0, first)
 
 lines = []
 for chain, (clock, group) in enumerate(groups):
@@ -143,8 +157,11 @@ for chain, (clock, group) in enumerate(groups):
         tied = inputs[0] if inputs else None
     end_x, end_y = center(order[-1])
     port_x, port_y = port_center(out)
-    lines.append(f"chain {port} clock {clock} flops {len(order)} first {order[0].getName()} last {order[-1].getName()}"
-                 f" {abs(end_x - port_x) + abs(end_y - port_y):.1f} um from its port")
+    head_x, head_y = center(order[0])
+    in_x, in_y = port_center(ports_in[f"scan_in[{port}]"])
+    lines.append(f"chain {port} clock {clock} flops {len(order)} first {order[0].getName()}"
+                 f" {abs(head_x - in_x) + abs(head_y - in_y):.1f} um from its scan_in, last {order[-1].getName()}"
+                 f" {abs(end_x - port_x) + abs(end_y - port_y):.1f} um from its scan_out")
 
 sizes = [sum(map(len, group)) for _, group in groups]
 with open(report, "w") as handle:
