@@ -430,5 +430,55 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 4,057 s
+   * - T12 route
+     - ``zrb_top``
+     - T12's global-route database, flow of 0cfe2da
+     - detailed route and extraction (no final database: it waits for S12's GDS)
+     - -192.4 extracted (1,995 endpoints, the fill id broadcast into ``u_slice4``)
+     - -90.8 extracted
+     - -1.8 (FF, extracted, 6 endpoints)
+     - 0
+     - 0 after 7 iterations, 2 h 13 min at 4 threads
+     - 286,491 cells with fill
+   * - T13a, T13b
+     - ``zrb_top``
+     - T12's inputs, copies at the channel mouths
+     - tree (T13a); global route stopped (T13b)
+     - -195.2 tree (copy clocked at 820.2 ps); T13b's global router dropped the clock rule net by net
+     - -6.7 tree
+     - -21.2 (FF, T13a tree)
+     -
+     - not routed
+     -
+   * - T13
+     - ``zrb_top``
+     - T12's inputs, copies at the mouths with own clock branches, commit 47800f3
+     - global route
+     - -171.5 tree; -240.6 global route
+     - -6.4 tree; -71.1 global route
+     - +9.0 (FF, tree); -9.4 (FF, global route, 1 endpoint)
+     - 1,013
+     - not routed
+     - 35,625 cells at the tree, 35,868 at global route
+   * - T13c
+     - ``zrb_top``
+     - T13 with a buffer on each copy's D at its channel's spine end
+     - global route (stopped in repair)
+     - -171.5 tree
+     - -5.9 tree
+     - +9.0 (FF, tree)
+     - 1,038
+     - not routed
+     -
+   * - T13d
+     - ``zrb_top``
+     - T13c with chain heads near their ``scan_in`` ports, commit 1134e5b
+     - global route (detailed route started after this record)
+     - -171.5 tree; -296.2 global route (``rb_rst_n`` into the copies' reset)
+     - -6.1 tree; -69.9 global route
+     - -9.1 (FF, global route, 1 endpoint)
+     - 0
+     - not routed
+     - 35,980 cells at global route
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13).

@@ -14,8 +14,10 @@ The top's cell density after routing (run T11), with the eight partitions and th
 
 The design is not signed off: setup fails at both levels by 150 to 370 ps at SS, which the RTL has to take out (the paths and their causes are in `signoff/pending`).
 The RTL of both levels is frozen at commit d59a61b, with changes since that each answer a sign-off report (listed in the plan under RTL freeze and outlines): a copy of `accept_enable` for each rasterizer port (commit b04d199), and at commit c113734 the response buffer's room and grant, the tag store's allocation one-hot, the request ingress FIFO's clock-gate enables and the event counter's select (design review RV-13 and RV-14); the partition and die outlines are fixed at the freeze.
-The changes of commit c113734 are measured only up to global route so far (runs S12 and T12 in `runs/rtl_fixes.rst`): the slice places at -127.8 ps (S10: -181.2 ps) with neither of its two removed families among its worst paths, and reaches -153.0 ps at global route (S10: -211.6 ps), its worst paths now the tag store's compare of `compare_address`; the top (T12) has lost the `sh*_req_valid` and event-count families but still reads -358.8 ps at global route, from the port copies of `accept_enable` through the channels.
-No routed database or sign-off run has these changes yet, so every sign-off figure below is still that of S10 and T11.
+The changes of commit c113734 are routed at the top (run T12 in `runs/fixes_routed.rst`): 0 markers, and -192.4 ps of setup at SS after extraction (T11: -371.3 ps), with the `sh*_req_valid` and event-count families gone; what is left are crossings of most of the die on a half-cycle budget (the fill beat's id broadcast, the request ingress count into the far slices, the far slices' response data, and the port copy `slice_accept[0]`), which need a register stage on the way.
+The slice with these changes (S12) placed at -127.8 ps and reached -153.0 ps at global route (`runs/rtl_fixes.rst`); its detailed route was still converging at the time of this record (278 markers after its eighth pass, `runs/fixes_routed.rst`), so it has no final database, and T12 has no final database or sign-off, since its GDS merges the slice's.
+A trial with the port copies at the channel mouths (T13, setting `TOP_PORT_COPIES=mouth`, each copy with a clock branch of its own) took the copy paths out and, once each top scan chain started and ended near its ports (commits 47800f3 and 1134e5b), routed globally without overflow at -296.2 ps (T12: -358.8 ps at the same stage); its worst path is now the copies' reset from `rb_rst_n`, so the default keeps the copies in the spine.
+Every sign-off figure below is therefore still that of S10 and T11.
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC, which T10 failed on three nets shorted across a partition.
 Its sign-off fails on setup (-354.8 ps at SS, from port-fed clock-gate enables that the tree builder cloned), static drop on VDD (2.39% against 2%, down from 6.07%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
