@@ -121,3 +121,9 @@ With the copies' data paths out of the worst list, T13d's worst paths at global 
 
 The global router's estimate read T12 166 ps worse than its extraction, so T13d's -296.2 ps against T12's -358.8 ps at the same stage is the comparison that holds, not the extracted -192.4 ps.
 The mouth placement stays a setting (``TOP_PORT_COPIES=mouth``) and the default keeps the copies in the spine, until the copies take their reset from a register that sits near them (each partition's own reset register, an RTL change) and a routed T13 shows the gain after extraction.
+
+CI trial C8
+-----------
+
+``bash .ci/run`` on a clean clone of commit 1134e5b with an empty home, at the lowest CPU priority beside S12's route and the T13 runs, passed 9 of 9 steps in 4,441 s (slice placement 2,415 s, top placement 1,664 s, the function checks of both levels beside them).
+The top flow of commit 47800f3 in its default setting also passed, in T13's build folder, top placement, the floorplan and scan check (19 of 19) and the top's early sign-off (lock, placement, exceptions, constrained, sdc).
