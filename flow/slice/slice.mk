@@ -9,8 +9,11 @@ SLICE_MACRO_LEFS := $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 SLICE_SDC := constraints/zrb_slice_func.sdc
 SLICE_PERIOD_PS := 1142.8
 SLICE_CHAINS := $(shell sed -n 's/.*SLICE_CHAINS = \([0-9]*\);.*/\1/p' rtl/common/zrb_pkg.sv)
-# the partition outline, frozen at the RTL freeze (derived from the synthesised area at 52%)
-SLICE_CORE_SIZE ?= 160.596 137.970
+# the partition outline, derived from the synthesised area at 52% and frozen. The RTL of commit
+# c113734 grew the slice from 45,647 to 50,695 cells, and the outline of the RTL freeze (core
+# 160.596 x 137.970 um) then started at 55.6% (scripts/check_utilization.py on S12's floorplan):
+# the outline is derived again from that netlist
+SLICE_CORE_SIZE ?= 164.052 141.210
 SLICE_PLACE_DENSITY ?= 0.62
 SLICE_REPAIR_PASSES ?= 100
 # the routed hold at FF missed by 8.2 ps at six bank SRAM inputs with 10 ps at global route (S10)
