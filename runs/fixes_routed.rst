@@ -17,8 +17,13 @@ The router's markers after each iteration:
    markers     47,515  14,852  13,125 2,074 702   385   299   278
 
 S10's route ended with 0 markers after iteration 13 (33,036 / 7,425 / 6,312 / 416 / 64 / 16 after iterations 0 to 5); S12, with 80.7% of the core filled at global route, started from 47,515, and its first three iterations took about 45, 70 and 65 minutes.
-The route was in iteration 8 when this record was written (5 h 30 min after it started), so S12 has no routed database, final database, GDS, views or sign-off here, and T12 (above) has no final stage, since that merges S12's GDS.
-The markers fall by a few dozen an iteration from 385 on; whether the last iterations clear them is open.
+The route was stopped with the session in iteration 9, 5 h 40 min after it started, with 266 markers after iteration 8 and 220 at 70% of iteration 9; iteration 8 alone took 19 min 38 s of wall time for 21 min 51 s of processor time, since a few regions held every marker.
+S12 therefore has no routed database, final database, GDS, views or sign-off, and T12 (above) has no final stage, since that merges S12's GDS.
+
+The cause is the outline, not the router.
+The netlist of commit c113734 has 50,695 cells (8,105 um2) where the freeze's had 45,647, and the outline frozen for the latter starts it at 55.6% (``scripts/check_utilization.py`` on S12's floorplan: FAIL against 52% within one point).
+After the tree and repair that became 80.7% of the core at global route with 65,544 cells (S10: 56,735), and the first iteration's markers rose from 33,036 to 47,515.
+The outline is derived again from the new netlist at 52% (run S13, below).
 
 Top, run T12 routed
 -------------------

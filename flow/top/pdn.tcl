@@ -16,10 +16,19 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 # A slice's current enters the top's grid at each of its M6 supply pins, midway along the pin
 # in the static drop analysis, so a pair of M7 straps stands either side of every partition's
-# centre line (eight pairs to a partition pitch of 170.688 um). With straps at 21.6 um the drop
-# from there to the nearest strap along the pins was most of the 6.07% (T10); on a trial of this
-# grid with the slices' power alone it fell from 5.55% to 1.59% on VDD.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.668 -offset 6.034
+# centre line (eight pairs to a partition pitch). With straps at 21.6 um the drop from there to
+# the nearest strap along the pins was most of the 6.07% (T10); on a trial of this grid with the
+# slices' power alone it fell from 5.55% to 1.59% on VDD.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set west [[$block findInst u_slice0] getBBox]
+set partition_pitch [expr {([[[$block findInst u_slice1] getBBox] xMin] - [$west xMin]) / double($dbu)}]
+set centre [expr {([$west xMin] + [$west xMax]) / 2.0 / $dbu}]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_pitch [expr {round($partition_pitch / 16.0 * $dbu) / double($dbu)}]
+set strap_offset [expr {round(fmod($centre - $core_x - 0.284, $strap_pitch) * $dbu) / double($dbu)}]
+puts [format "M7 straps: pitch %.4f um, offset %.4f um" $strap_pitch $strap_offset]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
