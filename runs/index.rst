@@ -473,12 +473,12 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - T13d
      - ``zrb_top``
      - T13c with chain heads near their ``scan_in`` ports, commit 1134e5b
-     - global route (detailed route started after this record)
+     - global route; detailed route stopped with the session in iteration 1
      - -171.5 tree; -296.2 global route (``rb_rst_n`` into the copies' reset)
      - -6.1 tree; -69.9 global route
      - -9.1 (FF, global route, 1 endpoint)
      - 0
-     - not routed
+     - 19,104 after iteration 0 (37 min 53 s at 4 threads), then stopped
      - 35,980 cells at global route
    * - C8
      - CI
@@ -490,5 +490,15 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 4,441 s
+   * - S12 route
+     - ``zrb_slice``
+     - S12's global-route database, flow of 0cfe2da, 11 threads
+     - detailed route stopped with the session in iteration 9
+     - -153.0 (global route)
+     - -42.2 (global route)
+     - -17.2 (FF, global route)
+     - 0
+     - 47,515 / 14,852 / 13,125 / 2,074 / 702 / 385 / 299 / 278 / 266 after iterations 0 to 8, 220 at 70% of iteration 9 (5 h 40 min)
+     - 65,544 cells, 80.7% of the core
 
 Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8).
