@@ -711,7 +711,8 @@ Changes since the freeze:
      - a copy of each slice's event counter ahead of the register block's select (RV-14)
      - the event-count select, -240.0 ps at SS (T11 sign-off)
 
-The outlines are fixed at the same commit:
+The outlines were fixed at the same commit for the netlist of the freeze.
+Commit c113734 grew the slice from 45,647 to 50,695 cells (8,105 um2 with scan flops), which started at 55.6% of the frozen partition's free core, so the partition outline is derived again from that netlist at 52%, and the die follows from it:
 
 .. list-table::
    :header-rows: 1
@@ -720,14 +721,16 @@ The outlines are fixed at the same commit:
      - width x height
      - area
    * - partition (``zrb_slice``), die
-     - 161.676 x 140.130 um
-     - 22,655.7 um2
+     - 165.132 x 143.370 um
+     - 23,675.0 um2
    * - partition, core
-     - 160.596 x 137.970 um
-     - 22,157.4 um2, of which 7,584 um2 macros; 7,583 um2 of standard cells with scan flops start at 52.0% of the rest
+     - 164.052 x 141.210 um
+     - 23,165.8 um2, of which 7,584 um2 macros; 8,105 um2 of standard cells with scan flops start at 52.0% of the rest
    * - die (``zrb_top``)
-     - 717.12 x 358.56 um (2:1)
-     - 257,130.5 um2, spine 70.2 um, channels between partitions 9.0 um
+     - 730.08 x 365.04 um (2:1)
+     - 266,508.4 um2, spine 70.2 um, channels between partitions 9.0 um
+
+The freeze's outlines were 161.676 x 140.130 um for the partition (core 160.596 x 137.970 um) and 717.12 x 358.56 um for the die.
 
 Sizes after synthesis
 ---------------------
