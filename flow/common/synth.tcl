@@ -14,6 +14,11 @@ foreach black_box $::env(SYNTH_BLACK_BOX_LIBS) {
 read_slang --top $top --ignore-assertions {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
+# A register whose variable carries (* keep *) in the RTL stays a register of its own: opt_merge
+# would fold copies with the same inputs into one, and a copy that is unmarked into a marked one,
+# so every copy is marked (the readback lane's cycle 2 address).
+setattr -set keep 1 a:keep %ci1 {t:$dff} %i
+
 # generic synthesis, flat, with parallel-prefix carries in place of ripple ones
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -24,7 +24,7 @@ module zrb_readback_lane
   input  logic [5:0]          lookup_line,
   input  logic                lookup_filling,
   input  logic                lookup_parked,
-  output logic                lookup_used,
+  output logic                lookup_live,
   output logic                alloc_request,
   input  logic                alloc_done,
   input  logic                alloc_owner,
@@ -109,7 +109,7 @@ module zrb_readback_lane
   logic        l2_valid;
   logic        l2_retry;
   logic [4:0]  l2_index;
-  logic [42:0] request;
+  logic [42:0] request_next;
   logic [22:0] address;
   logic [3:0]  mask;
   logic [1:0]  bank;
@@ -166,17 +166,35 @@ module zrb_readback_lane
     end
   end
 
+  always_comb begin
+    if (retry_valid) begin
+      request_next = retry_request;
+    end else if (fifo_count != 3'd0) begin
+      request_next = fifo[0];
+    end else begin
+      request_next = incoming;
+    end
+  end
+
+  // The cycle 2 address sits in three registers, loaded alike, so that each drives one group of
+  // loads where it is placed: the tile for the lane's port of the tag store (its 64 tag compares,
+  // the compare with the line allocated in the previous cycle and the same-tile checks of the
+  // allocation), the address for the counter unit's compare with the parks not yet written, and
+  // the request for the rest of the lane. One register drove all of them, through eight slew
+  // buffers before the 64-tag compare (run S12 at SS: -153.0 ps into the allocation at global
+  // route, -127.8 ps into the counter macros' read address when placed). Synthesis keeps apart
+  // registers whose variables carry keep (flow/common/synth.tcl).
+  (* keep *) logic [42:0] request;
+  (* keep *) logic [18:0] lookup_copy;
+  (* keep *) logic [22:0] compare_copy;
+
   always_ff @(posedge clk_rb) begin
     if (advance) begin
       l2_retry <= retry_valid;
       l2_index <= retry_index;
-      if (retry_valid) begin
-        request <= retry_request;
-      end else if (fifo_count != 3'd0) begin
-        request <= fifo[0];
-      end else begin
-        request <= incoming;
-      end
+      request <= request_next;
+      lookup_copy <= request_next[22:4];
+      compare_copy <= request_next[22:0];
     end
   end
 
@@ -192,8 +210,8 @@ module zrb_readback_lane
   assign bank = {address[2], address[0]};
   assign quad = {address[3], address[1]};
 
-  assign lookup_tile = address[22:4];
-  assign lookup_used = present & lookup_hit;
+  assign lookup_tile = lookup_copy;
+  assign lookup_live = present;
   assign alloc_request = present & ~lookup_hit;
 
   assign bank_request = present;
@@ -203,7 +221,7 @@ module zrb_readback_lane
   assign counter_request = present & lookup_hit & lookup_parked & ~lookup_filling;
   assign counter_macro = bank[1];
   assign counter_row = {lookup_line, bank[0]};
-  assign compare_address = address;
+  assign compare_address = compare_copy;
   assign compare_mask = mask;
 
   always_comb begin

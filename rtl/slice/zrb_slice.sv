@@ -143,7 +143,7 @@ module zrb_slice
   logic [2:0][5:0]  lookup_line;
   logic [2:0]       lookup_filling;
   logic [2:0]       lookup_parked;
-  logic [2:0]       lookup_used;
+  logic [2:0]       lookup_live;
   logic [2:0]       alloc_request;
   logic [2:0]       alloc_done;
   logic [1:0]       lane_alloc_owner;
@@ -214,7 +214,7 @@ module zrb_slice
     .lookup_line       (lookup_line[0]),
     .lookup_filling    (lookup_filling[0]),
     .lookup_parked     (lookup_parked[0]),
-    .lookup_used       (lookup_used[0]),
+    .lookup_live       (lookup_live[0]),
     .alloc_request     (alloc_request[0]),
     .alloc_grant       (alloc_done[0]),
     .alloc_line        (alloc_line),
@@ -280,7 +280,7 @@ module zrb_slice
     .lookup_line       (lookup_line),
     .lookup_filling    (lookup_filling),
     .lookup_parked     (lookup_parked),
-    .lookup_used       (lookup_used),
+    .lookup_live       (lookup_live),
     .alloc_enable      ((idle_slots > 3'(new_valid)) & counter_room & ~alloc_hold & ~command_block),
     .alloc_request     (alloc_request),
     .alloc_done        (alloc_done),
@@ -415,7 +415,7 @@ module zrb_slice
       .lookup_line       (lookup_line[p + 1]),
       .lookup_filling    (lookup_filling[p + 1]),
       .lookup_parked     (lookup_parked[p + 1]),
-      .lookup_used       (lookup_used[p + 1]),
+      .lookup_live       (lookup_live[p + 1]),
       .alloc_request     (alloc_request[p + 1]),
       .alloc_done        (alloc_done[p + 1]),
       .alloc_owner       (lane_alloc_owner[p]),

@@ -10,7 +10,9 @@ module zrb_tag_store
   output logic [2:0][5:0]  lookup_line,
   output logic [2:0]       lookup_filling,
   output logic [2:0]       lookup_parked,
-  input  logic [2:0]       lookup_used,
+  // a request is at the port, so that a line it finds counts as used; a line's bit of the lookup
+  // implies the port's hit, which therefore need not come back here
+  input  logic [2:0]       lookup_live,
 
   // allocation, one line a cycle
   input  logic            alloc_enable,
@@ -57,7 +59,9 @@ module zrb_tag_store
 
   logic [2:0][63:0]       lookup_vector;
   logic [2:0]             new_hit;
-  logic [63:0]            new_one;
+  (* keep *) logic [63:0] new_one;
+  logic [2:0][18:0]       tile_held;
+  logic [1:0]             winner_held;
   logic [LINES-1:0][18:0] tag;
   logic [LINES-1:0]       valid;
   logic [LINES-1:0]       filling;
@@ -180,14 +184,13 @@ module zrb_tag_store
   logic victim_ok;
   logic can_allocate;
 
-  assign victim_ok = victim_found & ~(|(victim & busy)) & ~(lookup_used[0] & (|(victim & lookup_vector[0])));
+  assign victim_ok = victim_found & ~(|(victim & busy)) & ~(lookup_live[0] & (|(victim & lookup_vector[0])));
   assign can_allocate = alloc_enable & victim_ok;
   assign alloc_possible = can_allocate;
 
   // T1 first, then lane 0, then lane 1. A request for the winner's tile shares its fill.
   logic [2:0]  winner;
   logic        alloc_valid;
-  logic [18:0] alloc_tile;
 
   always_comb begin
     winner = '0;
@@ -204,36 +207,61 @@ module zrb_tag_store
 
   assign alloc_valid = |winner;
   assign alloc_line = victim_line;
-  assign alloc_tile = winner[0] ? lookup_tile[0] : (winner[1] ? lookup_tile[1] : lookup_tile[2]);
 
-  // tag and line state are written a cycle after the decision
+  // tag and line state are written a cycle after the decision. new_valid has four copies, each of
+  // which qualifies 16 lines of the one-hot below; each is a register of its own, since synthesis
+  // folds equal bits of one register.
+  (* keep *) logic       valid_new;
+  (* keep *) logic [3:0] one_valid;
+
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
-      new_valid <= 1'b0;
+      valid_new <= 1'b0;
     end else begin
-      new_valid <= alloc_valid;
+      valid_new <= alloc_valid;
     end
   end
 
-  // the allocated line one-hot, registered from the one-hot victim, so that the lookup mask does not
+  for (genvar g = 0; g < 4; g++) begin : g_one_valid
+    always_ff @(posedge clk_rb) begin
+      if (!rst_rb_n) begin
+        one_valid[g] <= 1'b0;
+      end else begin
+        one_valid[g] <= alloc_valid;
+      end
+    end
+  end
+
+  assign new_valid = valid_new;
+
+  // The allocated line's one-hot comes from the one-hot victim, so that the lookup mask does not
   // decode new_line in T1's cycle (run S10: new_line through the decode and the lookup into T1's
-  // decision, -177.7 ps at SS)
-  always_ff @(posedge clk_rb) begin
-    if (!rst_rb_n) begin
-      new_one <= '0;
-    end else begin
-      new_one <= alloc_valid ? victim : '0;
-    end
-  end
+  // decision, -177.7 ps at SS). The decision, which comes after the three lookups, reaches only
+  // new_valid with its copies and the winner: the victim, its line, tile and dirty flag, and the
+  // three lookup tiles are loaded whenever allocation is enabled, and are read only while new_valid
+  // is set, the victim through the AND below and the tiles through the winner's select. The decision
+  // used to load the one-hot, the tile's select and the enable of the others, 109 registers and
+  // their clock gate (run S12: -153.0 ps at SS into the one-hot at global route).
+  logic [LINES-1:0] victim_held;
 
   always_ff @(posedge clk_rb) begin
-    if (alloc_valid) begin
+    if (alloc_enable) begin
+      victim_held <= victim;
+      tile_held <= lookup_tile;
+      winner_held <= winner[1:0];
       new_line <= victim_line;
-      new_tile <= alloc_tile;
       new_evict <= victim_dirty;
       new_victim_tile <= victim_tile;
     end
   end
+
+  always_comb begin
+    for (int i = 0; i < LINES; i++) begin
+      new_one[i] = victim_held[i] & one_valid[i / 16];
+    end
+  end
+
+  assign new_tile = winner_held[0] ? tile_held[0] : (winner_held[1] ? tile_held[1] : tile_held[2]);
   assign lane_alloc_owner = winner[2:1];
   assign alloc_done[0] = winner[0];
   assign alloc_done[1] = alloc_request[1] & (winner[1] | (winner[0] & lookup_tile[1] == lookup_tile[0]));
@@ -254,7 +282,7 @@ module zrb_tag_store
   always_comb begin
     touched = '0;
     for (int p = 0; p < 3; p++) begin
-      if (lookup_used[p]) begin
+      if (lookup_live[p]) begin
         touched = touched | lookup_vector[p];
       end
     end

@@ -24,7 +24,7 @@ module zrb_test_pipe
   input  logic [5:0]         lookup_line,
   input  logic               lookup_filling,
   input  logic               lookup_parked,
-  output logic               lookup_used,
+  output logic               lookup_live,
   output logic               alloc_request,
   input  logic               alloc_grant,
   input  logic [5:0]         alloc_line,
@@ -246,7 +246,7 @@ module zrb_test_pipe
   assign park_ready = lookup_hit & (~lookup_filling | (fill_done_valid & fill_done_line == lookup_line));
   assign pop_new = drop | proceed | park_valid;
   assign t2_load = replay_go | proceed;
-  assign lookup_used = new_live & lookup_hit;
+  assign lookup_live = new_live;
 
   zrb_wait_list #(
     .DATA_W (PAYLOAD_W + 4)
