@@ -1140,6 +1140,40 @@ module zrb_tb;
     end
     wait_quiet(8000);
 
+    // With every fill slot of slice 6 held, a fifth miss finds no allocation possible and waits in its readback
+    // queue for the wake that says one is. Meanwhile quads that write nothing read its bank every cycle, so a
+    // readback that retried before that wake would be refused its bank read and counted as a bank conflict.
+    step("slice 6: a readback miss waits for allocation while every fill slot is held, without retrying");
+    begin
+      int hit_tile;
+      int bank;
+      longint requests;
+      logic [31:0] conflicts_before;
+      logic [31:0] conflicts_after;
+      hit_tile = slice_tile(6, 0, 0);
+      bank = 2;
+      void'(push_quad(6, reading_quad(tile_qx(hit_tile, 0), tile_qy(hit_tile, 0))));
+      wait_quiet();
+      requests = mem.fills_total;
+      mem.fill_hold = 1'b1;
+      for (int n = 1; n <= 4; n++) push_readback(n % 2, tile_qx(slice_tile(6, n, 0), 5), tile_qy(slice_tile(6, n, 0), 5));
+      wait_until_count(mem.fills_total, requests + 4, "fill requests of four misses on slice 6");
+      push_readback(0, tile_qx(slice_tile(6, 5, 0), bank_quad(bank, 0)), tile_qy(slice_tile(6, 5, 0), bank_quad(bank, 0)));
+      wait_cycles(40);
+      read_event(6, EV_BANK_CONFLICTS, conflicts_before);
+      for (int n = 0; n < 200; n++) void'(push_quad(6, reading_quad(tile_qx(hit_tile, bank_quad(bank, n)), tile_qy(hit_tile, bank_quad(bank, n)))));
+      while (rz_queue[6].size() != 0) @(posedge clk_rb);
+      wait_cycles(20);
+      read_event(6, EV_BANK_CONFLICTS, conflicts_after);
+      if (conflicts_after != conflicts_before)
+        bench_error($sformatf("slice 6: %0d bank conflicts while a readback miss waited for a fill slot: it retried before allocation was possible",
+                              conflicts_after - conflicts_before));
+      if (sb.pending_readbacks() != 5)
+        bench_error($sformatf("slice 6: %0d readbacks outstanding while its fills are held, where five wait", sb.pending_readbacks()));
+      mem.fill_hold = 1'b0;
+      wait_quiet();
+    end
+
     // the request port is held by a fill of slice 5, so the first fill of slice 1 stays ungranted while the
     // line number unit serves the evicts of the next two victims
     step("slice 1: three misses on dirty victims while its first fill request waits for the request port");
