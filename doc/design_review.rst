@@ -205,12 +205,17 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
    * - RV-13
      - serious
      - The slice misses setup at SS by up to 191.5 ps after routing (run S10, 1,421 endpoints): ``rb*_rsp_grant`` arrives at half the cycle and runs through the lane's pop and issue logic into its input FIFO (759 endpoints), and ``counter_address`` and ``new_line`` reach the counter unit's clock gate through about twenty levels, with paths into both of them missing too.
-     - RTL changes of commit c113734: the response buffer counts room from its registers alone, with a fifth entry so that a lane keeps one readback a cycle, and takes the grant only as a select between two next values; the tag store registers the allocated line's one-hot. Neither family is among the placed paths of run S12 (placed setup -127.8 ps, against -181.2 ps for S10); the slice is still short of setup (S12 at global route, in the run record), and its worst paths are now ``compare_address`` into the counter SRAMs and the T1 loop through the 64-tag compare. Open until a routed sign-off passes.
+     - RTL changes of commit c113734: the response buffer counts room from its registers alone, with a fifth entry so that a lane keeps one readback a cycle, and takes the grant only as a select between two next values; the tag store registers the allocated line's one-hot. Neither family is among the placed paths of run S12 (placed setup -127.8 ps, against -181.2 ps for S10); the slice is still short of setup (S12 at global route, in the run record), and its worst paths are now ``compare_address`` into the counter SRAMs and the T1 loop through the 64-tag compare (the first is taken up in RV-15). Open until a routed sign-off passes.
      - setup in the slice's sign-off
    * - RV-14
      - serious
      - The tree builder clones the clock gates of the request crossbar's data registers toward the slices (``rb*_req_data``, 64 registers a clone) beside their far registers, and ``sh*_req_valid``, with its 570 ps budget, reaches the clones' enables: -354.8 ps at SS (run T11).
      - RTL changes of commit c113734: the request port's ingress FIFO takes each entry's clock-gate enable from its count register alone, so that ``sh*_req_valid`` only selects data; the register block keeps a copy of each slice's event counter ahead of the eight-way select. Run T12 (views of S12's tree) places at -38.2 ps, with the fill and request pins of the slices worst; the setup at sign-off is open until a routed run.
      - setup in the top's sign-off
+   * - RV-15
+     - serious
+     - The slice misses setup at SS after global route (run S12: -153.0 ps, 1,104 endpoints). The readback lane's cycle 2 address register (``compare_address``) drove the tag store's 64-tag compare, the counter unit's compare and the lane's own logic, so placement reached the compare through eight slew buffers (292 ps); after the lookups, the allocation decision loaded the 64 registers of the one-hot ``allocate_one`` and enabled the line, tile and victim registers (157 ps from the decision to the one-hot's input). The data path took 1,078 ps of the 1,142.8 ps cycle. Placed, the same register reached the counter macros' read address through the compare (-127.8 ps).
+     - RTL change of commit dc2f7df, with the cycles unchanged: the cycle 2 address sits in three registers loaded alike, each with one group of loads (the lane's port of the tag store, the counter unit's compare, the lane), which synthesis keeps apart (``keep`` on each, carried to the register by ``flow/common/synth.tcl``); the decision reaches only ``new_valid``, four copies of it and the winner's number, while the victim's one-hot, line, tile and dirty flag and the three lookup tiles load whenever allocation is enabled and are read only under ``new_valid``; a port's request alone marks the lines it finds as used, since a line found implies the hit. Computing the compare a cycle earlier was not taken: both lookup addresses can arrive from a port in the cycle before (a lane's request when its input queue is empty, on the half-cycle spine budget, and T1's head from the rasterizer port), so the 64-tag compare would move onto the port paths. On the synthesized netlist (SS, fanout buffered, no wires) the lane's path into the allocation falls from 995 to 840 ps and into the counter macros from 1,084 to 995 ps, T1's path into the allocation from 1,161 to 902 ps. Open until a routed sign-off passes; the T1 loop through the compare into T1's own registers is unchanged.
+     - bench and mutants at both levels; setup in the slice's sign-off
 
 Results of these runs are kept with the run records.
