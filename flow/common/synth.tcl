@@ -16,7 +16,7 @@ hierarchy -check -top $top
 
 # A register whose variable carries (* keep *) in the RTL stays a register of its own: opt_merge
 # would fold copies with the same inputs into one, and a copy that is unmarked into a marked one,
-# so every copy is marked (the readback lane's cycle 2 address).
+# so every copy is marked (the readback lane's cycle 2 tile, the tag store's new_valid).
 setattr -set keep 1 a:keep %ci1 {t:$dff} %i
 
 # generic synthesis, flat, with parallel-prefix carries in place of ripple ones

@@ -19,7 +19,7 @@ module zrb_readback_lane
   output logic                new_done,
 
   // tag lookup and allocation
-  output logic [18:0]         lookup_tile,
+  output logic [3:0][18:0]    lookup_tile,
   input  logic                lookup_hit,
   input  logic [5:0]          lookup_line,
   input  logic                lookup_filling,
@@ -176,25 +176,30 @@ module zrb_readback_lane
     end
   end
 
-  // The cycle 2 address sits in three registers, loaded alike, so that each drives one group of
-  // loads where it is placed: the tile for the lane's port of the tag store (its 64 tag compares,
-  // the compare with the line allocated in the previous cycle and the same-tile checks of the
-  // allocation), the address for the counter unit's compare with the parks not yet written, and
-  // the request for the rest of the lane. One register drove all of them, through eight slew
-  // buffers before the 64-tag compare (run S12 at SS: -153.0 ps into the allocation at global
-  // route, -127.8 ps into the counter macros' read address when placed). Synthesis keeps apart
-  // registers whose variables carry keep (flow/common/synth.tcl).
-  (* keep *) logic [42:0] request;
-  (* keep *) logic [18:0] lookup_copy;
-  (* keep *) logic [22:0] compare_copy;
+  // The cycle 2 tile also sits in four copies of the request register, loaded alike, each for the
+  // compares of 16 lines of the lane's port of the tag store (the first also for the compare with
+  // the line allocated in the previous cycle and the allocation's tile), so that each copy is placed
+  // with its lines. One register drove the 64-tag compare, which spans much of the slice, the
+  // counter unit's compare and the lane, through eight slew buffers (run S12 at SS: -153.0 ps into
+  // the allocation at global route, -127.8 ps into the counter macros' read address when placed).
+  // Synthesis keeps apart registers whose variables carry keep (flow/common/synth.tcl), and folds
+  // equal bits of one register, so each copy has its own.
+  (* keep *) logic [42:0]      request;
+  (* keep *) logic [3:0][18:0] lookup_copy;
 
   always_ff @(posedge clk_rb) begin
     if (advance) begin
       l2_retry <= retry_valid;
       l2_index <= retry_index;
       request <= request_next;
-      lookup_copy <= request_next[22:4];
-      compare_copy <= request_next[22:0];
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_lookup_copy
+    always_ff @(posedge clk_rb) begin
+      if (advance) begin
+        lookup_copy[g] <= request_next[22:4];
+      end
     end
   end
 
@@ -221,7 +226,7 @@ module zrb_readback_lane
   assign counter_request = present & lookup_hit & lookup_parked & ~lookup_filling;
   assign counter_macro = bank[1];
   assign counter_row = {lookup_line, bank[0]};
-  assign compare_address = compare_copy;
+  assign compare_address = address;
   assign compare_mask = mask;
 
   always_comb begin

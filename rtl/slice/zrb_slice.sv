@@ -138,7 +138,8 @@ module zrb_slice
   logic        fill_starve;
   logic        command_block;
   logic [3:0]  urgent_banks;
-  logic [2:0][18:0] lookup_tile;
+  logic [2:0][3:0][18:0] lookup_tile;
+  logic [18:0]      t1_tile;
   logic [2:0]       lookup_hit;
   logic [2:0][5:0]  lookup_line;
   logic [2:0]       lookup_filling;
@@ -209,7 +210,7 @@ module zrb_slice
     .starve            (queue_starve | fill_starve),
     .new_block         (command_block),
     .urgent_banks      (urgent_banks),
-    .lookup_tile       (lookup_tile[0]),
+    .lookup_tile       (t1_tile),
     .lookup_hit        (lookup_hit[0]),
     .lookup_line       (lookup_line[0]),
     .lookup_filling    (lookup_filling[0]),
@@ -261,6 +262,9 @@ module zrb_slice
     .drained           (pipe_drained),
     .busy              (pipe_busy)
   );
+
+  // T1's head address has a register of its own already, which serves all 64 lines
+  assign lookup_tile[0] = {4{t1_tile}};
 
   // tags
   logic [2:0]  idle_slots;

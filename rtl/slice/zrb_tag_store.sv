@@ -4,8 +4,9 @@ module zrb_tag_store
   input  logic            clk_rb,
   input  logic            rst_rb_n,
 
-  // lookups: port 0 serves T1, ports 1 and 2 the readback lanes
-  input  logic [2:0][18:0] lookup_tile,
+  // lookups: port 0 serves T1, ports 1 and 2 the readback lanes; each port's tile in four copies,
+  // copy g for lines 16g to 16g + 15, copy 0 also for the rest
+  input  logic [2:0][3:0][18:0] lookup_tile,
   output logic [2:0]       lookup_hit,
   output logic [2:0][5:0]  lookup_line,
   output logic [2:0]       lookup_filling,
@@ -60,8 +61,6 @@ module zrb_tag_store
   logic [2:0][63:0]       lookup_vector;
   logic [2:0]             new_hit;
   (* keep *) logic [63:0] new_one;
-  logic [2:0][18:0]       tile_held;
-  logic [1:0]             winner_held;
   logic [LINES-1:0][18:0] tag;
   logic [LINES-1:0]       valid;
   logic [LINES-1:0]       filling;
@@ -83,7 +82,7 @@ module zrb_tag_store
   for (genvar p = 0; p < 3; p++) begin : g_lookup
     always_comb begin
       for (int i = 0; i < LINES; i++) begin
-        lookup_vector[p][i] = valid[i] & ~new_one[i] & (tag[i] == lookup_tile[p]);
+        lookup_vector[p][i] = valid[i] & ~new_one[i] & (tag[i] == lookup_tile[p][i / 16]);
       end
     end
 
@@ -95,7 +94,7 @@ module zrb_tag_store
     end
 
     // the line allocated in the previous cycle still holds its old tag, which is masked above
-    assign new_hit[p] = new_valid & (new_tile == lookup_tile[p]);
+    assign new_hit[p] = new_valid & (new_tile == lookup_tile[p][0]);
     assign lookup_hit[p] = (|lookup_vector[p]) | new_hit[p];
     assign lookup_filling[p] = (|(lookup_vector[p] & filling)) | new_hit[p];
     assign lookup_parked[p] = |(lookup_vector[p] & parked_any);
@@ -191,6 +190,7 @@ module zrb_tag_store
   // T1 first, then lane 0, then lane 1. A request for the winner's tile shares its fill.
   logic [2:0]  winner;
   logic        alloc_valid;
+  logic [18:0] alloc_tile;
 
   always_comb begin
     winner = '0;
@@ -207,6 +207,7 @@ module zrb_tag_store
 
   assign alloc_valid = |winner;
   assign alloc_line = victim_line;
+  assign alloc_tile = winner[0] ? lookup_tile[0][0] : (winner[1] ? lookup_tile[1][0] : lookup_tile[2][0]);
 
   // tag and line state are written a cycle after the decision. new_valid has four copies, each of
   // which qualifies 16 lines of the one-hot below; each is a register of its own, since synthesis
@@ -237,19 +238,18 @@ module zrb_tag_store
   // The allocated line's one-hot comes from the one-hot victim, so that the lookup mask does not
   // decode new_line in T1's cycle (run S10: new_line through the decode and the lookup into T1's
   // decision, -177.7 ps at SS). The decision, which comes after the three lookups, reaches only
-  // new_valid with its copies and the winner: the victim, its line, tile and dirty flag, and the
-  // three lookup tiles are loaded whenever allocation is enabled, and are read only while new_valid
-  // is set, the victim through the AND below and the tiles through the winner's select. The decision
-  // used to load the one-hot, the tile's select and the enable of the others, 109 registers and
-  // their clock gate (run S12: -153.0 ps at SS into the one-hot at global route).
+  // new_valid with its copies and, as the select of the allocated tile, the tile's 19 registers:
+  // the victim, its line, tile and dirty flag and the allocated tile are loaded whenever allocation
+  // is enabled, and are read only while new_valid is set, the victim through the AND below. The
+  // decision used to load the one-hot and to enable the others, 109 registers and their clock gate
+  // (run S12: -153.0 ps at SS into the one-hot at global route).
   logic [LINES-1:0] victim_held;
 
   always_ff @(posedge clk_rb) begin
     if (alloc_enable) begin
       victim_held <= victim;
-      tile_held <= lookup_tile;
-      winner_held <= winner[1:0];
       new_line <= victim_line;
+      new_tile <= alloc_tile;
       new_evict <= victim_dirty;
       new_victim_tile <= victim_tile;
     end
@@ -261,11 +261,10 @@ module zrb_tag_store
     end
   end
 
-  assign new_tile = winner_held[0] ? tile_held[0] : (winner_held[1] ? tile_held[1] : tile_held[2]);
   assign lane_alloc_owner = winner[2:1];
   assign alloc_done[0] = winner[0];
-  assign alloc_done[1] = alloc_request[1] & (winner[1] | (winner[0] & lookup_tile[1] == lookup_tile[0]));
-  assign alloc_done[2] = alloc_request[2] & (winner[2] | (winner[0] & lookup_tile[2] == lookup_tile[0]) | (winner[1] & lookup_tile[2] == lookup_tile[1]));
+  assign alloc_done[1] = alloc_request[1] & (winner[1] | (winner[0] & lookup_tile[1][0] == lookup_tile[0][0]));
+  assign alloc_done[2] = alloc_request[2] & (winner[2] | (winner[0] & lookup_tile[2][0] == lookup_tile[0][0]) | (winner[1] & lookup_tile[2][0] == lookup_tile[1][0]));
 
   // line state
   logic [LINES-1:0] touched;
