@@ -143,7 +143,7 @@ The 64 tags (19-bit tile address, valid, dirty, state) are flops and fully assoc
 Each line also has a busy flag in flops (parked quads, quads in flight, queued readbacks, fill or evict in progress) and a count of its parked quads.
 The victim is an invalid line, else the least recently used line that is not busy.
 One line is allocated a cycle, so a test miss and a readback miss to one line share one fill.
-The allocation is decided after the three lookups of the cycle and written in the next: the decision is registered in ``new_valid`` (with copies, each qualifying 16 lines of the allocated one-hot) and in the winner's number alone, while the victim's one-hot, line, tile and dirty flag and the three lookup tiles are registered whenever allocation is enabled and read only under ``new_valid``.
+The allocation is decided after the three lookups of the cycle and written in the next: the decision is registered in ``new_valid`` (with copies, each qualifying 16 lines of the allocated one-hot) and selects the allocated tile, while the victim's one-hot, line, tile and dirty flag and the allocated tile are registered whenever allocation is enabled and read only under ``new_valid``.
 A line that a lookup port finds counts as used while a request is at that port, since the line's match implies the port's hit.
 
 .. list-table::
@@ -266,7 +266,7 @@ Both lanes follow the same path.
    * - bound
      - 10
 
-The lane's cycle 2 request is held in three registers loaded alike, each beside one group of its loads: the tile for the lane's port of the tag store, the address for the counter unit's compare, and the request for the rest of the lane.
+The tile of the lane's cycle 2 request is also held in four copies of the request register, loaded alike, each feeding the compares of 16 lines of the lane's port of the tag store, so that each copy is placed with its lines.
 The cycles are those of the table.
 
 No combinational ready crosses the spine.
@@ -715,13 +715,13 @@ Changes since the freeze:
      - top
      - a copy of each slice's event counter ahead of the register block's select (RV-14)
      - the event-count select, -240.0 ps at SS (T11 sign-off)
-   * - dc2f7df
+   * - dc2f7df, 2dd73cb
      - slice
-     - the readback lane's cycle 2 address in three registers, for its tag store port, the counter unit's compare and the lane, kept apart in synthesis (RV-15)
+     - the readback lane's cycle 2 tile in four copies of the request register, each for the compares of 16 lines of its tag store port, kept apart in synthesis (RV-15)
      - ``compare_address`` through eight slew buffers and the 64-tag compare into the allocation, -153.0 ps at SS (S12 at global route), and into the counter macros' read address, -127.8 ps (S12 placed)
-   * - dc2f7df
+   * - dc2f7df, 2dd73cb
      - slice
-     - the allocation decision loads only ``new_valid``, four copies of it and the winner's number; the victim's one-hot, line, tile and dirty flag and the three lookup tiles load whenever allocation is enabled; a lookup port's request alone marks the lines it finds as used (RV-15)
+     - the allocation decision loads only ``new_valid``, four copies of it and the allocated tile; the victim's one-hot, line, tile and dirty flag load whenever allocation is enabled; a lookup port's request alone marks the lines it finds as used (RV-15)
      - on the same path, the decision's fanout to the one-hot's 64 registers and to the clock gate of the line, tile and victim registers: 157 ps at SS from the decision to the one-hot's input (S12 at global route); the used flags took the hit of each port
 
 The outlines are fixed at the same commit:
