@@ -215,7 +215,7 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
    * - RV-15
      - serious
      - The slice misses setup at SS after global route (run S12: -153.0 ps, 1,104 endpoints). The readback lane's cycle 2 address register (``compare_address``) drove the tag store's 64-tag compare, the counter unit's compare and the lane's own logic, so placement reached the compare through eight slew buffers (292 ps); after the lookups, the allocation decision loaded the 64 registers of the one-hot ``allocate_one`` and enabled the line, tile and victim registers (157 ps from the decision to the one-hot's input). The data path took 1,078 ps of the 1,142.8 ps cycle. Placed, the same register reached the counter macros' read address through the compare (-127.8 ps).
-     - RTL changes of commits dc2f7df and 2dd73cb, with the cycles unchanged: the lane's cycle 2 tile sits in four copies of the request register, loaded alike, each driving the compares of 16 lines of the lane's port of the tag store, which synthesis keeps apart (``keep`` on each, carried to the register by ``flow/common/synth.tcl``); the decision reaches only ``new_valid``, four copies of it and the allocated tile's select, while the victim's one-hot, line, tile and dirty flag and the allocated tile load whenever allocation is enabled and are read only under ``new_valid``; a port's request alone marks the lines it finds as used, since a line found implies the hit. Computing the compare a cycle earlier was not taken: both lookup addresses can arrive from a port in the cycle before (a lane's request when its input queue is empty, on the half-cycle spine budget, and T1's head from the rasterizer port), so the 64-tag compare would move onto the port paths. Placement trials on the flow of commit 32f068a (SS, ideal clocks; commit 32f068a itself places at -124.2 ps, with ``compare_address`` into the counter macros at -80.3 ps and into the allocation at -35.5 ps): a single copy for the whole port kept six slew buffers before the compare, whose loads span about 70 um, and placed at -350.8 ps (``rb0_rsp_grant`` into lane 0's response buffer, the lane drawn toward the tag store); four copies placed at -102.9 ps, every path from the lane's tile at -0.9 ps or better and into the allocation at +69.5 ps (trial with a copy for the counter unit and the lookup tiles held, both dropped in commit 2dd73cb to keep the starting utilization at 52.8%, within 53%). Open until a routed sign-off passes; the T1 loop through the compare into T1's own registers is unchanged in the RTL.
+     - RTL changes of commits dc2f7df and 2dd73cb, with the cycles unchanged: the lane's cycle 2 tile sits in four copies of the request register, loaded alike, each driving the compares of 16 lines of the lane's port of the tag store, which synthesis keeps apart (``keep`` on each, carried to the register by ``flow/common/synth.tcl``); the decision reaches only ``new_valid``, four copies of it and the allocated tile's select, while the victim's one-hot, line, tile and dirty flag and the allocated tile load whenever allocation is enabled and are read only under ``new_valid``; a port's request alone marks the lines it finds as used, since a line found implies the hit. Computing the compare a cycle earlier was not taken: both lookup addresses can arrive from a port in the cycle before (a lane's request when its input queue is empty, on the half-cycle spine budget, and T1's head from the rasterizer port), so the 64-tag compare would move onto the port paths. Placement trials on the flow of commit 32f068a (SS, ideal clocks; commit 32f068a itself places at -124.2 ps, with ``compare_address`` into the counter macros at -80.3 ps and into the allocation at -35.5 ps): a single copy for the whole port kept six slew buffers before the compare, whose loads span about 70 um, and placed at -350.8 ps (``rb0_rsp_grant`` into lane 0's response buffer, the lane drawn toward the tag store); four copies placed at -102.9 ps, every path from the lane's tile at -0.9 ps or better and into the allocation at +69.5 ps (trial with a copy for the counter unit and the lookup tiles held, both dropped in commit 2dd73cb to keep the starting utilization at 52.8%, within 53%); commit 2dd73cb placed at -125.4 ps, every path from the lane's tile at +2.5 ps or better (into the counter macros +2.5 ps, into the allocation +30.2 ps), T1 into the allocation +37.9 ps, the worst path the victim choice (``parked_zero_line`` into ``victim_found``) as for commit 32f068a. Open until a routed sign-off passes; the T1 loop through the compare into T1's own registers is unchanged in the RTL.
      - bench and mutants at both levels; setup in the slice's sign-off
 
 Results of these runs are kept with the run records.
