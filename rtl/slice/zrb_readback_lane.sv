@@ -19,12 +19,12 @@ module zrb_readback_lane
   output logic                new_done,
 
   // tag lookup and allocation
-  output logic [18:0]         lookup_tile,
+  output logic [3:0][18:0]    lookup_tile,
   input  logic                lookup_hit,
   input  logic [5:0]          lookup_line,
   input  logic                lookup_filling,
   input  logic                lookup_parked,
-  output logic                lookup_used,
+  output logic                lookup_live,
   output logic                alloc_request,
   input  logic                alloc_done,
   input  logic                alloc_owner,
@@ -109,7 +109,7 @@ module zrb_readback_lane
   logic        l2_valid;
   logic        l2_retry;
   logic [4:0]  l2_index;
-  logic [42:0] request;
+  logic [42:0] request_next;
   logic [22:0] address;
   logic [3:0]  mask;
   logic [1:0]  bank;
@@ -166,16 +166,39 @@ module zrb_readback_lane
     end
   end
 
+  always_comb begin
+    if (retry_valid) begin
+      request_next = retry_request;
+    end else if (fifo_count != 3'd0) begin
+      request_next = fifo[0];
+    end else begin
+      request_next = incoming;
+    end
+  end
+
+  // The cycle 2 tile also sits in four copies of the request register, loaded alike, each for the
+  // compares of 16 lines of the lane's port of the tag store (the first also for the compare with
+  // the line allocated in the previous cycle and the allocation's tile), so that each copy is placed
+  // with its lines. One register drove the 64-tag compare, which spans much of the slice, the
+  // counter unit's compare and the lane, through eight slew buffers (run S12 at SS: -153.0 ps into
+  // the allocation at global route, -127.8 ps into the counter macros' read address when placed).
+  // Synthesis keeps apart registers whose variables carry keep (flow/common/synth.tcl), and folds
+  // equal bits of one register, so each copy has its own.
+  (* keep *) logic [42:0]      request;
+  (* keep *) logic [3:0][18:0] lookup_copy;
+
   always_ff @(posedge clk_rb) begin
     if (advance) begin
       l2_retry <= retry_valid;
       l2_index <= retry_index;
-      if (retry_valid) begin
-        request <= retry_request;
-      end else if (fifo_count != 3'd0) begin
-        request <= fifo[0];
-      end else begin
-        request <= incoming;
+      request <= request_next;
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_lookup_copy
+    always_ff @(posedge clk_rb) begin
+      if (advance) begin
+        lookup_copy[g] <= request_next[22:4];
       end
     end
   end
@@ -192,8 +215,8 @@ module zrb_readback_lane
   assign bank = {address[2], address[0]};
   assign quad = {address[3], address[1]};
 
-  assign lookup_tile = address[22:4];
-  assign lookup_used = present & lookup_hit;
+  assign lookup_tile = lookup_copy;
+  assign lookup_live = present;
   assign alloc_request = present & ~lookup_hit;
 
   assign bank_request = present;

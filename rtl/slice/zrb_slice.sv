@@ -138,12 +138,13 @@ module zrb_slice
   logic        fill_starve;
   logic        command_block;
   logic [3:0]  urgent_banks;
-  logic [2:0][18:0] lookup_tile;
+  logic [2:0][3:0][18:0] lookup_tile;
+  logic [18:0]      t1_tile;
   logic [2:0]       lookup_hit;
   logic [2:0][5:0]  lookup_line;
   logic [2:0]       lookup_filling;
   logic [2:0]       lookup_parked;
-  logic [2:0]       lookup_used;
+  logic [2:0]       lookup_live;
   logic [2:0]       alloc_request;
   logic [2:0]       alloc_done;
   logic [1:0]       lane_alloc_owner;
@@ -209,12 +210,12 @@ module zrb_slice
     .starve            (queue_starve | fill_starve),
     .new_block         (command_block),
     .urgent_banks      (urgent_banks),
-    .lookup_tile       (lookup_tile[0]),
+    .lookup_tile       (t1_tile),
     .lookup_hit        (lookup_hit[0]),
     .lookup_line       (lookup_line[0]),
     .lookup_filling    (lookup_filling[0]),
     .lookup_parked     (lookup_parked[0]),
-    .lookup_used       (lookup_used[0]),
+    .lookup_live       (lookup_live[0]),
     .alloc_request     (alloc_request[0]),
     .alloc_grant       (alloc_done[0]),
     .alloc_line        (alloc_line),
@@ -262,6 +263,9 @@ module zrb_slice
     .busy              (pipe_busy)
   );
 
+  // T1's head address has a register of its own already, which serves all 64 lines
+  assign lookup_tile[0] = {4{t1_tile}};
+
   // tags
   logic [2:0]  idle_slots;
   logic        walk_valid;
@@ -280,7 +284,7 @@ module zrb_slice
     .lookup_line       (lookup_line),
     .lookup_filling    (lookup_filling),
     .lookup_parked     (lookup_parked),
-    .lookup_used       (lookup_used),
+    .lookup_live       (lookup_live),
     .alloc_enable      ((idle_slots > 3'(new_valid)) & counter_room & ~alloc_hold & ~command_block),
     .alloc_request     (alloc_request),
     .alloc_done        (alloc_done),
@@ -415,7 +419,7 @@ module zrb_slice
       .lookup_line       (lookup_line[p + 1]),
       .lookup_filling    (lookup_filling[p + 1]),
       .lookup_parked     (lookup_parked[p + 1]),
-      .lookup_used       (lookup_used[p + 1]),
+      .lookup_live       (lookup_live[p + 1]),
       .alloc_request     (alloc_request[p + 1]),
       .alloc_done        (alloc_done[p + 1]),
       .alloc_owner       (lane_alloc_owner[p]),

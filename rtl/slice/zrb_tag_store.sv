@@ -4,13 +4,16 @@ module zrb_tag_store
   input  logic            clk_rb,
   input  logic            rst_rb_n,
 
-  // lookups: port 0 serves T1, ports 1 and 2 the readback lanes
-  input  logic [2:0][18:0] lookup_tile,
+  // lookups: port 0 serves T1, ports 1 and 2 the readback lanes; each port's tile in four copies,
+  // copy g for lines 16g to 16g + 15, copy 0 also for the rest
+  input  logic [2:0][3:0][18:0] lookup_tile,
   output logic [2:0]       lookup_hit,
   output logic [2:0][5:0]  lookup_line,
   output logic [2:0]       lookup_filling,
   output logic [2:0]       lookup_parked,
-  input  logic [2:0]       lookup_used,
+  // a request is at the port, so that a line it finds counts as used; a line's bit of the lookup
+  // implies the port's hit, which therefore need not come back here
+  input  logic [2:0]       lookup_live,
 
   // allocation, one line a cycle
   input  logic            alloc_enable,
@@ -57,7 +60,7 @@ module zrb_tag_store
 
   logic [2:0][63:0]       lookup_vector;
   logic [2:0]             new_hit;
-  logic [63:0]            new_one;
+  (* keep *) logic [63:0] new_one;
   logic [LINES-1:0][18:0] tag;
   logic [LINES-1:0]       valid;
   logic [LINES-1:0]       filling;
@@ -79,7 +82,7 @@ module zrb_tag_store
   for (genvar p = 0; p < 3; p++) begin : g_lookup
     always_comb begin
       for (int i = 0; i < LINES; i++) begin
-        lookup_vector[p][i] = valid[i] & ~new_one[i] & (tag[i] == lookup_tile[p]);
+        lookup_vector[p][i] = valid[i] & ~new_one[i] & (tag[i] == lookup_tile[p][i / 16]);
       end
     end
 
@@ -91,7 +94,7 @@ module zrb_tag_store
     end
 
     // the line allocated in the previous cycle still holds its old tag, which is masked above
-    assign new_hit[p] = new_valid & (new_tile == lookup_tile[p]);
+    assign new_hit[p] = new_valid & (new_tile == lookup_tile[p][0]);
     assign lookup_hit[p] = (|lookup_vector[p]) | new_hit[p];
     assign lookup_filling[p] = (|(lookup_vector[p] & filling)) | new_hit[p];
     assign lookup_parked[p] = |(lookup_vector[p] & parked_any);
@@ -180,7 +183,7 @@ module zrb_tag_store
   logic victim_ok;
   logic can_allocate;
 
-  assign victim_ok = victim_found & ~(|(victim & busy)) & ~(lookup_used[0] & (|(victim & lookup_vector[0])));
+  assign victim_ok = victim_found & ~(|(victim & busy)) & ~(lookup_live[0] & (|(victim & lookup_vector[0])));
   assign can_allocate = alloc_enable & victim_ok;
   assign alloc_possible = can_allocate;
 
@@ -204,40 +207,64 @@ module zrb_tag_store
 
   assign alloc_valid = |winner;
   assign alloc_line = victim_line;
-  assign alloc_tile = winner[0] ? lookup_tile[0] : (winner[1] ? lookup_tile[1] : lookup_tile[2]);
+  assign alloc_tile = winner[0] ? lookup_tile[0][0] : (winner[1] ? lookup_tile[1][0] : lookup_tile[2][0]);
 
-  // tag and line state are written a cycle after the decision
+  // tag and line state are written a cycle after the decision. new_valid has four copies, each of
+  // which qualifies 16 lines of the one-hot below; each is a register of its own, since synthesis
+  // folds equal bits of one register.
+  (* keep *) logic       valid_new;
+  (* keep *) logic [3:0] one_valid;
+
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
-      new_valid <= 1'b0;
+      valid_new <= 1'b0;
     end else begin
-      new_valid <= alloc_valid;
+      valid_new <= alloc_valid;
     end
   end
 
-  // the allocated line one-hot, registered from the one-hot victim, so that the lookup mask does not
+  for (genvar g = 0; g < 4; g++) begin : g_one_valid
+    always_ff @(posedge clk_rb) begin
+      if (!rst_rb_n) begin
+        one_valid[g] <= 1'b0;
+      end else begin
+        one_valid[g] <= alloc_valid;
+      end
+    end
+  end
+
+  assign new_valid = valid_new;
+
+  // The allocated line's one-hot comes from the one-hot victim, so that the lookup mask does not
   // decode new_line in T1's cycle (run S10: new_line through the decode and the lookup into T1's
-  // decision, -177.7 ps at SS)
-  always_ff @(posedge clk_rb) begin
-    if (!rst_rb_n) begin
-      new_one <= '0;
-    end else begin
-      new_one <= alloc_valid ? victim : '0;
-    end
-  end
+  // decision, -177.7 ps at SS). The decision, which comes after the three lookups, reaches only
+  // new_valid with its copies and, as the select of the allocated tile, the tile's 19 registers:
+  // the victim, its line, tile and dirty flag and the allocated tile are loaded whenever allocation
+  // is enabled, and are read only while new_valid is set, the victim through the AND below. The
+  // decision used to load the one-hot and to enable the others, 109 registers and their clock gate
+  // (run S12: -153.0 ps at SS into the one-hot at global route).
+  logic [LINES-1:0] victim_held;
 
   always_ff @(posedge clk_rb) begin
-    if (alloc_valid) begin
+    if (alloc_enable) begin
+      victim_held <= victim;
       new_line <= victim_line;
       new_tile <= alloc_tile;
       new_evict <= victim_dirty;
       new_victim_tile <= victim_tile;
     end
   end
+
+  always_comb begin
+    for (int i = 0; i < LINES; i++) begin
+      new_one[i] = victim_held[i] & one_valid[i / 16];
+    end
+  end
+
   assign lane_alloc_owner = winner[2:1];
   assign alloc_done[0] = winner[0];
-  assign alloc_done[1] = alloc_request[1] & (winner[1] | (winner[0] & lookup_tile[1] == lookup_tile[0]));
-  assign alloc_done[2] = alloc_request[2] & (winner[2] | (winner[0] & lookup_tile[2] == lookup_tile[0]) | (winner[1] & lookup_tile[2] == lookup_tile[1]));
+  assign alloc_done[1] = alloc_request[1] & (winner[1] | (winner[0] & lookup_tile[1][0] == lookup_tile[0][0]));
+  assign alloc_done[2] = alloc_request[2] & (winner[2] | (winner[0] & lookup_tile[2][0] == lookup_tile[0][0]) | (winner[1] & lookup_tile[2][0] == lookup_tile[1][0]));
 
   // line state
   logic [LINES-1:0] touched;
@@ -254,7 +281,7 @@ module zrb_tag_store
   always_comb begin
     touched = '0;
     for (int p = 0; p < 3; p++) begin
-      if (lookup_used[p]) begin
+      if (lookup_live[p]) begin
         touched = touched | lookup_vector[p];
       end
     end
