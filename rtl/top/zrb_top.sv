@@ -263,10 +263,14 @@ module zrb_top
   end
 
   // a copy of accept_enable for each rasterizer port, placed beside it: the one register drove
-  // all eight port masks across the die (T9: -366.9 ps into u_slice0's rasterizer pin)
+  // all eight port masks across the die (T9: -366.9 ps into u_slice0's rasterizer pin). Each copy
+  // is reset from its own partition's reset register, which sits beside it: from rb_rst_n the reset
+  // crossed the die into every copy (trial T13, copies at the channel mouths). The copy clears one
+  // edge later than from rb_rst_n, with its slice, while the port's ready is already masked by the
+  // asynchronous raster_mask_n.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_accept
     always_ff @(posedge clk_rb) begin
-      if (!rb_rst_n) begin
+      if (!slice_rst_n[s]) begin
         slice_accept[s] <= 1'b0;
       end else begin
         slice_accept[s] <= accept_next;
