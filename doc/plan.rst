@@ -362,7 +362,7 @@ Top
    * - response crossbar
      - per port, a round-robin merge along the spine from the eight slices' lane buffers, registered grants, west egress register
    * - fill and evict arbiter
-     - round-robin over fill requests, a two-beat skid at the east edge with a registered ``mem_fill_ready``, beats routed by ``mem_fill_id`` to per-slice beat buffers with credits, one slice owning the evict port for a whole line and told by ``evict_done`` when its last beat is accepted
+     - round-robin over fill requests, a two-beat skid at the east edge with a registered ``mem_fill_ready``, beats routed by ``mem_fill_id`` through a beat stage in the middle of each half of the die to per-slice beat buffers with credits, one slice owning the evict port for a whole line and told by ``evict_done`` when its last beat is accepted
    * - AHB-Lite registers
      - control, surface, clock gating, status, sticky errors and event counters in ``clk_fab``, with the register crossing to ``clk_rb``
    * - clock-enable control
@@ -370,9 +370,17 @@ Top
    * - reset synchronizers
      - one for each domain, and a registered reset to each slice
 
-A root gate is opened by ``CLOCK_GATE.FORCE_ON``, by ``rst_rb_n``, by work for its slice (a request at ingress, a registered rasterizer valid, a buffered fill beat, flush or invalidate) or by the slice's ``stat_busy``.
+A root gate is opened by ``CLOCK_GATE.FORCE_ON``, by ``rst_rb_n``, by work for its slice (a request at ingress, a registered rasterizer valid, a fill beat at the skid's head or in its stage, flush or invalidate) or by the slice's ``stat_busy``.
 It closes after the slice has been idle for ``IDLE_CYCLES``.
 The rasterizer valid is registered in the top before it opens the gate, and while the gate is closed the slice's rasterizer ready is masked, so the quad waits a cycle while the gate opens.
+
+Fill beats cross the die through a register stage in the middle of each half (half 0, the west, holds partitions 0, 1, 4 and 5, half 1 the east the others), so that no register drives all eight partitions' pins.
+The skid at the east edge hands its head to the stage of the beat's half as soon as the beat's slice has a credit, and the stage presents it to the slice in the next cycle.
+The stage never holds a beat for a second cycle: the credit was taken as the beat left the skid, and the slice's root gate is open in that next cycle, because the head opened it.
+A beat therefore reaches a running slice one cycle later than without the stage, and a gated slice in the same cycle as before, since the gate opens while the beat is in its stage.
+``FILL_CREDITS`` (4) per slice stays the slice's beat buffer depth; the credit loop is one cycle longer, and no specified figure depends on the fill rate to one slice.
+``mem_fill_ready`` still comes from the skid's registered space alone, so the memory side sees the same handshake.
+The order of an evict before the fill of its line is kept at the fill request, which the stage does not touch, and ``rst_rb_n`` clears the stages' valid bits with the skid, so that a beat in a stage at the reset is dropped like one in the skid.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
