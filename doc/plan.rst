@@ -230,23 +230,26 @@ Both lanes follow the same path.
      - request captured in the west ingress register, the target slice's root gate opened if closed
    * - 1
      - top
-     - routed by tile into the target slice's lane input register
+     - routed by tile into the request stage in the middle of the target slice's half of the die
    * - 2
-     - slice
-     - tag lookup, counter row read, bank read and address compare issued, response buffer entry held
+     - top
+     - into the target slice's lane input register
    * - 3
      - slice
-     - registered bank read data, counter row and compare result
+     - tag lookup, counter row read, bank read and address compare issued, response buffer entry held
    * - 4
      - slice
-     - admission, bypass compare-and-select, response register
+     - registered bank read data, counter row and compare result
    * - 5
-     - top
-     - response request to the port's merge, registered grant
+     - slice
+     - admission, bypass compare-and-select, response register
    * - 6
      - top
-     - response data along the spine
+     - response request to the port's merge, registered grant
    * - 7
+     - top
+     - response data along the spine
+   * - 8
      - top
      - west egress register, response valid at the port
 
@@ -255,17 +258,24 @@ Both lanes follow the same path.
 
    * - term
      - cycles
-   * - uncontended hit, acceptance to response valid
+   * - uncontended hit, acceptance to response valid, without register stages along the spine
      - 7
-   * - wake of a gated slice
+   * - request stage in the middle of each half of the die
      - 1
-   * - repeater registers along the spine, if layout asks for them
-     - 2
+   * - wake of a gated slice, within the request stage's cycle
+     - 0
+   * - uncontended hit
+     - 8
+   * - a further register stage along the spine, if layout asks for one
+     - 1
    * - bound
      - 10
 
 No combinational ready crosses the spine.
 The crossbars use per-slice buffers with credits and registered grants.
+A request leaves the ingress FIFO when its lane has a credit and passes a register stage in the middle of its slice's half of the die, so that no register drives the request pins of all eight partitions.
+The stage never holds a request for a second cycle: the credit was taken as the request left the FIFO, and the ingress head has already opened the slice's root gate, so a gated slice costs no cycle more than a running one.
+The lane credit loop is four cycles (stage, lane input register, registered credit pulse, credit count), which ``REQ_CREDITS`` (4) covers, so a lane still takes one request a cycle.
 A slice takes one readback from each shader port a cycle, so the two ports reach the full rate on one slice when their banks differ.
 Responses may return out of order, and the tag identifies them.
 
@@ -358,7 +368,7 @@ Top
    * - unit
      - content
    * - request crossbar
-     - two west ingress registers, tile routing to each slice's lane for that port, per-slice buffers with credits
+     - two west ingress registers, tile routing to each slice's lane for that port through a request stage in the middle of each half of the die, per-slice buffers with credits
    * - response crossbar
      - per port, a round-robin merge along the spine from the eight slices' lane buffers, registered grants, west egress register
    * - fill and evict arbiter
@@ -370,7 +380,7 @@ Top
    * - reset synchronizers
      - one for each domain, and a registered reset to each slice
 
-A root gate is opened by ``CLOCK_GATE.FORCE_ON``, by ``rst_rb_n``, by work for its slice (a request at ingress, a registered rasterizer valid, a fill beat at the skid's head or in its stage, flush or invalidate) or by the slice's ``stat_busy``.
+A root gate is opened by ``CLOCK_GATE.FORCE_ON``, by ``rst_rb_n``, by work for its slice (a request at ingress or in its stage, a registered rasterizer valid, a fill beat at the skid's head or in its stage, flush or invalidate) or by the slice's ``stat_busy``.
 It closes after the slice has been idle for ``IDLE_CYCLES``.
 The rasterizer valid is registered in the top before it opens the gate, and while the gate is closed the slice's rasterizer ready is masked, so the quad waits a cycle while the gate opens.
 
