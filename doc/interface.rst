@@ -259,7 +259,7 @@ Latency and throughput
 ----------------------
 
 Hit latency is counted in ``clk_rb`` edges from the edge at which a request transfers on ``shP_req`` to the edge at which its response transfers on ``shP_rsp`` with ``shP_rsp_ready`` high.
-An uncontended hit takes 8 edges, from a slice whose clock runs and from a gated slice alike, against the limit of 10.
+An uncontended hit takes 9 edges, from a slice whose clock runs and from a gated slice alike, against the limit of 10.
 On hits without bank conflicts the block sustains one test quad a cycle on every rasterizer port and one readback a cycle on each shader port, also when both shader ports read one slice in different banks.
 
 Registers

@@ -248,8 +248,11 @@ Both lanes follow the same path.
      - response request to the port's merge, registered grant
    * - 7
      - top
-     - response data along the spine
+     - response data into the response stage in the middle of the slice's half of the die
    * - 8
+     - top
+     - response data along the spine
+   * - 9
      - top
      - west egress register, response valid at the port
 
@@ -260,13 +263,13 @@ Both lanes follow the same path.
      - cycles
    * - uncontended hit, acceptance to response valid, without register stages along the spine
      - 7
-   * - request stage in the middle of each half of the die
-     - 1
+   * - request stage and response stage in the middle of each half of the die
+     - 2
    * - wake of a gated slice, within the request stage's cycle
      - 0
    * - uncontended hit
-     - 8
-   * - a further register stage along the spine, if layout asks for one
+     - 9
+   * - margin
      - 1
    * - bound
      - 10
@@ -276,6 +279,8 @@ The crossbars use per-slice buffers with credits and registered grants.
 A request leaves the ingress FIFO when its lane has a credit and passes a register stage in the middle of its slice's half of the die, so that no register drives the request pins of all eight partitions.
 The stage never holds a request for a second cycle: the credit was taken as the request left the FIFO, and the ingress head has already opened the slice's root gate, so a gated slice costs no cycle more than a running one.
 The lane credit loop is four cycles (stage, lane input register, registered credit pulse, credit count), which ``REQ_CREDITS`` (4) covers, so a lane still takes one request a cycle.
+A granted response is merged and registered in the middle of its slice's half of the die, and goes on along the spine into the west egress register in the next cycle.
+The egress register has four entries, one for each cycle of the loop from a grant to the returned entry (grant, half stage, egress register, registered pop), so that a port still returns one response a cycle; with three it returns three in four cycles.
 A slice takes one readback from each shader port a cycle, so the two ports reach the full rate on one slice when their banks differ.
 Responses may return out of order, and the tag identifies them.
 
@@ -370,7 +375,7 @@ Top
    * - request crossbar
      - two west ingress registers, tile routing to each slice's lane for that port through a request stage in the middle of each half of the die, per-slice buffers with credits
    * - response crossbar
-     - per port, a round-robin merge along the spine from the eight slices' lane buffers, registered grants, west egress register
+     - per port, a round-robin merge along the spine from the eight slices' lane buffers, registered grants, a response stage in the middle of each half of the die, west egress register of four entries
    * - fill and evict arbiter
      - round-robin over fill requests, a two-beat skid at the east edge with a registered ``mem_fill_ready``, beats routed by ``mem_fill_id`` through a beat stage in the middle of each half of the die to per-slice beat buffers with credits, one slice owning the evict port for a whole line and told by ``evict_done`` when its last beat is accepted
    * - AHB-Lite registers

@@ -12,8 +12,8 @@ module zrb_tb;
 
   // uncontended readback hit latency in clk_rb edges, from a slice whose clock runs and from a gated one
   // (Interface, Latency and throughput)
-  localparam int HIT_EDGES_RUNNING = 8;
-  localparam int HIT_EDGES_GATED = 8;
+  localparam int HIT_EDGES_RUNNING = 9;
+  localparam int HIT_EDGES_GATED = 9;
 
   localparam logic [31:0] CONTROL_ENABLE = 32'h1;
   localparam logic [31:0] CONTROL_FLUSH = 32'h3;
