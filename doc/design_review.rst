@@ -190,7 +190,7 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
    * - RV-10
      - minor
      - One ``accept_enable`` register in the register block masked all eight rasterizer ports, so its wire crossed the die to the far partitions: -366.9 ps at SS into ``u_slice0``'s ``rz_quad_valid`` after routing (run T9), the top's worst path.
-     - The top keeps a copy of the register for each rasterizer port (``slice_accept``), loaded from the same next value with the same reset, and synthesis keeps the copies apart. The shader ports and the clock control still read ``accept_enable``, which equals every copy in every cycle.
+     - The top keeps a copy of the register for each rasterizer port (``slice_accept``), loaded from the same next value, and synthesis keeps the copies apart. The shader ports and the clock control still read ``accept_enable``, which equals every copy in every cycle outside the first cycle of ``rst_rb_n`` (each copy is now reset from its slice's reset register, RV-15), when every port is already masked.
      - bench (every run drives all eight rasterizer ports; the registers run changes the enable during traffic) and the top's mutants
    * - RV-11
      - serious
@@ -212,5 +212,10 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - The tree builder clones the clock gates of the request crossbar's data registers toward the slices (``rb*_req_data``, 64 registers a clone) beside their far registers, and ``sh*_req_valid``, with its 570 ps budget, reaches the clones' enables: -354.8 ps at SS (run T11).
      - RTL changes of commit c113734: the request port's ingress FIFO takes each entry's clock-gate enable from its count register alone, so that ``sh*_req_valid`` only selects data; the register block keeps a copy of each slice's event counter ahead of the eight-way select. Run T12 (views of S12's tree) places at -38.2 ps, with the fill and request pins of the slices worst; the setup at sign-off is open until a routed run.
      - setup in the top's sign-off
+   * - RV-15
+     - serious
+     - The routed top misses setup at SS by up to 192.4 ps after extraction (run T12, 1,995 endpoints) on crossings of most of the die with about half a cycle on each side of a partition pin: the fill beat's id and data from the skid at the east edge into all eight slices (``fill_id`` into ``u_slice4``), the request ingress FIFO's count and head into the far slices' request pins (``u_slice3``, ``u_slice7``), and the far slices' response data and the merge's grants into the shader ports' egress registers at the west edge (``u_slice3`` into ``sh1_rsp_data``). With the port copies of ``accept_enable`` at the channel mouths (trial T13), ``rb_rst_n`` into the copies' reset became the worst path.
+     - RTL changes of commits 2383b6f to a523d8c: each copy of ``accept_enable`` is reset from its partition's reset register ``slice_rst_n[s]``; fill beats, readback requests and readback responses pass a register stage in the middle of each half of the die, whose data registers load behind clock gates with enables from registers. The skid and the ingress FIFO hand over an item only with the slice's credit, and the head's wake opens the slice's root gate for the stage's cycle, so a stage never holds an item; the response egress register has four entries for the longer grant loop. Hit latency is 9 cycles from running and gated slices alike (was 7 and 8, limit 10), the rates stay 8 test and 2 readback quads a cycle, and after synthesis 90.3% of the design's flops are behind clock gates (top alone 83.3%, was 75.9%). The latency run no longer tells a gated slice from a running one, so a slice gate that closes early shows only in ``STATUS.CLOCK_RUNNING``, which no run reads within ``IDLE_CYCLES``. Open until a routed run.
+     - bench (latency, workload and parks runs) and the top's mutants; four-state reset check; setup in the top's sign-off
 
 Results of these runs are kept with the run records.

@@ -507,6 +507,11 @@ The spine carries about 1,250 horizontal signals (estimate) on M4 and M6.
    * - total
      - about 1,250
 
+The register stages in the middle of each half of the die (fill beats, readback requests and responses, commits defd885 to a523d8c) carry some groups twice over part of the spine.
+The skid's beat runs from the east edge to the west half's stage beside the east half's stage outputs and the west stage's own, 263 more signals from the west half's middle to the east edge.
+The ingress data runs from the west edge to the east half's stage beside the west stage's outputs (2 x 64 more signals west of the east half's middle), and the east half's responses run from its stage to the west edge beside the west half's merge (2 x 176 more in the west half).
+A section in the east part of the west half may carry about 740 signals more than the estimate, which the next top route has to show.
+
 .. list-table:: Spine height
    :header-rows: 1
 
@@ -733,6 +738,22 @@ Changes since the freeze:
      - top
      - a copy of each slice's event counter ahead of the register block's select (RV-14)
      - the event-count select, -240.0 ps at SS (T11 sign-off)
+   * - 2383b6f
+     - top
+     - each copy of ``accept_enable`` is reset from its partition's reset register ``slice_rst_n[s]`` (RV-15)
+     - ``rb_rst_n`` into the copies' reset across the die (trial T13, copies at the channel mouths)
+   * - defd885
+     - top
+     - fill beats pass a register stage in the middle of each half of the die (RV-15)
+     - ``fill_id`` into ``u_slice4``, -192.4 ps at SS (run T12, routed and extracted)
+   * - 4ede0c7
+     - top
+     - readback requests pass a register stage in the middle of each half of the die; hit latency 8 cycles from running and gated slices (RV-15)
+     - the request ingress count into ``u_slice3``, -168.9 ps at SS, and the ingress data into ``u_slice7``, -155.3 ps (run T12)
+   * - a523d8c
+     - top
+     - readback responses are merged and registered in the middle of each half of the die, and the egress register has four entries; hit latency 9 cycles (RV-15)
+     - ``u_slice3`` into the ``sh1`` egress register, -159.3 ps at SS, and the grants into the egress registers, -151.4 ps (run T12)
 
 The outlines are fixed at the same commit:
 
