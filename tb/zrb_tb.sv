@@ -266,6 +266,7 @@ module zrb_tb;
   } readback_item_t;
 
   longint cycle = 0;
+  longint last_request[SLICES];
   quad_item_t rz_queue[SLICES][$];
   readback_item_t sh_queue[2][$];
   longint quad_accept_cycle[int];
@@ -482,6 +483,7 @@ module zrb_tb;
       for (int p = 0; p < 2; p++) begin
         if (sh_req_valid[p] && sh_req_ready[p]) begin
           head = sh_queue[p].pop_front();
+          last_request[quad_slice(head.data[12:0], head.data[25:13])] = cycle;
           if (head.link_uid >= 0) begin
             if (quad_accept_cycle.exists(head.link_uid)) link_delay_seen[int'(cycle - quad_accept_cycle[head.link_uid])]++;
             else link_delay_seen[-1]++;
@@ -1732,6 +1734,63 @@ module zrb_tb;
     end
   endtask
 
+  // CLOCK_RUNNING of a slice holds for IDLE_CYCLES after its last readback, then clears. reads
+  // within 12 clk_fab cycles of either end are not judged, because STATUS may be that old
+  task automatic check_idle_time(int idle_cycles);
+    logic [31:0] status;
+    longint first_release;
+    longint awake;
+    longint quiet_at;
+    longint read_start;
+    int stale;
+    int judged;
+    stale = int'($ceil(12 * 4.0 / period_ns)) + 1;
+    reg_write(REG_CLOCK_GATE, 32'(idle_cycles) << 8);
+    wait_fab(20);
+
+    // lines filled first, so that no fill or evict extends the work
+    for (int s = 0; s < SLICES; s++) push_readback(s % 2, tile_qx(tile_set[s][0], 0), tile_qy(tile_set[s][0], 0));
+    wait_quiet();
+
+    // four hits a slice, the slices a cycle apart
+    first_release = cycle + 10;
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        push_readback((s + n) % 2, tile_qx(tile_set[s][0], n), tile_qy(tile_set[s][0], n), 4'hf, -1, -1, 0, first_release + 4 * n + s);
+      end
+    end
+    while (sh_queue[0].size() != 0 || sh_queue[1].size() != 0) @(posedge clk_rb);
+    awake = cycle + HIT_EDGES_GATED;
+    quiet_at = -1;
+    judged = 0;
+
+    fork
+      begin
+        wait_quiet();
+        quiet_at = cycle;
+      end
+      forever begin
+        read_start = cycle;
+        reg_read(REG_STATUS, status);
+        for (int s = 0; s < SLICES; s++) begin
+          if (read_start >= awake + stale && cycle <= last_request[s] + idle_cycles) begin
+            judged++;
+            if (!status[8 + s])
+              bench_error($sformatf("IDLE_CYCLES %0d: slice %0d clock stopped by cycle %0d, %0d cycles after its last readback", idle_cycles, s, cycle,
+                                    cycle - last_request[s]));
+          end
+          if (quiet_at >= 0 && read_start >= quiet_at + idle_cycles + 2 + stale && status[8 + s])
+            bench_error($sformatf("IDLE_CYCLES %0d: slice %0d clock still running at cycle %0d, %0d cycles after the last response", idle_cycles, s,
+                                  read_start, read_start - quiet_at));
+        end
+        if (quiet_at >= 0 && read_start >= quiet_at + idle_cycles + 2 + stale) break;
+      end
+    join
+    if (judged == 0) bench_error($sformatf("IDLE_CYCLES %0d: no STATUS read fell inside the idle time", idle_cycles));
+    $display("IDLE_CYCLES %0d: %0d slice readings inside the idle time", idle_cycles, judged);
+    reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+  endtask
+
   // register values and access rules, surface change, invalidate, misroute and clock gating
 
   task automatic test_registers();
@@ -1952,6 +2011,10 @@ module zrb_tb;
     reg_expect(REG_STATUS, 32'h0100, 32'h0100);
     wait_cycles(300);
     reg_expect(REG_STATUS, 32'h0000, 32'h0100);
+
+    step("clock gating: CLOCK_RUNNING for exactly IDLE_CYCLES after a slice's last readback");
+    check_idle_time(255);
+    check_idle_time(150);
 
     step("refresh after rst_fab_n: the clk_rb side gets the defaults back");
     reg_write(REG_CLOCK_GATE, 32'h0000_1001);
