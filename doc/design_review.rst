@@ -190,7 +190,7 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
    * - RV-10
      - minor
      - One ``accept_enable`` register in the register block masked all eight rasterizer ports, so its wire crossed the die to the far partitions: -366.9 ps at SS into ``u_slice0``'s ``rz_quad_valid`` after routing (run T9), the top's worst path.
-     - The top keeps a copy of the register for each rasterizer port (``slice_accept``), loaded from the same next value with the same reset, and synthesis keeps the copies apart. The shader ports and the clock control still read ``accept_enable``, which equals every copy in every cycle.
+     - The top keeps a copy of the register for each rasterizer port (``slice_accept``), loaded from the same next value, and synthesis keeps the copies apart. The shader ports and the clock control still read ``accept_enable``, which equals every copy in every cycle outside the first cycle of ``rst_rb_n`` (each copy is now reset from its slice's reset register, RV-16), when every port is already masked.
      - bench (every run drives all eight rasterizer ports; the registers run changes the enable during traffic) and the top's mutants
    * - RV-11
      - serious
@@ -217,5 +217,10 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - The slice misses setup at SS after global route (run S12: -153.0 ps, 1,104 endpoints). The readback lane's cycle 2 address register (``compare_address``) drove the tag store's 64-tag compare, the counter unit's compare and the lane's own logic, so placement reached the compare through eight slew buffers (292 ps); after the lookups, the allocation decision loaded the 64 registers of the one-hot ``allocate_one`` and enabled the line, tile and victim registers (157 ps from the decision to the one-hot's input). The data path took 1,078 ps of the 1,142.8 ps cycle. Placed, the same register reached the counter macros' read address through the compare (-127.8 ps).
      - RTL changes of commits dc2f7df and 2dd73cb, with the cycles unchanged: the lane's cycle 2 tile sits in four copies of the request register, loaded alike, each driving the compares of 16 lines of the lane's port of the tag store, which synthesis keeps apart (``keep`` on each, carried to the register by ``flow/common/synth.tcl``); the decision reaches only ``new_valid``, four copies of it and the allocated tile's select, while the victim's one-hot, line, tile and dirty flag and the allocated tile load whenever allocation is enabled and are read only under ``new_valid``; a port's request alone marks the lines it finds as used, since a line found implies the hit. Computing the compare a cycle earlier was not taken: both lookup addresses can arrive from a port in the cycle before (a lane's request when its input queue is empty, on the half-cycle spine budget, and T1's head from the rasterizer port), so the 64-tag compare would move onto the port paths. Placement trials on the flow of commit 32f068a (SS, ideal clocks; commit 32f068a itself places at -124.2 ps, with ``compare_address`` into the counter macros at -80.3 ps and into the allocation at -35.5 ps): a single copy for the whole port kept six slew buffers before the compare, whose loads span about 70 um, and placed at -350.8 ps (``rb0_rsp_grant`` into lane 0's response buffer, the lane drawn toward the tag store); four copies placed at -102.9 ps, every path from the lane's tile at -0.9 ps or better and into the allocation at +69.5 ps (trial with a copy for the counter unit and the lookup tiles held, both dropped in commit 2dd73cb to keep the starting utilization at 52.8%, within 53%); commit 2dd73cb placed at -125.4 ps, every path from the lane's tile at +2.5 ps or better (into the counter macros +2.5 ps, into the allocation +30.2 ps), T1 into the allocation +37.9 ps, the worst path the victim choice (``parked_zero_line`` into ``victim_found``) as for commit 32f068a. Open until a routed sign-off passes; the T1 loop through the compare into T1's own registers is unchanged in the RTL.
      - bench and mutants at both levels; setup in the slice's sign-off
+   * - RV-16
+     - serious
+     - The routed top misses setup at SS by up to 192.4 ps after extraction (run T12, 1,995 endpoints) on crossings of most of the die with about half a cycle on each side of a partition pin: the fill beat's id and data from the skid at the east edge into all eight slices (``fill_id`` into ``u_slice4``), the request ingress FIFO's count and head into the far slices' request pins (``u_slice3``, ``u_slice7``), and the far slices' response data and the merge's grants into the shader ports' egress registers at the west edge (``u_slice3`` into ``sh1_rsp_data``). With the port copies of ``accept_enable`` at the channel mouths (trial T13), ``rb_rst_n`` into the copies' reset became the worst path.
+     - RTL changes of commits 2383b6f to a523d8c: each copy of ``accept_enable`` is reset from its partition's reset register ``slice_rst_n[s]``; fill beats, readback requests and readback responses pass a register stage in the middle of each half of the die, whose data registers load behind clock gates with enables from registers. The skid and the ingress FIFO hand over an item only with the slice's credit, and the head's wake opens the slice's root gate for the stage's cycle, so a stage never holds an item; the response egress register has four entries for the longer grant loop. Hit latency is 9 cycles from running and gated slices alike (was 7 and 8, limit 10), the rates stay 8 test and 2 readback quads a cycle, and after synthesis 90.3% of the design's flops are behind clock gates (top alone 83.3%, was 75.9%). The latency run no longer tells a gated slice from a running one, so a slice gate that closes early shows only in ``STATUS.CLOCK_RUNNING``, which the registers run reads for ``IDLE_CYCLES`` after each slice's last readback (commit 7d33dbb). Open until a routed run.
+     - bench (latency, workload and parks runs) and the top's mutants; four-state reset check; setup in the top's sign-off
 
 Results of these runs are kept with the run records.

@@ -232,23 +232,29 @@ Both lanes follow the same path.
      - request captured in the west ingress register, the target slice's root gate opened if closed
    * - 1
      - top
-     - routed by tile into the target slice's lane input register
+     - routed by tile into the request stage in the middle of the target slice's half of the die
    * - 2
-     - slice
-     - tag lookup, counter row read, bank read and address compare issued, response buffer entry held
+     - top
+     - into the target slice's lane input register
    * - 3
      - slice
-     - registered bank read data, counter row and compare result
+     - tag lookup, counter row read, bank read and address compare issued, response buffer entry held
    * - 4
      - slice
-     - admission, bypass compare-and-select, response register
+     - registered bank read data, counter row and compare result
    * - 5
-     - top
-     - response request to the port's merge, registered grant
+     - slice
+     - admission, bypass compare-and-select, response register
    * - 6
      - top
-     - response data along the spine
+     - response request to the port's merge, registered grant
    * - 7
+     - top
+     - response data into the response stage in the middle of the slice's half of the die
+   * - 8
+     - top
+     - response data along the spine
+   * - 9
      - top
      - west egress register, response valid at the port
 
@@ -257,12 +263,16 @@ Both lanes follow the same path.
 
    * - term
      - cycles
-   * - uncontended hit, acceptance to response valid
+   * - uncontended hit, acceptance to response valid, without register stages along the spine
      - 7
-   * - wake of a gated slice
-     - 1
-   * - repeater registers along the spine, if layout asks for them
+   * - request stage and response stage in the middle of each half of the die
      - 2
+   * - wake of a gated slice, within the request stage's cycle
+     - 0
+   * - uncontended hit
+     - 9
+   * - margin
+     - 1
    * - bound
      - 10
 
@@ -271,6 +281,11 @@ The cycles are those of the table.
 
 No combinational ready crosses the spine.
 The crossbars use per-slice buffers with credits and registered grants.
+A request leaves the ingress FIFO when its lane has a credit and passes a register stage in the middle of its slice's half of the die, so that no register drives the request pins of all eight partitions.
+The stage never holds a request for a second cycle: the credit was taken as the request left the FIFO, and the ingress head has already opened the slice's root gate, so a gated slice costs no cycle more than a running one.
+The lane credit loop is four cycles (stage, lane input register, registered credit pulse, credit count), which ``REQ_CREDITS`` (4) covers, so a lane still takes one request a cycle.
+A granted response is merged and registered in the middle of its slice's half of the die, and goes on along the spine into the west egress register in the next cycle.
+The egress register has four entries, one for each cycle of the loop from a grant to the returned entry (grant, half stage, egress register, registered pop), so that a port still returns one response a cycle; with three it returns three in four cycles.
 A slice takes one readback from each shader port a cycle, so the two ports reach the full rate on one slice when their banks differ.
 Responses may return out of order, and the tag identifies them.
 
@@ -363,11 +378,11 @@ Top
    * - unit
      - content
    * - request crossbar
-     - two west ingress registers, tile routing to each slice's lane for that port, per-slice buffers with credits
+     - two west ingress registers, tile routing to each slice's lane for that port through a request stage in the middle of each half of the die, per-slice buffers with credits
    * - response crossbar
-     - per port, a round-robin merge along the spine from the eight slices' lane buffers, registered grants, west egress register
+     - per port, a round-robin merge along the spine from the eight slices' lane buffers, registered grants, a response stage in the middle of each half of the die, west egress register of four entries
    * - fill and evict arbiter
-     - round-robin over fill requests, a two-beat skid at the east edge with a registered ``mem_fill_ready``, beats routed by ``mem_fill_id`` to per-slice beat buffers with credits, one slice owning the evict port for a whole line and told by ``evict_done`` when its last beat is accepted
+     - round-robin over fill requests, a two-beat skid at the east edge with a registered ``mem_fill_ready``, beats routed by ``mem_fill_id`` through a beat stage in the middle of each half of the die to per-slice beat buffers with credits, one slice owning the evict port for a whole line and told by ``evict_done`` when its last beat is accepted
    * - AHB-Lite registers
      - control, surface, clock gating, status, sticky errors and event counters in ``clk_fab``, with the register crossing to ``clk_rb``
    * - clock-enable control
@@ -375,9 +390,17 @@ Top
    * - reset synchronizers
      - one for each domain, and a registered reset to each slice
 
-A root gate is opened by ``CLOCK_GATE.FORCE_ON``, by ``rst_rb_n``, by work for its slice (a request at ingress, a registered rasterizer valid, a buffered fill beat, flush or invalidate) or by the slice's ``stat_busy``.
+A root gate is opened by ``CLOCK_GATE.FORCE_ON``, by ``rst_rb_n``, by work for its slice (a request at ingress or in its stage, a registered rasterizer valid, a fill beat at the skid's head or in its stage, flush or invalidate) or by the slice's ``stat_busy``.
 It closes after the slice has been idle for ``IDLE_CYCLES``.
 The rasterizer valid is registered in the top before it opens the gate, and while the gate is closed the slice's rasterizer ready is masked, so the quad waits a cycle while the gate opens.
+
+Fill beats cross the die through a register stage in the middle of each half (half 0, the west, holds partitions 0, 1, 4 and 5, half 1 the east the others), so that no register drives all eight partitions' pins.
+The skid at the east edge hands its head to the stage of the beat's half as soon as the beat's slice has a credit, and the stage presents it to the slice in the next cycle.
+The stage never holds a beat for a second cycle: the credit was taken as the beat left the skid, and the slice's root gate is open in that next cycle, because the head opened it.
+A beat therefore reaches a running slice one cycle later than without the stage, and a gated slice in the same cycle as before, since the gate opens while the beat is in its stage.
+``FILL_CREDITS`` (4) per slice stays the slice's beat buffer depth; the credit loop is one cycle longer, and no specified figure depends on the fill rate to one slice.
+``mem_fill_ready`` still comes from the skid's registered space alone, so the memory side sees the same handshake.
+The order of an evict before the fill of its line is kept at the fill request, which the stage does not touch, and ``rst_rb_n`` clears the stages' valid bits with the skid, so that a beat in a stage at the reset is dropped like one in the skid.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -488,6 +511,11 @@ The spine carries about 1,250 horizontal signals (estimate) on M4 and M6.
      - about 220
    * - total
      - about 1,250
+
+The register stages in the middle of each half of the die (fill beats, readback requests and responses, commits defd885 to a523d8c) carry some groups twice over part of the spine.
+The skid's beat runs from the east edge to the west half's stage beside the east half's stage outputs and the west stage's own, 263 more signals from the west half's middle to the east edge.
+The ingress data runs from the west edge to the east half's stage beside the west stage's outputs (2 x 64 more signals west of the east half's middle), and the east half's responses run from its stage to the west edge beside the west half's merge (2 x 176 more in the west half).
+A section in the east part of the west half may carry about 740 signals more than the estimate, which the next top route has to show.
 
 .. list-table:: Spine height
    :header-rows: 1
@@ -723,6 +751,22 @@ Changes since the freeze:
      - slice
      - the allocation decision loads only ``new_valid``, four copies of it and the allocated tile; the victim's one-hot, line, tile and dirty flag load whenever allocation is enabled; a lookup port's request alone marks the lines it finds as used (RV-15)
      - on the same path, the decision's fanout to the one-hot's 64 registers and to the clock gate of the line, tile and victim registers: 157 ps at SS from the decision to the one-hot's input (S12 at global route); the used flags took the hit of each port
+   * - 2383b6f
+     - top
+     - each copy of ``accept_enable`` is reset from its partition's reset register ``slice_rst_n[s]`` (RV-16)
+     - ``rb_rst_n`` into the copies' reset across the die (trial T13, copies at the channel mouths)
+   * - defd885
+     - top
+     - fill beats pass a register stage in the middle of each half of the die (RV-16)
+     - ``fill_id`` into ``u_slice4``, -192.4 ps at SS (run T12, routed and extracted)
+   * - 4ede0c7
+     - top
+     - readback requests pass a register stage in the middle of each half of the die; hit latency 8 cycles from running and gated slices (RV-16)
+     - the request ingress count into ``u_slice3``, -168.9 ps at SS, and the ingress data into ``u_slice7``, -155.3 ps (run T12)
+   * - a523d8c
+     - top
+     - readback responses are merged and registered in the middle of each half of the die, and the egress register has four entries; hit latency 9 cycles (RV-16)
+     - ``u_slice3`` into the ``sh1`` egress register, -159.3 ps at SS, and the grants into the egress registers, -151.4 ps (run T12)
 
 The outlines were fixed at the same commit for the netlist of the freeze.
 Commit c113734 grew the slice from 45,647 to 50,695 cells (8,105 um2 with scan flops), which started at 55.6% of the frozen partition's free core, so the partition outline is derived again from that netlist at 52%, and the die follows from it:

@@ -10,6 +10,11 @@ module zrb_tb;
   localparam int STYLE_WRITE = 1;
   localparam int STYLE_OVERDRAW = 2;
 
+  // uncontended readback hit latency in clk_rb edges, from a slice whose clock runs and from a gated one
+  // (Interface, Latency and throughput)
+  localparam int HIT_EDGES_RUNNING = 9;
+  localparam int HIT_EDGES_GATED = 9;
+
   localparam logic [31:0] CONTROL_ENABLE = 32'h1;
   localparam logic [31:0] CONTROL_FLUSH = 32'h3;
   localparam logic [31:0] CONTROL_INVALIDATE = 32'h5;
@@ -261,6 +266,7 @@ module zrb_tb;
   } readback_item_t;
 
   longint cycle = 0;
+  longint last_request[SLICES];
   quad_item_t rz_queue[SLICES][$];
   readback_item_t sh_queue[2][$];
   longint quad_accept_cycle[int];
@@ -477,6 +483,7 @@ module zrb_tb;
       for (int p = 0; p < 2; p++) begin
         if (sh_req_valid[p] && sh_req_ready[p]) begin
           head = sh_queue[p].pop_front();
+          last_request[quad_slice(head.data[12:0], head.data[25:13])] = cycle;
           if (head.link_uid >= 0) begin
             if (quad_accept_cycle.exists(head.link_uid)) link_delay_seen[int'(cycle - quad_accept_cycle[head.link_uid])]++;
             else link_delay_seen[-1]++;
@@ -907,8 +914,9 @@ module zrb_tb;
       if (latency > worst_running) worst_running = latency;
     end
     $display("readback hit latency: %0d cycles with the slice clock running, %0d from a gated slice", worst_running, worst_gated);
-    if (worst_running > 7) bench_error($sformatf("hit latency %0d cycles from a running slice, more than 7", worst_running));
-    if (worst_gated > 8) bench_error($sformatf("hit latency %0d cycles from a gated slice, more than 8", worst_gated));
+    if (worst_running > HIT_EDGES_RUNNING)
+      bench_error($sformatf("hit latency %0d cycles from a running slice, more than %0d", worst_running, HIT_EDGES_RUNNING));
+    if (worst_gated > HIT_EDGES_GATED) bench_error($sformatf("hit latency %0d cycles from a gated slice, more than %0d", worst_gated, HIT_EDGES_GATED));
     $display("FIGURE readback_hit_latency_cycles %0d", worst_running > worst_gated ? worst_running : worst_gated);
     finish_run();
   endtask
@@ -1442,7 +1450,7 @@ module zrb_tb;
         sb.latency_max = 0;
         for (int n = 0; n < 6; n++) push_readback(p, tile_qx(key, bank_quad(3, n % 4)), tile_qy(key, bank_quad(3, n % 4)));
         wait_quiet(1000);
-        if (sb.latency_max > 7)
+        if (sb.latency_max > HIT_EDGES_RUNNING)
           bench_error($sformatf("slice %0d lane %0d: a readback of a pixel with no parked quad took %0d cycles while its line replayed", s, p, sb.latency_max));
       end
     end
@@ -1474,7 +1482,7 @@ module zrb_tb;
         push_readback(p, tile_qx(key, bank_quad(0, 0)), tile_qy(key, bank_quad(0, 0)));
         push_readback(p, tile_qx(key, bank_quad(0, 1)), tile_qy(key, bank_quad(0, 1)), 4'b1110);
         wait_quiet(1000);
-        if (sb.latency_max > 7)
+        if (sb.latency_max > HIT_EDGES_RUNNING)
           bench_error($sformatf("slice %0d lane %0d: a readback of unparked pixels in bank 0 took %0d cycles while its line replayed", s, p, sb.latency_max));
       end
     end
@@ -1760,6 +1768,63 @@ module zrb_tb;
     end
   endtask
 
+  // CLOCK_RUNNING of a slice holds for IDLE_CYCLES after its last readback, then clears. reads
+  // within 12 clk_fab cycles of either end are not judged, because STATUS may be that old
+  task automatic check_idle_time(int idle_cycles);
+    logic [31:0] status;
+    longint first_release;
+    longint awake;
+    longint quiet_at;
+    longint read_start;
+    int stale;
+    int judged;
+    stale = int'($ceil(12 * 4.0 / period_ns)) + 1;
+    reg_write(REG_CLOCK_GATE, 32'(idle_cycles) << 8);
+    wait_fab(20);
+
+    // lines filled first, so that no fill or evict extends the work
+    for (int s = 0; s < SLICES; s++) push_readback(s % 2, tile_qx(tile_set[s][0], 0), tile_qy(tile_set[s][0], 0));
+    wait_quiet();
+
+    // four hits a slice, the slices a cycle apart
+    first_release = cycle + 10;
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        push_readback((s + n) % 2, tile_qx(tile_set[s][0], n), tile_qy(tile_set[s][0], n), 4'hf, -1, -1, 0, first_release + 4 * n + s);
+      end
+    end
+    while (sh_queue[0].size() != 0 || sh_queue[1].size() != 0) @(posedge clk_rb);
+    awake = cycle + HIT_EDGES_GATED;
+    quiet_at = -1;
+    judged = 0;
+
+    fork
+      begin
+        wait_quiet();
+        quiet_at = cycle;
+      end
+      forever begin
+        read_start = cycle;
+        reg_read(REG_STATUS, status);
+        for (int s = 0; s < SLICES; s++) begin
+          if (read_start >= awake + stale && cycle <= last_request[s] + idle_cycles) begin
+            judged++;
+            if (!status[8 + s])
+              bench_error($sformatf("IDLE_CYCLES %0d: slice %0d clock stopped by cycle %0d, %0d cycles after its last readback", idle_cycles, s, cycle,
+                                    cycle - last_request[s]));
+          end
+          if (quiet_at >= 0 && read_start >= quiet_at + idle_cycles + 2 + stale && status[8 + s])
+            bench_error($sformatf("IDLE_CYCLES %0d: slice %0d clock still running at cycle %0d, %0d cycles after the last response", idle_cycles, s,
+                                  read_start, read_start - quiet_at));
+        end
+        if (quiet_at >= 0 && read_start >= quiet_at + idle_cycles + 2 + stale) break;
+      end
+    join
+    if (judged == 0) bench_error($sformatf("IDLE_CYCLES %0d: no STATUS read fell inside the idle time", idle_cycles));
+    $display("IDLE_CYCLES %0d: %0d slice readings inside the idle time", idle_cycles, judged);
+    reg_write(REG_CLOCK_GATE, CLOCK_GATE_DEFAULT);
+  endtask
+
   // register values and access rules, surface change, invalidate, misroute and clock gating
 
   task automatic test_registers();
@@ -1980,6 +2045,10 @@ module zrb_tb;
     reg_expect(REG_STATUS, 32'h0100, 32'h0100);
     wait_cycles(300);
     reg_expect(REG_STATUS, 32'h0000, 32'h0100);
+
+    step("clock gating: CLOCK_RUNNING for exactly IDLE_CYCLES after a slice's last readback");
+    check_idle_time(255);
+    check_idle_time(150);
 
     step("refresh after rst_fab_n: the clk_rb side gets the defaults back");
     reg_write(REG_CLOCK_GATE, 32'h0000_1001);

@@ -168,7 +168,7 @@ module zrb_top
 
   // readback lanes
   logic [SLICES-1:0]                rb0_req_valid;
-  logic [RB_REQ_W-1:0]              rb0_req_data;
+  logic [1:0][RB_REQ_W-1:0]         rb0_req_data;
   logic [SLICES-1:0]                rb0_req_credit;
   logic [SLICES-1:0]                rb0_rsp_valid;
   logic [SLICES-1:0]                rb0_rsp_more;
@@ -177,7 +177,7 @@ module zrb_top
   logic [SLICES-1:0]                rb0_wake;
   logic [SLICES-1:0]                rb0_grant_next;
   logic [SLICES-1:0]                rb1_req_valid;
-  logic [RB_REQ_W-1:0]              rb1_req_data;
+  logic [1:0][RB_REQ_W-1:0]         rb1_req_data;
   logic [SLICES-1:0]                rb1_req_credit;
   logic [SLICES-1:0]                rb1_rsp_valid;
   logic [SLICES-1:0]                rb1_rsp_more;
@@ -193,9 +193,9 @@ module zrb_top
   logic [SLICES-1:0]                fill_req_grant;
   logic [SLICES-1:0]                fill_grant_next;
   logic [SLICES-1:0]                fill_valid;
-  logic [BEAT_W-1:0]                fill_data;
-  logic [FILL_ID_W-1:0]             fill_id;
-  logic                             fill_last;
+  logic [1:0][BEAT_W-1:0]           fill_data;
+  logic [1:0][FILL_ID_W-1:0]        fill_id;
+  logic [1:0]                       fill_last;
   logic [SLICES-1:0]                fill_credit;
   logic [SLICES-1:0]                fill_wake;
 
@@ -263,10 +263,14 @@ module zrb_top
   end
 
   // a copy of accept_enable for each rasterizer port, placed beside it: the one register drove
-  // all eight port masks across the die (T9: -366.9 ps into u_slice0's rasterizer pin)
+  // all eight port masks across the die (T9: -366.9 ps into u_slice0's rasterizer pin). Each copy
+  // is reset from its own partition's reset register, which sits beside it: from rb_rst_n the reset
+  // crossed the die into every copy (trial T13, copies at the channel mouths). The copy clears one
+  // edge later than from rb_rst_n, with its slice, while the port's ready is already masked by the
+  // asynchronous raster_mask_n.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_accept
     always_ff @(posedge clk_rb) begin
-      if (!rb_rst_n) begin
+      if (!slice_rst_n[s]) begin
         slice_accept[s] <= 1'b0;
       end else begin
         slice_accept[s] <= accept_next;
@@ -336,10 +340,9 @@ module zrb_top
     .sh_req_valid    (sh0_req_valid),
     .sh_req_ready    (sh0_req_ready),
     .sh_req_data     (sh0_req_data),
-    .slice_open      (slice_open),
     .slice_credit    (rb0_req_credit & slice_fresh),
     .slice_req_valid (rb0_req_valid),
-    .slice_req_data  (rb0_req_data),
+    .half_req_data   (rb0_req_data),
     .wake            (rb0_wake)
   );
 
@@ -351,10 +354,9 @@ module zrb_top
     .sh_req_valid    (sh1_req_valid),
     .sh_req_ready    (sh1_req_ready),
     .sh_req_data     (sh1_req_data),
-    .slice_open      (slice_open),
     .slice_credit    (rb1_req_credit & slice_fresh),
     .slice_req_valid (rb1_req_valid),
-    .slice_req_data  (rb1_req_data),
+    .half_req_data   (rb1_req_data),
     .wake            (rb1_wake)
   );
 
@@ -412,12 +414,11 @@ module zrb_top
     .mem_fill_data    (mem_fill_data),
     .mem_fill_id      (mem_fill_id),
     .mem_fill_last    (mem_fill_last),
-    .slice_open       (slice_open),
     .slice_credit     (fill_credit & slice_fresh),
     .slice_fill_valid (fill_valid),
-    .slice_fill_data  (fill_data),
-    .slice_fill_id    (fill_id),
-    .slice_fill_last  (fill_last),
+    .half_fill_data   (fill_data),
+    .half_fill_id     (fill_id),
+    .half_fill_last   (fill_last),
     .wake             (fill_wake)
   );
 
@@ -496,14 +497,14 @@ module zrb_top
     .rz_pass_ready     (rz0_pass_ready && pass_mask[0]),
     .rz_pass_mask      (rz0_pass_mask),
     .rb0_req_valid     (rb0_req_valid[0]),
-    .rb0_req_data      (rb0_req_data),
+    .rb0_req_data      (rb0_req_data[0]),
     .rb0_req_credit    (rb0_req_credit[0]),
     .rb0_rsp_valid     (rb0_rsp_valid[0]),
     .rb0_rsp_more      (rb0_rsp_more[0]),
     .rb0_rsp_data      (rb0_rsp_data[0]),
     .rb0_rsp_grant     (rb0_rsp_grant[0]),
     .rb1_req_valid     (rb1_req_valid[0]),
-    .rb1_req_data      (rb1_req_data),
+    .rb1_req_data      (rb1_req_data[0]),
     .rb1_req_credit    (rb1_req_credit[0]),
     .rb1_rsp_valid     (rb1_rsp_valid[0]),
     .rb1_rsp_more      (rb1_rsp_more[0]),
@@ -514,9 +515,9 @@ module zrb_top
     .fill_req_id       (fill_req_id[0]),
     .fill_req_grant    (fill_req_grant[0]),
     .fill_valid        (fill_valid[0]),
-    .fill_data         (fill_data),
-    .fill_id           (fill_id),
-    .fill_last         (fill_last),
+    .fill_data         (fill_data[0]),
+    .fill_id           (fill_id[0]),
+    .fill_last         (fill_last[0]),
     .fill_credit       (fill_credit[0]),
     .evict_req         (evict_req[0]),
     .evict_own         (evict_own[0]),
@@ -555,14 +556,14 @@ module zrb_top
     .rz_pass_ready     (rz1_pass_ready && pass_mask[1]),
     .rz_pass_mask      (rz1_pass_mask),
     .rb0_req_valid     (rb0_req_valid[1]),
-    .rb0_req_data      (rb0_req_data),
+    .rb0_req_data      (rb0_req_data[0]),
     .rb0_req_credit    (rb0_req_credit[1]),
     .rb0_rsp_valid     (rb0_rsp_valid[1]),
     .rb0_rsp_more      (rb0_rsp_more[1]),
     .rb0_rsp_data      (rb0_rsp_data[1]),
     .rb0_rsp_grant     (rb0_rsp_grant[1]),
     .rb1_req_valid     (rb1_req_valid[1]),
-    .rb1_req_data      (rb1_req_data),
+    .rb1_req_data      (rb1_req_data[0]),
     .rb1_req_credit    (rb1_req_credit[1]),
     .rb1_rsp_valid     (rb1_rsp_valid[1]),
     .rb1_rsp_more      (rb1_rsp_more[1]),
@@ -573,9 +574,9 @@ module zrb_top
     .fill_req_id       (fill_req_id[1]),
     .fill_req_grant    (fill_req_grant[1]),
     .fill_valid        (fill_valid[1]),
-    .fill_data         (fill_data),
-    .fill_id           (fill_id),
-    .fill_last         (fill_last),
+    .fill_data         (fill_data[0]),
+    .fill_id           (fill_id[0]),
+    .fill_last         (fill_last[0]),
     .fill_credit       (fill_credit[1]),
     .evict_req         (evict_req[1]),
     .evict_own         (evict_own[1]),
@@ -614,14 +615,14 @@ module zrb_top
     .rz_pass_ready     (rz2_pass_ready && pass_mask[2]),
     .rz_pass_mask      (rz2_pass_mask),
     .rb0_req_valid     (rb0_req_valid[2]),
-    .rb0_req_data      (rb0_req_data),
+    .rb0_req_data      (rb0_req_data[1]),
     .rb0_req_credit    (rb0_req_credit[2]),
     .rb0_rsp_valid     (rb0_rsp_valid[2]),
     .rb0_rsp_more      (rb0_rsp_more[2]),
     .rb0_rsp_data      (rb0_rsp_data[2]),
     .rb0_rsp_grant     (rb0_rsp_grant[2]),
     .rb1_req_valid     (rb1_req_valid[2]),
-    .rb1_req_data      (rb1_req_data),
+    .rb1_req_data      (rb1_req_data[1]),
     .rb1_req_credit    (rb1_req_credit[2]),
     .rb1_rsp_valid     (rb1_rsp_valid[2]),
     .rb1_rsp_more      (rb1_rsp_more[2]),
@@ -632,9 +633,9 @@ module zrb_top
     .fill_req_id       (fill_req_id[2]),
     .fill_req_grant    (fill_req_grant[2]),
     .fill_valid        (fill_valid[2]),
-    .fill_data         (fill_data),
-    .fill_id           (fill_id),
-    .fill_last         (fill_last),
+    .fill_data         (fill_data[1]),
+    .fill_id           (fill_id[1]),
+    .fill_last         (fill_last[1]),
     .fill_credit       (fill_credit[2]),
     .evict_req         (evict_req[2]),
     .evict_own         (evict_own[2]),
@@ -673,14 +674,14 @@ module zrb_top
     .rz_pass_ready     (rz3_pass_ready && pass_mask[3]),
     .rz_pass_mask      (rz3_pass_mask),
     .rb0_req_valid     (rb0_req_valid[3]),
-    .rb0_req_data      (rb0_req_data),
+    .rb0_req_data      (rb0_req_data[1]),
     .rb0_req_credit    (rb0_req_credit[3]),
     .rb0_rsp_valid     (rb0_rsp_valid[3]),
     .rb0_rsp_more      (rb0_rsp_more[3]),
     .rb0_rsp_data      (rb0_rsp_data[3]),
     .rb0_rsp_grant     (rb0_rsp_grant[3]),
     .rb1_req_valid     (rb1_req_valid[3]),
-    .rb1_req_data      (rb1_req_data),
+    .rb1_req_data      (rb1_req_data[1]),
     .rb1_req_credit    (rb1_req_credit[3]),
     .rb1_rsp_valid     (rb1_rsp_valid[3]),
     .rb1_rsp_more      (rb1_rsp_more[3]),
@@ -691,9 +692,9 @@ module zrb_top
     .fill_req_id       (fill_req_id[3]),
     .fill_req_grant    (fill_req_grant[3]),
     .fill_valid        (fill_valid[3]),
-    .fill_data         (fill_data),
-    .fill_id           (fill_id),
-    .fill_last         (fill_last),
+    .fill_data         (fill_data[1]),
+    .fill_id           (fill_id[1]),
+    .fill_last         (fill_last[1]),
     .fill_credit       (fill_credit[3]),
     .evict_req         (evict_req[3]),
     .evict_own         (evict_own[3]),
@@ -732,14 +733,14 @@ module zrb_top
     .rz_pass_ready     (rz4_pass_ready && pass_mask[4]),
     .rz_pass_mask      (rz4_pass_mask),
     .rb0_req_valid     (rb0_req_valid[4]),
-    .rb0_req_data      (rb0_req_data),
+    .rb0_req_data      (rb0_req_data[0]),
     .rb0_req_credit    (rb0_req_credit[4]),
     .rb0_rsp_valid     (rb0_rsp_valid[4]),
     .rb0_rsp_more      (rb0_rsp_more[4]),
     .rb0_rsp_data      (rb0_rsp_data[4]),
     .rb0_rsp_grant     (rb0_rsp_grant[4]),
     .rb1_req_valid     (rb1_req_valid[4]),
-    .rb1_req_data      (rb1_req_data),
+    .rb1_req_data      (rb1_req_data[0]),
     .rb1_req_credit    (rb1_req_credit[4]),
     .rb1_rsp_valid     (rb1_rsp_valid[4]),
     .rb1_rsp_more      (rb1_rsp_more[4]),
@@ -750,9 +751,9 @@ module zrb_top
     .fill_req_id       (fill_req_id[4]),
     .fill_req_grant    (fill_req_grant[4]),
     .fill_valid        (fill_valid[4]),
-    .fill_data         (fill_data),
-    .fill_id           (fill_id),
-    .fill_last         (fill_last),
+    .fill_data         (fill_data[0]),
+    .fill_id           (fill_id[0]),
+    .fill_last         (fill_last[0]),
     .fill_credit       (fill_credit[4]),
     .evict_req         (evict_req[4]),
     .evict_own         (evict_own[4]),
@@ -791,14 +792,14 @@ module zrb_top
     .rz_pass_ready     (rz5_pass_ready && pass_mask[5]),
     .rz_pass_mask      (rz5_pass_mask),
     .rb0_req_valid     (rb0_req_valid[5]),
-    .rb0_req_data      (rb0_req_data),
+    .rb0_req_data      (rb0_req_data[0]),
     .rb0_req_credit    (rb0_req_credit[5]),
     .rb0_rsp_valid     (rb0_rsp_valid[5]),
     .rb0_rsp_more      (rb0_rsp_more[5]),
     .rb0_rsp_data      (rb0_rsp_data[5]),
     .rb0_rsp_grant     (rb0_rsp_grant[5]),
     .rb1_req_valid     (rb1_req_valid[5]),
-    .rb1_req_data      (rb1_req_data),
+    .rb1_req_data      (rb1_req_data[0]),
     .rb1_req_credit    (rb1_req_credit[5]),
     .rb1_rsp_valid     (rb1_rsp_valid[5]),
     .rb1_rsp_more      (rb1_rsp_more[5]),
@@ -809,9 +810,9 @@ module zrb_top
     .fill_req_id       (fill_req_id[5]),
     .fill_req_grant    (fill_req_grant[5]),
     .fill_valid        (fill_valid[5]),
-    .fill_data         (fill_data),
-    .fill_id           (fill_id),
-    .fill_last         (fill_last),
+    .fill_data         (fill_data[0]),
+    .fill_id           (fill_id[0]),
+    .fill_last         (fill_last[0]),
     .fill_credit       (fill_credit[5]),
     .evict_req         (evict_req[5]),
     .evict_own         (evict_own[5]),
@@ -850,14 +851,14 @@ module zrb_top
     .rz_pass_ready     (rz6_pass_ready && pass_mask[6]),
     .rz_pass_mask      (rz6_pass_mask),
     .rb0_req_valid     (rb0_req_valid[6]),
-    .rb0_req_data      (rb0_req_data),
+    .rb0_req_data      (rb0_req_data[1]),
     .rb0_req_credit    (rb0_req_credit[6]),
     .rb0_rsp_valid     (rb0_rsp_valid[6]),
     .rb0_rsp_more      (rb0_rsp_more[6]),
     .rb0_rsp_data      (rb0_rsp_data[6]),
     .rb0_rsp_grant     (rb0_rsp_grant[6]),
     .rb1_req_valid     (rb1_req_valid[6]),
-    .rb1_req_data      (rb1_req_data),
+    .rb1_req_data      (rb1_req_data[1]),
     .rb1_req_credit    (rb1_req_credit[6]),
     .rb1_rsp_valid     (rb1_rsp_valid[6]),
     .rb1_rsp_more      (rb1_rsp_more[6]),
@@ -868,9 +869,9 @@ module zrb_top
     .fill_req_id       (fill_req_id[6]),
     .fill_req_grant    (fill_req_grant[6]),
     .fill_valid        (fill_valid[6]),
-    .fill_data         (fill_data),
-    .fill_id           (fill_id),
-    .fill_last         (fill_last),
+    .fill_data         (fill_data[1]),
+    .fill_id           (fill_id[1]),
+    .fill_last         (fill_last[1]),
     .fill_credit       (fill_credit[6]),
     .evict_req         (evict_req[6]),
     .evict_own         (evict_own[6]),
@@ -909,14 +910,14 @@ module zrb_top
     .rz_pass_ready     (rz7_pass_ready && pass_mask[7]),
     .rz_pass_mask      (rz7_pass_mask),
     .rb0_req_valid     (rb0_req_valid[7]),
-    .rb0_req_data      (rb0_req_data),
+    .rb0_req_data      (rb0_req_data[1]),
     .rb0_req_credit    (rb0_req_credit[7]),
     .rb0_rsp_valid     (rb0_rsp_valid[7]),
     .rb0_rsp_more      (rb0_rsp_more[7]),
     .rb0_rsp_data      (rb0_rsp_data[7]),
     .rb0_rsp_grant     (rb0_rsp_grant[7]),
     .rb1_req_valid     (rb1_req_valid[7]),
-    .rb1_req_data      (rb1_req_data),
+    .rb1_req_data      (rb1_req_data[1]),
     .rb1_req_credit    (rb1_req_credit[7]),
     .rb1_rsp_valid     (rb1_rsp_valid[7]),
     .rb1_rsp_more      (rb1_rsp_more[7]),
@@ -927,9 +928,9 @@ module zrb_top
     .fill_req_id       (fill_req_id[7]),
     .fill_req_grant    (fill_req_grant[7]),
     .fill_valid        (fill_valid[7]),
-    .fill_data         (fill_data),
-    .fill_id           (fill_id),
-    .fill_last         (fill_last),
+    .fill_data         (fill_data[1]),
+    .fill_id           (fill_id[1]),
+    .fill_last         (fill_last[1]),
     .fill_credit       (fill_credit[7]),
     .evict_req         (evict_req[7]),
     .evict_own         (evict_own[7]),
