@@ -61,22 +61,22 @@ if {$::env(PORT_COPIES) eq "spine"} {
     puts "port copy [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
   }
 }
-# With PORT_COPIES mouth, the eight copies share one D net (synthesis gave them one reset gate),
-# which would run from the spine to all eight edge bands, and repair buffers such a net on straight
-# lines over the partitions. Each copy's D gets a buffer of its own at the spine end of its channel,
-# so that the shared net stays in the spine and each copy's runs up its channel (trial T13c).
+# With PORT_COPIES mouth, a copy's D net would run from the spine, where its next value is made,
+# to its edge band, and repair buffers such a net on straight lines over the partitions. Each
+# copy's D gets a buffer of its own at the spine end of its channel, so that the net runs up its
+# channel (trial T13c, when the eight copies still shared one D net and one reset gate).
 if {$::env(PORT_COPIES) eq "mouth"} {
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     if {![regexp {^slice_accept\\\[(\d)\\\]} [$inst getName] match index]} continue
     set box [[$block findInst u_slice$index] getBBox]
     set d [$inst findITerm D]
-    set shared [$d getNet]
+    set source [$d getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] copy_input$index]
     set net [odb::dbNet_create $block copy_input$index]
     $d disconnect
     $d connect $net
-    [$buffer findITerm A] connect $shared
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     set x [lindex [$inst getLocation] 0]
     set y [expr {$index < 4 ? [$box yMin] - 2 * $dbu : [$box yMax] + $dbu}]
