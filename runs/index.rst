@@ -500,5 +500,35 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - 0
      - 47,515 / 14,852 / 13,125 / 2,074 / 702 / 385 / 299 / 278 / 266 after iterations 0 to 8, 220 at 70% of iteration 9 (5 h 40 min)
      - 65,544 cells, 80.7% of the core
+   * - S13
+     - ``zrb_slice``
+     - commit f8e15cd (RTL of c113734, outline derived at 52%), empty build folder
+     - global route; detailed route stopped in iteration 1
+     - -124.2 placed; -231.2 tree; -324.7 global route before repair, -110.0 at the end of the global-route stage
+     - -22.7 placed; -107.4 tree; -22.0 global route
+     - +17.5 (FF, tree); -15.0 (FF, global route, 3 endpoints)
+     - 0
+     - 39,682 after iteration 0, then stopped
+     - 57,649 placed cells; 65,138 at global route, 77.1% of the core
+   * - T14
+     - ``zrb_top``
+     - commit f8e15cd (die 730.08 x 365.04 um), views of S13's tree database, 4 threads
+     - detailed route and extraction (no final database: it waits for the slice's GDS)
+     - -35.9 placed; -158.1 tree; -260.5 global route; -212.4 extracted (2,044 endpoints, the fill id broadcast into ``u_slice4``)
+     - -0.1 placed; -47.3 tree; -134.0 global route; -129.8 extracted
+     - +7.3 (FF, global route); +21.1 SS and +1.3 FF extracted
+     - 0
+     - 0 after 7 iterations, 2 h 7 min
+     - 290,317 cells with fill, 10,307 LVT
+   * - M4
+     - both levels
+     - commit e57c446 (RTL of RV-15 and RV-16)
+     - ``signoff run --only lock,design,bench,mutants,coverage`` at each level
+     - bench passes at both levels; 8.000 test and 2.000 readback quads a cycle, hit latency 9 cycles
+     -
+     -
+     -
+     -
+     - mutants: slice 27 of 30, top 29 of 30; coverage 100% of lines at both levels
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4).

@@ -149,3 +149,40 @@ The slice keeps the readback lane's cycle 2 tile in four register copies, one fo
 The worst placed path is then the victim choice (``parked_zero_line`` into ``victim_found``), which no change has addressed yet.
 The top stages fill beats, requests and responses in the middle of each half of the die and resets each port copy from its partition's reset register; the hit latency goes from 8 to 9 cycles (limit 10), the rates stay at 8 test and 2 readback quads a cycle, and 90.3% of the design's flops stay behind clock gates after synthesis.
 The top change has not been placed or routed.
+
+Function checks, run M4
+-----------------------
+
+``signoff run signoff/zrb_X.toml --only lock,design,bench,mutants,coverage -j 3`` at each level on commit e57c446, which holds both RTL changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``zrb_slice``
+     - ``zrb_top``
+   * - bench
+     - 14 of 14 (through the top's testbench)
+     - 15 of 15, all eleven runs end in BENCH PASS
+   * - mutants, all / control
+     - 27 of 30 / 20 of 20 (2 proved equivalent)
+     - 29 of 30 (1 proved equivalent) / 19 of 20
+   * - coverage, lines / branches
+     - 100% / 99.80%
+     - 100% / 99.85%
+   * - figures
+     - 8.000 test and 2.000 readback quads a cycle, hit latency 9 cycles
+     -
+
+The surviving mutants, each still without a test that kills it:
+
+.. code-block:: text
+
+   slice 0   zrb_readback_queue.sv:181  g_queue[0].u_queue.taken[3] stuck at 0 in the queue's empty flag
+   slice 17  zrb_counter_ram.sv:12      u_counters.g_macro[0].u_ram.read stuck at 1 at the macro's ren_in
+   slice 21  zrb_tag_store.sv:267       u_tags.winner[2] stuck at 0 in lane 1's alloc_done
+   top 27    zrb_reset_sync.sv:9        g_raster_mask[6].u_sync.meta_n stuck at 1
+   top 107   zrb_evict_engine.sv:154    u_slice5.u_evict.send stuck at 0 in sent_slot
+
+Slice 21 came with the allocation change of RV-15: with the mutant, lane 1 retries once more after its own allocation. The test for it is open: beside a lane 1 miss under a held fill, a stream of quads that write nothing on one bank should see exactly one bank conflict, and two with the mutant.
+The registers run now checks that a slice's ``CLOCK_RUNNING`` stays set for ``IDLE_CYCLES`` after its last readback and then clears (commit 7d33dbb), which kills the mutant in the idle count that the top's register stages had let survive, since a gated slice's hit latency now equals a running one's.

@@ -12,39 +12,39 @@ The top's cell density after routing (run T11), with the eight partitions and th
 
 ## Status
 
-The design is not signed off: setup fails at both levels by 150 to 370 ps at SS, which the RTL has to take out (the paths and their causes are in `signoff/pending`).
-The RTL of both levels is frozen at commit d59a61b, with changes since that each answer a sign-off report (listed in the plan under RTL freeze and outlines): a copy of `accept_enable` for each rasterizer port (commit b04d199), and at commit c113734 the response buffer's room and grant, the tag store's allocation one-hot, the request ingress FIFO's clock-gate enables and the event counter's select (design review RV-13 and RV-14); the partition and die outlines are fixed at the freeze.
-The changes of commit c113734 are routed at the top (run T12 in `runs/fixes_routed.rst`): 0 markers, and -192.4 ps of setup at SS after extraction (T11: -371.3 ps), with the `sh*_req_valid` and event-count families gone; what is left are crossings of most of the die on a half-cycle budget (the fill beat's id broadcast, the request ingress count into the far slices, the far slices' response data, and the port copy `slice_accept[0]`), which need a register stage on the way.
-The slice with these changes (S12) placed at -127.8 ps and reached -153.0 ps at global route (`runs/rtl_fixes.rst`); its detailed route was still converging at the time of this record (278 markers after its eighth pass, `runs/fixes_routed.rst`), so it has no final database, and T12 has no final database or sign-off, since its GDS merges the slice's.
-A trial with the port copies at the channel mouths (T13, setting `TOP_PORT_COPIES=mouth`, each copy with a clock branch of its own) took the copy paths out and, once each top scan chain started and ended near its ports (commits 47800f3 and 1134e5b), routed globally without overflow at -296.2 ps (T12: -358.8 ps at the same stage); its worst path is now the copies' reset from `rb_rst_n`, so the default keeps the copies in the spine.
-Every sign-off figure below is therefore still that of S10 and T11.
+The design is not signed off: setup fails at both levels at SS, which the RTL has to take out (the paths and their causes are in `signoff/pending`).
+The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-16).
+The changes of commit c113734 grew the slice to 50,695 cells, which started at 55.6% of the frozen partition's free core and did not finish its detailed route in 5 h 40 min (run S12), so the partition outline was derived again at 52% from that netlist (commit 32f068a): 165.132 x 143.370 um, and a die of 730.08 x 365.04 um.
+On the new outline (runs S13 and T14 in `runs/outline.rst`, commit f8e15cd, RTL of commit c113734) the slice reached -110.0 ps at global route (S12: -153.0 ps) at 77.1% of the core, but its detailed route was stopped in its second iteration (39,682 markers after the first), so it has no final database, GDS, views or sign-off.
+The top routed with no marker against views of S13's tree database and reads -212.4 ps of setup after extraction, with hold met at SS and FF; it has no final database or sign-off, since its GDS merges the slice's.
+The worst paths of both are the ones the last RTL changes address, which landed after those runs started and have not been routed: in the slice, four copies of the readback lane's tile for the tag-store compares and an allocation decision that loads only its valid bits (RV-15, placement trial -125.4 ps with every path from the tile at +2.5 ps or better); at the top, register stages for fill beats, requests and responses in the middle of each half of the die and a local reset for each port copy (RV-16, hit latency 9 cycles).
+Every sign-off figure below is therefore still that of S10 and T11, on the outline and RTL of the freeze.
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
-The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC, which T10 failed on three nets shorted across a partition.
-Its sign-off fails on setup (-354.8 ps at SS, from port-fed clock-gate enables that the tree builder cloned), static drop on VDD (2.39% against 2%, down from 6.07%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
-A routed ECO of the slice (S11: hold and slew repair, useful skew capped so that port registers keep their skew, the clock and scan-port items) reached -156.6 ps before routing, but its incremental route stopped with DRT-1231 and the full route that followed had not converged after 1 h 35 min and was stopped; it is not part of any figure below.
-The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (run M3 and the sign-off runs); the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
-Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf (the flow of each stage is named in the record), earlier ones as marked.
-The die is 717.12 x 358.56 um (257,130.5 um2) with partitions of 161.676 x 140.130 um (22,655.7 um2 each, core 160.596 x 137.970 um), a spine of 70.2 um and channels of 9.0 um.
+The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC.
+Its sign-off fails on setup (-354.8 ps at SS), static drop on VDD (2.39% against 2%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
+The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels; the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
+Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf, S13 and T14 from commit f8e15cd, M4 from commit e57c446 (the flow of each stage is named in the record), earlier ones as marked.
+The die is now 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.370 um (23,675.0 um2 each, core 164.052 x 141.210 um), a spine of 70.2 um and channels of 8.964 to 9.012 um; S10 and T11 were built on the freeze's 717.12 x 358.56 um die with partitions of 161.676 x 140.130 um.
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| test quads a cycle on hits, no bank conflicts | 8 | 8.000 | M3, commit fddcf71 | met in RTL simulation |
-| readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | M3 | met in RTL simulation |
-| readback hit latency | at most 10 cycles | 8 | M3 | met in RTL simulation |
+| test quads a cycle on hits, no bank conflicts | 8 | 8.000 | M4, commit e57c446 | met in RTL simulation |
+| readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | M4 | met in RTL simulation |
+| readback hit latency | at most 10 cycles | 9 (8 before the top's register stages of RV-16) | M4 | met in RTL simulation |
 | setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -191.5 ps, top -354.8 ps (sign-off, slice views), flat -294.2 ps, all routed and extracted | S10, T11, F5 | open |
 | hold at SS and FF | slack at least 0 | slice -8.2 ps at FF (6 endpoints); top met in sign-off; flat -86.4 ps at SS and -57.2 ps at FF (scan inputs into the slices' chains in functional mode) | S10, T11, F5 | open |
-| partition starting utilization | 52% | 52.0% (7,583 um2 of cells in the core outside the macros) | S10 | met |
-| channels between partitions | at most 12 um | 8.964 to 9.012 um | T11 | met |
+| partition starting utilization | 52% | 52.0% on the outline derived for the RTL of commit c113734 (8,105 um2 of cells in the core outside the macros); the freeze's outline started that RTL at 55.6% | S13, S12 | met |
+| channels between partitions | at most 12 um | 8.964 to 9.012 um | T14 | met |
 | flops behind clock gates | at least 90% | slice 91.0%, design 90.6% (top alone 81.4%); with the RTL of commit c113734 slice 90.8%, design 90.2% (top alone 75.9%) | S10, T11; S12, T12a | met, by a small margin |
 | clock insertion delay, skew (flat) | 595 ps, 100 ps | 717.7 ps, 211.0 ps at SS (slices' registers 506.6 to 633.1 ps, top's 564.3 to 717.7 ps) | F5 | open |
 | idle power | at most 15% of full load | 7.3% of standard-cell power (11.03 mW idle, 151.15 mW at full load, TT); an upper bound, since OpenSTA clocks the gated slice flops at the full rate | S10, T11 | met |
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
 | no SLVT instance | 0 | 0 in both levels' final databases and GDS | S10, T11 | met |
 | cells | 26,000 a slice, 15,000 top (estimates) | 45,647 a slice after synthesis, 56,735 at global route; 33,993 top at global route | S10, T11 | the slice estimate is corrected in the plan |
-| router markers | 0 | slice 0, top 0 | S10, T11 | met |
+| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14), slice not routed on it (S13 stopped with 39,682 after its first iteration) | S10, T11, T14, S13 | open for the slice on the new outline |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
-Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-14).
+Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-16).
 
 ## Layout of the repository
 
