@@ -141,7 +141,7 @@ After extraction the port copies leave the list, and the worst paths are the fil
 The die is 13 um wider than T12's, and the fill broadcast into ``u_slice4`` reads 20 ps worse.
 .. image:: img/zrb_top_t14_routed_density.png
 
-Cell density of T14's routed database (``flow/common/picture.tcl`` on ``6_2_eco_route.odb``): the eight partitions' abstracts in two rows, the top's logic in the spine, with clusters beside ``u_slice1`` and ``u_slice2`` to ``u_slice3`` and at the east edge.
+Cell density of T14's routed database (``flow/common/picture.tcl`` on ``6_2_eco_route.odb``): the eight partitions' abstracts in two rows, the top's logic in the spine, where a few clusters reach 60 to 80%.
 
 T14 meets hold at both corners after extraction, and its clock-pin slew fell from 178.7 to 102.3 ps, but it has no final database, GDS or sign-off, since its final stage merges the slice's GDS.
 
