@@ -188,5 +188,12 @@ The surviving mutants, each still without a test that kills it:
    top 27    zrb_reset_sync.sv:9        g_raster_mask[6].u_sync.meta_n stuck at 1
    top 107   zrb_evict_engine.sv:154    u_slice5.u_evict.send stuck at 0 in sent_slot
 
+Four of them were read against the RTL, and none reaches a port in any input sequence found, so no test is written for them; none of these readings is a proof, and the tool did not prove them equivalent, so they stay listed:
+
+* slice 0: each lane's queue has four entries and takes a request only with room, registered from ``taken_next < 4``, so ``taken`` never exceeds 4 and its bit 3 is never set while ``empty`` is read;
+* slice 17: the counter unit uses the counter macro's read data only in the cycles in which it asked for a read, and the specification gives no port behaviour of the macros' read enables (their power is a fixed estimate for each macro);
+* top 27: the mask of rasterizer port 6 then opens one edge after ``rst_rb_n`` rises instead of two, while the slice's reset register releases at edge 3 and its pass-valid and quad-ready outputs stay clear until edge 4, and the port's copy of ``accept_enable`` holds ``rz6_quad_ready`` low until the register refresh; the assertion of the reset still clears the mask at once;
+* top 107: the mutant breaks only the write of ``sent_slot[3]``, which needs three lines outstanding, while a slice sends no further line after a line's last beat until its ``evict_done`` returns, so at most one line is outstanding.
+
 Slice 21 came with the allocation change of RV-15: with the mutant, lane 1 retries once more after its own allocation. The test for it is open: beside a lane 1 miss under a held fill, a stream of quads that write nothing on one bank should see exactly one bank conflict, and two with the mutant.
 The registers run now checks that a slice's ``CLOCK_RUNNING`` stays set for ``IDLE_CYCLES`` after its last readback and then clears (commit 7d33dbb), which kills the mutant in the idle count that the top's register stages had let survive, since a gated slice's hit latency now equals a running one's.
