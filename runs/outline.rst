@@ -197,3 +197,43 @@ Four of them were read against the RTL, and none reaches a port in any input seq
 
 Slice 21 came with the allocation change of RV-15: with the mutant, lane 1 retries once more after its own allocation. The test for it is open: beside a lane 1 miss under a held fill, a stream of quads that write nothing on one bank should see exactly one bank conflict, and two with the mutant.
 The registers run now checks that a slice's ``CLOCK_RUNNING`` stays set for ``IDLE_CYCLES`` after its last readback and then clears (commit 7d33dbb), which kills the mutant in the idle count that the top's register stages had let survive, since a gated slice's hit latency now equals a running one's.
+
+Placement of the RTL changes, runs S14 and T15
+----------------------------------------------
+
+S14 is the slice placement of CI trial C9 (a clean clone of commit adc9c2c, ``make ci`` with 8 threads a stage), and T15 the top on the same commit from synthesis on (``make build/zrb_top/6_1_groute.odb`` in a build folder of its own, 4 threads), against the views of S13's tree database, since RV-15 changes no slice port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S13 / T14 (RTL of c113734)
+     - S14 / T15 (RTL of RV-15 and RV-16)
+   * - slice cells after synthesis, flops behind clock gates
+     - 50,695, 90.8%
+     - 51,122, 91.4% (10,352 of 11,322)
+   * - slice starting utilization (own check)
+     - 52.0%
+     - 52.8% (8,228 um2), within one point of 52%
+   * - slice placed setup WNS / TNS at SS
+     - -124.2 ps / -22.7 ns, 784 endpoints
+     - -125.4 ps / -0.17 ns, 7 endpoints
+   * - top cells after synthesis, flops behind clock gates
+     - 17,836, 75.9% (2,905 of 3,825); the design 90.2%
+     - 22,219, 83.3% (4,743 of 5,695); the design 91.0%
+   * - top placed setup WNS / TNS at SS
+     - -35.9 ps / -0.1 ns
+     - +2.2 ps / 0
+
+The worst placed paths of S14:
+
+.. code-block:: text
+
+   -125.4 parked_zero_line[3]_reg u_tags.victim_found_reg
+   -27.7 u_counters.staged_valid_reg u_tags.victim[54]_reg
+   -7.7 rb0_rsp_grant rb0_rsp_data[158]_reg
+   -1.9 rz_quad_valid rz_quad_ready_reg
+
+The tile copies and the allocation registers took the slice's placed TNS from -22.7 ns to -0.17 ns, and left seven endpoints, of which one family matters: the victim choice, from the counter unit's zero-count line into the tag store's ``victim_found``, at -125.4 ps as before.
+That path has no RTL change yet.
+The top's register stages met setup at placement, where T14 missed by 35.9 ps.

@@ -18,6 +18,7 @@ The changes of commit c113734 grew the slice to 50,695 cells, which started at 5
 On the new outline (runs S13 and T14 in `runs/outline.rst`, commit f8e15cd, RTL of commit c113734) the slice reached -110.0 ps at global route (S12: -153.0 ps) at 77.1% of the core, but its detailed route was stopped in its second iteration (39,682 markers after the first), so it has no final database, GDS, views or sign-off.
 The top routed with no marker against views of S13's tree database and reads -212.4 ps of setup after extraction, with hold met at SS and FF; it has no final database or sign-off, since its GDS merges the slice's.
 The worst paths of both are the ones the last RTL changes address, which landed after those runs started and have not been routed: in the slice, four copies of the readback lane's tile for the tag-store compares and an allocation decision that loads only its valid bits (RV-15, placement trial -125.4 ps with every path from the tile at +2.5 ps or better); at the top, register stages for fill beats, requests and responses in the middle of each half of the die and a local reset for each port copy (RV-16, hit latency 9 cycles).
+Placed with these changes (S14 and T15 in `runs/outline.rst`, commit adc9c2c), the slice's setup TNS at SS fell from -22.7 ns to -0.17 ns, with the victim choice still at -125.4 ps, and the top met setup at placement (+2.2 ps; T14: -35.9 ps).
 Every sign-off figure below is therefore still that of S10 and T11, on the outline and RTL of the freeze.
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC.
@@ -35,7 +36,7 @@ The die is now 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 1
 | hold at SS and FF | slack at least 0 | slice -8.2 ps at FF (6 endpoints); top met in sign-off; flat -86.4 ps at SS and -57.2 ps at FF (scan inputs into the slices' chains in functional mode) | S10, T11, F5 | open |
 | partition starting utilization | 52% | 52.0% on the outline derived for the RTL of commit c113734 (8,105 um2 of cells in the core outside the macros); the freeze's outline started that RTL at 55.6% | S13, S12 | met |
 | channels between partitions | at most 12 um | 8.964 to 9.012 um | T14 | met |
-| flops behind clock gates | at least 90% | slice 91.0%, design 90.6% (top alone 81.4%); with the RTL of commit c113734 slice 90.8%, design 90.2% (top alone 75.9%) | S10, T11; S12, T12a | met, by a small margin |
+| flops behind clock gates | at least 90% | slice 91.4%, design 91.0% (top alone 83.3%) with the RTL of RV-15 and RV-16; slice 90.8%, design 90.2% (top alone 75.9%) with that of commit c113734 | S14, T15; S13, T14 | met |
 | clock insertion delay, skew (flat) | 595 ps, 100 ps | 717.7 ps, 211.0 ps at SS (slices' registers 506.6 to 633.1 ps, top's 564.3 to 717.7 ps) | F5 | open |
 | idle power | at most 15% of full load | 7.3% of standard-cell power (11.03 mW idle, 151.15 mW at full load, TT); an upper bound, since OpenSTA clocks the gated slice flops at the full rate | S10, T11 | met |
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
