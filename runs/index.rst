@@ -530,5 +530,35 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - mutants: slice 27 of 30, top 29 of 30; coverage 100% of lines at both levels
+   * - C9
+     - CI
+     - clean clone of adc9c2c (RTL of RV-15 and RV-16), 8 threads a stage
+     - ``bash .ci/run``
+     - 9 of 9 steps pass
+     -
+     -
+     -
+     -
+     - 4,073 s
+   * - S14
+     - ``zrb_slice``
+     - C9's placement (commit adc9c2c)
+     - placement
+     - -125.4 (the victim choice)
+     - -0.17 (7 endpoints)
+     - +19.8
+     -
+     - not routed
+     - 51,122 cells synthesized, 57,541 placed; starting utilization 52.8%
+   * - T15
+     - ``zrb_top``
+     - commit adc9c2c, views of S13's tree database, 4 threads
+     - global route (not routed)
+     - +2.2 placed; -127.6 tree; -295.3 global route (the port copy ``slice_accept[4]`` into ``u_slice4``)
+     - 0 placed; -48.9 tree; -131.4 global route
+     - +20.7 placed; -7.0 (FF, tree); -3.3 (FF, global route)
+     - 0
+     - not routed
+     - 22,219 cells synthesized, 34,140 placed
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9).

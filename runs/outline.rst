@@ -224,6 +224,12 @@ S14 is the slice placement of CI trial C9 (a clean clone of commit adc9c2c, ``ma
    * - top placed setup WNS / TNS at SS
      - -35.9 ps / -0.1 ns
      - +2.2 ps / 0
+   * - top setup WNS / TNS after the tree
+     - -158.1 ps / -47.3 ns
+     - -127.6 ps / -48.9 ns; hold -7.0 ps at FF
+   * - top setup WNS / TNS at global route, overflow
+     - -260.5 ps / -134.0 ns, 0
+     - -295.3 ps / -131.4 ns (2,136 endpoints), 0; hold -3.3 ps at FF
 
 The worst placed paths of S14:
 
@@ -237,3 +243,17 @@ The worst placed paths of S14:
 The tile copies and the allocation registers took the slice's placed TNS from -22.7 ns to -0.17 ns, and left seven endpoints, of which one family matters: the victim choice, from the counter unit's zero-count line into the tag store's ``victim_found``, at -125.4 ps as before.
 That path has no RTL change yet.
 The top's register stages met setup at placement, where T14 missed by 35.9 ps.
+
+T15's worst paths at global route, one line for each pair of start and end:
+
+.. code-block:: text
+
+   -295.3 slice_accept[4]$_DFF_P_ u_slice4
+   -193.8 u_clock.g_root[0].u_gate.enable$_DFF_P_ u_slice0
+   -189.1 u_clock.g_root[6].u_gate.enable$_DFF_P_ u_slice6
+   -141.9 sh0_rsp_ready _34502_
+   -138.8 g_raster_mask[5].u_sync.rst_sync_n$_DFF_PN0_ u_slice5
+
+The fill id broadcast and the request ingress count, T14's worst families after extraction, no longer appear among the worst paths; the port copy into ``u_slice4`` is worst on the global router's estimate, as it was in T12 and T14 before extraction (T12: -358.8 ps estimated, -185.2 ps extracted).
+The root gates' enables into the partitions and ``sh0_rsp_ready`` into the response port come next.
+A placed trial (``fill_id[1]`` into ``u_slice5`` at -166.7 ps before the stage's repair) suggests that no flow step places the half-die stage registers yet, which is open, as is T15's detailed route.
