@@ -256,4 +256,4 @@ T15's worst paths at global route, one line for each pair of start and end:
 
 The fill id broadcast and the request ingress count, T14's worst families after extraction, no longer appear among the worst paths; the port copy into ``u_slice4`` is worst on the global router's estimate, as it was in T12 and T14 before extraction (T12: -358.8 ps estimated, -185.2 ps extracted).
 The root gates' enables into the partitions and ``sh0_rsp_ready`` into the response port come next.
-A placed trial (``fill_id[1]`` into ``u_slice5`` at -166.7 ps before the stage's repair) suggests that no flow step places the half-die stage registers yet, which is open, as is T15's detailed route.
+Before the global-route stage's repair, ``fill_id[1]`` into ``u_slice5`` read -166.7 ps, which suggests that the half-die stage registers do not sit near their loads; no flow step places them yet, which is open, as is T15's detailed route.

@@ -18,7 +18,7 @@ The changes of commit c113734 grew the slice to 50,695 cells, which started at 5
 On the new outline (runs S13 and T14 in `runs/outline.rst`, commit f8e15cd, RTL of commit c113734) the slice reached -110.0 ps at global route (S12: -153.0 ps) at 77.1% of the core, but its detailed route was stopped in its second iteration (39,682 markers after the first), so it has no final database, GDS, views or sign-off.
 The top routed with no marker against views of S13's tree database and reads -212.4 ps of setup after extraction, with hold met at SS and FF; it has no final database or sign-off, since its GDS merges the slice's.
 The worst paths of both are the ones the last RTL changes address, which landed after those runs started and have not been routed: in the slice, four copies of the readback lane's tile for the tag-store compares and an allocation decision that loads only its valid bits (RV-15, placement trial -125.4 ps with every path from the tile at +2.5 ps or better); at the top, register stages for fill beats, requests and responses in the middle of each half of the die and a local reset for each port copy (RV-16, hit latency 9 cycles).
-Placed with these changes (S14 and T15 in `runs/outline.rst`, commit adc9c2c), the slice's setup TNS at SS fell from -22.7 ns to -0.17 ns, with the victim choice still at -125.4 ps, and the top met setup at placement (+2.2 ps; T14: -35.9 ps).
+Placed with these changes (S14 and T15 in `runs/outline.rst`, commit adc9c2c), the slice's setup TNS at SS fell from -22.7 ns to -0.17 ns, with the victim choice still at -125.4 ps, and the top met setup at placement (+2.2 ps; T14: -35.9 ps) and reached -295.3 ps at global route on the router's estimate, with the port copy into `u_slice4` worst and the fill and ingress families gone from the worst paths (T14: -260.5 ps at the same stage).
 Every sign-off figure below is therefore still that of S10 and T11, on the outline and RTL of the freeze.
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC.
