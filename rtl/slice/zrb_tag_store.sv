@@ -133,9 +133,20 @@ module zrb_tag_store
   assign cold_lines = valid & ~busy & ~used;
   assign idle_lines = valid & ~busy;
 
-  // lowest set bit
+  // lowest set bit, in four groups of 16 lines so that the carry chain spans one group
   function automatic logic [63:0] first_one(input logic [63:0] vector);
-    return vector & (~vector + 64'd1);
+    logic [3:0]  group_any;
+    logic [63:0] lowest;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |vector[g * 16 +: 16];
+    end
+    for (int g = 0; g < 4; g++) begin
+      lowest[g * 16 +: 16] = vector[g * 16 +: 16] & (~vector[g * 16 +: 16] + 16'd1);
+      if ((group_any & ((4'd1 << g) - 4'd1)) != 4'd0) begin
+        lowest[g * 16 +: 16] = '0;
+      end
+    end
+    return lowest;
   endfunction
 
   always_comb begin
@@ -156,7 +167,8 @@ module zrb_tag_store
       victim_found <= 1'b0;
     end else begin
       victim <= next_victim;
-      victim_found <= |next_victim;
+      // found without the priority chain, since cold lines are idle too
+      victim_found <= (|free_lines) | (|idle_lines);
     end
   end
 
