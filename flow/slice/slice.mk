@@ -19,8 +19,10 @@ SLICE_REPAIR_PASSES ?= 100
 # the routed hold at FF missed by 8.2 ps at six bank SRAM inputs with 10 ps at global route (S10)
 SLICE_HOLD_MARGIN ?= 20
 # M2 and M3 held most of the markers of the first detailed route (S6: M2 eolKeepOut 8,491, shorts
-# 2,920; M3 spacing 2,744): leave more of them to pin access
-SLICE_LAYER_ADJUSTMENT ?= M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.0
+# 2,920; M3 spacing 2,744; S13: M2 eolKeepOut 10,458): leave more of them to pin access. On S13's
+# tree database this took M2's demand from 200,754 to 177,408 with no overflow, while 0.5 on M2
+# and 0.4 on M3 overflowed.
+SLICE_LAYER_ADJUSTMENT ?= M2 0.4 M3 0.3 M4 0.1 M5 0.0 M6 0.0
 SLICE_DROUTE_END_ITER ?= 20
 SLICE_VIEWS := $(SLICE_DIR)/views
 SLICE_ECO_ROUNDS ?= 3
