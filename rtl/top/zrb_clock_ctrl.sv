@@ -16,6 +16,7 @@ module zrb_clock_ctrl
 
   // root gates
   output logic [SLICES-1:0] slice_open,
+  output logic [SLICES-1:0] port_open,
   output logic [SLICES-1:0] slice_fresh,
   output logic [SLICES-1:0] slice_clk
 );
@@ -85,6 +86,21 @@ module zrb_clock_ctrl
       slice_fresh <= slice_open;
     end
   end
+
+  // The rasterizer port masks take a copy of the gate enable, placed beside their partition: the
+  // enable register sits at its root gate in the middle of the die (T16 placed: -67.7 ps from it
+  // into u_slice4's rz_quad_valid).
+  (* keep *) logic [SLICES-1:0] open_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_copy <= '1;
+    end else begin
+      open_copy <= open_next;
+    end
+  end
+
+  assign port_open = open_copy;
 
   // root gates
   for (genvar s = 0; s < SLICES; s++) begin : g_root

@@ -156,6 +156,7 @@ module zrb_top
   // root gates
   logic [SLICES-1:0]         slice_clk;
   logic [SLICES-1:0]         slice_open;
+  logic [SLICES-1:0]         port_open;
   logic [SLICES-1:0]         slice_fresh;
   logic [SLICES-1:0]         slice_work;
 
@@ -327,6 +328,7 @@ module zrb_top
     .rz_valid    (rz_quad_valid),
     .work        (slice_work),
     .slice_open  (slice_open),
+    .port_open   (port_open),
     .slice_fresh (slice_fresh),
     .slice_clk   (slice_clk)
   );
@@ -447,7 +449,7 @@ module zrb_top
   // edges in which its port transfers
   assign rz_quad_valid = {rz7_quad_valid, rz6_quad_valid, rz5_quad_valid, rz4_quad_valid,
                           rz3_quad_valid, rz2_quad_valid, rz1_quad_valid, rz0_quad_valid};
-  assign pass_mask = slice_open & raster_mask_n;
+  assign pass_mask = port_open & raster_mask_n;
   assign quad_mask = pass_mask & slice_accept;
 
   assign rz0_quad_ready = slice_quad_ready[0] && quad_mask[0];
