@@ -1182,6 +1182,39 @@ module zrb_tb;
       wait_quiet();
     end
 
+    // Lane 1 allocates only when T1 and lane 0 do not. Its readback meets a stream of quads that write nothing
+    // in its bank, whose T2 reads go first, so its one bank read is refused. It then waits for its own fill and
+    // retries once, when the fill lands after the stream, so the stream counts exactly one bank conflict.
+    step("slice 6: a lane 1 miss under a held fill retries only when its fill lands");
+    begin
+      int hit_tile;
+      int miss_tile;
+      int bank;
+      longint requests;
+      logic [31:0] conflicts_before;
+      logic [31:0] conflicts_after;
+      hit_tile = slice_tile(6, 0, 0);
+      miss_tile = slice_tile(6, 6, 0);
+      bank = 1;
+      read_event(6, EV_BANK_CONFLICTS, conflicts_before);
+      requests = mem.fills_total;
+      mem.fill_hold = 1'b1;
+      for (int n = 0; n < 120; n++)
+        void'(push_quad(6, reading_quad(tile_qx(hit_tile, bank_quad(bank, n)), tile_qy(hit_tile, bank_quad(bank, n))), cycle + 2));
+      push_readback(1, tile_qx(miss_tile, bank_quad(bank, 0)), tile_qy(miss_tile, bank_quad(bank, 0)), 4'hf, -1, -1, 0, cycle + 40);
+      wait_until_count(mem.fills_total, requests + 1, "fill request of a lane 1 miss on slice 6");
+      while (rz_queue[6].size() != 0) @(posedge clk_rb);
+      wait_cycles(20);
+      if (sb.pending_readbacks() != 1)
+        bench_error($sformatf("slice 6: %0d readbacks outstanding while the fill of a lane 1 miss is held, where one waits", sb.pending_readbacks()));
+      mem.fill_hold = 1'b0;
+      wait_quiet();
+      read_event(6, EV_BANK_CONFLICTS, conflicts_after);
+      if (conflicts_after - conflicts_before != 1)
+        bench_error($sformatf("slice 6: %0d bank conflicts for a lane 1 miss in a stream's bank, where its first bank read is the only one refused",
+                              conflicts_after - conflicts_before));
+    end
+
     // the request port is held by a fill of slice 5, so the first fill of slice 1 stays ungranted while the
     // line number unit serves the evicts of the next two victims
     step("slice 1: three misses on dirty victims while its first fill request waits for the request port");
