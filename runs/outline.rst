@@ -178,7 +178,7 @@ Function checks, run M4
      - 8.000 test and 2.000 readback quads a cycle, hit latency 9 cycles
      -
 
-The surviving mutants, each still without a test that kills it:
+The surviving mutants of M4:
 
 .. code-block:: text
 
@@ -195,8 +195,37 @@ Four of them were read against the RTL, and none reaches a port in any input seq
 * top 27: the mask of rasterizer port 6 then opens one edge after ``rst_rb_n`` rises instead of two, while the slice's reset register releases at edge 3 and its pass-valid and quad-ready outputs stay clear until edge 4, and the port's copy of ``accept_enable`` holds ``rz6_quad_ready`` low until the register refresh; the assertion of the reset still clears the mask at once;
 * top 107: the mutant breaks only the write of ``sent_slot[3]``, which needs three lines outstanding, while a slice sends no further line after a line's last beat until its ``evict_done`` returns, so at most one line is outstanding.
 
-Slice 21 came with the allocation change of RV-15: with the mutant, lane 1 retries once more after its own allocation. The test for it is open: beside a lane 1 miss under a held fill, a stream of quads that write nothing on one bank should see exactly one bank conflict, and two with the mutant.
+Slice 21 came with the allocation change of RV-15: with the mutant, lane 1 retries once more after its own allocation.
+The misses run now sends a lane 1 miss under a held fill into the bank of a stream of quads that write nothing, and checks that slice 6 counts exactly one bank conflict, since the readback is refused only its first bank read and retries when its fill lands, after the stream (commit bd99fe0).
+With the mutant applied to the RTL by hand the run counts two and fails.
 The registers run now checks that a slice's ``CLOCK_RUNNING`` stays set for ``IDLE_CYCLES`` after its last readback and then clears (commit 7d33dbb), which kills the mutant in the idle count that the top's register stages had let survive, since a gated slice's hit latency now equals a running one's.
+
+Function checks, runs slice1 and top1
+-------------------------------------
+
+The runs are named by their output folders, and ran ``signoff run signoff/zrb_X.toml --only lock,design,bench,mutants,coverage -j 2`` at each level on commit bd99fe0, which holds the victim choice change of commit b31a41a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``zrb_slice``, ``slice1``
+     - ``zrb_top``, ``top1``
+   * - bench
+     - 14 of 14 (through the top's testbench), runs 16.9 s together
+     - 15 of 15, all eleven runs end in BENCH PASS, 16.0 s together
+   * - mutants, all / control
+     - 28 of 30 / 20 of 20 (2 proved equivalent)
+     - 29 of 30 (1 proved equivalent) / 19 of 20
+   * - coverage, lines / branches
+     - 100% / 99.80%
+     - 100% / 99.85%
+   * - figures
+     - 8.000 test and 2.000 readback quads a cycle, hit latency 9 cycles
+     - the same
+
+The misses run catches slice 21, now drawn at ``zrb_tag_store.sv:279``.
+The other four survivors of M4 survive both runs, at the same places.
 
 Placement of the RTL changes, runs S14 and T15
 ----------------------------------------------
