@@ -369,6 +369,7 @@ Event numbers: 0 quads accepted, 1 quad misses, 2 readbacks accepted, 3 readback
 Quads accepted include misrouted quads.
 A miss is counted once for each line allocation, by the test pipe or the readback lane that made it; a quad or readback that finds its line already filling is not a miss.
 Fills count fill requests granted to the memory side, and evicts count lines whose last beat has been sent.
+Bank conflicts count, in each cycle, the test pipe and each readback lane whose bank read is refused, so that a slice counts up to three a cycle. A readback waiting in its queue makes no bank request and is not counted.
 Beats discarded by the generation or idle-slot rule are not counted.
 Bits not listed read as zero and ignore writes.
 ``ahb_haddr[31:8]`` is ignored, and an offset that is not a multiple of four is an offset not listed.
