@@ -11,13 +11,14 @@ read_slang --top zrb_top --ignore-assertions {*}$::env(SYNTH_FILES)
 hierarchy -check -top zrb_top
 
 # The reset synchronizers (the only asynchronous flops), the slice reset registers, accept_enable
-# with its port copies and the evict owner with its select copies are equal in logic but placed
-# apart. Only registers that all carry keep stay apart: opt_merge folds an unmarked twin into a
-# marked one.
+# with its port copies, the root gate enables with their copies for the port masks and the evict
+# owner with its select copies are equal in logic but placed apart. Only registers that all carry
+# keep stay apart: opt_merge folds an unmarked twin into a marked one.
 setattr -set keep 1 {t:$aldff} {t:$adff}
 setattr -set keep 1 w:slice_rst_n %ci1 {t:$dff} %i
 setattr -set keep 1 w:slice_accept w:u_regs.u_rb.accept_enable %u %ci1 {t:$dff} %i
 setattr -set keep 1 w:u_evict.select_q w:u_evict.slice_evict_own %u %ci1 {t:$dff} %i
+setattr -set keep 1 w:u_clock.open_copy w:u_clock.slice_open %u %ci1 {t:$dff} %i
 
 # generic synthesis, flat
 synth -top zrb_top -flatten -run :fine
