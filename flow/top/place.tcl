@@ -49,16 +49,17 @@ for {set index 0} {$index < 8} {incr index} {
 # port-register skew 196.6 ps, shorts on the crossing). Their paths to the mask gates have the
 # slice's whole edge budget. With PORT_COPIES mouth, global placement has put them at the mouths
 # of the channels instead (trial T13).
-# The copies of the root gate enables for the port masks go beside them.
+# The copies of the root gate enables for the port masks are left where global placement put them:
+# beside the accept_enable copies (T17) they lost 348.8 ps into u_slice0's rasterizer pins, on the
+# way round the partition, and their next value came across the die.
 if {$::env(PORT_COPIES) eq "spine"} {
   foreach inst [$block getInsts] {
-    if {![regexp {^(slice_accept|u_clock\.open_copy)\\\[(\d)\\\]} [$inst getName] match copy index]} continue
+    if {![regexp {^slice_accept\\\[(\d)\\\]} [$inst getName] match index]} continue
     set box [[$block findInst u_slice$index] getBBox]
     set pin_box [[$block findBTerm rz${index}_quad_valid] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set height [[$inst getMaster] getHeight]
     set y [expr {$index < 4 ? [$box yMin] - 4 * $height : [$box yMax] + 3 * $height}]
-    if {$copy ne "slice_accept"} { set y [expr {$index < 4 ? $y - 2 * $height : $y + 2 * $height}] }
     $inst setLocation $x $y
     puts "port copy [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
   }

@@ -87,9 +87,9 @@ module zrb_clock_ctrl
     end
   end
 
-  // The rasterizer port masks take a copy of the gate enable, placed beside their partition: the
-  // enable register sits at its root gate in the middle of the die (T16 placed: -67.7 ps from it
-  // into u_slice4's rz_quad_valid).
+  // The rasterizer port masks take a copy of the gate enable, which placement puts between the
+  // enable logic and the masks: the enable register sits at its root gate in the middle of the die
+  // (T16 placed: -67.7 ps from it into u_slice4's rz_quad_valid).
   (* keep *) logic [SLICES-1:0] open_copy;
 
   always_ff @(posedge clk) begin
