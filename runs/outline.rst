@@ -200,17 +200,17 @@ The misses run now sends a lane 1 miss under a held fill into the bank of a stre
 With the mutant applied to the RTL by hand the run counts two and fails.
 The registers run now checks that a slice's ``CLOCK_RUNNING`` stays set for ``IDLE_CYCLES`` after its last readback and then clears (commit 7d33dbb), which kills the mutant in the idle count that the top's register stages had let survive, since a gated slice's hit latency now equals a running one's.
 
-Function checks, runs slice1 and top1
--------------------------------------
+Function checks, run M5
+-----------------------
 
-The runs are named by their output folders, and ran ``signoff run signoff/zrb_X.toml --only lock,design,bench,mutants,coverage -j 2`` at each level on commit bd99fe0, which holds the victim choice change of commit b31a41a.
+Run M5 ran ``signoff run signoff/zrb_X.toml --only lock,design,bench,mutants,coverage -j 2`` at each level on commit bd99fe0, which holds the victim choice change of commit b31a41a.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - ``zrb_slice``, ``slice1``
-     - ``zrb_top``, ``top1``
+     - ``zrb_slice``
+     - ``zrb_top``
    * - bench
      - 14 of 14 (through the top's testbench), runs 16.9 s together
      - 15 of 15, all eleven runs end in BENCH PASS, 16.0 s together
@@ -225,7 +225,7 @@ The runs are named by their output folders, and ran ``signoff run signoff/zrb_X.
      - the same
 
 The misses run catches slice 21, now drawn at ``zrb_tag_store.sv:279``.
-The other four survivors of M4 survive both runs, at the same places.
+The other four survivors of M4 survive M5 at both levels, at the same places.
 
 Placement of the RTL changes, runs S14 and T15
 ----------------------------------------------

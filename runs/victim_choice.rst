@@ -1,0 +1,126 @@
+Victim choice, half-die stages and the slice route on the new outline
+======================================================================
+
+The runs below take the RTL of RV-15 and RV-16 through placement again with two more changes, and the slice through detailed routing on the outline derived at 52%.
+Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty and propagated clocks from the tree on.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - check
+   * - b31a41a
+     - tag store: ``victim_found`` is the OR of the free and idle lines, and the lowest set bit is found in four groups of 16 lines
+     - ``scripts/check_equivalence.sh df65768 rtl/slice/zrb_tag_store.sv``: equivalent (3,154 cells proved by induction); with ``victim_found`` from the cold lines only it reports not proven
+   * - a515637
+     - top global placement fixes each half's fill, request and response stage registers in the middle of its half of the spine through global placement, and frees them for legalization
+     - trial on T15's grid: the west fill stage at x 189 um (T15: 477 um), the east request stage at x 536 um (T15: 202 um)
+   * - e9a4b46
+     - slice global-route layer adjustment M2 0.4, M3 0.3, M4 0.1, M5 and M6 0 (was M2 0.3, M3 0.25, M4 0.15, M5 0.1)
+     - global route of S13's tree database alone: M2 demand 177,408 for 200,754, no overflow in either; M2 0.5 and M3 0.4 overflowed and was stopped
+   * - 65f0a8f, 00ec053
+     - top: each rasterizer port mask takes a register copy of its root gate enable (``u_clock.open_copy``), kept apart from the enable in synthesis
+     - ``scripts/prove_port_open.sh``: the copy equals the enable by induction; with the copy reset to 0 it reports not proven
+   * - bd99fe0
+     - misses run: a lane 1 miss under a held fill into the bank of a stream of quads that write nothing counts exactly one bank conflict
+     - fails with slice mutant 21 applied by hand (two conflicts)
+
+Slice, run S15
+--------------
+
+``make BUILD_DIR=... slice-place THREADS=8`` from an empty build folder on commit b31a41a, then the tree, global route (commit e9a4b46, layer adjustment only) and detailed route at 11 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S13 (RTL of c113734)
+     - S14 (RV-15 and RV-16)
+     - S15 (and the victim choice)
+   * - cells after synthesis
+     - 50,695
+     - 51,122
+     - 51,142 (11,322 flops, 91.4% behind clock gates)
+   * - placed setup WNS / TNS at SS
+     - -124.2 ps / -22.7 ns, 784 endpoints
+     - -125.4 ps / -0.17 ns, 7 endpoints
+     - -69.9 ps / -4.7 ns, 279 endpoints
+   * - setup WNS / TNS after the tree
+     - -231.2 ps / -107.4 ns
+     -
+     - -188.9 ps / -59.7 ns, 1,412 endpoints
+   * - registers' clock arrival at SS after the tree
+     - 292.9 to 446.8 ps
+     -
+     - 289.3 to 409.5 ps (spread 120.2 ps)
+   * - setup WNS at SS on the first global route, before repair
+     - -324.7 ps
+     -
+     - -302.4 ps, 2,270 endpoints
+   * - global-route overflow, use of M2 / M3
+     - 0, 60.2% / 64.2%
+     -
+     - 0, 63.0% / 63.8% (M2 demand 184,335)
+   * - setup WNS / TNS at the end of the global-route stage
+     - -110.0 ps / -22.0 ns, 701 endpoints
+     -
+     - -157.5 ps / -12.2 ns, 496 endpoints
+   * - hold WNS at FF at the end of the stage
+     - -15.0 ps, 3 endpoints
+     -
+     - +2.3 ps
+   * - cells, utilization of the core at global route
+     - 65,138, 77.1%
+     -
+     - 64,461, 76.8%
+
+The victim choice is gone from the placed worst paths. What is left at placement is the stage decode of T2 to T5 into the busy lines ahead of the priority logic: the cone of ``u_tags.victim[20]``, traced on the placed database, starts at ``t5_valid`` (which synthesis merged with ``u_counters.staged_valid``), the T2 and T3 rows, the parked counts, ``filling``, ``used``, ``valid`` and ``victim_held``.
+
+The worst paths at the end of the global-route stage:
+
+.. code-block:: text
+
+   -157.5 g_lane[1].u_lane.l4_mask[0]_reg  clock-gate enable _84833_ (launch 367.3 ps, gate clock about 190 ps)
+   -135.2 u_counters.modify_macro_reg      u_counters.g_macro[0].u_ram.write_data[63]_reg
+
+The first is a clock-gate enable: the launching register sits behind a gate of its own and is clocked about 175 ps after the capturing gate, whose subtree comes after it, and the path crosses the slice on buffered wires.
+Useful skew cannot move a gate's clock pin later without moving its registers, so this family needs the RTL (an enable from an earlier register) or a gate cloned near its logic.
+
+.. image:: img/zrb_slice_s15_groute.png
+
+S15 after the global-route stage (``flow/common/picture.tcl`` on ``6_1_groute.odb``).
+
+Top, runs T16 and T17
+---------------------
+
+Both were built against views of S13's tree database (the new outline, same ports), written one corner a session, with 4 threads.
+T16 (commit a515637, the stage placement) was stopped after placement, at -67.7 ps: the root gate enable register of ``u_slice4``, at its gate in the middle of the die, reached the partition's ``rz4_quad_valid`` through the port mask.
+That gave the enable copies of commit 65f0a8f.
+In T17's first placement synthesis had folded the copies into the enables (the top's synthesis keeps equal registers apart only when all of them carry keep), and in its second the copies stood beside the ``accept_enable`` copies in the spine and lost 348.8 ps into ``u_slice0`` on the way round the partition.
+With the copies left to global placement (commit 46da089), T17 met setup at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T15 (RV-16)
+     - T16 (stage placement)
+     - T17 (and the enable copies)
+   * - placed setup WNS / TNS at SS
+     - +2.2 ps
+     - -67.7 ps / -0.17 ns, 4 endpoints
+     - +0.3 ps
+   * - placed cells
+     - 34,140
+     - 34,275
+     - 34,299
+
+Function checks, run M6
+-----------------------
+
+``signoff run signoff/zrb_top.toml --only lock,design,bench,mutants,coverage -j 2`` on commit 65f0a8f (the enable copies, before the new misses step of bd99fe0): the bench passes 15 of 15, with 8 test and 2 readback quads a cycle and a hit latency of 9 cycles; mutants 29 of 30 (one proved equivalent) and 19 of 20 in the control set, the survivors top 27 and top 107 of M4; lines 100% and branches 99.85% covered.
+The lock check was not applicable from the checkout it ran in, which had no locked limits beside it.
