@@ -133,30 +133,53 @@ module zrb_tag_store
   assign cold_lines = valid & ~busy & ~used;
   assign idle_lines = valid & ~busy;
 
-  // lowest set bit, in four groups of 16 lines so that the carry chain spans one group
-  function automatic logic [63:0] first_one(input logic [63:0] vector);
-    logic [3:0]  group_any;
-    logic [63:0] lowest;
-    for (int g = 0; g < 4; g++) begin
-      group_any[g] = |vector[g * 16 +: 16];
+  // lowest set bit of each vector. The ORs of its quarters of four and groups of 16 lines are kept,
+  // so that synthesis builds no chain through them (run S15: 16 levels from a line into the choice).
+  (* keep *) logic [2:0][15:0] quarter_any;
+  (* keep *) logic [2:0][3:0]  group_any;
+  logic [2:0]             vector_any;
+  logic [2:0][LINES-1:0]  choice;
+  logic [2:0][LINES-1:0]  lowest;
+
+  assign choice[0] = free_lines;
+  assign choice[1] = cold_lines;
+  assign choice[2] = idle_lines;
+
+  for (genvar v = 0; v < 3; v++) begin : g_lowest
+    always_comb begin
+      for (int q = 0; q < 16; q++) begin
+        quarter_any[v][q] = |choice[v][q * 4 +: 4];
+      end
+      for (int g = 0; g < 4; g++) begin
+        group_any[v][g] = |quarter_any[v][g * 4 +: 4];
+      end
+      vector_any[v] = |group_any[v];
     end
-    for (int g = 0; g < 4; g++) begin
-      lowest[g * 16 +: 16] = vector[g * 16 +: 16] & (~vector[g * 16 +: 16] + 16'd1);
-      if ((group_any & ((4'd1 << g) - 4'd1)) != 4'd0) begin
-        lowest[g * 16 +: 16] = '0;
+
+    always_comb begin
+      for (int i = 0; i < LINES; i++) begin
+        lowest[v][i] = choice[v][i];
+        for (int j = (i / 4) * 4; j < i; j++) begin
+          lowest[v][i] = lowest[v][i] & ~choice[v][j];
+        end
+        for (int q = (i / 16) * 4; q < i / 4; q++) begin
+          lowest[v][i] = lowest[v][i] & ~quarter_any[v][q];
+        end
+        for (int g = 0; g < i / 16; g++) begin
+          lowest[v][i] = lowest[v][i] & ~group_any[v][g];
+        end
       end
     end
-    return lowest;
-  endfunction
+  end
 
   always_comb begin
     age_reset = 1'b0;
-    if (|free_lines) begin
-      next_victim = first_one(free_lines);
-    end else if (|cold_lines) begin
-      next_victim = first_one(cold_lines);
+    if (vector_any[0]) begin
+      next_victim = lowest[0];
+    end else if (vector_any[1]) begin
+      next_victim = lowest[1];
     end else begin
-      next_victim = first_one(idle_lines);
+      next_victim = lowest[2];
       age_reset = 1'b1;
     end
   end
@@ -168,7 +191,7 @@ module zrb_tag_store
     end else begin
       victim <= next_victim;
       // found without the priority chain, since cold lines are idle too
-      victim_found <= (|free_lines) | (|idle_lines);
+      victim_found <= vector_any[0] | vector_any[2];
     end
   end
 
