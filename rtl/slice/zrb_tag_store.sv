@@ -115,6 +115,30 @@ module zrb_tag_store
 
   assign busy = filling | parked_any | in_flight | new_one;
 
+  // The victim is chosen from the parked and in-flight lines of the previous cycle, so that the
+  // stage decode stays off the choice. A line that turned busy since is refused at allocation.
+  // The copy loads while a stage or count is active or was in the previous cycle, since only
+  // then can its source change.
+  logic [LINES-1:0] held_lines;
+  logic             held_active;
+  logic             held_load;
+
+  assign held_load = held_active | count_valid | (|stage_valid);
+
+  always_ff @(posedge clk_rb) begin
+    if (!rst_rb_n) begin
+      held_active <= 1'b0;
+    end else begin
+      held_active <= count_valid | (|stage_valid);
+    end
+  end
+
+  always_ff @(posedge clk_rb) begin
+    if (!rst_rb_n || held_load) begin
+      held_lines <= rst_rb_n ? (parked_any | in_flight) : '0;
+    end
+  end
+
   // victim register: an invalid line, else a line not used lately, else any idle line
   logic [LINES-1:0] victim;
   logic             victim_found;
@@ -130,8 +154,8 @@ module zrb_tag_store
   assign free_lines = ~valid;
   // the victim is chosen from registered state only. After an allocation the register names a
   // filling line for one cycle, which the check below refuses.
-  assign cold_lines = valid & ~busy & ~used;
-  assign idle_lines = valid & ~busy;
+  assign idle_lines = valid & ~filling & ~new_one & ~held_lines;
+  assign cold_lines = idle_lines & ~used;
 
   // lowest set bit of each vector. The ORs of its quarters of four and groups of 16 lines are kept,
   // so that synthesis builds no chain through them (run S15: 16 levels from a line into the choice).
