@@ -222,5 +222,10 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - The routed top misses setup at SS by up to 192.4 ps after extraction (run T12, 1,995 endpoints) on crossings of most of the die with about half a cycle on each side of a partition pin: the fill beat's id and data from the skid at the east edge into all eight slices (``fill_id`` into ``u_slice4``), the request ingress FIFO's count and head into the far slices' request pins (``u_slice3``, ``u_slice7``), and the far slices' response data and the merge's grants into the shader ports' egress registers at the west edge (``u_slice3`` into ``sh1_rsp_data``). With the port copies of ``accept_enable`` at the channel mouths (trial T13), ``rb_rst_n`` into the copies' reset became the worst path.
      - RTL changes of commits 2383b6f to a523d8c: each copy of ``accept_enable`` is reset from its partition's reset register ``slice_rst_n[s]``; fill beats, readback requests and readback responses pass a register stage in the middle of each half of the die, whose data registers load behind clock gates with enables from registers. The skid and the ingress FIFO hand over an item only with the slice's credit, and the head's wake opens the slice's root gate for the stage's cycle, so a stage never holds an item; the response egress register has four entries for the longer grant loop. Hit latency is 9 cycles from running and gated slices alike (was 7 and 8, limit 10), the rates stay 8 test and 2 readback quads a cycle, and after synthesis 90.3% of the design's flops are behind clock gates (top alone 83.3%, was 75.9%). The latency run no longer tells a gated slice from a running one, so a slice gate that closes early shows only in ``STATUS.CLOCK_RUNNING``, which the registers run reads for ``IDLE_CYCLES`` after each slice's last readback (commit 7d33dbb). Open until a routed run.
      - bench (latency, workload and parks runs) and the top's mutants; four-state reset check; setup in the top's sign-off
+   * - RV-17
+     - serious
+     - The placed slice misses setup at SS by up to 69.9 ps (run S15, TNS -4.7 ns, 279 endpoints), all into the tag store's victim register and used flags. The cone of ``victim`` starts at the test pipe's stage registers and the park count, whose line numbers are decoded into the busy flags, and runs through the lowest set bit of the cold lines and the choice between the free, cold and idle lines into the victim register. Synthesis built the OR of the cold lines and the choice as a chain of 16 levels, which ``age_reset`` shares on its way to the used flags.
+     - RTL changes of commits 2ca066d and 0af656f: the lowest set bit of each vector and the choice between the vectors come from ORs of quarters of four and groups of 16 lines, which synthesis keeps (proved equivalent to the previous RTL); the victim is chosen from a registered copy of the parked and in-flight lines (``held_lines``), with the filling lines and the line allocated in the previous cycle taken directly. The allocation still checks the victim against the current busy flags and T1's lookup, so a line that turned busy after the copy was loaded is refused and never allocated, at most one cycle longer than before. The free cycle after each allocation is kept and no specified figure changes. The copy loads behind a clock gate while a stage or a park count is active or was in the previous cycle, which is proved equivalent to loading it in every cycle. Placement trial on these commits (SS, ideal clocks): -44.0 ps, TNS -1.2 ns, 134 endpoints, the worst paths being T1's loop from ``counter_address`` into T1's own registers; the victim register is at +11.6 ps and the used flags at +48.5 ps, both from ``one_valid``, and 91.5% of the slice's flops are behind clock gates. Open until a routed sign-off passes.
+     - bench (misses, parks and random runs) and mutants at both levels; setup in the slice's sign-off
 
 Results of these runs are kept with the run records.

@@ -145,6 +145,8 @@ The victim is an invalid line, else the least recently used line that is not bus
 One line is allocated a cycle, so a test miss and a readback miss to one line share one fill.
 The allocation is decided after the three lookups of the cycle and written in the next: the decision is registered in ``new_valid`` (with copies, each qualifying 16 lines of the allocated one-hot) and selects the allocated tile, while the victim's one-hot, line, tile and dirty flag and the allocated tile are registered whenever allocation is enabled and read only under ``new_valid``.
 A line that a lookup port finds counts as used while a request is at that port, since the line's match implies the port's hit.
+The victim is chosen from a copy of the previous cycle's parked and in-flight lines, together with the current filling lines and the line allocated in the previous cycle, and the allocation checks it against the current busy flags and T1's lookup.
+A line that has turned busy since the copy was loaded is therefore refused and never allocated, and the choice leaves it out from the cycle after the copy takes it in.
 
 .. list-table::
    :header-rows: 1
@@ -767,6 +769,10 @@ Changes since the freeze:
      - top
      - readback responses are merged and registered in the middle of each half of the die, and the egress register has four entries; hit latency 9 cycles (RV-16)
      - ``u_slice3`` into the ``sh1`` egress register, -159.3 ps at SS, and the grants into the egress registers, -151.4 ps (run T12)
+   * - 2ca066d, 0af656f
+     - slice
+     - the victim is chosen from a registered copy of the parked and in-flight lines, and the lowest set bit and the choice between the free, cold and idle lines come from kept ORs of quarters and groups of lines (RV-17)
+     - the stage registers through the busy flags and the victim choice into ``victim`` and the used flags, -69.9 ps at SS (run S15 placed)
 
 The outlines were fixed at the same commit for the netlist of the freeze.
 Commit c113734 grew the slice from 45,647 to 50,695 cells (8,105 um2 with scan flops), which started at 55.6% of the frozen partition's free core, so the partition outline is derived again from that netlist at 52%, and the die follows from it:
