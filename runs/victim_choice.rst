@@ -25,6 +25,9 @@ Changes
    * - 65f0a8f, 00ec053
      - top: each rasterizer port mask takes a register copy of its root gate enable (``u_clock.open_copy``), kept apart from the enable in synthesis
      - ``scripts/prove_port_open.sh``: the copy equals the enable by induction; with the copy reset to 0 it reports not proven
+   * - 2ca066d, 0af656f
+     - tag store (RV-17): lowest set bit from kept ORs of quarters and groups, and the victim chosen from a registered copy of the parked and in-flight lines, loaded behind a clock gate; allocation still checks the current busy flags and T1's lookup
+     - the first change proved equivalent by ``scripts/check_equivalence.sh``; the second changes cycles, and passes the bench and mutants (CI trial C10)
    * - bd99fe0
      - misses run: a lane 1 miss under a held fill into the bank of a stream of quads that write nothing counts exactly one bank conflict
      - fails with slice mutant 21 applied by hand (two conflicts)
@@ -78,7 +81,7 @@ Slice, run S15
      -
      - 64,461, 76.8%
 
-The victim choice is gone from the placed worst paths. What is left at placement is the stage decode of T2 to T5 into the busy lines ahead of the priority logic: the cone of ``u_tags.victim[20]``, traced on the placed database, starts at ``t5_valid`` (which synthesis merged with ``u_counters.staged_valid``), the T2 and T3 rows, the parked counts, ``filling``, ``used``, ``valid`` and ``victim_held``.
+``victim_found`` is gone from the placed worst paths (S14: -125.4 ps), but the victim register itself is worst, through the stage decode of T2 to T5 into the busy lines ahead of the priority logic. The cone of ``u_tags.victim[20]``, traced on the placed database, starts at ``t5_valid`` (which synthesis merged with ``u_counters.staged_valid``), the T2 and T3 rows, the parked counts, ``filling``, ``used``, ``valid`` and ``victim_held``.
 
 The worst paths at the end of the global-route stage:
 
@@ -93,6 +96,34 @@ Useful skew cannot move a gate's clock pin later without moving its registers, s
 .. image:: img/zrb_slice_s15_groute.png
 
 S15 after the global-route stage (``flow/common/picture.tcl`` on ``6_1_groute.odb``).
+
+Slice placement, run S16
+------------------------
+
+The registered choice of RV-17 (commits 2ca066d and 0af656f) was placed from an empty build folder at 2 threads, beside S15's route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S15
+     - S16
+   * - cells after synthesis, flops, clock gates
+     - 51,142, 11,322, 262
+     - 51,017, 11,387, 263
+   * - flops behind clock gates (``scripts/check_clock_gating.py``)
+     - 91.4%
+     - 91.5% (10,416 of 11,387)
+   * - placed setup WNS / TNS at SS
+     - -69.9 ps / -4.7 ns, 279 endpoints
+     - -44.0 ps / -1.2 ns, 134 endpoints
+   * - placed cells
+     - 57,541
+     - 57,491
+
+The victim register is at +11.6 ps and the ``used`` flags at +48.5 ps, both from ``one_valid``, and ``victim_found`` at +157.8 ps.
+The worst placed paths are now T1's lookup loop, from ``counter_address`` into ``u_test.head_misroute`` (-44.0 ps) and into ``counter_address`` itself (-27.0 ps), the family that RV-15 left.
+S16 is within 5% of the period at placement; it was not taken further in this pass.
 
 Top, runs T16 and T17
 ---------------------
