@@ -24,9 +24,13 @@ TOP_SLICE_INSERTION_PS ?=
 # mouth of the channel west of their partition, with a clock branch of their own; trial T13,
 # whose global route overflowed)
 TOP_PORT_COPIES ?= spine
+# where the half-die register stages go: free (global placement decides) or middle (fixed in a
+# block in the middle of each half of the spine; trial T17, whose first global route overflowed
+# around the blocks, on the clock tree's hubs)
+TOP_STAGE_PLACEMENT ?= free
 
 TOP_ENV := THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_DIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_INSERTION_PS=$(TOP_SLICE_INSERTION_PS) \
-  PORT_COPIES=$(TOP_PORT_COPIES)
+  PORT_COPIES=$(TOP_PORT_COPIES) STAGE_PLACEMENT=$(TOP_STAGE_PLACEMENT)
 TOP_OPENROAD := $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_PYTHON := $(TOP_ENV) openroad -python -exit -threads $(TOP_THREADS)
 TOP_TCL := flow/top/setup.tcl flow/common/platform.tcl
@@ -96,7 +100,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3.stamp
 
 # 4 global placement, chains by location, repair and legal placement
 $(TOP_DIR)/4_1.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(TOP_DIR)/3_pdn.odb flow/top/global_place.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_PORT_COPIES))
+	$(call stamp,$(TOP_DIR)/3_pdn.odb flow/top/global_place.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_PORT_COPIES) $(TOP_STAGE_PLACEMENT))
 
 $(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/4_1.stamp
 	STAGE_IN=$(TOP_DIR)/3_pdn.odb STAGE_OUT=$@ SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/top/global_place.tcl > $(TOP_LOGS)/4_1_global.log

@@ -7,11 +7,13 @@ read_sdc $::env(SDC)
 check_constraints $::env(TOP_BUILD)/reports/4_1_global.checks.rpt
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* ASYNC* DHL* DLL*}
 
-# Each half's register stage of the fill beats, readback requests and readback responses is fixed
-# in the middle of its half of the spine, between its four partitions, through global placement,
-# so that the logic around it follows. Left free, both halves of each stage sat beside their source
-# (T15: the west fill stage at x 477 um, the east request stage at x 202 um), and one half drove its
-# partitions across the die.
+# STAGE_PLACEMENT middle: each half's register stage of the fill beats, readback requests and
+# readback responses is fixed in the middle of its half of the spine, between its four partitions,
+# through global placement, so that the logic around it follows. Left free, both halves of each
+# stage sat beside their source (T15: the west fill stage at x 477 um, the east request stage at
+# x 202 um), and one half drove its partitions across the die. The block of 757 registers, 48 by
+# 17 um, sat on the clock tree's hub of its half, and the first global route overflowed around it
+# (T17: 2,465 overflows, 1,732 on M6).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_pattern {^(fill_data|fill_id|fill_last|fill_valid|rb[01]_req_data|rb[01]_req_valid|u_rsp[01]\.half_data|u_rsp[01]\.half_valid)\\\[(\d+)\\\]}
@@ -28,7 +30,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pitch_x [expr {2 * $dbu}]
 set columns 24
 set stage_registers {}
-foreach half {0 1} {
+foreach half [expr {$::env(STAGE_PLACEMENT) eq "middle" ? {0 1} : {}}] {
   set columns_x {}
   foreach index [expr {$half ? {2 3 6 7} : {0 1 4 5}}] {
     set box [[$block findInst u_slice$index] getBBox]

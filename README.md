@@ -13,19 +13,22 @@ The top's cell density after routing (run T11), with the eight partitions and th
 ## Status
 
 The design is not signed off: setup fails at both levels at SS, which the RTL has to take out (the paths and their causes are in `signoff/pending`).
-The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-16).
-The changes of commit c113734 grew the slice to 50,695 cells, which started at 55.6% of the frozen partition's free core and did not finish its detailed route in 5 h 40 min (run S12), so the partition outline was derived again at 52% from that netlist (commit 32f068a): 165.132 x 143.370 um, and a die of 730.08 x 365.04 um.
-On the new outline (runs S13 and T14 in `runs/outline.rst`, commit f8e15cd, RTL of commit c113734) the slice reached -110.0 ps at global route (S12: -153.0 ps) at 77.1% of the core, but its detailed route was stopped in its second iteration (39,682 markers after the first), so it has no final database, GDS, views or sign-off.
-The top routed with no marker against views of S13's tree database and reads -212.4 ps of setup after extraction, with hold met at SS and FF; it has no final database or sign-off, since its GDS merges the slice's.
-The worst paths of both are the ones the last RTL changes address, which landed after those runs started and have not been routed: in the slice, four copies of the readback lane's tile for the tag-store compares and an allocation decision that loads only its valid bits (RV-15, placement trial -125.4 ps with every path from the tile at +2.5 ps or better); at the top, register stages for fill beats, requests and responses in the middle of each half of the die and a local reset for each port copy (RV-16, hit latency 9 cycles).
-Placed with these changes (S14 and T15 in `runs/outline.rst`, commit adc9c2c), the slice's setup TNS at SS fell from -22.7 ns to -0.17 ns, with the victim choice still at -125.4 ps, and the top met setup at placement (+2.2 ps; T14: -35.9 ps) and reached -295.3 ps at global route on the router's estimate, with the port copy into `u_slice4` worst and the fill and ingress families gone from the worst paths (T14: -260.5 ps at the same stage).
-Every sign-off figure below is therefore still that of S10 and T11, on the outline and RTL of the freeze.
+The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-17).
+The changes of commit c113734 grew the slice to 50,695 cells, which started at 55.6% of the frozen partition's free core, so the partition outline was derived again at 52% from that netlist (commit 32f068a): 165.132 x 143.370 um, and a die of 730.08 x 365.04 um.
+
+The current RTL places within 5% of the period at both levels.
+The slice's victim choice now comes from a registered copy of the parked and in-flight lines (RV-17), and places at -44.0 ps with TNS -1.2 ns (run S16 in `runs/victim_choice.rst`, commits 2ca066d and 0af656f), the worst path now T1's lookup loop.
+At the top, the register stages of each half of the die are held in the middle of their half through global placement, and the rasterizer port masks take a copy of their root gate enable: the top meets setup at placement (+0.3 ps, run T17, commit 46da089, against views of S13's tree database).
+SLICE_ROUTE_STATUS
+TOP_ROUTE_STATUS
+
+Every sign-off figure below is still that of S10 and T11, on the outline and RTL of the freeze.
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC.
 Its sign-off fails on setup (-354.8 ps at SS), static drop on VDD (2.39% against 2%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
-The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels; the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
-Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf, S13 and T14 from commit f8e15cd, M4 from commit e57c446 (the flow of each stage is named in the record), earlier ones as marked.
-The die is now 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.370 um (23,675.0 um2 each, core 164.052 x 141.210 um), a spine of 70.2 um and channels of 8.964 to 9.012 um; S10 and T11 were built on the freeze's 717.12 x 358.56 um die with partitions of 161.676 x 140.130 um.
+The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (CI trial C10 on commit 09eba36); the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
+Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf, S13 and T14 from commit f8e15cd, S15 from commit b31a41a, S16 from commit 0af656f, T17 from commit 46da089 (the flow of each stage is named in the record), earlier ones as marked.
+The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.370 um (23,675.0 um2 each, core 164.052 x 141.210 um), a spine of 70.2 um and channels of 8.964 to 9.012 um; S10 and T11 were built on the freeze's 717.12 x 358.56 um die with partitions of 161.676 x 140.130 um.
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
 |---|---|---|---|---|
