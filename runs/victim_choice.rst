@@ -134,6 +134,11 @@ That gave the enable copies of commit 65f0a8f.
 In T17's first placement synthesis had folded the copies into the enables (the top's synthesis keeps equal registers apart only when all of them carry keep), and in its second the copies stood beside the ``accept_enable`` copies in the spine and lost 348.8 ps into ``u_slice0`` on the way round the partition.
 With the copies left to global placement (commit 46da089), T17 met setup at placement.
 
+T17's first global route did not: 2,465 overflows (1,732 on M6, 313 on M7, 275 on M2), with 2.05 m of wire against T15's 1.84 m and no overflow.
+The router's congestion report puts them around the block of each half's stage registers, 757 registers in 48 by 17 um at x 515 to 563 um in the east, whose nets cross there with the clock tree's hub of that half (``clk_rb_centre_east_out`` and the leaves of its root gates).
+The stage placement is therefore an option of the flow, ``TOP_STAGE_PLACEMENT=middle``, and the default is again ``free``, as in T15 (commit ac3f521).
+Placing each stage register at its own loads along the half, clear of the hub, is the next trial.
+
 .. list-table::
    :header-rows: 1
 
@@ -150,8 +155,14 @@ With the copies left to global placement (commit 46da089), T17 met setup at plac
      - 34,275
      - 34,299
 
-Function checks, run M6
------------------------
+Function checks, runs M6 and C10
+--------------------------------
 
 ``signoff run signoff/zrb_top.toml --only lock,design,bench,mutants,coverage -j 2`` on commit 65f0a8f (the enable copies, before the new misses step of bd99fe0): the bench passes 15 of 15, with 8 test and 2 readback quads a cycle and a hit latency of 9 cycles; mutants 29 of 30 (one proved equivalent) and 19 of 20 in the control set, the survivors top 27 and top 107 of M4; lines 100% and branches 99.85% covered.
 The lock check was not applicable from the checkout it ran in, which had no locked limits beside it.
+
+CI trial C10 ran ``bash .ci/run`` on a clean clone of commit 09eba36 (RTL of RV-17 and the enable copies, bench of bd99fe0) with an empty home, beside S15's route and T17.
+Its function checks passed at both levels: bench 8 test and 2 readback quads a cycle, hit latency 9 cycles; mutants 28 of 30 in the slice (survivors slice 0 and 17; the draw's ``winner[2]`` mutant is caught) with 20 of 20 in the control set, 29 of 30 at the top (survivor top 27) with 19 of 20 in the control set (survivor top 107); lines 100% at both levels and branches 99.80% and 99.85%, the one uncovered branch being the ``else`` of ``zrb_evict_engine.sv:183``.
+Its slice placement, the flow check (14 of 14, starting utilization within the limit, 24 chains of at most 475 flops) and the early sign-off passed, with the same -44.0 ps as S16 at 8 threads.
+It was stopped in the top's placement, since the next commit changed the top's flow default, and trial C11 runs the whole of ``.ci/run`` on that commit.
+
