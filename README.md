@@ -19,8 +19,9 @@ The changes of commit c113734 grew the slice to 50,695 cells, which started at 5
 The current RTL places within 5% of the period at both levels.
 The slice's victim choice now comes from a registered copy of the parked and in-flight lines (RV-17), and places at -44.0 ps with TNS -1.2 ns (run S16 in `runs/victim_choice.rst`, commits 2ca066d and 0af656f), the worst path now T1's lookup loop.
 At the top, the register stages of each half of the die are held in the middle of their half through global placement, and the rasterizer port masks take a copy of their root gate enable: the top meets setup at placement (+0.3 ps, run T17, commit 46da089, against views of S13's tree database).
-SLICE_ROUTE_STATUS
-TOP_ROUTE_STATUS
+The slice on the RTL one change before RV-17 (run S15, commit b31a41a) reached -157.5 ps at the end of its global-route stage, TNS -12.2 ns against S13's -22.0 ns, with hold met at FF and no overflow; its worst paths are a clock-gate enable in readback lane 1 and the counter macro's write data.
+Its detailed route, with more of M2 and M3 left to pin access, had 35,040 markers after the first iteration (S13: 39,682) and 8,511 after the second, in 40 and 67 minutes at 11 threads; ROUTE_NOW, so it has no final database, GDS, views or sign-off.
+With its stage registers fixed in the middle of each half, the top's first global route overflowed 2,465 times around those blocks, which sat on the clock tree's hubs (run T17), so that placement is now an option of the flow and the default lets global placement decide, as in T15; on the current RTL the top has no routed figure (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
 
 Every sign-off figure below is still that of S10 and T11, on the outline and RTL of the freeze.
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
@@ -32,23 +33,23 @@ The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.3
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| test quads a cycle on hits, no bank conflicts | 8 | 8.000 | M4, commit e57c446 | met in RTL simulation |
-| readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | M4 | met in RTL simulation |
-| readback hit latency | at most 10 cycles | 9 (8 before the top's register stages of RV-16) | M4 | met in RTL simulation |
+| test quads a cycle on hits, no bank conflicts | 8 | 8.000 | C10, commit 09eba36 | met in RTL simulation |
+| readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | C10 | met in RTL simulation |
+| readback hit latency | at most 10 cycles | 9 (8 before the top's register stages of RV-16) | C10 | met in RTL simulation |
 | setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -191.5 ps, top -354.8 ps (sign-off, slice views), flat -294.2 ps, all routed and extracted | S10, T11, F5 | open |
 | hold at SS and FF | slack at least 0 | slice -8.2 ps at FF (6 endpoints); top met in sign-off; flat -86.4 ps at SS and -57.2 ps at FF (scan inputs into the slices' chains in functional mode) | S10, T11, F5 | open |
 | partition starting utilization | 52% | 52.0% on the outline derived for the RTL of commit c113734 (8,105 um2 of cells in the core outside the macros); the freeze's outline started that RTL at 55.6% | S13, S12 | met |
 | channels between partitions | at most 12 um | 8.964 to 9.012 um | T14 | met |
-| flops behind clock gates | at least 90% | slice 91.4%, design 91.0% (top alone 83.3%) with the RTL of RV-15 and RV-16; slice 90.8%, design 90.2% (top alone 75.9%) with that of commit c113734 | S14, T15; S13, T14 | met |
+| flops behind clock gates | at least 90% | slice 91.5% with the RTL of RV-17 (S16); design 91.0% (top alone 83.3%) with the RTL of RV-15 and RV-16 | S16; S14, T15 | met |
 | clock insertion delay, skew (flat) | 595 ps, 100 ps | 717.7 ps, 211.0 ps at SS (slices' registers 506.6 to 633.1 ps, top's 564.3 to 717.7 ps) | F5 | open |
 | idle power | at most 15% of full load | 7.3% of standard-cell power (11.03 mW idle, 151.15 mW at full load, TT); an upper bound, since OpenSTA clocks the gated slice flops at the full rate | S10, T11 | met |
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
 | no SLVT instance | 0 | 0 in both levels' final databases and GDS | S10, T11 | met |
 | cells | 26,000 a slice, 15,000 top (estimates) | 45,647 a slice after synthesis, 56,735 at global route; 33,993 top at global route | S10, T11 | the slice estimate is corrected in the plan |
-| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14), slice not routed on it (S13 stopped with 39,682 after its first iteration) | S10, T11, T14, S13 | open for the slice on the new outline |
+| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14); slice on the new outline 8,511 after the second iteration of S15, still routing | S10, T11, T14, S15 | open for the slice on the new outline |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
-Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-16).
+Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-17).
 
 ## Layout of the repository
 
