@@ -560,5 +560,75 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - 0
      - not routed
      - 22,219 cells synthesized, 34,140 placed
+   * - M5
+     - both levels
+     - commit bd99fe0 (RTL of b31a41a, the misses run's bank-conflict step)
+     - ``signoff run --only lock,design,bench,mutants,coverage`` at each level
+     - bench passes at both levels; 8.000 test and 2.000 readback quads a cycle, hit latency 9 cycles
+     -
+     -
+     -
+     -
+     - mutants: slice 28 of 30, top 29 of 30; coverage 100% of lines at both levels
+   * - S15
+     - ``zrb_slice``
+     - commit b31a41a (victim_found from an OR), layer adjustment of e9a4b46, 8 threads, 11 for the detailed route
+     - detailed route, not ended at the landing
+     - -69.9 placed; -188.9 tree; -302.4 global route before repair, -157.5 at the end of the global-route stage
+     - -4.7 placed; -59.7 tree; -12.2 global route
+     - +17.9 (FF, tree); +2.3 (FF, global route)
+     - 0
+     - 35,040 after iteration 0, 8,511 after iteration 1
+     - 57,541 placed cells; 64,461 at global route, 76.8% of the core
+   * - T16
+     - ``zrb_top``
+     - commit a515637 (stage registers fixed mid-half), views of S13's tree database, 4 threads
+     - placement, then stopped
+     - -67.7 placed (root gate enable into ``u_slice4``)
+     - -0.17 placed
+     - +20.7 placed
+     -
+     - not routed
+     - 34,275 placed cells
+   * - T17
+     - ``zrb_top``
+     - commit 46da089 (and the root gate enable copies), views of S13's tree database, 4 threads
+     - global route
+     - +0.3 placed; -157.7 tree; -300.2 first global route, before repair
+     - 0 placed; -36.6 tree; -50.7 first global route
+     - -56.3 (first global route, before repair)
+     - 2,465 at the first global route (1,732 on M6), around the fixed stage blocks
+     - not routed
+     - 34,299 placed cells
+   * - S16
+     - ``zrb_slice``
+     - commit 0af656f (RV-17), 2 threads
+     - placement
+     - -44.0 (T1's loop from ``counter_address``)
+     - -1.2 (134 endpoints)
+     - +19.9
+     -
+     - not routed
+     - 51,017 cells synthesized, 57,491 placed; 91.5% of flops behind clock gates
+   * - M6
+     - ``zrb_top``
+     - commit 65f0a8f (enable copies)
+     - ``signoff run --only lock,design,bench,mutants,coverage``
+     - bench passes; 8 test and 2 readback quads a cycle, hit latency 9 cycles
+     -
+     -
+     -
+     -
+     - mutants 29 of 30, control 19 of 20; lines 100%, branches 99.85%
+   * - C10
+     - CI
+     - clean clone of 09eba36 (RTL of RV-17 and the enable copies), 8 threads a stage
+     - ``bash .ci/run``, stopped in the top's placement
+     - function checks of both levels, slice placement (-44.0), flow check and early sign-off of the slice pass
+     -
+     -
+     -
+     -
+     - function slice 1,689 s, top 2,312 s; slice placement 3,567 s
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, T16, T17, M6).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11).
