@@ -139,6 +139,10 @@ The router's congestion report puts them around the block of each half's stage r
 The stage placement is therefore an option of the flow, ``TOP_STAGE_PLACEMENT=middle``, and the default is again ``free``, as in T15 (commit ac3f521).
 Placing each stage register at its own loads along the half, clear of the hub, is the next trial.
 
+.. image:: img/zrb_top_t17_placed.png
+
+T17's placed cell density (``flow/common/picture.tcl`` on ``4_place.odb``): the two blocks of stage registers and the logic drawn to them are the dense spots in the middle of each half of the spine.
+
 .. list-table::
    :header-rows: 1
 
