@@ -593,7 +593,7 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - T17
      - ``zrb_top``
      - commit 46da089 (and the root gate enable copies), views of S13's tree database, 4 threads
-     - global route
+     - first global route, then stopped in its repairs
      - +0.3 placed; -157.7 tree; -300.2 first global route, before repair
      - 0 placed; -36.6 tree; -50.7 first global route
      - -56.3 (first global route, before repair)

@@ -136,7 +136,7 @@ With the copies left to global placement (commit 46da089), T17 met setup at plac
 
 T17's first global route did not: 2,465 overflows (1,732 on M6, 313 on M7, 275 on M2), with 2.05 m of wire against T15's 1.84 m and no overflow.
 The router's congestion report puts them around the block of each half's stage registers, 757 registers in 48 by 17 um at x 515 to 563 um in the east, whose nets cross there with the clock tree's hub of that half (``clk_rb_centre_east_out`` and the leaves of its root gates).
-The stage placement is therefore an option of the flow, ``TOP_STAGE_PLACEMENT=middle``, and the default is again ``free``, as in T15 (commit ac3f521).
+T17 was stopped in the repairs after that route, since its timing on an overflowed route says little. The stage placement is therefore an option of the flow, ``TOP_STAGE_PLACEMENT=middle``, and the default is again ``free``, as in T15 (commit ac3f521).
 Placing each stage register at its own loads along the half, clear of the hub, is the next trial.
 
 .. image:: img/zrb_top_t17_placed.png
