@@ -227,5 +227,10 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - The placed slice misses setup at SS by up to 69.9 ps (run S15, TNS -4.7 ns, 279 endpoints), all into the tag store's victim register and used flags. The cone of ``victim`` starts at the test pipe's stage registers and the park count, whose line numbers are decoded into the busy flags, and runs through the lowest set bit of the cold lines and the choice between the free, cold and idle lines into the victim register. Synthesis built the OR of the cold lines and the choice as a chain of 16 levels, which ``age_reset`` shares on its way to the used flags.
      - RTL changes of commits 2ca066d and 0af656f: the lowest set bit of each vector and the choice between the vectors come from ORs of quarters of four and groups of 16 lines, which synthesis keeps (proved equivalent to the previous RTL); the victim is chosen from a registered copy of the parked and in-flight lines (``held_lines``), with the filling lines and the line allocated in the previous cycle taken directly. The allocation still checks the victim against the current busy flags and T1's lookup, so a line that turned busy after the copy was loaded is refused and never allocated, at most one cycle longer than before. The free cycle after each allocation is kept and no specified figure changes. The copy loads behind a clock gate while a stage or a park count is active or was in the previous cycle, which is proved equivalent to loading it in every cycle. Placement trial on these commits (SS, ideal clocks): -44.0 ps, TNS -1.2 ns, 134 endpoints, the worst paths being T1's loop from ``counter_address`` into T1's own registers; the victim register is at +11.6 ps and the used flags at +48.5 ps, both from ``one_valid``, and 91.5% of the slice's flops are behind clock gates. Open until a routed sign-off passes.
      - bench (misses, parks and random runs) and mutants at both levels; setup in the slice's sign-off
+   * - RV-18
+     - minor
+     - Each rasterizer port's mask took its slice's root gate enable straight from the enable register, which sits at the root gate in the middle of the die, while the mask gates sit in the edge band beside the port: -67.7 ps at SS into ``u_slice4``'s ``rz_quad_valid`` after placement (run T16).
+     - RTL change of commit 65f0a8f: the port masks take a register copy of each enable (``u_clock.open_copy``), loaded and reset alike, which the top's synthesis keeps apart from the enable (commit 00ec053) and global placement puts between the enable logic and the masks (commit 46da089; beside the ``accept_enable`` copies in the spine they lost 348.8 ps round the partition). ``scripts/prove_port_open.sh`` proves by induction that the copy equals the enable. Run T17 places at +0.3 ps. Open until a routed run.
+     - the proof; bench and the top's mutants (runs M6 and C10); setup in the top's sign-off
 
 Results of these runs are kept with the run records.
