@@ -769,10 +769,18 @@ Changes since the freeze:
      - top
      - readback responses are merged and registered in the middle of each half of the die, and the egress register has four entries; hit latency 9 cycles (RV-16)
      - ``u_slice3`` into the ``sh1`` egress register, -159.3 ps at SS, and the grants into the egress registers, -151.4 ps (run T12)
+   * - b31a41a
+     - slice
+     - ``victim_found`` is the OR of the free and idle lines, without the lowest set bit (equivalent)
+     - ``parked_zero_line`` into ``victim_found``, -125.4 ps at SS (S14 placed)
    * - 2ca066d, 0af656f
      - slice
      - the victim is chosen from a registered copy of the parked and in-flight lines, and the lowest set bit and the choice between the free, cold and idle lines come from kept ORs of quarters and groups of lines (RV-17)
      - the stage registers through the busy flags and the victim choice into ``victim`` and the used flags, -69.9 ps at SS (run S15 placed)
+   * - 65f0a8f
+     - top
+     - the rasterizer port masks take a register copy of each root gate enable (RV-18)
+     - the enable register at the root gate into ``u_slice4``'s ``rz_quad_valid``, -67.7 ps at SS (run T16 placed)
 
 The outlines were fixed at the same commit for the netlist of the freeze.
 Commit c113734 grew the slice from 45,647 to 50,695 cells (8,105 um2 with scan flops), which started at 55.6% of the frozen partition's free core, so the partition outline is derived again from that netlist at 52%, and the die follows from it:

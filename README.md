@@ -13,7 +13,7 @@ The top's cell density after routing (run T11), with the eight partitions and th
 ## Status
 
 The design is not signed off: setup fails at both levels at SS, which the RTL has to take out (the paths and their causes are in `signoff/pending`).
-The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-17).
+The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-18).
 The changes of commit c113734 grew the slice to 50,695 cells, which started at 55.6% of the frozen partition's free core, so the partition outline was derived again at 52% from that netlist (commit 32f068a): 165.132 x 143.370 um, and a die of 730.08 x 365.04 um.
 
 The current RTL places within 5% of the period at both levels.
@@ -49,7 +49,7 @@ The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.3
 | router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14); slice on the new outline 8,511 after the second iteration of S15, still routing | S10, T11, T14, S15 | open for the slice on the new outline |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
-Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-17).
+Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-18).
 
 ## Layout of the repository
 
