@@ -578,7 +578,7 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - -4.7 placed; -59.7 tree; -12.2 global route
      - +17.9 (FF, tree); +2.3 (FF, global route)
      - 0
-     - 35,040 after iteration 0, 8,511 after iteration 1
+     - 35,040 / 8,511 / 7,693 after iterations 0 to 2, still routing
      - 57,541 placed cells; 64,461 at global route, 76.8% of the core
    * - T16
      - ``zrb_top``

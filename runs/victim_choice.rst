@@ -80,6 +80,10 @@ Slice, run S15
      - 65,138, 77.1%
      -
      - 64,461, 76.8%
+   * - detailed route, markers after iterations 0, 1 and 2 (11 threads)
+     - 39,682 (about 80 min), then stopped in iteration 1
+     -
+     - 35,040 / 8,511 / 7,693 (40, 67 and 60 min), still routing in iteration 3 when this record was written
 
 ``victim_found`` is gone from the placed worst paths (S14: -125.4 ps), but the victim register itself is worst, through the stage decode of T2 to T5 into the busy lines ahead of the priority logic. The cone of ``u_tags.victim[20]``, traced on the placed database, starts at ``t5_valid`` (which synthesis merged with ``u_counters.staged_valid``), the T2 and T3 rows, the parked counts, ``filling``, ``used``, ``valid`` and ``victim_held``.
 
@@ -96,6 +100,20 @@ Useful skew cannot move a gate's clock pin later without moving its registers, s
 .. image:: img/zrb_slice_s15_groute.png
 
 S15 after the global-route stage (``flow/common/picture.tcl`` on ``6_1_groute.odb``).
+
+The markers of the detailed route after iteration 2, by layer, are mostly end-of-line keep-out on M2 to M4 and spacing on M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    228      0    185      0     36      0
+   EOL                  0    353      0    172      0    167      0     44      0      9
+   Metal Spacing       78    131      0   1232      0    218      0     68      0     12
+   Recheck             13    296      0    214      0     36      0      1      0      0
+   Short                0    301     17    328      3    228      8     75      0     10
+   eolKeepOut           0   1638      0    551      0    789      0    225      0     27
+
+S10 fell from 6,312 markers after iteration 2 to 416 after iteration 3 and routed clean; S15 fell only from 8,511 to 7,693 in its iteration 2, and where they lie was not read.
 
 Slice placement, run S16
 ------------------------

@@ -20,7 +20,7 @@ The current RTL places within 5% of the period at both levels.
 The slice's victim choice now comes from a registered copy of the parked and in-flight lines (RV-17), and places at -44.0 ps with TNS -1.2 ns (run S16 in `runs/victim_choice.rst`, commits 2ca066d and 0af656f), the worst path now T1's lookup loop.
 At the top, the register stages of each half of the die are held in the middle of their half through global placement, and the rasterizer port masks take a copy of their root gate enable: the top meets setup at placement (+0.3 ps, run T17, commit 46da089, against views of S13's tree database).
 The slice on the RTL one change before RV-17 (run S15, commit b31a41a) reached -157.5 ps at the end of its global-route stage, TNS -12.2 ns against S13's -22.0 ns, with hold met at FF and no overflow; its worst paths are a clock-gate enable in readback lane 1 and the counter macro's write data.
-Its detailed route, with more of M2 and M3 left to pin access, had 35,040 markers after the first iteration (S13: 39,682) and 8,511 after the second, in 40 and 67 minutes at 11 threads; ROUTE_NOW, so it has no final database, GDS, views or sign-off.
+Its detailed route, with more of M2 and M3 left to pin access, had 35,040 markers after the first iteration (S13: 39,682), 8,511 after the second and 7,693 after the third, in 40, 67 and 60 minutes at 11 threads; it was still routing when this status was written, so it has no final database, GDS, views or sign-off.
 With its stage registers fixed in the middle of each half, the top's first global route overflowed 2,465 times around those blocks, which sat on the clock tree's hubs (run T17), so that placement is now an option of the flow and the default lets global placement decide, as in T15; on the current RTL the top has no routed figure (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
 
 Every sign-off figure below is still that of S10 and T11, on the outline and RTL of the freeze.
@@ -46,7 +46,7 @@ The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.3
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
 | no SLVT instance | 0 | 0 in both levels' final databases and GDS | S10, T11 | met |
 | cells | 26,000 a slice, 15,000 top (estimates) | 45,647 a slice after synthesis, 56,735 at global route; 33,993 top at global route | S10, T11 | the slice estimate is corrected in the plan |
-| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14); slice on the new outline 8,511 after the second iteration of S15, still routing | S10, T11, T14, S15 | open for the slice on the new outline |
+| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14); slice on the new outline 7,693 after the third iteration of S15, still routing | S10, T11, T14, S15 | open for the slice on the new outline |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
 Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-18).
