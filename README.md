@@ -16,9 +16,9 @@ The design is not signed off: setup fails at both levels at SS, which the RTL ha
 The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-18).
 The changes of commit c113734 grew the slice to 50,695 cells, which started at 55.6% of the frozen partition's free core, so the partition outline was derived again at 52% from that netlist (commit 32f068a): 165.132 x 143.370 um, and a die of 730.08 x 365.04 um.
 
-The current RTL places within 5% of the period at both levels.
+The current RTL places within 5% of the period at the slice, and at the top in run T17.
 The slice's victim choice now comes from a registered copy of the parked and in-flight lines (RV-17), and places at -44.0 ps with TNS -1.2 ns (run S16 in `runs/victim_choice.rst`, commits 2ca066d and 0af656f), the worst path now T1's lookup loop.
-At the top, the register stages of each half of the die are held in the middle of their half through global placement, and the rasterizer port masks take a copy of their root gate enable: the top meets setup at placement (+0.3 ps, run T17, commit 46da089, against views of S13's tree database).
+At the top, the rasterizer port masks take a copy of their root gate enable (RV-18), and with the register stages of each half of the die held in the middle of their half through global placement the top met setup at placement (+0.3 ps, run T17, commit 46da089, against views of S13's tree database).
 The slice on the RTL one change before RV-17 (run S15, commit b31a41a) reached -157.5 ps at the end of its global-route stage, TNS -12.2 ns against S13's -22.0 ns, with hold met at FF and no overflow; its worst paths are a clock-gate enable in readback lane 1 and the counter macro's write data.
 Its detailed route, with more of M2 and M3 left to pin access, had 35,040 markers after the first iteration (S13: 39,682), 8,511 after the second and 7,693 after the third, in 40, 67 and 60 minutes at 11 threads; it was still routing when this status was written, so it has no final database, GDS, views or sign-off.
 With its stage registers fixed in the middle of each half, the top's first global route overflowed 2,465 times around those blocks, which sat on the clock tree's hubs (run T17), so that placement is now an option of the flow and the default lets global placement decide, as in T15; on the current RTL the top has no routed figure (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
