@@ -578,7 +578,7 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - -4.7 placed; -59.7 tree; -12.2 global route
      - +17.9 (FF, tree); +2.3 (FF, global route)
      - 0
-     - 35,040 / 8,511 / 7,693 after iterations 0 to 2, still routing
+     - 35,040 / 8,511 / 7,693 / 560 after iterations 0 to 3, still routing
      - 57,541 placed cells; 64,461 at global route, 76.8% of the core
    * - T16
      - ``zrb_top``
@@ -630,5 +630,15 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - function slice 1,689 s, top 2,312 s; slice placement 3,567 s
+   * - C11
+     - CI
+     - clean clone of ac3f521, 8 threads a stage
+     - ``bash .ci/run``
+     - 9 of 9 steps pass; top placed -111.4 (``u_clock.open_copy[0]`` into ``u_slice0``)
+     - top placed -1.4
+     -
+     -
+     -
+     - 5,261 s
 
 Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11).

@@ -83,7 +83,7 @@ Slice, run S15
    * - detailed route, markers after iterations 0, 1 and 2 (11 threads)
      - 39,682 (about 80 min), then stopped in iteration 1
      -
-     - 35,040 / 8,511 / 7,693 (40, 67 and 60 min), still routing in iteration 3 when this record was written
+     - 35,040 / 8,511 / 7,693 / 560 (40, 67, 60 and about 35 min), still routing in iteration 4 (380 markers at half of it) when this record was written
 
 ``victim_found`` is gone from the placed worst paths (S14: -125.4 ps), but the victim register itself is worst, through the stage decode of T2 to T5 into the busy lines ahead of the priority logic. The cone of ``u_tags.victim[20]``, traced on the placed database, starts at ``t5_valid`` (which synthesis merged with ``u_counters.staged_valid``), the T2 and T3 rows, the parked counts, ``filling``, ``used``, ``valid`` and ``victim_held``.
 
@@ -187,4 +187,7 @@ CI trial C10 ran ``bash .ci/run`` on a clean clone of commit 09eba36 (RTL of RV-
 Its function checks passed at both levels: bench 8 test and 2 readback quads a cycle, hit latency 9 cycles; mutants 28 of 30 in the slice (survivors slice 0 and 17; the draw's ``winner[2]`` mutant is caught) with 20 of 20 in the control set, 29 of 30 at the top (survivor top 27) with 19 of 20 in the control set (survivor top 107); lines 100% at both levels and branches 99.80% and 99.85%, the one uncovered branch being the ``else`` of ``zrb_evict_engine.sv:183``.
 Its slice placement, the flow check (14 of 14, starting utilization within the limit, 24 chains of at most 475 flops) and the early sign-off passed, with the same -44.0 ps as S16 at 8 threads.
 It was stopped in the top's placement, since the next commit changed the top's flow default, and trial C11 runs the whole of ``.ci/run`` on that commit.
+
+CI trial C11 ran ``bash .ci/run`` on a clean clone of commit ac3f521 with an empty home, beside S15's route: 9 of 9 steps passed in 5,261 s.
+Its top placement, with the default ``TOP_STAGE_PLACEMENT=free`` and the enable copies, reads -111.4 ps at SS (TNS -1.4 ns, 133 endpoints), the worst paths from ``u_clock.open_copy[0]`` into ``u_slice0``: left to global placement, the copy of partition 0 sits too far from its mask gates, so the top's placed figure within 5% of the period holds only with the stage option of T17, which overflowed.
 

@@ -16,18 +16,18 @@ The design is not signed off: setup fails at both levels at SS, which the RTL ha
 The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-18).
 The changes of commit c113734 grew the slice to 50,695 cells, which started at 55.6% of the frozen partition's free core, so the partition outline was derived again at 52% from that netlist (commit 32f068a): 165.132 x 143.370 um, and a die of 730.08 x 365.04 um.
 
-The current RTL places within 5% of the period at the slice, and at the top in run T17.
+The current RTL places within 5% of the period at the slice; the top does so only with its stage registers held in the middle of each half (run T17), which overflowed at global route, and with the default flow it places at -111.4 ps (CI trial C11, the copy of partition 0's gate enable into `u_slice0`).
 The slice's victim choice now comes from a registered copy of the parked and in-flight lines (RV-17), and places at -44.0 ps with TNS -1.2 ns (run S16 in `runs/victim_choice.rst`, commits 2ca066d and 0af656f), the worst path now T1's lookup loop.
 At the top, the rasterizer port masks take a copy of their root gate enable (RV-18), and with the register stages of each half of the die held in the middle of their half through global placement the top met setup at placement (+0.3 ps, run T17, commit 46da089, against views of S13's tree database).
 The slice on the RTL one change before RV-17 (run S15, commit b31a41a) reached -157.5 ps at the end of its global-route stage, TNS -12.2 ns against S13's -22.0 ns, with hold met at FF and no overflow; its worst paths are a clock-gate enable in readback lane 1 and the counter macro's write data.
-Its detailed route, with more of M2 and M3 left to pin access, had 35,040 markers after the first iteration (S13: 39,682), 8,511 after the second and 7,693 after the third, in 40, 67 and 60 minutes at 11 threads; it was still routing when this status was written, so it has no final database, GDS, views or sign-off.
+Its detailed route, with more of M2 and M3 left to pin access, had 35,040 markers after the first iteration (S13: 39,682), 8,511, 7,693 and 560 after the next three, the first three in 40, 67 and 60 minutes at 11 threads; it was still routing when this status was written, so it has no final database, GDS, views or sign-off.
 With its stage registers fixed in the middle of each half, the top's first global route overflowed 2,465 times around those blocks, which sat on the clock tree's hubs (run T17), so that placement is now an option of the flow and the default lets global placement decide, as in T15; on the current RTL the top has no routed figure (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
 
 Every sign-off figure below is still that of S10 and T11, on the outline and RTL of the freeze.
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC.
 Its sign-off fails on setup (-354.8 ps at SS), static drop on VDD (2.39% against 2%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
-The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (CI trial C10 on commit 09eba36); the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
+The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (CI trials C10 and C11); the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
 Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf, S13 and T14 from commit f8e15cd, S15 from commit b31a41a, S16 from commit 0af656f, T17 from commit 46da089 (the flow of each stage is named in the record), earlier ones as marked.
 The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.370 um (23,675.0 um2 each, core 164.052 x 141.210 um), a spine of 70.2 um and channels of 8.964 to 9.012 um; S10 and T11 were built on the freeze's 717.12 x 358.56 um die with partitions of 161.676 x 140.130 um.
 
@@ -46,7 +46,7 @@ The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.3
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
 | no SLVT instance | 0 | 0 in both levels' final databases and GDS | S10, T11 | met |
 | cells | 26,000 a slice, 15,000 top (estimates) | 45,647 a slice after synthesis, 56,735 at global route; 33,993 top at global route | S10, T11 | the slice estimate is corrected in the plan |
-| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14); slice on the new outline 7,693 after the third iteration of S15, still routing | S10, T11, T14, S15 | open for the slice on the new outline |
+| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14); slice on the new outline 560 after the fourth iteration of S15, still routing | S10, T11, T14, S15 | open for the slice on the new outline |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
 Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-18).
@@ -71,7 +71,7 @@ Faults found in the design are in the design review (`doc/design_review.rst`, RV
 
 The test command is `bash .ci/run`, which runs `make ci`.
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, places the slice (synthesis, scan, floorplan, power grid, global and detailed placement) and the top, runs `signoff run --early` on both placed levels, and checks both against the floorplan and scan targets.
-It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, and run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s.
+It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, and run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s.
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on the slice and then the top, and runs the own checks and simulations; it takes hours and runs outside CI.
 Other targets: `make slice-place`, `make slice-route`, `make slice-final` (the VT-swap ECO becomes final; `SLICE_FINAL_SOURCE=6_3_eco_route` takes the routed timing ECO with useful skew instead, whose incremental route stops with DRT-1231 and falls back to a full route of several hours), `make slice-eco`, `make top-eco` (`TOP_ECO_REROUTE=1` routes the nets of the router's markers again), `make slice-views`, `make top-place`, `make top-final`, `make checks-slice`, `make checks-top`, `make checks-flat`, `make checks-bad`, `make sim-scan-slice`, `make sim-scan-top`, `make sim-xcheck`, `make model`.
