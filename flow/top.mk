@@ -28,9 +28,14 @@ TOP_PORT_COPIES ?= spine
 # block in the middle of each half of the spine; trial T17, whose first global route overflowed
 # around the blocks, on the clock tree's hubs)
 TOP_STAGE_PLACEMENT ?= free
+# how the copies of the root gate enables reach the port mask gates: channel (through fixed
+# repeaters at the foot and the mouth of the channel beside their partition; trial T19) or free
+# (repair decides; C11: -111.4 ps into u_slice0). Fixed in the edge band (trial T18), their next
+# value lost up to 403 ps on the way there.
+TOP_OPEN_COPIES ?= channel
 
 TOP_ENV := THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_DIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_INSERTION_PS=$(TOP_SLICE_INSERTION_PS) \
-  PORT_COPIES=$(TOP_PORT_COPIES) STAGE_PLACEMENT=$(TOP_STAGE_PLACEMENT)
+  PORT_COPIES=$(TOP_PORT_COPIES) STAGE_PLACEMENT=$(TOP_STAGE_PLACEMENT) OPEN_COPIES=$(TOP_OPEN_COPIES)
 TOP_OPENROAD := $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_PYTHON := $(TOP_ENV) openroad -python -exit -threads $(TOP_THREADS)
 TOP_TCL := flow/top/setup.tcl flow/common/platform.tcl
@@ -116,7 +121,7 @@ $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_2.stamp
 	  $(TOP_REPORTS)/4_2_chains.txt > $(TOP_LOGS)/4_2_scan.log
 
 $(TOP_DIR)/4.stamp: $(TOP_DIR)/4_2_scan.odb FORCE
-	$(call stamp,$(TOP_DIR)/4_2_scan.odb flow/top/place.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_PORT_COPIES))
+	$(call stamp,$(TOP_DIR)/4_2_scan.odb flow/top/place.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_PORT_COPIES) $(TOP_OPEN_COPIES))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4.stamp
 	STAGE_IN=$(TOP_DIR)/4_2_scan.odb STAGE_OUT=$@ SDC=$(TOP_SDC) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/4_place.log

@@ -51,7 +51,118 @@ for {set index 0} {$index < 8} {incr index} {
 # of the channels instead (trial T13).
 # The copies of the root gate enables for the port masks are left where global placement put them:
 # beside the accept_enable copies (T17) they lost 348.8 ps into u_slice0's rasterizer pins, on the
-# way round the partition, and their next value came across the die.
+# way round the partition, and their next value came across the die. In the edge band (trial T18)
+# their next value lost 177 to 403 ps on the way there, since at its source it has no slack left.
+# OPEN_COPIES channel (the default): each copy's mask net (the gate that combines the copy with the
+# partition's raster mask) reaches the mask gates in the band through two fixed repeaters, one in
+# the spine at the foot of the channel beside the partition on the side of the copy and one at the
+# channel's mouth in the band. Left to repair (C11), partition 0's net went up that channel with
+# one 233 um leg and reached u_slice0 at -111.4 ps.
+if {$::env(OPEN_COPIES) eq "channel"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die_right [[$block getDieArea] xMax]
+  set waypoints 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_clock\.open_copy\\\[(\d)\\\]} [$inst getName] match index]} continue
+    set box [[$block findInst u_slice$index] getBBox]
+    set copy_x [lindex [$inst getLocation] 0]
+    # the channel on the copy's side: half-way to the neighbouring partition, or to the die edge
+    set column [expr {$index % 4}]
+    if {$copy_x > ([$box xMin] + [$box xMax]) / 2} {
+      set x [expr {$column == 3 ? ([$box xMax] + $die_right) / 2 :
+        ([$box xMax] + [[[$block findInst u_slice[expr {$index + 1}]] getBBox] xMin]) / 2}]
+    } else {
+      set x [expr {$column == 0 ? [$box xMin] / 2 :
+        ([[[$block findInst u_slice[expr {$index - 1}]] getBBox] xMax] + [$box xMin]) / 2}]
+    }
+    if {$index < 4} {
+      set y_spine [expr {[$box yMin] - round(1.5 * $dbu)}]
+      set y_band [expr {([$box yMax] + $die_top) / 2}]
+    } else {
+      set y_spine [expr {[$box yMax] + round(1.5 * $dbu)}]
+      set y_band [expr {[$box yMin] / 2}]
+    }
+    # the gates after the copy, through any buffers that global placement put in between
+    set gates {}
+    set nets {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isOutputSignal] || [[$load_inst getMaster] isSequential] || [[$load_inst getMaster] isBlock]} continue
+        if {[string match BUF* [[$load_inst getMaster] getName]]} {
+          lappend nets [[$load_inst findITerm Y] getNet]
+        } else {
+          lappend gates $load_inst
+        }
+      }
+    }
+    # the mask gates in the band after each of them, through buffers again
+    foreach gate $gates {
+      set root [[$gate findITerm Y] getNet]
+      if {$root eq "NULL"} continue
+      set band_pins {}
+      set buffers {}
+      set nets [list $root]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          if {[$load isOutputSignal]} continue
+          if {[string match BUF* [[$load_inst getMaster] getName]]} {
+            lappend buffers $load_inst
+            lappend nets [[$load_inst findITerm Y] getNet]
+            continue
+          }
+          set load_y [lindex [$load_inst getLocation] 1]
+          if {($index < 4 && $load_y > [$box yMax]) || ($index >= 4 && $load_y < [$box yMin])} {
+            lappend band_pins $load
+          }
+        }
+      }
+      if {![llength $band_pins]} continue
+      # foot and mouth repeaters; the band pins move onto the mouth's net
+      set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      set suffix ${index}_$waypoints
+      set foot [odb::dbInst_create $block $master open_foot$suffix]
+      set mouth [odb::dbInst_create $block $master open_mouth$suffix]
+      set foot_net [odb::dbNet_create $block open_foot$suffix]
+      set mouth_net [odb::dbNet_create $block open_mouth$suffix]
+      [$foot findITerm A] connect $root
+      [$foot findITerm Y] connect $foot_net
+      [$mouth findITerm A] connect $foot_net
+      [$mouth findITerm Y] connect $mouth_net
+      foreach pin $band_pins {
+        $pin disconnect
+        $pin connect $mouth_net
+      }
+      $foot setLocation $x $y_spine
+      $mouth setLocation $x $y_band
+      $foot setPlacementStatus PLACED
+      $mouth setPlacementStatus PLACED
+      # buffers of global placement left without loads
+      foreach buffer [lreverse $buffers] {
+        set out [[$buffer findITerm Y] getNet]
+        if {[llength [$out getITerms]] == 1} {
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $out
+        }
+      }
+      incr waypoints
+      puts [format "open copy %d: mask gate %s reaches %d band pins through the channel at x %.2f um" $index \
+        [$gate getName] [llength $band_pins] [expr {double($x) / $dbu}]]
+    }
+  }
+  global_connect
+  if {$waypoints < 8} {
+    error "OPEN_COPIES channel: $waypoints mask nets of the root gate enable copies found, at least 8 expected"
+  }
+}
 if {$::env(PORT_COPIES) eq "spine"} {
   foreach inst [$block getInsts] {
     if {![regexp {^slice_accept\\\[(\d)\\\]} [$inst getName] match index]} continue
