@@ -640,5 +640,45 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 5,261 s
+   * - T18
+     - ``zrb_top``
+     - work tree on db2b215 (copies fixed in the edge band, not committed), views of C11's slice placement, 4 threads
+     - placement
+     - -403.3 (``u_slice3`` into ``u_clock.open_copy[5]``)
+     - -35.3
+     - +20.8
+     -
+     - not routed
+     - 34,698 placed cells
+   * - T19
+     - ``zrb_top``
+     - commit fec6072 (channel repeaters on the copies' mask paths), views of C11's slice placement, 4 threads
+     - placement
+     - -49.5 (``u_slice3`` into ``u_evict.u_arbiter.above_q[7]``)
+     - -1.06 (69 endpoints)
+     - +20.7
+     -
+     - not routed
+     - 34,432 placed cells
+   * - S17
+     - ``zrb_slice``
+     - commit db2b215 (RTL of RV-17), 10 threads, 11 for the detailed route
+     - global route; detailed route started
+     - -44.0 placed; -269.2 tree; -295.9 global route before repair, -173.2 at the end of the global-route stage
+     - -1.16 placed; -132.8 tree; -18.6 global route
+     - +14.5 (FF, tree); +6.0 (FF, global route)
+     - 0
+     - routing
+     - 57,491 placed cells; 64,352 at global route, 76.9% of the core
+   * - C12
+     - CI
+     - clean clone of fec6072, 8 threads a stage, lowest CPU priority beside S17's route
+     - ``bash .ci/run``
+     - running
+     -
+     -
+     -
+     -
+     -
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, S17, C12).

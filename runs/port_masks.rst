@@ -1,0 +1,183 @@
+Port mask paths at the top, and the slice of RV-17 toward routing
+===================================================================
+
+The runs below take the top's rasterizer port masks to within 5% of the period at placement with the default flow, and the slice with the RTL of RV-17 from synthesis toward detailed routing.
+Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty, with ideal clocks at placement and propagated clocks from the tree on.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - check
+   * - fec6072
+     - top placement: each copy of a root gate enable (``u_clock.open_copy``) reaches its port mask gates in the edge band through two fixed repeaters, one in the spine at the foot of the channel beside its partition, on the side of the copy, and one at the channel's mouth in the band. The mask gate after the copy stays where global placement put it; the band pins move onto the mouth's net, and the buffers of global placement left without loads are removed. ``TOP_OPEN_COPIES=channel`` is the default, ``free`` leaves the path to repair.
+     - trial T19 (below); the top's CI steps on T19's placement: floorplan and scan targets 19 of 19, the damaged copy fails on all four required items, ``signoff run --early`` passes 5 of 5
+
+Where the copy of a root gate enable can sit
+--------------------------------------------
+
+Each rasterizer port mask is ``open_copy[s] & raster_mask_n[s]``, and it gates ``rz_quad_valid`` and ``rz_pass_ready`` into partition ``s``, ``rz_quad_ready`` and ``rz_pass_valid`` out of it.
+The copy's next value is the root gate's: it takes the partitions' work signals (``evict_req`` through the evict arbiter's wake, the crossbars' next grants, ``stat_busy``) in the middle of the die.
+The copy thus ends one path that starts at a partition's spine outputs and starts another that ends at a partition's edge pins, whose view leaves the top about 494 ps after the clock edge.
+
+C11 (commit ac3f521, copies left to global placement), slack of each copy's two paths, read with ``report_checks`` on its placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - D (from the work signals)
+     - Q (into the partition's edge pins)
+   * - 0
+     - -1.5
+     - -111.4 (``u_slice0/rz_pass_ready``)
+   * - 1
+     - +13.6
+     - +73.0
+   * - 2
+     - +12.6
+     - +50.5
+   * - 3
+     - -0.9
+     - +26.9
+   * - 4
+     - +2.2
+     - -28.1
+   * - 5
+     - -8.5
+     - +32.3
+   * - 6
+     - +11.8
+     - +50.4
+   * - 7
+     - -11.0
+     - +2.2
+
+Global placement put every copy beside its next value, near x 411 to 449 um, where the D path has no slack left.
+Copy 0's Q path then ran along the spine and up the channel east of ``u_slice0`` with one leg of 233 um (a ``BUFx16f`` driving 42.6 fF, 126.7 ps of wire and 382.8 ps of slew at the next buffer), and reached the partition at 605.7 ps against 494.2 ps.
+
+T18 fixed each copy in the edge band, midway between its partition's ``rz_quad_valid`` and ``rz_pass_ready`` pins, through global placement, with the copy's D buffered in the spine under it and a clock branch of its own (work tree on commit db2b215, not committed).
+The Q paths then met by 100 to 216 ps, but the D paths failed by 177 to 403 ps: placed -403.3 ps, TNS -35.3 ns over 962 endpoints, the worst ``u_slice3`` into ``u_clock.open_copy[5]``.
+The mask gate and the shared work logic followed the copies toward the band, so that the gate enables' own paths lost about 100 ps as well (``u_clock.g_root[7].u_gate.enable`` at -104.3 ps, ``u_clock.idle_q`` at -120.1 ps; C11: -23.0 ps and better).
+So the copy stays at its source, and the path after it needs repeaters where the router can follow them: that is commit fec6072.
+
+T19: the channel repeaters
+--------------------------
+
+T19 is the top's placement on commit fec6072 with the same slice views as C11 (written from C11's slice placement, the RTL of RV-17), at 4 threads a stage.
+Each copy's mask gate reaches four band pins through the repeaters, in the channel at x 190.93 um (partitions 0 and 4), 365.05 um (1, 2, 5 and 6) and 539.19 um (3 and 7); all 16 repeaters are in the placed database, legalized beside their points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - D
+     - Q
+   * - 0
+     - +8.6
+     - -27.9 (``u_slice0/rz_quad_valid``)
+   * - 1
+     - +6.7
+     - +67.1
+   * - 2
+     - +4.1
+     - +51.2
+   * - 3
+     - +5.1
+     - +17.4
+   * - 4
+     - +14.4
+     - -33.9 (``u_slice4/rz_quad_valid``)
+   * - 5
+     - -18.4
+     - +30.3
+   * - 6
+     - -3.2
+     - +19.3
+   * - 7
+     - -6.5
+     - +5.6
+
+Placed: -49.5 ps, TNS -1.06 ns over 69 endpoints, hold +20.7 ps; 34,432 cells (33,704 RVT, 728 LVT, no SLVT).
+The worst paths now start at ``u_slice3``'s spine outputs and end at the evict arbiter's priority register (``u_evict.u_arbiter.above_q[7]``, -49.5 ps) and the idle counters of the clock control (``u_clock.idle_q``, -36.2 ps), with the copies' Q paths of partitions 4 and 0 next (-33.9 and -27.9 ps).
+That is within 5% of the period at placement with the default flow; the tree, routing and sign-off of this placement are not run.
+
+.. image:: img/zrb_top_t19_placed.png
+
+T19's placed cell density (``flow/common/picture.tcl`` on ``4_place.odb``): the spine's logic, with no block of fixed registers.
+
+S17: the slice of RV-17 toward routing
+--------------------------------------
+
+S17 is ``zrb_slice`` from synthesis on commit db2b215 (the RTL of RV-17, the layer adjustment of commit e9a4b46) at 10 threads a stage, to be routed at 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns), endpoints
+     - hold (ps)
+     - cells
+     - wall time
+   * - placement
+     - -44.0 (T1's loop from ``counter_address``)
+     - -1.16, 134
+     - +19.9
+     - 57,491
+     - 12 min for detailed placement and repair
+   * - tree, before repair
+     - -272.8
+     - -113.1, 2,103
+     -
+     -
+     -
+   * - tree, after hold repair
+     - -269.2 (``fill_id[1]`` into a clock-gate enable)
+     - -132.8, 2,090
+     - +14.5 (FF)
+     - 61,741
+     - 6 min
+   * - global route, before repair
+     - -295.9
+     - -236.6, 2,639
+     - -59.3 (FF, 534 endpoints)
+     - 61,741
+     -
+   * - end of the global-route stage
+     - -173.2 (``fill_id[1]`` into a clock-gate enable)
+     - -18.6, 564
+     - +6.0 (FF)
+     - 64,352 (76.9% of the core)
+     - 58 min
+
+There is no overflow; M2 and M3 are 63% used, M4 47%, M5 and M6 34%, and the global route has 796,397 um of wire.
+The register arrivals spread over 134.1 ps at SS (S15: 126.7 ps), the SRAMs' over 43.2 ps.
+The tree stage's hold repair inserted 2,415 buffers (S15: 1,113), some on paths that fail setup (a 144 ps ``HB4xp67`` on ``g_lane[0].u_lane.t5_row[6]`` into a clock-gate enable).
+
+Against S15 (the RTL one change before RV-17), the placed slack is 25.9 ps better, but the end of the global-route stage is 15.7 ps worse, with TNS -18.6 ns for -12.2 ns.
+The worst paths at the end of the global-route stage:
+
+.. code-block:: text
+
+   -173.2 fill_id[1] -> _84670_ (clock-gate enable)
+   -168.0 fill_id[1] -> _84600_ (clock-gate enable)
+   -140.4 u_counters.g_macro[0].u_ram.write_row[3]_reg -> u_counters.g_macro[0].u_ram.write_data[63]_reg
+   -111.0 counter_address[6]_reg -> u_test.u_wait.ready[1]_reg
+   -107.3 counter_address[6]_reg -> u_test.skid_head_reg
+
+The input paths into clock-gate enables are budgeted from the registers' mean arrival (``at_mean_arrival``, a reference register at 428.8 ps in the tree), while the gates take their clock at 205 ps: the gate's early clock costs them about 220 ps.
+That family, the counter macro's write data and T1's loop remain for the RTL or the clock tree.
+
+.. image:: img/zrb_slice_s17_groute.png
+
+S17 after global routing (``flow/common/picture.tcl`` on ``6_1_groute.odb``).
+
+C12
+---
+
+C12 is ``.ci/run`` on a clean clone of commit fec6072 with an empty home, at the lowest CPU priority beside S17's detailed route.
