@@ -674,11 +674,11 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - CI
      - clean clone of fec6072, 8 threads a stage, lowest CPU priority beside S17's route
      - ``bash .ci/run``
-     - running
+     - 9 of 9 steps pass; slice placed -44.0, top placed -49.5 (``u_slice3`` into ``u_evict.u_arbiter.above_q[7]``)
+     - slice -1.16, top -1.06 placed
      -
      -
      -
-     -
-     -
+     - 4,229 s; mutants 28 of 30 (slice), 29 of 30 (top)
 
 Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, S17, C12).

@@ -181,3 +181,19 @@ C12
 ---
 
 C12 is ``.ci/run`` on a clean clone of commit fec6072 with an empty home, at the lowest CPU priority beside S17's detailed route.
+It passed 9 of 9 steps in 4,229 s:
+
+.. code-block:: text
+
+   PASS ci-function-slice 949 s
+   PASS ci-function-top 1334 s
+   PASS ci-slice-place 2179 s
+   PASS ci-early-slice 179 s
+   PASS ci-check-slice 12 s
+   PASS ci-top-place 1679 s
+   PASS ci-early-top 161 s
+   PASS ci-check-top 8 s
+   PASS ci-check-bad 11 s
+
+Its placements at 8 threads a stage read as T19's and S17's at 4 and 10: the slice -44.0 ps (TNS -1.16 ns, 134 endpoints) and the top -49.5 ps (TNS -1.06 ns, 69 endpoints, ``u_slice3`` into ``u_evict.u_arbiter.above_q[7]``).
+The function checks give the bench figures of M6 (8 test and 2 readback quads a cycle, a hit latency of 9 cycles), mutants 28 of 30 at the slice and 29 of 30 at the top (controls 20 of 20 and 19 of 20), and coverage of 100% of lines at both levels with 99.80% (slice) and 99.85% (top) of branches.

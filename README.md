@@ -16,7 +16,7 @@ The design is not signed off: setup fails at both levels at SS, which the RTL ha
 The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-18).
 The changes of commit c113734 grew the slice to 50,695 cells, which started at 55.6% of the frozen partition's free core, so the partition outline was derived again at 52% from that netlist (commit 32f068a): 165.132 x 143.370 um, and a die of 730.08 x 365.04 um.
 
-The current RTL places within 5% of the period at both levels with the default flow: the slice at -44.0 ps with TNS -1.2 ns (runs S16 and S17, the worst path T1's lookup loop), and the top at -49.5 ps with TNS -1.06 ns (run T19, commit fec6072, against views of the slice's placement), where each copy of a root gate enable reaches its port mask gates through repeaters fixed at the foot and the mouth of the channel beside its partition (`runs/port_masks.rst`; without them, -111.4 ps in CI trial C11).
+The current RTL places within 5% of the period at both levels with the default flow: the slice at -44.0 ps with TNS -1.2 ns (runs S16 and S17, the worst path T1's lookup loop), and the top at -49.5 ps with TNS -1.06 ns (run T19 and CI trial C12, commit fec6072, against views of the slice's placement), where each copy of a root gate enable reaches its port mask gates through repeaters fixed at the foot and the mouth of the channel beside its partition (`runs/port_masks.rst`; without them, -111.4 ps in CI trial C11).
 The slice's victim choice comes from a registered copy of the parked and in-flight lines (RV-17, commits 2ca066d and 0af656f), and the top's port masks take a copy of their root gate enable (RV-18).
 The slice on this RTL (run S17, commit db2b215) reached -173.2 ps at the end of its global-route stage, TNS -18.6 ns over 564 endpoints, with hold met at FF and no overflow; its worst paths are the fill id input into clock-gate enables, whose gates take their clock about 220 ps before the registers that the input budget counts from, the counter macro's write data and T1's loop.
 Its detailed route was running when this status was written, so neither level has a final database, GDS, views or sign-off on the current RTL; the top on it has no figure past placement (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
@@ -26,7 +26,7 @@ Every sign-off figure below is still that of S10 and T11, on the outline and RTL
 The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and its sign-off passes 23 checks and fails on setup (-191.5 ps at SS), FF hold (-8.2 ps, 6 endpoints), slew, four unbuffered scan ports, port-register skew (58.0 ps against 57.1 ps) and one clock pin's slew at TT.
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC.
 Its sign-off fails on setup (-354.8 ps at SS), static drop on VDD (2.39% against 2%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
-The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (CI trials C10 and C11); the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
+The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (CI trials C10 to C12); the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
 Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf, S13 and T14 from commit f8e15cd, S15 from commit b31a41a, S16 from commit 0af656f, T17 from commit 46da089, S17 from commit db2b215, T19 from commit fec6072 (the flow of each stage is named in the record), earlier ones as marked.
 The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.370 um (23,675.0 um2 each, core 164.052 x 141.210 um), a spine of 70.2 um and channels of 8.964 to 9.012 um; S10 and T11 were built on the freeze's 717.12 x 358.56 um die with partitions of 161.676 x 140.130 um.
 
@@ -70,7 +70,7 @@ Faults found in the design are in the design review (`doc/design_review.rst`, RV
 
 The test command is `bash .ci/run`, which runs `make ci`.
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, places the slice (synthesis, scan, floorplan, power grid, global and detailed placement) and the top, runs `signoff run --early` on both placed levels, and checks both against the floorplan and scan targets.
-It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, and run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s.
+It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s, and run C12 (a clean clone of commit fec6072, at the lowest CPU priority beside the slice's detailed route) passed 9 of 9 steps in 4,229 s.
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on the slice and then the top, and runs the own checks and simulations; it takes hours and runs outside CI.
 Other targets: `make slice-place`, `make slice-route`, `make slice-final` (the VT-swap ECO becomes final; `SLICE_FINAL_SOURCE=6_3_eco_route` takes the routed timing ECO with useful skew instead, whose incremental route stops with DRT-1231 and falls back to a full route of several hours), `make slice-eco`, `make top-eco` (`TOP_ECO_REROUTE=1` routes the nets of the router's markers again), `make slice-views`, `make top-place`, `make top-final`, `make checks-slice`, `make checks-top`, `make checks-flat`, `make checks-bad`, `make sim-scan-slice`, `make sim-scan-top`, `make sim-xcheck`, `make model`.
