@@ -653,13 +653,23 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - T19
      - ``zrb_top``
      - commit fec6072 (channel repeaters on the copies' mask paths), views of C11's slice placement, 4 threads
-     - placement
-     - -49.5 (``u_slice3`` into ``u_evict.u_arbiter.above_q[7]``)
-     - -1.06 (69 endpoints)
-     - +20.7
+     - tree, then stopped
+     - -49.5 placed (``u_slice3`` into ``u_evict.u_arbiter.above_q[7]``); -97.8 tree
+     - -1.06 placed (69 endpoints); -42.7 tree
+     - +20.7 placed; -90.1 (FF, tree, after 9,541 hold buffers against the placement views)
      -
      - not routed
      - 34,432 placed cells
+   * - T20
+     - ``zrb_top``
+     - commit fec6072, views of S17's global-route database, 4 threads
+     - global route, then stopped
+     - -0.0 placed; -103.0 tree; -243.6 at the end of the global-route stage (``slice_accept[4]`` into ``u_slice4``)
+     - 0 placed; -59.4 tree; -101.5 global route
+     - +9.4 (FF, tree); -6.8 (FF, global route, 31 endpoints)
+     - 0
+     - not routed
+     - 38,740 cells after the tree, 39,095 at global route
    * - S17
      - ``zrb_slice``
      - commit db2b215 (RTL of RV-17), 10 threads, 11 for the detailed route
@@ -681,4 +691,4 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      - 4,229 s; mutants 28 of 30 (slice), 29 of 30 (top)
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, S17, C12).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12).

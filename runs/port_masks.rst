@@ -110,6 +110,48 @@ That is within 5% of the period at placement with the default flow; the tree, ro
 
 T19's placed cell density (``flow/common/picture.tcl`` on ``4_place.odb``): the spine's logic, with no block of fixed registers.
 
+T19's tree stage ran against views of the slice's placement, whose clock model gave the fast corner's hold at the partitions' rasterizer pins a wrong figure: its hold repair inserted 9,541 buffers and left -90.1 ps at FF (``u_slice1/rz_pass_ready``), with -97.8 ps of setup. T19 was stopped there, and T20 repeats it against views of S17's global-route database.
+
+T20: the top against the slice's tree
+-------------------------------------
+
+T20 is the top on commit fec6072 from synthesis, with views written from S17's ``6_1_groute.odb`` (one corner a session, the slice's register insertion 341.8 ps at SS), at 4 threads a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns), endpoints
+     - hold (ps)
+     - cells
+   * - placement
+     - -0.0 (``sh0_rsp_ready`` into the egress register)
+     - -0.0, 1
+     - met
+     -
+   * - tree
+     - -103.0 (``sh0_rsp_ready`` into a clock-gate enable); the rasterizer inputs into their partitions at -92 to -98
+     - -59.4, 1,428
+     - +9.4 (FF)
+     - 38,740
+   * - end of the global-route stage
+     - -243.6 (``slice_accept[4]`` into ``u_slice4``); ``u_clock.open_copy[0]`` into ``u_slice0`` at -204.6
+     - -101.5, 1,296
+     - -6.8 (FF, 31 endpoints)
+     - 39,095
+
+The tree puts the top's registers at 607.5 to 740.0 ps and the partitions' clock pins at 295.2 to 302.0 ps after global routing (skew over all registers 132.5 ps, worst clock-pin slew 121.1 ps).
+The global route has no overflow on any layer (M2 43% used, M4 36%, M6 27%, M7 0.3%), in 1,502 s for the stage.
+After the tree the rasterizer inputs miss by about 95 ps into every partition: the partition's edge budget (460 ps from the rasterizer) leaves the top's port buffer and mask gate no time once the clocks are propagated.
+After global routing the mask paths of the port copies miss by up to 243.6 ps, with the router's wires up the channels; they, the edge budget split and ``sh*_rsp_ready`` into the response ports are the top's families on this RTL.
+T20 was not taken further: the top's routed figures wait for the slice's final views.
+
+.. image:: img/zrb_top_t20_groute.png
+
+T20's cell density after global routing (``flow/common/picture.tcl`` on ``6_1_groute.odb``).
+The top's congestion map target (``flow/top/congestion.tcl``) stopped with ORD-0013 until it read the Liberty views first, which it now does.
+
 S17: the slice of RV-17 toward routing
 --------------------------------------
 

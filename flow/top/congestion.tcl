@@ -1,6 +1,8 @@
 # global-route congestion of the routed-to-be top, whole die and the spine
 source flow/top/setup.tcl
 read_db $::env(PICTURE_DB)
+# the wire estimate needs the units that Liberty sets (ORD-0013 without it)
+read_top_liberty
 set_platform_rc M7
 source flow/top/route_layers.tcl
 global_route -congestion_iterations 10 -allow_congestion
