@@ -19,7 +19,8 @@ The changes of commit c113734 grew the slice to 50,695 cells, which started at 5
 The current RTL places within 5% of the period at both levels with the default flow: the slice at -44.0 ps with TNS -1.2 ns (runs S16 and S17, the worst path T1's lookup loop), and the top at -49.5 ps with TNS -1.06 ns (run T19 and CI trial C12, commit fec6072, against views of the slice's placement), where each copy of a root gate enable reaches its port mask gates through repeaters fixed at the foot and the mouth of the channel beside its partition (`runs/port_masks.rst`; without them, -111.4 ps in CI trial C11).
 The slice's victim choice comes from a registered copy of the parked and in-flight lines (RV-17, commits 2ca066d and 0af656f), and the top's port masks take a copy of their root gate enable (RV-18).
 The slice on this RTL (run S17, commit db2b215) reached -173.2 ps at the end of its global-route stage, TNS -18.6 ns over 564 endpoints, with hold met at FF and no overflow; its worst paths are the fill id input into clock-gate enables, whose gates take their clock about 220 ps before the registers that the input budget counts from, the counter macro's write data and T1's loop.
-Its detailed route was running when this status was written, so neither level has a final database, GDS, views or sign-off on the current RTL; the top on it has no figure past placement (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
+Against views of S17's global-route database the top places at -0.0 ps and reads -103.0 ps after its tree and -243.6 ps at the end of its global-route stage, with no overflow (run T20): the port copies' mask paths up the channels, the rasterizer inputs, whose partition edge budget leaves the top's port buffer and mask gate no time once clocks are propagated, and `sh*_rsp_ready` into the response ports.
+S17's detailed route was running when this status was written, so neither level has a final database, GDS, views or sign-off on the current RTL (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
 The slice on the RTL one change before RV-17 (run S15, commit b31a41a) reached -157.5 ps at the end of its global-route stage; its detailed route had 560 markers after four iterations when it was stopped.
 
 Every sign-off figure below is still that of S10 and T11, on the outline and RTL of the freeze.
@@ -27,7 +28,7 @@ The slice of record is S10 (`runs/closure.rst`): it routes with no marker, and i
 The top of record is T11 (`runs/grid_and_crossings.rst`), built against the slice views of S10's global route and signed off against those of S10's final database: it routes with no marker and passes routing, LVS and DRC.
 Its sign-off fails on setup (-354.8 ps at SS), static drop on VDD (2.39% against 2%), port-register skew at two copies of `accept_enable` (97.3 ps against 57.1 ps), one clock pin's slew (153 ps at TT), 67 slew misses at SS, and on the slice's result.
 The testbench passes all eleven runs, and the mutant and coverage bars are met at both levels (CI trials C10 to C12); the scan shift through every chain of both levels (208 in the design, on S10 and T11) and the four-state reset check pass, and idle standard-cell power is 7.3% of full load (on S10 and T11).
-Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf, S13 and T14 from commit f8e15cd, S15 from commit b31a41a, S16 from commit 0af656f, T17 from commit 46da089, S17 from commit db2b215, T19 from commit fec6072 (the flow of each stage is named in the record), earlier ones as marked.
+Figures below come from the runs in `runs/`: S10 and M3 from commits b04d199 to 170d645, T11 from commit 36c55cf, S13 and T14 from commit f8e15cd, S15 from commit b31a41a, S16 from commit 0af656f, T17 from commit 46da089, S17 from commit db2b215, T19 and T20 from commit fec6072 (the flow of each stage is named in the record), earlier ones as marked.
 The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.370 um (23,675.0 um2 each, core 164.052 x 141.210 um), a spine of 70.2 um and channels of 8.964 to 9.012 um; S10 and T11 were built on the freeze's 717.12 x 358.56 um die with partitions of 161.676 x 140.130 um.
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
