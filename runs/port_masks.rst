@@ -1,7 +1,7 @@
-Port mask paths at the top, and the slice of RV-17 toward routing
-===================================================================
+Port mask paths at the top, and the slice of RV-17 routed
+=========================================================
 
-The runs below take the top's rasterizer port masks to within 5% of the period at placement with the default flow, and the slice with the RTL of RV-17 from synthesis toward detailed routing.
+The runs below take the top's rasterizer port masks to within 5% of the period at placement with the default flow, and the slice with the RTL of RV-17 from synthesis through detailed routing.
 Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty, with ideal clocks at placement and propagated clocks from the tree on.
 
 Changes
@@ -152,10 +152,10 @@ T20 was not taken further: the top's routed figures wait for the slice's final v
 T20's cell density after global routing (``flow/common/picture.tcl`` on ``6_1_groute.odb``).
 The top's congestion map target (``flow/top/congestion.tcl``) stopped with ORD-0013 until it read the Liberty views first, which it now does.
 
-S17: the slice of RV-17 toward routing
---------------------------------------
+S17: the slice of RV-17, routed
+-------------------------------
 
-S17 is ``zrb_slice`` from synthesis on commit db2b215 (the RTL of RV-17, the layer adjustment of commit e9a4b46) at 10 threads a stage, to be routed at 11.
+S17 is ``zrb_slice`` from synthesis on commit db2b215 (the RTL of RV-17, the layer adjustment of commit e9a4b46) at 10 threads a stage, routed at 11.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +218,61 @@ That family, the counter macro's write data and T1's loop remain for the RTL or 
 .. image:: img/zrb_slice_s17_groute.png
 
 S17 after global routing (``flow/common/picture.tcl`` on ``6_1_groute.odb``).
+
+The detailed route at 11 threads (``flow/slice/route.tcl``, up to 20 iterations) ended with no marker in 13,806 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers after it
+     - wall time
+   * - 0
+     - 33,943 (S15: 35,040)
+     - 37 min 51 s
+   * - 1
+     - 8,631
+     - 60 min 48 s
+   * - 2
+     - 7,451
+     - 56 min 28 s
+   * - 3
+     - 1,022
+     - 28 min 34 s
+   * - 4
+     - 276
+     - 6 min 48 s
+   * - 5
+     - 81
+     - 3 min 6 s
+   * - 6
+     - 30
+     - 9 min 36 s
+   * - 7
+     - 21
+     - 6 min 24 s
+   * - 8
+     - 21
+     - 2 min 58 s
+   * - 9
+     - 0
+     - 12 min 19 s
+
+Iteration 0's markers by type, the router's own table:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Corner Spacing       0      1      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    541      0    644      0    169      0
+   EOL                  0   1295      0    457      0    400      0     80      0     11
+   Metal Spacing      107    655      0   2408      0   1083      0    379      0    105
+   Recheck             16   3915      0   2723      0    906      0    258      0     23
+   Short                0   2326    133   1069     39   1174     77    786     16    283
+   eolKeepOut           0   7785      0   1590      0   1972      0    435      0     81
+
+The routed database (``6_route.odb``, with 66,736 filler and decap cells placed after the route) is the first on the current RTL and outline.
+Its VT-swap ECO, final database, extraction, GDS, views and sign-off had not run when this record was written.
 
 C12
 ---

@@ -20,7 +20,7 @@ The current RTL places within 5% of the period at both levels with the default f
 The slice's victim choice comes from a registered copy of the parked and in-flight lines (RV-17, commits 2ca066d and 0af656f), and the top's port masks take a copy of their root gate enable (RV-18).
 The slice on this RTL (run S17, commit db2b215) reached -173.2 ps at the end of its global-route stage, TNS -18.6 ns over 564 endpoints, with hold met at FF and no overflow; its worst paths are the fill id input into clock-gate enables, whose gates take their clock about 220 ps before the registers that the input budget counts from, the counter macro's write data and T1's loop.
 Against views of S17's global-route database the top places at -0.0 ps and reads -103.0 ps after its tree and -243.6 ps at the end of its global-route stage, with no overflow (run T20): the port copies' mask paths up the channels, the rasterizer inputs, whose partition edge budget leaves the top's port buffer and mask gate no time once clocks are propagated, and `sh*_rsp_ready` into the response ports.
-S17's detailed route was running when this status was written, so neither level has a final database, GDS, views or sign-off on the current RTL (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
+S17's detailed route ended with no marker after ten iterations in 13,806 s at 11 threads; its ECO, final database, GDS, views and sign-off had not run when this status was written, so neither level has a final database, GDS, views or sign-off on the current RTL (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
 The slice on the RTL one change before RV-17 (run S15, commit b31a41a) reached -157.5 ps at the end of its global-route stage; its detailed route had 560 markers after four iterations when it was stopped.
 
 Every sign-off figure below is still that of S10 and T11, on the outline and RTL of the freeze.
@@ -46,7 +46,7 @@ The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.3
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.40% VDD, 0.71% VSS; top 2.39% VDD, 1.49% VSS; summed 2.79% VDD, 2.21% VSS | S10, T11 | open at the top (VDD) |
 | no SLVT instance | 0 | 0 in both levels' final databases and GDS | S10, T11 | met |
 | cells | 26,000 a slice, 15,000 top (estimates) | 45,647 a slice after synthesis, 56,735 at global route; 33,993 top at global route | S10, T11 | the slice estimate is corrected in the plan |
-| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14); slice on the new outline 560 after the fourth iteration of S15, still routing | S10, T11, T14, S15 | open for the slice on the new outline |
+| router markers | 0 | slice 0, top 0 (S10, T11); top 0 on the new die (T14); slice 0 on the new outline with the current RTL (S17, before its ECO and fill checks) | S10, T11, T14, S17 | met for the routed databases; the current top is not routed |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
 Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-18).
