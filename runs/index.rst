@@ -673,10 +673,10 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - S17
      - ``zrb_slice``
      - commit db2b215 (RTL of RV-17), 10 threads, 11 for the detailed route
-     - detailed route (13,806 s)
-     - -44.0 placed; -269.2 tree; -295.9 global route before repair, -173.2 at the end of the global-route stage
-     - -1.16 placed; -132.8 tree; -18.6 global route
-     - +14.5 (FF, tree); +6.0 (FF, global route)
+     - final database, extraction and GDS (route 13,806 s)
+     - -44.0 placed; -269.2 tree; -295.9 global route before repair, -173.2 at the end of the global-route stage; -146.0 routed and extracted, after the VT-swap ECO
+     - -1.16 placed; -132.8 tree; -18.6 global route; -29.4 extracted (1,004 endpoints)
+     - +14.5 (FF, tree); +6.0 (FF, global route); -2.6 (FF, extracted, 2 endpoints)
      - 0
      - 0 after iteration 9 (33,943 after iteration 0)
      - 57,491 placed cells; 64,352 at global route, 76.9% of the core

@@ -272,7 +272,51 @@ Iteration 0's markers by type, the router's own table:
    eolKeepOut           0   7785      0   1590      0   1972      0    435      0     81
 
 The routed database (``6_route.odb``, with 66,736 filler and decap cells placed after the route) is the first on the current RTL and outline.
-Its VT-swap ECO, final database, extraction, GDS, views and sign-off had not run when this record was written.
+
+The VT-swap ECO (``flow/slice/eco.tcl``, three rounds on the global router's estimate, 135 s) swapped cells on failing paths to LVT:
+
+.. code-block:: text
+
+   round 1: 2521 cells on failing paths, 1208 to LVT, setup -103.8 ps
+   round 2: 995 cells on failing paths, 190 to LVT, setup -97.4 ps
+   round 3: 667 cells on failing paths, 19 to LVT, setup -97.4 ps
+   LVT swaps kept: 1371, restored for hold: 46
+
+On that estimate it ends at -97.4 ps (TNS -4.6 ns over 135 endpoints, ``fill_id[1]`` into the beat buffer's clock-gate enables first) and hold -24.4 ps at SS and -23.4 ps at FF over 30 endpoints (a lane's depth registers into its response buffer, the fill engine's slot line into a stencil SRAM); 17,707 of 131,088 cells, fillers included, are LVT and none SLVT.
+The final stage then wrote the final database, DEF, netlist and the parasitics extracted from the routed wires (65,807 nets).
+The final timing (``flow/slice/final_timing.tcl``, one mode and corner a session, on the extracted parasitics), in ``reports/final_timing.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - TNS (ns), endpoints
+     - hold (ps)
+     - slew misses
+   * - func SS
+     - -146.0
+     - -29.4, 1,004
+     - +16.7
+     - 199
+   * - func TT
+     - +61.3
+     - 0
+     - +14.5
+     - 75
+   * - func FF
+     - +157.8
+     - 0
+     - -2.6 (2 endpoints, a counter macro's write data into the other counter macro)
+     - 132
+   * - shift SS, TT, FF
+     - met
+     - 0
+     - +31.1, +19.6, +11.6
+     - as func
+
+The worst setup paths at SS are ``fill_id[1]`` into the beat buffer's clock-gate enables (-146.0 to -143.7 ps) and a readback lane's bank select into its stencil stage (-141.3 ps); the registers' clock arrivals spread over 125.3 ps at SS.
+The GDS (``final.gds``, from the RVT and LVT cell layouts, the SRAM abstracts empty) streamed in this run; views, the own checks and sign-off of this database had not run when this record was written.
 
 C12
 ---

@@ -20,7 +20,7 @@ The current RTL places within 5% of the period at both levels with the default f
 The slice's victim choice comes from a registered copy of the parked and in-flight lines (RV-17, commits 2ca066d and 0af656f), and the top's port masks take a copy of their root gate enable (RV-18).
 The slice on this RTL (run S17, commit db2b215) reached -173.2 ps at the end of its global-route stage, TNS -18.6 ns over 564 endpoints, with hold met at FF and no overflow; its worst paths are the fill id input into clock-gate enables, whose gates take their clock about 220 ps before the registers that the input budget counts from, the counter macro's write data and T1's loop.
 Against views of S17's global-route database the top places at -0.0 ps and reads -103.0 ps after its tree and -243.6 ps at the end of its global-route stage, with no overflow (run T20): the port copies' mask paths up the channels, the rasterizer inputs, whose partition edge budget leaves the top's port buffer and mask gate no time once clocks are propagated, and `sh*_rsp_ready` into the response ports.
-S17's detailed route ended with no marker after ten iterations in 13,806 s at 11 threads; its ECO, final database, GDS, views and sign-off had not run when this status was written, so neither level has a final database, GDS, views or sign-off on the current RTL (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
+S17's detailed route ended with no marker after ten iterations in 13,806 s at 11 threads, and after its VT-swap ECO the routed, extracted slice reads -146.0 ps at SS (TNS -29.4 ns, `fill_id` into the beat buffer's clock-gate enables first), +61.3 ps at TT, and -2.6 ps of hold at FF on 2 endpoints, with its final database and GDS written; its views and sign-off had not run when this status was written, so neither level has a sign-off on the current RTL (T14, on the RTL of commit c113734, routed with no marker and read -212.4 ps after extraction).
 The slice on the RTL one change before RV-17 (run S15, commit b31a41a) reached -157.5 ps at the end of its global-route stage; its detailed route had 560 markers after four iterations when it was stopped.
 
 Every sign-off figure below is still that of S10 and T11, on the outline and RTL of the freeze.
