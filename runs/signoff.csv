@@ -1,23 +1,23 @@
 name,figure,value
-zrb_slice,bench_idle_end_ns,2670.3
-zrb_slice,bench_idle_start_ns,957.6
-zrb_slice,bench_load_end_ns,1997.6
-zrb_slice,bench_load_start_ns,855.6
-zrb_slice,bench_readback_hit_latency_cycles,8
+zrb_slice,bench_idle_end_ns,2702.3
+zrb_slice,bench_idle_start_ns,989.6
+zrb_slice,bench_load_end_ns,1987.4
+zrb_slice,bench_load_start_ns,845.4
+zrb_slice,bench_readback_hit_latency_cycles,9
 zrb_slice,bench_readback_quads_per_cycle,2
 zrb_slice,bench_test_quads_per_cycle,8
-zrb_slice,cell_area_um2,9228.64
-zrb_slice,core_area_um2,22157.4
-zrb_slice,die_area_um2,22655.7
+zrb_slice,cell_area_um2,10131.9
+zrb_slice,core_area_um2,23165.8
+zrb_slice,die_area_um2,23675
 zrb_slice,excepted_endpoints,0
 zrb_slice,exceptions,4
-zrb_slice,hold_slack_ns,-0.008162
+zrb_slice,hold_slack_ns,-0.002592
 zrb_slice,period_ns,1.1428
-zrb_slice,power_mw,67.7561
-zrb_slice,setup_slack_ns,-0.191539
-zrb_slice,synth_cells,45647
-zrb_slice,timed_endpoints,46812
-zrb_slice,wire_length_um,639218
+zrb_slice,power_mw,68.6363
+zrb_slice,setup_slack_ns,-0.146032
+zrb_slice,synth_cells,51017
+zrb_slice,timed_endpoints,49366
+zrb_slice,wire_length_um,683196
 zrb_top,bench_idle_end_ns,2670.3
 zrb_top,bench_idle_start_ns,957.6
 zrb_top,bench_load_end_ns,1997.6
