@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: check_equivalence.sh REVISION FILE [GATE_FILE]
 # proves the module in FILE (or in GATE_FILE) sequentially equivalent to FILE at REVISION
+# EQUIV_FILES names the files of the submodules that both sides instantiate, read once as they are
 set -euo pipefail
 revision=$1
 file=$2
@@ -12,7 +13,7 @@ trap 'rm -rf "$work"' EXIT
 git show "$revision:$file" | sed "s/^module $module\b/module ${module}_gold/" > "$work/gold.sv"
 sed "s/^module $module\b/module ${module}_gate/" "$gate_file" > "$work/gate.sv"
 cat > "$work/equiv.ys" <<SCRIPT
-read_slang rtl/common/zrb_pkg.sv $work/gold.sv $work/gate.sv --top ${module}_gold --top ${module}_gate
+read_slang rtl/common/zrb_pkg.sv ${EQUIV_FILES:-} $work/gold.sv $work/gate.sv --top ${module}_gold --top ${module}_gate
 proc
 opt_clean
 opt -fast
