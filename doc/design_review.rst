@@ -232,5 +232,10 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - Each rasterizer port's mask took its slice's root gate enable straight from the enable register, which sits at the root gate in the middle of the die, while the mask gates sit in the edge band beside the port: -67.7 ps at SS into ``u_slice4``'s ``rz_quad_valid`` after placement (run T16).
      - RTL change of commit 65f0a8f: the port masks take a register copy of each enable (``u_clock.open_copy``), loaded and reset alike, which the top's synthesis keeps apart from the enable (commit 00ec053) and global placement puts between the enable logic and the masks (commit 46da089; beside the ``accept_enable`` copies in the spine they lost 348.8 ps round the partition). ``scripts/prove_port_open.sh`` proves by induction that the copy equals the enable. Run T17 places at +0.3 ps. Open until a routed run.
      - the proof; bench and the top's mutants (runs M6 and C10); setup in the top's sign-off
+   * - RV-19
+     - serious
+     - The routed slice misses setup at SS by up to 146.0 ps (run S17, sign-off of the routed and extracted database, 1,004 endpoints), first on the fill id into the beat buffer's clock-gate enables. The beat is kept only if the slot that ``fill_id`` names is busy, requested and not yet full, so the id selects among those slots' flags and counts and the result then drives the tail's write enables; the clock gates take their clock about 220 ps before the register that the input budget counts from.
+     - RTL change: each slot's readiness for a beat (``slot_taking``) comes from its registered flags and count alone and is kept apart in synthesis, so that the id only selects one bit of it; proved equivalent to the previous RTL (``scripts/check_equivalence.sh`` with the line-number module read beside it). Slice trial S18 on the change: -20.3 ps placed (S17: -44.0 ps), -182.2 ps after the tree (S17: -269.2 ps) and -75.0 ps at the end of the global-route stage (S17: -173.2 ps, TNS -9.2 against -18.6 ns), where FF hold misses by 37.6 ps on 4 endpoints from counter macro 0's write-data register into counter macro 1. Open until a routed sign-off.
+     - the proof; bench and mutants at both levels (CI trial C13); setup in the slice's sign-off
 
 Results of these runs are kept with the run records.

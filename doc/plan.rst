@@ -781,6 +781,10 @@ Changes since the freeze:
      - top
      - the rasterizer port masks take a register copy of each root gate enable (RV-18)
      - the enable register at the root gate into ``u_slice4``'s ``rz_quad_valid``, -67.7 ps at SS (run T16 placed)
+   * - this change
+     - slice
+     - each fill slot's readiness for a beat comes from its registers and is kept apart in synthesis, so that the fill id only selects one bit of it (RV-19)
+     - ``fill_id`` into the beat buffer's clock-gate enables, -146.0 ps at SS (S17 sign-off, routed and extracted)
 
 The outlines were fixed at the same commit for the netlist of the freeze.
 Commit c113734 grew the slice from 45,647 to 50,695 cells (8,105 um2 with scan flops), which started at 55.6% of the frozen partition's free core, so the partition outline is derived again from that netlist at 52%, and the die follows from it:

@@ -213,8 +213,16 @@ module zrb_fill_engine
   logic [1:0] beat_slot;
   logic       beat_keep;
 
+  // each slot's readiness comes from its registers and is kept apart, so that the late fill id
+  // only selects one bit of it
+  (* keep *) logic [SLOTS-1:0] slot_taking;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_taking
+    assign slot_taking[s] = slot_busy[s] & slot_requested[s] & (slot_received[s] != 4'(BEATS_PER_LINE));
+  end
+
   assign beat_slot = fill_id[1:0];
-  assign beat_keep = fill_valid & (fill_id[FILL_ID_W-1] == generation) & slot_busy[beat_slot] & slot_requested[beat_slot] & (slot_received[beat_slot] != 4'(BEATS_PER_LINE));
+  assign beat_keep = fill_valid & (fill_id[FILL_ID_W-1] == generation) & slot_taking[beat_slot];
 
   function automatic logic [7:0] beat_parts(input logic stencil, input logic pair);
     logic [7:0] parts;
