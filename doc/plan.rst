@@ -781,7 +781,7 @@ Changes since the freeze:
      - top
      - the rasterizer port masks take a register copy of each root gate enable (RV-18)
      - the enable register at the root gate into ``u_slice4``'s ``rz_quad_valid``, -67.7 ps at SS (run T16 placed)
-   * - this change
+   * - cf34c3d
      - slice
      - each fill slot's readiness for a beat comes from its registers and is kept apart in synthesis, so that the fill id only selects one bit of it (RV-19)
      - ``fill_id`` into the beat buffer's clock-gate enables, -146.0 ps at SS (S17 sign-off, routed and extracted)
