@@ -146,3 +146,177 @@ The top's own checks on T21's final database and GDS (``make checks-top``, 62 s)
     PASS vt_mix .../zrb_top/final.gds: 416688 RVT, 25490 LVT, 0 SLVT, 18 other references; 0 SLVT cells
 
 The top alone has 83.2% of its 5,703 flops behind a clock gate (note line of the same check); the target counts the design.
+
+T21's sign-off run
+------------------
+
+Sign-off ran in full with ``signoff run signoff/zrb_top.toml -j 8 --record`` (signoff 1.6d) on T21's final database and GDS and S17's views and report, started on commit 933d684 and ended 5,520 s later, in its DRC check.
+Its verdict line::
+
+    SIGNOFF FAIL zrb_top (not signed off): 23 passed; failed: drc; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failed and open items, in the tool's words::
+
+    FAIL  drc          3 of 4 items passed, 5520 s
+            fail rule/M4.S.2: 44 of 'Min. horizontal spacing between M4 : 40nm' at (343.33, 355.43) in zrb_top, (343.29, 355.43) in zrb_top, (517.48, 355.43) in zrb_top and 41 more; stock blocks have none
+            note: the deck ran on 548 of the die's 2738 windows; --seed draws others
+    OPEN  slack        34 of 36 items passed, 708 s
+            fail setup/func/SS: -0.16625 ns (at least 0), fill_id[1]$_DFF_P_/QN to u_slice4/fill_id[1]; 1866 of 16486 endpoints miss, by 100.4 ns in all
+            fail output_setup/func/SS: -0.017446 ns (at least 0), memory_mask_n$_DFF_PN0_/QN to mem_evict_valid; 3 of 1072 endpoints miss, by 0.03693 ns in all
+    OPEN  ir           0 of 2 items passed, 1270 s
+            fail drop/VDD: 2.2834 % (at most 2), 16 mV at u_clock.g_root[0].u_gate.u_icg (103.815, 216.54)
+            fail drop/VSS: 3.1697 % (at most 2), 22.2 mV at input36048 (286.227, 364.77)
+    OPEN  clocks       14 of 16 items passed, 1820 s
+            fail slew/func/TT: 202.7 ps (at most 60), u_regs.u_ahb.error_second_q$_DFF_P_/CLK; 4 of 5703 pins over
+    OPEN  electrical   7 of 13 items passed, 705 s
+            fail slew/func/SS: 47 pins over; worst _18827_/A 0.5145 ns (at most 0.32), place30517/A 0.4384 ns (at most 0.32)
+            fail slew/func/TT: 3 pins over; fail slew/func/FF: 2 pins over (the same two pins first; shift mode alike)
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail zrb_slice: build/signoff/zrb_slice/report.json says OPEN, but changed since: rtl/slice/zrb_fill_engine.sv
+
+Passed among the 23: routing (no router marker), lvs, grid, equiv, crossings, structure, placement, bench (15 of 15), coverage (100% of lines, 99.85% of branches), mutants (29 of 30, controls 95%), gatesim, power (558.2 mW, of which 549.1 mW are the eight partitions' SRAMs counted from S17's run), corners, constrained, exceptions, sdc and goals.
+Per corner: setup -166.3 ps at SS, +25.8 ps at TT and +127.9 ps at FF; hold +18.2 ps at SS, +11.1 ps at TT and +3.0 ps at FF; shift mode meets setup by 6.63 ns or more.
+The top's registers take the clock at 567.8 ps at SS with 119.2 ps of skew, and the port-register skew is 99.7 ps.
+
+Causes, read from the reports:
+
+- DRC: every marker of M4.S.2 lies inside a partition, at x 147.9 um of its own frame, which is the pin edge of bank 3's depth macro (``u_banks.g_bank[3].u_depth.u_macro``, R0, pins on its west edge), in u_slice0, u_slice1 and u_slice2 of the windows drawn. Each marker spans a 39 nm gap in x between two M4 shapes on one track, and they repeat every 2.304 um along the edge (``drc/violations.txt``). The slice's own sign-off drew 51 of its 255 windows, none of them on that edge, and passed. The markers are a fault of the slice's routed database, which the top shows because it reads the slice's GDS, so the fix belongs to the slice's route.
+- Setup: the fill id into ``u_slice4`` (the partition's view asks 311.7 ps of setup at that pin, the cone of RV-19), ``sh0_rsp_ready`` into the response port's clock-gate enables, the request port's ingress count into its head data, and the memory port's mask register into ``mem_evict_valid`` at the east edge.
+- IR drop: the VSS peak is an input buffer in the 4 um band between the north partitions and the die's edge, and the VDD peak is root gate 0 in the spine. T11 read 2.39% (VDD) and 1.49% (VSS) on the freeze's die, before the top grid's M7 straps were set from the partitions' placement (commit f1df2dd) and before the new die; the cause of the VSS rise has not been traced.
+- Clock slew: four registers of the AHB interface (``u_regs.u_ahb``), which ``clk_fab`` clocks.
+- Levels: the slice's report says OPEN, and RV-19 changed the slice's RTL while this run went on, so the check also names the file as changed since the slice's run.
+
+The summed drop of the two levels (``make checks-ir``)::
+
+    PASS report zrb_slice: .../signoff/zrb_slice/report.json: VDD 0.419%, VSS 0.420%
+    PASS report zrb_top: .../signoff/zrb_top/report.json: VDD 2.283%, VSS 3.170%
+    PASS sram_power zrb_slice: macro power 59.10 mW in the slice's analysis (at least 36 mW of SRAM)
+    PASS sram_power zrb_top: macro power 549.0900504082034 mW at the top against 8 partitions of 68.63625630102543 mW each
+    PASS ir_sum VDD: 2.703% (0.419% slice + 2.283% top, at most 3)
+    FAIL ir_sum VSS: 3.590% (0.420% slice + 3.170% top, at most 3)
+
+F6: flat timing on S17 and T21
+------------------------------
+
+F6 reads both levels' netlists and extracted parasitics, written from S17's and T21's final databases, into OpenSTA, one mode and corner a session (``make checks-flat``, 2 threads, 40 min 44 s with the exports), with propagated clocks.
+Its report (``checks/reports/flat_timing.txt``)::
+
+    FAIL setup func/SS: worst -141.2 ps, total -280302.5 ps over 8904 endpoints (at least 0)
+    FAIL hold func/SS: worst -58.7 ps, total -870.0 ps over 25 endpoints (at least 0)
+    FAIL hold func/FF: worst -34.8 ps, total -640.0 ps over 48 endpoints (at least 0)
+    PASS setup shift/SS: worst 7258.3 ps, total 0.0 ps over 0 endpoints (at least 0)
+    PASS hold shift/SS: worst 18.2 ps, total 0.0 ps over 0 endpoints (at least 0)
+    PASS hold shift/FF: worst 3.0 ps, total 0.0 ps over 0 endpoints (at least 0)
+    FAIL clk_rb insertion: 663.1 ps at u_evict.select_q[3]$_DFF_P_/CLK over 96587 registers (at most 595)
+    FAIL clk_rb skew: 152.7 ps, late arrivals 510.4 to 663.1 ps (at most 100)
+
+The worst setup path lies inside every slice (readback lane 1's ``l3_bank`` into ``l4_stencil``, the slice's own -141.3 ps path), the other paths of the flat report are T5's row into the counter address in lane 0 of every slice, and no path from the fill id, which the top's timing with the partition's view put first at -161.8 ps, is among the 60 paths of the report.
+The hold misses at both corners are the rasterizer inputs into lane 0's skid (``rz3_quad_data[155]`` into ``u_slice3/g_lane[0].u_lane.skid_cover[5]_reg``, -58.7 ps at SS and -34.7 ps at FF), whose short path from the top's input port the top's own timing met with the partition's view (+18.6 ps at SS, +3.2 ps at FF).
+At SS the slices' registers take the clock at 510.4 to 660.9 ps and the top's at 579.0 to 663.1 ps (mean of all 580.2 ps), the SRAMs at 618.0 to 691.0 ps; at FF all registers lie between 324.8 and 438.7 ps (113.8 ps of skew).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F5 (S10 and T11)
+     - F6 (S17 and T21)
+   * - setup func SS
+     - -294.2 ps, 7,826 endpoints
+     - -141.2 ps, 8,904 endpoints
+   * - hold func SS
+     - -86.4 ps
+     - -58.7 ps, 25 endpoints
+   * - hold func FF
+     - -57.2 ps
+     - -34.8 ps, 48 endpoints
+   * - shift mode
+     - passes
+     - passes
+   * - insertion, skew at SS
+     - 717.7 ps, 211.0 ps
+     - 663.1 ps, 152.7 ps
+
+The project's simulations on S17's and T21's final netlists (``make sim-scan-slice sim-scan-top sim-xcheck``)::
+
+    scan shift: 24 passed, 0 failed        (the slice's chains)
+    scan shift: 208 passed, 0 failed       (every chain of the design, the eight slices' and the top's)
+    four-state reset check: 26 passed, 0 failed
+
+Idle against full-load power of the standard cells, from the bench's idle and workload windows on both final netlists at TT (``make sim-power checks-power``)::
+
+    PASS idle_power: idle 12.828 mW against full load 166.634 mW of standard cells, 7.7% (at most 15)
+
+``make checks-bad`` ran every own check on its damaged input, and each failed with its named line (utilization, channel width, flops behind clock gates, Vt mix in the database and the GDS, SRAM power, summed IR drop, idle power and its unparsed report, flat hold and skew).
+
+S18 and C13: the fill id kept out of the slot selection (RV-19)
+---------------------------------------------------------------
+
+S17's sign-off put the fill id into the beat buffer's clock-gate enables first (``fill_id[1] to _84670_/ENA``, -146.0 ps).
+The fill engine kept a beat only if the slot that the id names was busy, requested and not yet full, so the id selected among four slots' flags and 4-bit counts before the AND into the tail's write enables.
+Commit cf34c3d forms each slot's readiness (``slot_taking``) from its registers alone and keeps it in synthesis, so that the id selects one bit of it.
+``scripts/check_equivalence.sh`` proves the new module equivalent to the old one (2,706 cells proven, the line-number module read beside it), and a copy that leaves out one term of a slot's readiness fails it (``beat_keep`` unproven).
+
+S18 is the slice from synthesis to the end of its global-route stage with that change, at 4 threads, built from an export of commit b546562 with the change applied (its comment was worded differently from cf34c3d's, and the logic is the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - S17 (commit db2b215)
+     - S18 (RV-19)
+   * - placed
+     - -44.0 ps, TNS -1.16 ns
+     - -20.3 ps, TNS -0.11 ns, 28 endpoints (``rb0_rsp_grant`` into the response buffer's data)
+   * - tree
+     - -269.2 ps, TNS -132.8 ns
+     - -182.2 ps, TNS -57.9 ns
+   * - end of the global-route stage
+     - -173.2 ps, TNS -18.6 ns, 564 endpoints; hold +6.0 ps at FF
+     - -75.0 ps, TNS -9.2 ns, 581 endpoints; hold -37.6 ps at FF on 4 endpoints
+   * - cells, utilization at global route
+     - 64,352, 76.9%
+     - 64,626, 77.1%
+
+Neither run had overflow.
+S18's hold misses at FF run from counter macro 0's write-data register into counter macro 1's write data (``u_counters.g_macro[0].u_ram.write_data[0]_reg`` into ``u_counters.g_macro[1].u_ram.u_macro``, -37.6 ps), the pair that S17's sign-off found 2.6 ps short, and the stage's hold repair left them.
+S18 was not routed in this pass: its detailed route takes close to four hours at 11 threads.
+
+CI trial C13 ran ``bash .ci/run`` on a clean clone of b546562 with the change committed on top, with an empty home and at the lowest CPU priority beside T21's sign-off: 9 of 9 steps passed in 2,807 s.
+The function checks passed at both levels (bench, coverage of 100% of lines and 99.80% and 99.85% of branches, mutants 28 of 30 and 29 of 30, controls 100% and 95%), the slice placed at -20.3 ps, exactly as S18 did, and the top at -15.4 ps.
+
+T22: the top against views of S18's global route
+------------------------------------------------
+
+T22 is the top of the same commit against views written from S18's ``6_1_groute.odb`` (one corner a session, the slice's register insertion 347.8 ps at SS), at 4 threads, to the end of its global-route stage, to see RV-19 from the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T20 (views of S17's global route)
+     - T22 (views of S18's global route)
+     - T21 (S17's final views)
+   * - placed
+     - -0.0 ps
+     - +8.4 ps
+     - +1.1 ps
+   * - tree
+     - -103.0 ps, TNS -59.4 ns
+     - -82.0 ps, TNS -33.2 ns, hold +9.7 ps at FF
+     - -103.1 ps, TNS -59.5 ns
+   * - end of the global-route stage
+     - -243.6 ps, TNS -101.5 ns
+     - -288.4 ps, TNS -85.5 ns, 1,383 endpoints, hold +6.5 ps at FF
+     - -188.2 ps, TNS -121.4 ns
+
+The fill id no longer appears among T22's worst paths.
+Its worst are the port copies' mask paths into the rasterizer pins (``slice_accept[4]`` into ``u_slice4`` at -288.4 ps and into ``rz4_quad_ready`` at -201.5 ps, ``u_clock.open_copy[0]`` into ``u_slice0`` at -159.4 ps), then ``sh0_rsp_ready`` (-130.1 ps) and the fill route's head beat into the root gate enables (-124.9 ps).
+The same mask paths led T20 and met in T21 (the rasterizer ready ports at +26.6 and +36.8 ps after extraction), so views of a global-route database read them far worse than the routed views do, and T22's figures say no more than that the fill id family is gone.
+No layer overflowed (23.0% in all).
+
+Not run in this pass
+--------------------
+
+- S18 was not routed, and T22 was stopped after global routing.
+- No ECO ran on S17 or T21 for the slew, clock-slew, hold, IR or DRC misses above.
+- The slice's own DRC drew 51 of 255 windows and the top's 548 of 2,738, the tool's default sample; no other seed was drawn.

@@ -673,7 +673,7 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - S17
      - ``zrb_slice``
      - commit db2b215 (RTL of RV-17), 10 threads, 11 for the detailed route
-     - final database, extraction and GDS (route 13,806 s)
+     - final database, extraction, GDS, views and sign-off (OPEN on slack, clocks and electrical; route 13,806 s)
      - -44.0 placed; -269.2 tree; -295.9 global route before repair, -173.2 at the end of the global-route stage; -146.0 routed and extracted, after the VT-swap ECO
      - -1.16 placed; -132.8 tree; -18.6 global route; -29.4 extracted (1,004 endpoints)
      - +14.5 (FF, tree); +6.0 (FF, global route); -2.6 (FF, extracted, 2 endpoints)
@@ -690,5 +690,45 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 4,229 s; mutants 28 of 30 (slice), 29 of 30 (top)
+   * - T21
+     - ``zrb_top``
+     - commit fec6072, views of S17's final database, 8 threads
+     - final database, GDS and sign-off (OPEN on slack, electrical, IR drop and clocks)
+     - +1.1 placed; -103.1 tree; -188.2 at the end of the global-route stage; -161.8 routed and extracted (``fill_id[1]`` into ``u_slice4``); -166.3 in sign-off
+     - 0 placed; -59.5 tree; -121.4 global route; -96.4 extracted (1,802 endpoints)
+     - +7.4 (FF, tree); +6.2 (FF, global route); +3.2 (FF, extracted)
+     - 0
+     - 0 after iteration 7 (22,291 after iteration 0)
+     - 38,040 cells at global route; 292,261 instances with fill
+   * - F6
+     - flat
+     - S17 and T21, routed and extracted
+     - flat timing
+     - -141.2
+     - -280.3
+     - -58.7 (SS), -34.8 (FF)
+     -
+     -
+     - insertion 663.1 ps, skew 152.7 ps
+   * - S18
+     - ``zrb_slice``
+     - RTL of RV-19 (commit cf34c3d; built from an export of b546562 with the change, whose comment differed), 4 threads
+     - global route
+     - -20.3 placed; -182.2 tree; -75.0 at the end of the global-route stage
+     - -0.11 placed; -57.9 tree; -9.2 global route
+     - +14.9 (FF, tree); -37.6 (FF, global route, 4 endpoints)
+     - 0
+     - not routed
+     - 57,461 placed cells; 64,626 at global route, 77.1% of the core
+   * - C13
+     - CI
+     - clean clone of b546562 with the RTL change of RV-19, lowest CPU priority beside T21's sign-off
+     - ``bash .ci/run``
+     - 9 of 9 steps pass; slice placed -20.3, top placed -15.4
+     - slice -0.11, top -0.11 placed
+     -
+     -
+     -
+     - 2,807 s; mutants 28 of 30 (slice), 29 of 30 (top)
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13).

@@ -18,23 +18,23 @@ zrb_slice,setup_slack_ns,-0.146032
 zrb_slice,synth_cells,51017
 zrb_slice,timed_endpoints,49366
 zrb_slice,wire_length_um,683196
-zrb_top,bench_idle_end_ns,2670.3
-zrb_top,bench_idle_start_ns,957.6
-zrb_top,bench_load_end_ns,1997.6
-zrb_top,bench_load_start_ns,855.6
-zrb_top,bench_readback_hit_latency_cycles,8
+zrb_top,bench_idle_end_ns,2702.3
+zrb_top,bench_idle_start_ns,989.6
+zrb_top,bench_load_end_ns,1987.4
+zrb_top,bench_load_start_ns,845.4
+zrb_top,bench_readback_hit_latency_cycles,9
 zrb_top,bench_readback_quads_per_cycle,2
 zrb_top,bench_test_quads_per_cycle,8
-zrb_top,cell_area_um2,4479.79
-zrb_top,core_area_um2,256589
-zrb_top,die_area_um2,257131
-zrb_top,excepted_endpoints,892
+zrb_top,cell_area_um2,5423.38
+zrb_top,core_area_um2,265957
+zrb_top,die_area_um2,266508
+zrb_top,excepted_endpoints,924
 zrb_top,exceptions,16
-zrb_top,hold_slack_ns,0.0017
+zrb_top,hold_slack_ns,0.002995
 zrb_top,max_delays_ns,11.1428
 zrb_top,period_ns,1.1428
-zrb_top,power_mw,549.813
-zrb_top,setup_slack_ns,-0.354793
-zrb_top,synth_cells,16296
-zrb_top,timed_endpoints,26618
-zrb_top,wire_length_um,1.748e+06
+zrb_top,power_mw,558.206
+zrb_top,setup_slack_ns,-0.166253
+zrb_top,synth_cells,22167
+zrb_top,timed_endpoints,35168
+zrb_top,wire_length_um,1.78603e+06
