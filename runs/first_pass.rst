@@ -180,7 +180,7 @@ The top's registers take the clock at 567.8 ps at SS with 119.2 ps of skew, and 
 
 Causes, read from the reports:
 
-- DRC: every marker of M4.S.2 lies inside a partition, at x 147.9 um of its own frame, which is the pin edge of bank 3's depth macro (``u_banks.g_bank[3].u_depth.u_macro``, R0, pins on its west edge), in u_slice0, u_slice1 and u_slice2 of the windows drawn. Each marker spans a 39 nm gap in x between two M4 shapes on one track, and they repeat every 2.304 um along the edge (``drc/violations.txt``). On the track of the marker at slice y 137.81 um, the macro's abstract has the signal pin ``addr_in[4]`` from x 147.872 to 147.896 um and its M4 VDD pin from 147.920 um eastward, so the gap lies between the wire or pin of a signal and the macro's own supply shape; the wire's end was not read. The slice's own sign-off drew 51 of its 255 windows, none of them on that edge, and passed. The markers are a fault of the slice's routed database, which the top shows because it reads the slice's GDS, so the fix belongs to the slice's route.
+- DRC: every marker of M4.S.2 lies inside a partition, at x 147.9 um of its own frame, which is the pin edge of bank 3's depth macro (``u_banks.g_bank[3].u_depth.u_macro``, R0, pins on its west edge), in u_slice0, u_slice1 and u_slice2 of the windows drawn. Each marker spans a 39 nm gap in x between two M4 shapes on one track, and they repeat every 2.304 um along the edge (``drc/violations.txt``). On the track of the marker at slice y 137.81 um, the macro's abstract has the signal pin ``addr_in[4]`` from x 147.872 to 147.896 um and its M4 VDD pin from 147.920 um eastward, so the gap lies between the wire or pin of a signal and the macro's own supply shape; the wire's end was not read. The slice's own sign-off drew 51 of its 255 windows and passed, and a second draw of 51 (``signoff run signoff/zrb_slice.toml --only drc --seed 2``) passed too, so whether the slice's route or the top's assembly of the partition's GDS and its macros' pins gives the markers is not settled.
 - Setup: the fill id into ``u_slice4`` (the partition's view asks 311.7 ps of setup at that pin, the cone of RV-19), ``sh0_rsp_ready`` into the response port's clock-gate enables, the request port's ingress count into its head data, and the memory port's mask register into ``mem_evict_valid`` at the east edge.
 - IR drop: the VSS peak is an input buffer in the 4 um band between the north partitions and the die's edge, and the VDD peak is root gate 0 in the spine. T11 read 2.39% (VDD) and 1.49% (VSS) on the freeze's die, before the top grid's M7 straps were set from the partitions' placement (commit f1df2dd) and before the new die; the cause of the VSS rise has not been traced. Where it sits was read from the tool's ``ir/VSS.voltage.csv``: every cell with more than 12 mV of VSS drop lies in the single row of the band north of the partitions (y 364.77 um) or the one south of them (y near 0), and the peak is midway between two channels (x 286 um, the middle of ``u_slice1``'s span); the bands' rails seem to reach the grid only where the channels' straps cross them, which a grid change must confirm.
 - Clock slew: four registers of the AHB interface (``u_regs.u_ahb``), which ``clk_fab`` clocks.
@@ -319,4 +319,4 @@ Not run in this pass
 
 - S18 was not routed, and T22 was stopped after global routing.
 - No ECO ran on S17 or T21 for the slew, clock-slew, hold, IR or DRC misses above.
-- The slice's own DRC drew 51 of 255 windows and the top's 548 of 2,738, the tool's default sample; no other seed was drawn.
+- The slice's own DRC drew 51 of 255 windows twice (default and seed 2) and the top's 548 of 2,738 once; no run covered every window.

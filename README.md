@@ -16,7 +16,7 @@ The design is not signed off.
 Both levels of the current outline are routed with no router marker, have a GDS and have a full `signoff` run in both modes on record: the slice S17 (RTL of commit db2b215) and the top T21 (commit fec6072, against S17's final views), with flat timing F6 across them and every own check and simulation on the same databases (`runs/first_pass.rst`).
 The slice's sign-off is OPEN on slack, clocks and electrical, with 24 checks passed, DRC and LVS among them.
 The top's sign-off FAILs on DRC and is OPEN on slack, IR drop, clocks, electrical and levels, with 23 checks passed, LVS and routing among them.
-The DRC markers (44 of M4.S.2 in the windows drawn) all lie inside the partitions at the west pin edge of bank 3's depth macro, so the fix belongs to the slice's route; the slice's own sign-off drew none of those windows.
+The DRC markers (44 of M4.S.2 in the windows drawn) all lie inside the partitions at the west pin edge of bank 3's depth macro, while the slice's own DRC passed in two draws of its windows, so their cause (the slice's route or the top's assembly of the partition) is not settled.
 
 The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-19).
 RV-19 (commit cf34c3d) came after this pass: it takes the fill id out of the slot selection that S17's sign-off put first, and the slice on it (trial S18) reaches -75.0 ps at the end of its global-route stage against S17's -173.2 ps, with FF hold 37.6 ps short on 4 endpoints between the counter macros; it is not routed yet, so S17 and T21 stand on the RTL one change before the current one.
