@@ -283,6 +283,7 @@ S18 was not routed in this pass: its detailed route takes close to four hours at
 
 CI trial C13 ran ``bash .ci/run`` on a clean clone of b546562 with the change committed on top, with an empty home and at the lowest CPU priority beside T21's sign-off: 9 of 9 steps passed in 2,807 s.
 The function checks passed at both levels (bench, coverage of 100% of lines and 99.80% and 99.85% of branches, mutants 28 of 30 and 29 of 30, controls 100% and 95%), the slice placed at -20.3 ps, exactly as S18 did, and the top at -15.4 ps.
+CI trial C14, a clean clone of 5d2b4e8 (the change of RV-19 and this pass's records), passed 9 of 9 steps in 2,997 s with the same figures.
 
 T22: the top against views of S18's global route
 ------------------------------------------------

@@ -20,7 +20,7 @@ The DRC markers (44 of M4.S.2 in the windows drawn) all lie inside the partition
 
 The RTL of both levels was frozen at commit d59a61b, and each change since answers a report (listed in the plan under RTL freeze and outlines, and in the design review as RV-10 and RV-13 to RV-19).
 RV-19 (commit cf34c3d) came after this pass: it takes the fill id out of the slot selection that S17's sign-off put first, and the slice on it (trial S18) reaches -75.0 ps at the end of its global-route stage against S17's -173.2 ps, with FF hold 37.6 ps short on 4 endpoints between the counter macros; it is not routed yet, so S17 and T21 stand on the RTL one change before the current one.
-CI trial C13 (commit b546562 with the change of RV-19) passed 9 of 9 steps.
+CI trials C13 (commit b546562 with the change of RV-19) and C14 (commit 5d2b4e8) passed 9 of 9 steps.
 
 Figures below come from the runs in `runs/`: S17 from commit db2b215 (flow and RTL unchanged to fdd5706), its sign-off run on fdd5706, T21 from commit fec6072 with its sign-off run started on 933d684, F6 and the own checks on S17's and T21's final databases, S18 and T22 from the change of RV-19 (commit cf34c3d), earlier ones as marked.
 The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.370 um (23,675.0 um2 each, core 164.052 x 141.210 um), a spine of 70.2 um and channels of 8.964 to 9.012 um.
@@ -66,7 +66,7 @@ Faults found in the design are in the design review (`doc/design_review.rst`, RV
 
 The test command is `bash .ci/run`, which runs `make ci`.
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, places the slice (synthesis, scan, floorplan, power grid, global and detailed placement) and the top, runs `signoff run --early` on both placed levels, and checks both against the floorplan and scan targets.
-It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s, run C12 (a clean clone of commit fec6072, at the lowest CPU priority beside the slice's detailed route) passed 9 of 9 steps in 4,229 s, and run C13 (a clean clone of commit b546562 with the RTL change of RV-19, at the lowest CPU priority beside the top's sign-off) passed 9 of 9 steps in 2,807 s.
+It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s, run C12 (a clean clone of commit fec6072, at the lowest CPU priority beside the slice's detailed route) passed 9 of 9 steps in 4,229 s, run C13 (a clean clone of commit b546562 with the RTL change of RV-19, at the lowest CPU priority beside the top's sign-off) passed 9 of 9 steps in 2,807 s, and run C14 (a clean clone of commit 5d2b4e8) passed 9 of 9 steps in 2,997 s.
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on the slice and then the top, and runs the own checks and simulations; it takes hours and runs outside CI.
 Other targets: `make slice-place`, `make slice-route`, `make slice-final` (the VT-swap ECO becomes final; `SLICE_FINAL_SOURCE=6_3_eco_route` takes the routed timing ECO with useful skew instead, whose incremental route stops with DRT-1231 and falls back to a full route of several hours), `make slice-eco`, `make top-eco` (`TOP_ECO_REROUTE=1` routes the nets of the router's markers again), `make slice-views`, `make top-place`, `make top-final`, `make checks-slice`, `make checks-top`, `make checks-flat`, `make checks-bad`, `make sim-scan-slice`, `make sim-scan-top`, `make sim-xcheck`, `make model`.
