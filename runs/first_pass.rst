@@ -279,7 +279,7 @@ S18 is the slice from synthesis to the end of its global-route stage with that c
 
 Neither run had overflow.
 S18's hold misses at FF run from counter macro 0's write-data register into counter macro 1's write data (``u_counters.g_macro[0].u_ram.write_data[0]_reg`` into ``u_counters.g_macro[1].u_ram.u_macro``, -37.6 ps), the pair that S17's sign-off found 2.6 ps short, and the stage's hold repair left them.
-S18 was not routed in this pass: its detailed route takes close to four hours at 11 threads.
+S18's detailed route started at 6 threads: iteration 0 ended with 32,224 markers in 53 min 35 s (S17: 33,943 at 11 threads), with 20.7 GB at its peak, and the route was stopped in iteration 1, since it could not end before this pass had to be recorded.
 
 CI trial C13 ran ``bash .ci/run`` on a clean clone of b546562 with the change committed on top, with an empty home and at the lowest CPU priority beside T21's sign-off: 9 of 9 steps passed in 2,807 s.
 The function checks passed at both levels (bench, coverage of 100% of lines and 99.80% and 99.85% of branches, mutants 28 of 30 and 29 of 30, controls 100% and 95%), the slice placed at -20.3 ps, exactly as S18 did, and the top at -15.4 ps.
@@ -318,6 +318,6 @@ No layer overflowed (23.0% in all).
 Not run in this pass
 --------------------
 
-- S18 was not routed, and T22 was stopped after global routing.
+- S18's detailed route was stopped in iteration 1, and T22 after global routing.
 - No ECO ran on S17 or T21 for the slew, clock-slew, hold, IR or DRC misses above.
 - The slice's own DRC drew 51 of 255 windows twice (default and seed 2) and the top's 548 of 2,738 once; no run covered every window.

@@ -713,12 +713,12 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - S18
      - ``zrb_slice``
      - RTL of RV-19 (commit cf34c3d; built from an export of b546562 with the change, whose comment differed), 4 threads
-     - global route
+     - detailed route, stopped in iteration 1
      - -20.3 placed; -182.2 tree; -75.0 at the end of the global-route stage
      - -0.11 placed; -57.9 tree; -9.2 global route
      - +14.9 (FF, tree); -37.6 (FF, global route, 4 endpoints)
      - 0
-     - not routed
+     - 32,224 after iteration 0 (6 threads)
      - 57,461 placed cells; 64,626 at global route, 77.1% of the core
    * - C13
      - CI
