@@ -25,6 +25,12 @@ modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
 
+# partition outline fixed at RTL freeze: 165.132 x 143.370 um
+[[goal]]
+figure = "die_area_um2"
+min = 23674
+max = 23676
+
 # SS 0.63 V 100 C, TT and FF with RVT and LVT only: the product drops the SLVT mask
 [[corner]]
 name = "SS"

@@ -70,6 +70,12 @@ min = 1.99
 figure = "bench_readback_hit_latency_cycles"
 max = 10
 
+# die outline fixed at RTL freeze: 730.08 x 365.04 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 266507
+max = 266510
+
 # SS 0.63 V 100 C, TT and FF with RVT and LVT only: the product drops the SLVT mask
 [[corner]]
 name = "SS"
