@@ -13,3 +13,4 @@ include flow/top.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/signoff.mk
+include flow/handoff.mk

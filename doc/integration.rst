@@ -130,28 +130,68 @@ In functional operation both are low.
 Hand-off views
 --------------
 
-The repository's Makefile builds these views of ``zrb_top`` from the routed database.
+``make handoff`` writes the views of both levels from their final databases into ``build/handoff/zrb_slice`` and ``build/handoff/zrb_top``, and ``make handoff-slice`` or ``make handoff-top`` writes one level.
+Every openroad session runs on ``HANDOFF_THREADS`` threads (1 by default), so ``make -j2 handoff`` takes two threads.
+A final file that is present is used as it stands, so the target never starts a rebuild of the route stages behind it.
+A content stamp of the final files brings the views up to date whenever one of those files changes, and a clean checkout builds both levels first.
+Each timing view is written in a session of its own corner, because with several corners loaded the fast view gets the slow delays.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - layout with the partitions and macros merged
-   * - LEF
-     - abstract with pins, obstructions and power pins on M8 and M9
-   * - Liberty
-     - timing model, one for each corner (SS, TT, FF)
-   * - netlist
-     - gate-level Verilog with the slices as instances
-   * - SPEF
-     - extracted parasitics of the top and every partition
-   * - SDC
-     - constraints for the modes ``func`` and ``shift``
-   * - pin order
-     - pins by edge and position, as placed
-   * - Vt-mix report
-     - cell count and area by threshold voltage for every level, showing no SLVT instance
+     - made by
+   * - ``zrb_slice.gds``, ``zrb_top.gds``
+     - layout, the top's with the slice's layout merged into each partition; the SRAM macros are empty cells, since the kit has no layout for them
+     - copy of the level's ``final.gds``
+   * - ``zrb_slice.lef``
+     - partition abstract: signal pins on M5, VDD and VSS on M6, obstructions over M1 to M6 across the whole outline
+     - ``write_abstract_lef`` in the SS session of ``flow/top/slice_views.tcl``
+   * - ``zrb_top.lef``
+     - abstract of the top: signal pins on M4 and M5 at the edges, VDD and VSS as M9 stripes, obstructions over M1 to M9 across the whole outline
+     - ``write_abstract_lef -bloat_occupied_layers`` on the top's final database
+   * - ``zrb_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the slice in the functional mode, propagated clock
+     - ``write_timing_model`` in ``flow/top/slice_views.tcl`` with the slice's final SPEF
+   * - ``zrb_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the top in the functional mode, propagated clocks
+     - ``write_timing_model`` on the top's final database and SPEF, with the slice models of the same corner at the eight partitions and the clock ports undriven
+   * - ``zrb_slice.v``, ``zrb_top.v``
+     - gate-level Verilog without fill, tap and decap cells; the top instantiates ``zrb_slice`` eight times
+     - copy of the level's ``final.v``
+   * - ``zrb_slice.spef``, ``zrb_top.spef``
+     - extracted parasitics of the level's own nets
+     - the slice's final extraction; the top extracted again from its final database
+   * - ``zrb_slice_func.sdc``, ``_shift.sdc``, ``zrb_top_func.sdc``, ``_shift.sdc``
+     - constraints of each mode in ps and fF, with no script of their own to source
+     - ``write_sdc`` after the mode's constraints are read on the final database and SPEF at SS and FF with propagated clocks
+   * - ``zrb_slice_pins.txt``, ``zrb_top_pins.txt``
+     - pin order: port, direction, edge, layer, pin centre in um and order along the edge
+     - ``scripts/pin_order.py`` on the final database
+   * - ``zrb_slice_vt.txt``, ``zrb_top_vt.txt``
+     - count and cell area by threshold voltage (RVT, LVT, SLVT), with the fill, tap and decap cells among them shown apart, from the final database and from the GDS
+     - ``scripts/check_vt_mix.py``
 
-Figures that rest on the single typical SRAM model are estimates in every view.
+The platform's extraction rules hold a single corner, so each level has one SPEF, which every timing corner reads.
+The top's SPEF is extracted again because its final step renames the nets that share a name with an instance, after the route stage's extraction.
+It holds the top's nets only, and the slice's SPEF is read once for each partition instance (``read_spef -path``).
+
+The pin order runs south to north on the west and east edges and west to east on the south and north edges.
+The supply ports follow as comment lines.
+``scripts/pin_order.py`` fails on a port without a placed pin, a pin that touches no die edge and two pins that overlap on one layer.
+
+The written constraints state the budgets measured from the mean clock arrival as delays to the reference pin of the register nearest that mean.
+The timing models are written with the clock ports undriven, because ``write_timing_model`` adds the driving cell of a clock port to every arc (for the top at SS, 10 to 12 ps on ``clk_rb`` and 47 to 48 ps on ``clk_fab``, whose port carries the larger load).
+The written SDC keeps that driving cell.
+The models carry no on-chip-variation derate, because ``write_timing_model`` leaves out the derates of the constraints (a slice model written with them set to 1.0 is the same file).
+
+The Vt-mix report fails on any SLVT instance or library.
+In the GDS each level's cells are counted once in that level's own cell, so the top's report holds a row group for ``zrb_top`` and one for ``zrb_slice``, which match the two databases.
+Cell areas come from the kit's LEF footprints.
+
+The SRAM macros have a single typical Liberty view, which the SS, TT and FF sessions all read.
+No port path of the slice starts or ends at an SRAM, so no arc of the timing models passes through an SRAM's delay or timing check.
+The SRAM pin capacitances still load the clock and data nets that reach the macros, at their typical value in every corner.
+The clock tree path figures of the slice and top models are estimates for that reason.
+The GDS, LEF, netlist, SPEF, pin order and Vt-mix report do not depend on SRAM timing.

@@ -127,6 +127,11 @@ checks-bad:
 	  bad bad_vt_gds $(CHECKS_KLAYOUT_PYTHON) scripts/check_vt_mix.py $(CHECKS_BAD)/vt_mix.gds; \
 	  expect vt_mix bad_vt_gds; \
 	else echo "not run: the GDS case, no final.gds yet"; status=1; fi; \
+	BAD_SOURCE=$(CHECKS_BAD_SLICE_ODB) BAD_TARGET=$(CHECKS_BAD)/pin_order.odb \
+	  $(CHECKS_OPENROAD) tests/cases/bad_pin_order.tcl > $(CHECKS_BAD)/pin_order.log 2>&1 || status=1; \
+	bad bad_pin_order $(CHECKS_PYTHON) scripts/pin_order.py $(CHECKS_BAD)/pin_order.odb $(CHECKS_BAD)/pin_order.txt; \
+	expect "pin_order unplaced" bad_pin_order; \
+	expect "pin_order overlap" bad_pin_order; \
 	bad bad_ir $(PYTHON) scripts/check_ir.py tests/cases/bad_ir_slice.json tests/cases/bad_ir_top.json; \
 	expect "sram_power zrb_slice" bad_ir; \
 	expect "ir_sum VDD" bad_ir; \
