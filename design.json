@@ -56,7 +56,8 @@
       "+test=idle",
       "+test=parks",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=starvation"
     ]
   },
   "spec": "doc/interface.rst",

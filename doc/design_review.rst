@@ -154,7 +154,7 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - serious
      - A long stream of quads in one bank starved fill writes and readbacks and stopped the shared fill port.
      - A fill write or queued readback waiting 16 cycles drops the slice's ``rz_quad_ready`` until served.
-     - hazards (a 240-quad stream in one bank with readbacks of that bank released into it); the fill-write side has no directed test yet
+     - hazards (a 240-quad stream in one bank with readbacks of that bank released into it); starvation (a fill written behind a 1,000-quad stream in one bank, in each slice and in all eight at once, which fails with the rule removed)
    * - RV-04
      - serious
      - Two resets within the memory latency brought the generation bit back, so old fill beats looked current.

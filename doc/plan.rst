@@ -170,7 +170,7 @@ A line that has turned busy since the copy was loaded is therefore refused and n
    * - readback lanes 0 and 1
      - lane p serves shader port p, with its own admission, bypass and response buffer
    * - readback queue
-     - ``RBQ_DEPTH`` entries, default 16, range 8 to 24
+     - ``RBQ_DEPTH`` entries, default 8, range 8 to 24
    * - bypass network
      - address compare against in-flight stages, priority select and write-mask merge
    * - fill and evict engine
@@ -855,3 +855,193 @@ Figures still marked "to be measured" wait for the clock tree and routing.
    * - slice clock tree
      - 300 ps
      - to be measured
+
+Test plan
+---------
+
+The testbench (``tb/zrb_tb.sv``) drives every port of ``zrb_top`` and checks every output against *Interface*.
+The scoreboard keeps a model of every pixel of every tile in use and accepts a readback value only if it comes from a prefix of its slice's quads that the ordering rule allows, and it checks the pass masks in order and every ready and valid during ``rst_rb_n``.
+The memory model answers fill requests with the line's contents, checks every evicted line and the fill and evict rules of *Interface*, and keeps the integration rule on ``mem_fill_req_ready`` after ``rst_rb_n``.
+Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS``.
+The runs of ``design.json`` are the bench, coverage and mutants runs of the top's sign-off, and the slice's sign-off runs the tests of its own design file with ``dut.u_slice0`` as its instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - figures and bounds
+   * - ``workload``
+     - hits without bank conflicts on every port in three phases, the last with both shader ports on one slice in different banks; a flush; then four misses in every slice at once with their fills held
+     - ``test_quads_per_cycle`` (8), ``readback_quads_per_cycle`` (2), the power window ``load_start_ns`` to ``load_end_ns``
+   * - ``latency``
+     - single hits from running and gated slices and from both ports at once; then readbacks to one line of slice 2 behind its held fill, counted as they are taken by lane 0
+     - ``readback_hit_latency_cycles``, at most 9 edges against the limit of 10
+   * - ``hazards``
+     - readbacks 0 to 8 cycles after a write to their quad, overdraw runs of 4 and 8 quads, quad streams in one bank with readbacks and a fill of that bank, throttled pass masks and responses, hot quads
+     - readbacks and a fill in a busy bank served while the stream runs; bank conflicts of a one-bank stream at least a third of its writing quads
+   * - ``misses``
+     - dirty victims, a held evict port, a re-miss while its line is evicted, misses with every fill slot held, stray and old-generation beats, more tiles than lines
+     - event counters against the ports
+   * - ``resets``
+     - resets in mid-traffic and at every beat of a fill and of an evict, see `Reset cases`_; on each lane, a readback after ``rst_rb_n`` of the quad written last before it, whose result T5 still holds
+     - no transfer during ``rst_rb_n``, registers and line numbers after each reset
+   * - ``crossings``
+     - resets in each cycle of a register write crossing to ``clk_rb`` and of a status transfer crossing to ``clk_fab``
+     - ``SURFACE_BASE`` in effect, ``EVENT_COUNT`` against the ports
+   * - ``registers``
+     - reset values, access rules and errors, ``CONTROL.ENABLE``, surface change, invalidate, misrouted quads, clock gating and ``IDLE_CYCLES``
+     - ``ERROR`` bits, ``CLOCK_RUNNING`` within ``IDLE_CYCLES``
+   * - ``idle``
+     - slices gated with no work, a flush of gated slices and one in mid-traffic, ``rst_rb_n`` with dirty lines in gated slices
+     - the power window ``idle_start_ns`` to ``idle_end_ns``
+   * - ``parks``
+     - quads parked on missing lines, readbacks of parked and unparked pixels while the line replays, readbacks waiting on held fills beside streams
+     - hits during replays within 9 edges
+   * - ``random``, seeds 1 and 2
+     - random traffic with flushes, invalidates and ``rst_rb_n`` at quiet points
+     -
+   * - ``starvation``
+     - fills behind a continuous stream of writing quads in one bank, each slice in turn and all eight at once, see `Fill writes behind a stream`_
+     - each beat and each line within the bounds below
+
+Reset cases
+~~~~~~~~~~~
+
+*Interface* allows either reset alone, in any cycle of a transfer or of a register crossing, or both together, each for at least 32 ``clk_rb`` or 8 ``clk_fab`` cycles.
+Every reset that the testbench applies after power-up has exactly that minimum length, as has the power-up of ``resets``, and both resets together are asserted at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run and step
+   * - ``rst_rb_n`` alone in mid-traffic
+     - ``resets``: at each beat of an evicted line during a flush, between a fill request and its beats and at each fill beat, 0 to 8 cycles after a readback was taken; ``random``; ``registers``
+   * - ``rst_fab_n`` alone in mid-traffic
+     - ``resets``: defaults return while random traffic runs; ``registers``: refresh after ``rst_fab_n``
+   * - access in the first cycle after ``rst_rb_n``
+     - ``resets``: a quad and a readback offered through the reset, so valid at the first edge after it, and an AHB read in the first ``clk_fab`` cycle after it; the quad is taken 13 cycles after the release, once the refresh has taken effect
+   * - access in the first cycle after ``rst_fab_n``
+     - ``resets``: a write in the first ``clk_fab`` cycle after it, and a write selected during it, held and then performed
+   * - both together
+     - ``resets``: the power-up and a reset in mid-traffic; ``crossings``: both in each cycle of both crossings
+   * - from a random start state
+     - the power-up of ``resets``, both resets at their minimum length from time zero; sign-off's gate-level runs repeat it from three random starts and from all ones, and ``sim-xcheck`` from an unknown state
+   * - in each cycle of a transfer between the clocks
+     - ``crossings``: each reset alone and both, 0 to 12 ``clk_fab`` cycles after a register write with a random phase (39 resets), and 3 to 34 ``clk_rb`` cycles after a release of ``rst_rb_n``, which covers every cycle of the status transfer that starts then (96 resets)
+   * - with the slices gated
+     - ``idle``, ``resets``: ``rst_rb_n`` with dirty lines in gated slices
+
+Two resets of ``rst_rb_n`` less than three edges apart reach the slices as one, so the generation bit toggles once for both.
+The memory model counts resets at the pin, so the status transfer steps start three cycles after the release.
+
+Fill writes behind a stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing quads in one bank use it in every cycle (three T2 reads, then their three T5 writes), and a fill write ranks below both, so only the 16-cycle rule of `Bank budget`_ lets it in.
+A depth beat writes two banks of one pair and a stencil beat two rows of every bank, so six of the ten beats of a line write any one bank.
+Measured from the moment a beat reaches the head of the slice's beat buffer, its write is bounded as follows.
+
+.. list-table:: Bound on one fill beat behind a one-bank stream
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - wait before the fill's starve flag is set
+     - 16
+   * - starve flag and the registered ``rz_quad_ready``
+     - 2
+   * - bank use of the quads already taken: the writes of T2 to T4, a read and a write for each quad in the skid, T0 and T1
+     - 11
+   * - the beat's own writes, two rows of a stencil macro
+     - 2
+   * - grant
+     - 1
+   * - bound
+     - 32
+
+Each freed beat buffer entry returns one credit, so no two beats of the fill are taken at ``mem_fill`` more than 32 cycles apart while the memory offers them.
+From the first beat at ``mem_fill`` to the response of the readback that waited for the line, the fill may take the time it takes into an idle slice plus 6 x 32 cycles.
+The ``starvation`` run checks both bounds on every slice, with the readback in another bank than the stream's so that only the fill waits.
+With the rule taken out of a copy of ``zrb_fill_engine`` (``starve`` tied low), every fill waits for the end of its 1,000-quad stream and the run fails on both bounds; the ``hazards`` step of a fill behind a 400-quad stream fails as well.
+
+.. list-table:: Fills behind a one-bank stream (``starvation``)
+   :header-rows: 1
+
+   * - case
+     - first beat to response (cycles)
+     - widest gap between beats
+     - bound
+   * - idle slice 0, no stream
+     - 27
+     - 2
+     -
+   * - each slice in turn, stream in bank ``s % 4``
+     - 91 to 93
+     - 22 to 24
+     - 219 and 32
+   * - all eight slices at once
+     - 199 for the last response
+     -
+     - every stream still running
+
+Readback queue depth
+~~~~~~~~~~~~~~~~~~~~
+
+``RBQ_DEPTH`` may be 8 to 24, with throughput unchanged.
+``make sim-rbq-depth`` runs ``workload`` and ``latency`` at 8, 16 and 24 entries and fails if throughput at 16 or 24 differs from that at 8 by more than 1%, or if a run fails (see *Simulation checks*, section Readback queue depth).
+A 500-cycle window of the workload moves 1,000 readbacks, so 1% is ten transfers.
+The readbacks that lane 0 takes behind a held fill show that the depth took effect: lane 0 has (RBQ_DEPTH + 1) / 2 entries.
+
+.. list-table:: Testbench figures by readback queue depth
+   :header-rows: 1
+
+   * - ``RBQ_DEPTH``
+     - test quads a cycle
+     - readback quads a cycle
+     - hit latency (edges)
+     - readbacks held by lane 0
+   * - 8
+     - 8.000
+     - 2.000
+     - 9
+     - 10
+   * - 16
+     - 8.000
+     - 2.000
+     - 9
+     - 14
+   * - 24
+     - 8.000
+     - 2.000
+     - 9
+     - 18
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants check catches 28 of 30 mutants of the slice (20 of 20 in control logic) and 29 of 30 of the top (19 of 20 in control logic), and leaves the survivors below.
+No port shows any of them under the inputs that *Interface* allows, so each stays listed as a survivor.
+The reasons are readings of the RTL, not proofs.
+Slice mutant 24 (``t5_valid`` stuck at 1 in lane 0's bypass compare) was caught before by a readback among the random traffic of the flush rounds of ``resets``, and it survived once the power-up of ``resets`` moved to the minimum reset lengths and that traffic changed.
+The lane readbacks after ``rst_rb_n`` in ``resets`` now catch it on purpose, because T5 keeps its row and result through the reset and the first line allocated after each reset is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - reading
+   * - ``zrb_slice``
+     - 0: bit 3 of lane 0's queue count ``taken`` stuck at 0 in ``empty`` (``zrb_readback_queue``)
+     - With ``RBQ_DEPTH`` 8 the queue has 4 entries, and a new readback enters cycle 2 only while ``taken`` is below 4, so the count stays within 0 to 4 and bit 3 is always 0. At 16 or 24 entries the bit is used.
+   * - ``zrb_slice``
+     - 17: read enable of counter macro 0 stuck at 1 (``zrb_counter_ram``)
+     - The macro then reads a row in every cycle instead of returning unknown data in cycles without a read. The modify stage of the counter unit uses the read data only after its own head read (a clear writes zeros and reads nothing), and a lane only in the cycle after its granted read. No output therefore depends on the extra reads.
+   * - ``zrb_top``
+     - 27: first flop of rasterizer port 6's mask synchronizer stuck at 1 (``zrb_reset_sync``)
+     - The mask then rises one edge after ``rst_rb_n`` is released instead of two. Through that edge the slice is still in reset, because its reset register follows the main synchronizer one edge later, so ``rz6_pass_valid`` stays low, and ``rz6_quad_ready`` is also masked until the register refresh. Only a reset shorter than two cycles, below the minimum of 32, would show it.
+   * - ``zrb_top``
+     - 107 (control): ``send`` stuck at 0 in the load of ``sent_slot`` of slice 5's evict engine
+     - The condition exists once for each of the four entries, and the engine sends the last beat of a line only after ``evict_done`` of the line before, so at that beat no line is outstanding and only entry 0 is ever loaded. A copy of the RTL with the load of entry 0 removed fails ``workload`` and ``misses`` in every slice, so the survivor is one of the loads of entries 1 to 3, which never take effect.

@@ -184,3 +184,31 @@ $(SIM_POWER)/idle.rpt: $(SIM_POWER)/activity/idle.saif $(SIM_POWER)/zrb_slice.sp
 sim-power: $(SIM_POWER)/idle.rpt $(SIM_POWER)/full.rpt
 	@echo "power on $(SIM_SLICE_ODB) and $(SIM_TOP_ODB):"
 	@grep -H -E '^(Total|Macro)' $^
+
+# readback queue depth: the workload and latency runs at each depth of the accepted range, with
+# throughput held to that at 8 entries
+SIM_RBQ := $(SIM_DIR)/rbq_depth
+SIM_RBQ_DEPTHS ?= 8 16 24
+SIM_RBQ_TOLERANCE ?= 0.01
+
+.PHONY: sim-rbq-depth sim-rbq-depth-bad
+
+$(SIM_RBQ)/%/figures.txt: FORCE
+	scripts/rbq_depth.sh $* $(@D) $(SIM_THREADS)
+
+sim-rbq-depth: $(foreach depth,$(SIM_RBQ_DEPTHS),$(SIM_RBQ)/$(depth)/figures.txt)
+	python3 scripts/check_rbq_depth.py $(SIM_RBQ_TOLERANCE) $^
+
+# bad cases: a figure file whose 16-entry throughput is lower, held to a tolerance of zero, and a
+# depth outside the range, which must stop before anything is built
+sim-rbq-depth-bad:
+	@mkdir -p $(SIM_RBQ)/bad
+	@if python3 scripts/check_rbq_depth.py 0 tests/cases/bad_rbq_depth.txt > $(SIM_RBQ)/bad/check.log; then \
+	  cat $(SIM_RBQ)/bad/check.log; echo "rbq depth bad case: the comparison passed a lower throughput"; exit 1; fi
+	grep '^FAIL' $(SIM_RBQ)/bad/check.log
+	grep -q '^FAIL test_quads_per_cycle at RBQ_DEPTH 16' $(SIM_RBQ)/bad/check.log
+	@if scripts/rbq_depth.sh 32 $(SIM_RBQ)/bad/32 > $(SIM_RBQ)/bad/range.log; then \
+	  echo "rbq depth bad case: RBQ_DEPTH 32 was run"; exit 1; fi
+	grep '^FAIL rbq_depth 32' $(SIM_RBQ)/bad/range.log
+	test ! -e $(SIM_RBQ)/bad/32/obj
+	@echo "rbq depth bad cases: failed as they must"

@@ -755,7 +755,9 @@ module zrb_tb;
     end
   end
 
-  task automatic power_up();
+  // Both resets from time zero, at their minimum lengths when asked, so that the start state
+  // (random in gate-level runs) meets the shortest reset that the block allows.
+  task automatic power_up(bit minimum = 1'b0);
     model = new();
     void'($value$plusargs("seed=%d", seed));
     model.seed = seed;
@@ -763,14 +765,22 @@ module zrb_tb;
     #(1ns);
     rst_rb_n = 1'b0;
     rst_fab_n = 1'b0;
-    repeat (10) @(posedge clk_rb);
-    armed = 1'b1;
-    repeat (33) @(posedge clk_rb);
-    #(0.3ns);
-    rst_fab_n = 1'b1;
-    @(posedge clk_rb);
-    #(0.4ns);
-    rst_rb_n = 1'b1;
+    if (minimum) begin
+      rb_reset_left = 32;
+      fab_reset_left = 8;
+      repeat (10) @(posedge clk_rb);
+      armed = 1'b1;
+      wait (rst_rb_n && rst_fab_n);
+    end else begin
+      repeat (10) @(posedge clk_rb);
+      armed = 1'b1;
+      repeat (33) @(posedge clk_rb);
+      #(0.3ns);
+      rst_fab_n = 1'b1;
+      @(posedge clk_rb);
+      #(0.4ns);
+      rst_rb_n = 1'b1;
+    end
     wait_ready();
   endtask
 
@@ -850,6 +860,26 @@ module zrb_tb;
                                                                                             : (readback_rate[1] < readback_rate[2] ? readback_rate[1] : readback_rate[2]));
     check_events(0);
     flush_lines();
+
+    // A flush takes a fill slot for each dirty line, and the slot is free again only when its
+    // evict is reported done for that slot, so four misses at once must still reach the memory.
+    step("after the flush, four held fills in every slice at once");
+    begin
+      longint requests;
+      longint slice_requests[SLICES];
+      requests = mem.fills_total;
+      for (int s = 0; s < SLICES; s++) slice_requests[s] = mem.fills_since_reset[s];
+      mem.fill_hold = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        for (int n = 0; n < FILL_SLOTS; n++) push_readback((s + n) % 2, tile_qx(slice_tile(s, 8 + n, 2), 6), tile_qy(slice_tile(s, 8 + n, 2), 6));
+      wait_until_count(mem.fills_total, requests + SLICES * FILL_SLOTS, "fill request of four misses in every slice", 400);
+      for (int s = 0; s < SLICES; s++)
+        if (mem.fills_since_reset[s] - slice_requests[s] != FILL_SLOTS)
+          bench_error($sformatf("slice %0d: %0d of %0d misses requested their fills while the fills were held", s, mem.fills_since_reset[s] - slice_requests[s],
+                                FILL_SLOTS));
+      mem.fill_hold = 1'b0;
+      wait_quiet();
+    end
     finish_run();
   endtask
 
@@ -918,6 +948,22 @@ module zrb_tb;
       bench_error($sformatf("hit latency %0d cycles from a running slice, more than %0d", worst_running, HIT_EDGES_RUNNING));
     if (worst_gated > HIT_EDGES_GATED) bench_error($sformatf("hit latency %0d cycles from a gated slice, more than %0d", worst_gated, HIT_EDGES_GATED));
     $display("FIGURE readback_hit_latency_cycles %0d", worst_running > worst_gated ? worst_running : worst_gated);
+
+    // Every readback waits for one held fill, so lane 0 of slice 2 takes them until its queue is
+    // full. The count beyond the queue is fixed by the buffers and credits in front of the lane.
+    step("readbacks that lane 0 holds behind a held fill");
+    begin
+      longint taken_before;
+      int key;
+      key = slice_tile(2, 9, 3);
+      mem.fill_hold = 1'b1;
+      taken_before = sb.readbacks_total;
+      for (int n = 0; n < 48; n++) push_readback(0, tile_qx(key, n % 16), tile_qy(key, n % 16));
+      wait_cycles(200);
+      $display("readbacks held by lane 0 of slice 2: %0d", sb.readbacks_total - taken_before);
+      mem.fill_hold = 1'b0;
+      wait_quiet();
+    end
     finish_run();
   endtask
 
@@ -1609,7 +1655,7 @@ module zrb_tb;
   task automatic test_resets();
     longint mark;
     logic [31:0] value;
-    power_up();
+    power_up(1'b1);
     set_surface(programmed_base, programmed_pitch);
     mem.latency_min = 4;
     mem.latency_max = 30;
@@ -1676,6 +1722,58 @@ module zrb_tb;
         rb_reset();
       end
       after_rb_reset();
+    end
+
+    // The quad and the readback are offered through the reset, so their valids are high at the first
+    // clk_rb edge after it; the readys must stay low until the register refresh has taken effect.
+    step("rst_rb_n alone: a quad, a readback and an AHB read offered in the first cycle after it");
+    stop_traffic();
+    wait_quiet();
+    for (int round = 0; round < 4; round++) begin
+      int uid;
+      int key;
+      longint released;
+      longint responses_before;
+      key = slice_tile(3 + round, 1, 6);
+      #(0.3ns);
+      rst_rb_n = 1'b0;
+      rb_reset_left = 32;
+      wait_cycles(4);
+      uid = push_quad(3 + round, make_quad(tile_qx(key, 4 + round), tile_qy(key, 4 + round), STYLE_WRITE));
+      push_readback(round % 2, tile_qx(key, 4 + round), tile_qy(key, 4 + round), 4'hf, 3 + round, uid, 0);
+      responses_before = sb.responses_total;
+      wait (rst_rb_n);
+      released = cycle;
+      if (round % 2 == 1) begin
+        logic [31:0] base_read;
+        bit error;
+        @(posedge clk_fab);
+        #(0.3ns);
+        ahb.access(1'b0, {24'd0, REG_SURFACE_BASE}, 32'd0, 3'd2, base_read, error);
+        if (error || base_read != programmed_base)
+          bench_error($sformatf("SURFACE_BASE read in the first clk_fab cycle after rst_rb_n: 0x%08x, error %0d", base_read, error));
+      end
+      wait_until_count(sb.responses_total, responses_before + 1, "response to a readback offered in the first cycle after rst_rb_n", 400);
+      if (!quad_accept_cycle.exists(uid)) bench_error("a quad offered in the first cycle after rst_rb_n was not taken");
+      else $display("first cycle after rst_rb_n: quad taken %0d cycles after the release", quad_accept_cycle[uid] - released);
+      wait_quiet();
+    end
+
+    // T5 keeps its last row and result after rst_rb_n, and the first line allocated after each reset
+    // is the same, so a readback of the quad written last before the reset meets that old result in
+    // its bypass compare. The write was lost with its dirty line, and the readback must not see it.
+    for (int lane = 0; lane < 2; lane++) begin
+      step($sformatf("rst_rb_n right after a write: a lane %0d readback of that quad after the reset", lane));
+      #(0.3ns);
+      rb_reset();
+      wait_ready();
+      for (int s = 0; s < SLICES; s++) void'(push_quad(s, make_quad(tile_qx(slice_tile(s, 2, 7), 5), tile_qy(slice_tile(s, 2, 7), 5), STYLE_WRITE)));
+      wait_quiet();
+      #(0.3ns);
+      rb_reset();
+      wait_ready();
+      for (int s = 0; s < SLICES; s++) push_readback(lane, tile_qx(slice_tile(s, 2, 7), 5), tile_qy(slice_tile(s, 2, 7), 5));
+      wait_quiet();
     end
 
     step("rst_fab_n alone: defaults return, and a write in the first clk_fab cycle after it takes effect");
@@ -1761,9 +1859,9 @@ module zrb_tb;
     power_up();
     set_surface(32'h0600_0000, 16'h0400);
     use_tiles(2);
-    for (int n = 0; n < 31; n++) begin
-      domain = n < 13 ? 0 : (n < 26 ? 1 : 2);
-      offset = n < 26 ? n % 13 : 3 * (n - 26);
+    for (int n = 0; n < 39; n++) begin
+      domain = n / 13;
+      offset = n % 13;
       base = 32'h0700_0000 + 32'(n) * 32'h0001_0000;
 
       // with no line valid the new value takes effect when it arrives
@@ -1787,6 +1885,37 @@ module zrb_tb;
       wait_ready();
       wait_quiet();
       reg_expect(REG_SURFACE_BASE, model.surface_base);
+    end
+
+    // Status crosses back without a pause, and its first transfer starts three edges after
+    // rst_rb_n is released, so resets 3 to 34 cycles after that release meet every cycle of a
+    // transfer (about 27). A reset asserted again within two edges of its release would reach
+    // the slices as one reset with the first.
+    step("resets in each clk_rb cycle of a status transfer, then STATUS and EVENT_COUNT follow clk_rb again");
+    for (int n = 0; n < 96; n++) begin
+      int slice;
+      logic [31:0] count;
+      domain = n / 32;
+      offset = 3 + n % 32;
+      slice = n % SLICES;
+      rb_reset();
+      wait_cycles(offset);
+      #(0.2ns + 1ns * real'($urandom_range(9)) / 10.0);
+      if (domain == 0) rb_reset();
+      else if (domain == 1) fab_reset();
+      else both_reset();
+      if (domain != 0) begin
+        model.surface_base = 32'd0;
+        wait_fab(30);
+      end
+      wait_ready();
+      for (int k = 0; k < 3; k++) push_readback(k % 2, tile_qx(tile_set[slice][0], 5 * k), tile_qy(tile_set[slice][0], 5 * k));
+      wait_quiet();
+      read_event(slice, EV_READBACKS, count);
+      if (count != 32'(sb.readbacks_since_reset[slice]))
+        bench_error($sformatf("reset %0d cycles into a status transfer (domain %0d): slice %0d readbacks counter reads %0d, ports saw %0d", offset, domain,
+                              slice, count, sb.readbacks_since_reset[slice]));
+      wait_status(32'hff00, 32'h0, 100, "clocks stop after a reset in a status transfer");
     end
     check_events(0);
     finish_run();
@@ -2172,6 +2301,135 @@ module zrb_tb;
     finish_run();
   endtask
 
+  // fill writes behind a stream of writing quads in one bank
+
+  // Writing quads in one bank keep it busy in every cycle (three reads, then their three writes),
+  // and a fill write ranks below both, so it gets the bank only through the 16-cycle rule. Six
+  // beats of a line write any one bank: the four depth beats of its pair and both stencil beats.
+  localparam int STREAM_QUADS = 1000;
+  localparam int FILL_BEAT_CYCLES = 32;
+  localparam int BANK_BEATS = 6;
+
+  bit beat_log_on = 1'b0;
+  longint beat_log_cycle[$];
+
+  always @(posedge clk_rb) begin
+    logic taken;
+    taken = beat_log_on && rst_rb_n && mem_fill_valid && mem_fill_ready;
+    #(0.05ns);
+    if (taken) beat_log_cycle.push_back(cycle);
+  end
+
+  function automatic void stream_into_bank(int slice, int key, int bank, int quads);
+    for (int n = 0; n < quads; n++)
+      void'(push_quad(slice, make_quad(tile_qx(key, bank_quad(bank, n)), tile_qy(key, bank_quad(bank, n)), STYLE_WRITE), cycle + 2));
+  endfunction
+
+  // the rest of a stream is dropped, all but the quad on the port
+  function automatic void end_stream(int slice);
+    while (rz_queue[slice].size() > 1) void'(rz_queue[slice].pop_back());
+  endfunction
+
+  // A readback misses on a fresh tile in another bank than the stream's, so that only the fill's
+  // writes wait for the stream's bank. Returns the cycles from the fill's first beat to the response,
+  // which may exceed the same time with no stream by one beat's bound for each beat in that bank.
+  task automatic fill_behind_stream(int slice, int bank, int fresh, bit streamed, int unloaded, output int span);
+    int read_quad;
+    int waited;
+    int held;
+    int widest;
+    longint responses_before;
+    if (streamed) begin
+      stream_into_bank(slice, tile_set[slice][0], bank, STREAM_QUADS);
+      wait_cycles(40);
+    end
+    read_quad = bank_quad((bank + 1) % 4, 1);
+    beat_log_cycle.delete();
+    beat_log_on = 1'b1;
+    responses_before = sb.responses_total;
+    push_readback(slice % 2, tile_qx(fresh, read_quad), tile_qy(fresh, read_quad));
+    waited = 0;
+    held = 0;
+    while (sb.responses_total == responses_before && waited < 3 * STREAM_QUADS) begin
+      @(posedge clk_rb);
+      waited++;
+      if (rz_quad_valid[slice] && !rz_quad_ready[slice]) held++;
+    end
+    beat_log_on = 1'b0;
+    span = 0;
+    widest = 0;
+    if (beat_log_cycle.size() != BEATS_PER_LINE) begin
+      bench_error($sformatf("slice %0d: %0d fill beats taken for one miss", slice, beat_log_cycle.size()));
+    end else begin
+      span = int'(cycle - beat_log_cycle[0]);
+      for (int k = 1; k < BEATS_PER_LINE; k++)
+        if (beat_log_cycle[k] - beat_log_cycle[k - 1] > widest) widest = int'(beat_log_cycle[k] - beat_log_cycle[k - 1]);
+    end
+    if (streamed) begin
+      $display("slice %0d bank %0d: readback answered %0d cycles after the first fill beat, widest gap between beats %0d, rz%0d_quad_ready low in %0d cycles, %0d quads of the stream left",
+               slice, bank, span, widest, slice, held, rz_queue[slice].size());
+      if (rz_queue[slice].size() < 2) bench_error($sformatf("testbench: the stream into bank %0d of slice %0d ended before the fill", bank, slice));
+      if (span > unloaded + BANK_BEATS * FILL_BEAT_CYCLES)
+        bench_error($sformatf("slice %0d: a fill behind a stream in bank %0d took %0d cycles from its first beat to the readback's response, more than %0d", slice,
+                              bank, span, unloaded + BANK_BEATS * FILL_BEAT_CYCLES));
+      if (widest > FILL_BEAT_CYCLES)
+        bench_error($sformatf("slice %0d: %0d cycles between two beats of a fill behind a stream in bank %0d, more than %0d", slice, widest, bank,
+                              FILL_BEAT_CYCLES));
+      end_stream(slice);
+    end else begin
+      $display("slice %0d: readback answered %0d cycles after the first fill beat with no stream, widest gap between beats %0d", slice, span, widest);
+    end
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_starvation();
+    int unloaded;
+    int span;
+    int waited;
+    power_up();
+    set_surface(32'h0b00_0000, 16'h0400);
+    use_tiles(2);
+    warm_tiles();
+    mem.latency_min = 4;
+    mem.latency_max = 8;
+    mem.fill_gap_pct = 0;
+
+    step("a fill into an idle slice, for reference");
+    fill_behind_stream(0, 0, slice_tile(0, 12, 9), 1'b0, 0, unloaded);
+
+    step("a fill behind a stream of writing quads in one bank, each slice in turn");
+    for (int s = 0; s < SLICES; s++) fill_behind_stream(s, s % 4, slice_tile(s, 8 + s % 4, 10), 1'b1, unloaded, span);
+
+    // Beats of all eight fills share the skid at the memory side, so a slice that never wrote its
+    // head beat would stop the others' fills.
+    step("fills behind streams in every slice at once");
+    for (int s = 0; s < SLICES; s++) stream_into_bank(s, tile_set[s][1], (s + 2) % 4, STREAM_QUADS);
+    wait_cycles(40);
+    for (int s = 0; s < SLICES; s++) begin
+      int fresh;
+      int read_quad;
+      fresh = slice_tile(s, 4 + s % 4, 12);
+      read_quad = bank_quad((s + 3) % 4, 2);
+      push_readback(s % 2, tile_qx(fresh, read_quad), tile_qy(fresh, read_quad));
+    end
+    waited = 0;
+    while (sb.pending_readbacks() != 0 || sh_queue[0].size() != 0 || sh_queue[1].size() != 0) begin
+      @(posedge clk_rb);
+      waited++;
+      if (waited > 3 * STREAM_QUADS) break;
+    end
+    $display("eight fills behind eight streams answered in %0d cycles, stream quads left %0d %0d %0d %0d %0d %0d %0d %0d", waited, rz_queue[0].size(),
+             rz_queue[1].size(), rz_queue[2].size(), rz_queue[3].size(), rz_queue[4].size(), rz_queue[5].size(), rz_queue[6].size(), rz_queue[7].size());
+    for (int s = 0; s < SLICES; s++) begin
+      if (rz_queue[s].size() < 2) bench_error($sformatf("slice %0d: the fills behind eight streams were answered only after its stream ended", s));
+      end_stream(s);
+    end
+    wait_quiet(4000);
+    check_events(0);
+    flush_lines();
+    finish_run();
+  endtask
+
   // random mixture, including commands and resets at quiet points
 
   task automatic test_random();
@@ -2230,6 +2488,7 @@ module zrb_tb;
       "idle": test_idle();
       "parks": test_parks();
       "random": test_random();
+      "starvation": test_starvation();
       default: begin
         bench_error($sformatf("unknown test %s", test));
         $finish;
