@@ -18,15 +18,15 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# boundary cells of the top
+# Boundary cells of the top. Timing views get no driving cell on any input, because
+# write_timing_model counts it into every arc from the port while the top times its own driver
+# into the pin (S17's views: up to 93 ps of extra hold and less setup at the rasterizer inputs).
 set held [get_ports {clk_rb scan_en test_mode}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] $held]
-set_load 6 [all_outputs]
-
-# clk_rb gets its driver too, except for timing views, where write_timing_model would add it to every arc
 if {![info exists ::env(WRITE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] $held]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_rb]
 }
+set_load 6 [all_outputs]
 
 set outside [at_mean_arrival clk_rb]
 

@@ -22,19 +22,10 @@ foreach corner $corners {
   read_spef {*}$scope $::env(VIEW_SPEF)
 }
 
-# The top's constraints drive the clock ports too, and write_timing_model would count that
-# driver into every arc, so a model is written with the clock ports undriven (the slice's
-# constraints leave them undriven under WRITE_VIEWS).
+# the constraints leave every input undriven under WRITE_VIEWS, since write_timing_model would
+# count a driver into every arc
 if {[info exists ::env(VIEW_LIBERTY)]} {
   set ::env(WRITE_VIEWS) 1
-  rename set_driving_cell set_driving_cell_everywhere
-  proc set_driving_cell {args} {
-    set clock_ports [delete_from_list [all_inputs] [all_inputs -no_clocks]]
-    set ports [delete_from_list [lindex $args end] $clock_ports]
-    if {[llength $ports]} {
-      set_driving_cell_everywhere {*}[lrange $args 0 end-1] $ports
-    }
-  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
