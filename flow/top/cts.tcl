@@ -200,19 +200,23 @@ if {[llength $clone_nets]} {
 set_propagated_clock [all_clocks]
 
 # Leaves that the tree builder spread far (T10: one clk_fab leaf from x 487 to 713 um, 460 ps of
-# slew at TT) get a buffer for each group of sinks more than 50 um from the leaf's driver
+# slew at TT) get a buffer for each group of sinks more than 50 um from the leaf's driver. The
+# clk_fab leaves are split in groups of 20 um from 25 um on, because their few sinks lie apart
+# (T21: one leaf took the reset synchronizer at x 625 um and an AHB register at 727 um, 202.7 ps
+# of slew at TT).
 set split 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   lassign [pin_xy $driver] driver_x driver_y
+  lassign [expr {[string match *clk_fab* [$net getName]] ? {25 20} : {50 40}}] reach cell
   set groups [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [pin_xy $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < 50} continue
-    dict lappend groups "[expr {int($x / 40)}] [expr {int($y / 40)}]" $iterm
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $reach} continue
+    dict lappend groups "[expr {int($x / $cell)}] [expr {int($y / $cell)}]" $iterm
   }
   dict for {key iterms} $groups {
     set sum_x 0.0

@@ -62,6 +62,22 @@ for index in range(8):
 
 design.evalTclString(f"cut_rows -halo_width_x {HALO} -halo_width_y {HALO}")
 
+# The M5 straps end on the outer rail of the rows along the core's north and south edges and of
+# the spine's rows along the partitions' halos, so that rail gets no via (T21: VSS 22.2 mV at the
+# core's edges, VDD 16.0 mV at root gate 0 on the spine's edge). Those rows are removed, and the
+# rows beside them draw from rails that the straps reach. A placement blockage would leave the
+# tap cells in them, which legal placement then rejects (T23).
+core = block.getCoreArea()
+edges = {core.yMin(), to_dbu(south_y + slice_height + HALO)}
+tops = {core.yMax(), to_dbu(north_y - HALO)}
+removed = 0
+for row in list(block.getRows()):
+    box = row.getBBox()
+    if box.yMin() in edges or box.yMax() in tops:
+        odb.dbRow_destroy(row)
+        removed += 1
+print(f"floorplan: {removed} edge rows removed")
+
 # pins
 edge_layers = {"north": "M5", "south": "M5", "west": "M4", "east": "M4"}
 PIN_DEPTH = 0.2
