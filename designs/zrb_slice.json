@@ -44,6 +44,7 @@
       "+test=registers",
       "+test=idle",
       "+test=parks",
+      "+test=starvation",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
