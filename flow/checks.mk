@@ -65,8 +65,12 @@ CHECKS_SLICE_V ?= $(CHECKS_FLAT)/slice/zrb_slice.v
 CHECKS_SLICE_SPEF ?= $(CHECKS_FLAT)/slice/zrb_slice.spef
 CHECKS_TOP_V ?= $(CHECKS_FLAT)/top/zrb_top.v
 CHECKS_TOP_SPEF ?= $(CHECKS_FLAT)/top/zrb_top.spef
+CHECKS_FLAT_SPEF ?= $(CHECKS_FLAT)/stitched/zrb_CORNER.spef
+CHECKS_FLAT_MODES ?= func shift
+CHECKS_FLAT_CORNERS ?= SS FF
 CHECKS_FLAT_ENV = FLAT_TOP_V=$(CHECKS_TOP_V) FLAT_SLICE_V=$(CHECKS_SLICE_V) FLAT_TOP_SPEF=$(CHECKS_TOP_SPEF) \
-  FLAT_SLICE_SPEF=$(CHECKS_SLICE_SPEF) FLAT_CLOCKS=$(CHECKS_CLOCKS) FLAT_OUT=$(CHECKS_FLAT_TIMING)
+  FLAT_SLICE_SPEF=$(CHECKS_SLICE_SPEF) FLAT_SPEF=$(CHECKS_FLAT_SPEF) FLAT_CLOCKS=$(CHECKS_CLOCKS) \
+  FLAT_OUT=$(CHECKS_FLAT_TIMING)
 
 $(CHECKS_FLAT)/slice/zrb_slice.v: $(CHECKS_SLICE_ODB) scripts/flat_export.tcl
 	@mkdir -p $(CHECKS_FLAT)/logs
@@ -78,15 +82,22 @@ $(CHECKS_FLAT)/top/zrb_top.v: $(CHECKS_TOP_ODB) scripts/flat_export.tcl
 	EXPORT_ODB=$< EXPORT_DIR=$(@D) openroad -no_init -exit -threads $(CHECKS_FLAT_THREADS) scripts/flat_export.tcl \
 	  > $(CHECKS_FLAT)/logs/export_top.log
 
-# one corner and mode a session
+# both levels' parasitics stitched into one SPEF a corner, then one corner and mode a session
 checks-flat: $(CHECKS_SLICE_V) $(CHECKS_TOP_V)
 	@mkdir -p $(CHECKS_REPORTS) $(CHECKS_FLAT_TIMING)
-	@for mode in func shift; do for corner in SS FF; do \
-	  echo "flat timing $$mode $$corner"; \
-	  $(CHECKS_FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/zrb_top_$$mode.sdc \
-	    sta -no_init -exit -threads $(CHECKS_FLAT_THREADS) scripts/flat_timing.tcl > $(CHECKS_FLAT_TIMING)/$${mode}_$$corner.log 2>&1 \
-	    || echo "FAIL session $$mode $$corner: see $(CHECKS_FLAT_TIMING)/$${mode}_$$corner.log"; \
-	done; done
+	@for corner in $(CHECKS_FLAT_CORNERS); do \
+	  echo "stitched parasitics $$corner"; \
+	  $(PYTHON) scripts/stitch_spef.py $$(echo $(CHECKS_TOP_SPEF) | sed s/CORNER/$$corner/g) \
+	    $$(echo $(CHECKS_SLICE_SPEF) | sed s/CORNER/$$corner/g) $$(echo $(CHECKS_FLAT_SPEF) | sed s/CORNER/$$corner/g) \
+	    --top-netlist $(CHECKS_TOP_V) --slice-netlist $(CHECKS_SLICE_V) > $(CHECKS_FLAT_TIMING)/stitch_$$corner.log 2>&1 \
+	    || { echo "FAIL stitch $$corner: see $(CHECKS_FLAT_TIMING)/stitch_$$corner.log"; continue; }; \
+	  for mode in $(CHECKS_FLAT_MODES); do \
+	    echo "flat timing $$mode $$corner"; \
+	    $(CHECKS_FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/zrb_top_$$mode.sdc \
+	      sta -no_init -exit -threads $(CHECKS_FLAT_THREADS) scripts/flat_timing.tcl > $(CHECKS_FLAT_TIMING)/$${mode}_$$corner.log 2>&1 \
+	      || echo "FAIL session $$mode $$corner: see $(CHECKS_FLAT_TIMING)/$${mode}_$$corner.log"; \
+	  done; \
+	done
 	@status=0; $(CHECKS_RUN); \
 	run flat_timing $(PYTHON) scripts/check_flat_timing.py $(CHECKS_FLAT_TIMING); \
 	exit $$status
@@ -101,6 +112,8 @@ CHECKS_BAD_RUN = bad() { report=$(CHECKS_REPORTS)/$$1.txt; shift; "$$@" > $$repo
   && { echo "passed a bad input: $$report"; status=1; }; grep -E '^FAIL' $$report; }
 CHECKS_EXPECT = expect() { grep -q "^FAIL $$1" $(CHECKS_REPORTS)/$$2.txt && echo "failed as it should: $$1" \
   || { echo "not failed: $$1"; status=1; }; }
+
+CHECKS_BAD_STITCH := tests/cases/bad_stitch_spef
 
 checks-bad:
 	@mkdir -p $(CHECKS_REPORTS) $(CHECKS_BAD)
@@ -142,4 +155,10 @@ checks-bad:
 	bad bad_flat_timing $(PYTHON) scripts/check_flat_timing.py tests/cases/bad_flat_timing; \
 	expect "hold func/FF" bad_flat_timing; \
 	expect "clk_rb skew" bad_flat_timing; \
+	bad bad_stitch_port $(PYTHON) scripts/stitch_spef.py $(CHECKS_BAD_STITCH)/top.spef $(CHECKS_BAD_STITCH)/slice.spef \
+	  $(CHECKS_BAD)/stitch_port.spef --top-netlist $(CHECKS_BAD_STITCH)/top.v --slice-netlist $(CHECKS_BAD_STITCH)/slice.v; \
+	expect "stitch_spef port" bad_stitch_port; \
+	bad bad_stitch_instance $(PYTHON) scripts/stitch_spef.py $(CHECKS_BAD_STITCH)/top.spef $(CHECKS_BAD_STITCH)/slice.spef \
+	  $(CHECKS_BAD)/stitch_instance.spef --instances u_slice0,u_slice1,u_slice9; \
+	expect "stitch_spef instance" bad_stitch_instance; \
 	exit $$status

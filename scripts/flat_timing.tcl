@@ -20,23 +20,23 @@ if {[llength $partitions] != 8} {
   error "[llength $partitions] zrb_slice instances linked, 8 expected"
 }
 
-# signoff writes one SPEF a corner, named after it
+# both levels in one SPEF from scripts/stitch_spef.py, each boundary net joined at its partition
+# pin, and named after the corner like the SPEFs that signoff writes
 set top_spef [string map [list CORNER $corner] $::env(FLAT_TOP_SPEF)]
 set slice_spef [string map [list CORNER $corner] $::env(FLAT_SLICE_SPEF)]
-proc read_with_divider {spef args} {
+set spef [string map [list CORNER $corner] $::env(FLAT_SPEF)]
+proc read_with_divider {spef} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef {*}$args $spef
+  read_spef $spef
   sta::set_path_divider /
 }
-read_with_divider $top_spef
-foreach partition $partitions {
-  read_with_divider $slice_spef -path [get_full_name $partition]
-}
+read_with_divider $spef
+report_parasitic_annotation
 
 # The SDC measures port budgets from the mean arrival of the built tree, and a load that it
-# sets after the parasitics is only seen once they are read again. Only the top's SPEF is read
-# again, because a second read_spef -path adds to the partition's parasitics instead of replacing
-# them, and the loads are on top ports.
+# sets after the parasitics replaces the port net's wire capacitance until they are read again.
+# The whole stitched SPEF is read again, because reading the top's own SPEF a second time would
+# replace every boundary net by its top half.
 source /opt/signoff/sdc.tcl
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
@@ -48,7 +48,7 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_with_divider $top_spef
+read_with_divider $spef
 
 # paths
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
@@ -65,6 +65,7 @@ puts $summary "top_netlist $::env(FLAT_TOP_V)"
 puts $summary "slice_netlist $::env(FLAT_SLICE_V)"
 puts $summary "top_spef $top_spef"
 puts $summary "slice_spef $slice_spef"
+puts $summary "spef $spef"
 puts $summary "instances [llength [get_cells -hierarchical *]]"
 puts $summary "setup_wns_ps [format %.1f [worst_slack -max]]"
 puts $summary "setup_tns_ps [format %.1f [total_negative_slack -max]]"
