@@ -201,14 +201,19 @@ set_propagated_clock [all_clocks]
 
 # Leaves that the tree builder spread far (T10: one clk_fab leaf from x 487 to 713 um, 460 ps of
 # slew at TT) get a buffer for each group of sinks more than 50 um from the leaf's driver. The
-# clk_fab leaves are split in groups of 20 um from 25 um on, because their few sinks lie apart
-# (T21: one leaf took the reset synchronizer at x 625 um and an AHB register at 727 um, 202.7 ps
-# of slew at TT).
+# clk_fab leaves are split in groups of 20 um from 25 um on, because their few sinks lie apart.
+# The clock-net repair's wire buffers count as leaf drivers too: in T21 and T23 one of them sat at
+# x 585 um and drove the reset synchronizer at 636 um and an AHB register at 724 um (202.7 ps of
+# slew at TT).
 set split 0
 foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
+  set clock_load 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} { set clock_load 1 }
+  }
+  if {![string match clknet_* [$net getName]] && !([string match wire* [[$driver getInst] getName]] && $clock_load)} continue
   lassign [pin_xy $driver] driver_x driver_y
   lassign [expr {[string match *clk_fab* [$net getName]] ? {25 20} : {50 40}}] reach cell
   set groups [dict create]
