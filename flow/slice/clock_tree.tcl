@@ -317,3 +317,69 @@ proc join_open_clock_pins {block root pins} {
   }
   return $joined
 }
+
+# The Elmore guess of hang_sram_clocks misses the slow edges of long feeds, so the sram clock
+# pins came about 60 ps after the registers' mean at SS (S18). Each clock buffer of an sram whose
+# master matches masters, and whose pin is more than threshold ps off the mean, is fed again from
+# the ungated tree net within reach whose arrival best takes the error off. Returns the number of
+# buffers fed again.
+proc retune_sram_clocks {block root masters reach threshold} {
+  set total 0.0
+  set count 0
+  set macros [::clock_arrival::macros]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macros} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set target [expr {$total / $count}]
+  set candidates {}
+  foreach net [ungated_tree_nets [$block findNet $root]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_sram_* [$inst getName]]} continue
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      lappend candidates [list $net {*}[$inst getLocation] $arrival]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_sram_[0-9]+$} [$inst getName]]} continue
+    set sram_pin ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} { set sram_pin $iterm }
+    }
+    if {![string match $masters [[[$sram_pin getInst] getMaster] getName]]} continue
+    set arrival [get_property [get_pins "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"] arrival_max_rise]
+    set late [expr {$arrival - $target}]
+    if {abs($late) < $threshold} continue
+    set head [$block findInst "[$inst getName]_feed"]
+    if {$head eq "NULL"} { set head $inst }
+    set input [$head findITerm A]
+    set old [$input getNet]
+    set old_arrival [get_property [get_pins [$head getName]/A] arrival_max_rise]
+    set wanted [expr {$old_arrival - $late}]
+    lassign [$head getLocation] x y
+    set best ""
+    set error [expr {abs($late)}]
+    foreach candidate $candidates {
+      lassign $candidate net driver_x driver_y driver_arrival
+      set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+      if {$length > $reach} continue
+      set wire [expr {0.0016 * $length * $length + 0.035 * $length}]
+      set miss [expr {abs($driver_arrival + $wire - $wanted)}]
+      if {$miss < $error} {
+        set error $miss
+        set best $net
+      }
+    }
+    if {$best eq "" || $best eq $old} continue
+    $input disconnect
+    $input connect $best
+    incr moved
+    puts [format "%s/%s %.1f ps off the register mean of %.1f ps, fed again from %s" [[$sram_pin getInst] getName] \
+      [[$sram_pin getMTerm] getName] $late $target [$best getName]]
+  }
+  return $moved
+}

@@ -33,6 +33,13 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 hang_sram_clocks $block clk_rb $sram_clocks [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 20 60 200
+# The bank macros stay late, since their write data from the fill engine needs it (trial G6:
+# -114.8 ps at global route with them on the mean, -75.0 ps in S18). The counter macros come to
+# the mean: late, they took S18's hold misses (-37.6 ps at FF into counter macro 1).
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  puts "sram clock buffers fed again: [retune_sram_clocks $block clk_rb fakeregfile_* 120 10]"
+}
 global_connect
 detailed_placement
 
