@@ -5,6 +5,7 @@ Before design work the plan was checked against *Clifden-ZRB: block implementati
 Each row below is a case that failed, with its severity, the fix now in the plan, and the testbench run (``+test=NAME``), ordering model or layout stage that covers it.
 Rows DR-01 to DR-25 come from that review of the first plan.
 Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the same way, rows RV-06 to RV-08 are faults that the testbench, the four-state simulation and the scan shift simulation found in the design, and row RV-09 is a timing fault that the slice's clock-tree run found.
+Rows RV-20 to RV-24 are layout, grid, clock and analysis faults that the routed runs and their sign-off found after the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -237,5 +238,31 @@ Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the s
      - The routed slice misses setup at SS by up to 146.0 ps (run S17, sign-off of the routed and extracted database, 1,004 endpoints), first on the fill id into the beat buffer's clock-gate enables. The beat is kept only if the slot that ``fill_id`` names is busy, requested and not yet full, so the id selects among those slots' flags and counts and the result then drives the tail's write enables; the clock gates take their clock about 220 ps before the register that the input budget counts from.
      - RTL change: each slot's readiness for a beat (``slot_taking``) comes from its registered flags and count alone and is kept apart in synthesis, so that the id only selects one bit of it; proved equivalent to the previous RTL (``scripts/check_equivalence.sh`` with the line-number module read beside it). Slice trial S18 on the change: -20.3 ps placed (S17: -44.0 ps), -182.2 ps after the tree (S17: -269.2 ps) and -75.0 ps at the end of the global-route stage (S17: -173.2 ps, TNS -9.2 against -18.6 ns), where FF hold misses by 37.6 ps on 4 endpoints from counter macro 0's write-data register into counter macro 1. Open until a routed sign-off.
      - the proof; bench and mutants at both levels (CI trial C13); setup in the slice's sign-off
+
+   * - RV-20
+     - serious
+     - The top's sign-off found 44 markers of M4.S.2 inside the partitions (run T21), and the flow's deck over the slice's whole GDS found 66, all at bank 3's depth macro (D1). An M5 strap pair of the slice's grid stood over the macro's pin column, and its vias put M4 pads on the macro's supply bar 39 nm from the router's wires to the signal pins.
+     - The slice's M5 strap offset is the first on the track pitch at which every strap pair keeps 0.4 um from every SRAM pin column (commit a6f3f4b; no supply via within 0.1 um of a pin column on S18's floorplan, 318 before). Open until a routed slice and the top's DRC.
+     - diagnostic D1; the top's DRC in sign-off
+   * - RV-21
+     - serious
+     - The top's static drop was 2.28% on VDD and 3.17% on VSS (run T21). The outer rails of the rows along the core's edges and along the partitions' halos had no via from the M5 straps, which end on them, so they were fed along M1 and M2 from the nearest stack that fitted.
+     - The top's floorplan removes those four edge rows (commit 3dff040). T23: 1.48% on VDD and 1.62% on VSS in the top's sign-off checks, summed with the slice 1.90% and 2.04%.
+     - T23's sign-off checks (ir); the own summed check
+   * - RV-22
+     - serious
+     - Flat timing failed hold at the rasterizer inputs by 58.7 ps at SS (run F6) where the top's sign-off met them. The flat check read the top's SPEF a second time after the SDC and so cut every boundary net to its top half, and the slice's views counted the SDC's driving cell into every input arc while the top times its own driver into the pin.
+     - The flat check reads one SPEF a corner in which both levels' halves of every boundary net are joined (commit 3800f2f, F7: +21.5 ps at SS, +11.7 ps at FF on those pins). Views are written with every input undriven at both levels (commit c446bda). At FF the top against the new views and flat timing agree within 2.4 ps on those pins; at SS the top stays 31 to 35 ps more optimistic.
+     - analysis H1, F7; the stitcher's bad cases in checks-bad
+   * - RV-23
+     - minor
+     - The top's clock-pin slew at TT reached 202.7 ps at an AHB register (T21, 160.8 ps in T23). The tree builder's clock-net repair had put a wire buffer 50 to 140 um from the three ``clk_fab`` registers it drove, and the far-group split looked only at the tree builder's own leaf nets.
+     - The split takes the clock-net repair's wire buffers as leaf drivers too (commit 1040baf; T23c: 45.2 ps worst at the tree stage, against 148.1 ps). Open until a routed top.
+     - T23c; clocks in the top's sign-off
+   * - RV-24
+     - serious
+     - The slice's SRAM clock pins came about 60 ps after the registers' mean at SS (S18), because the wire guess of the SRAM clock buffers misses the slow edges of long feeds, and S18 missed FF hold by 37.6 ps from counter macro 0's write data into counter macro 1.
+     - The counter macros' clock buffers are fed again from measured arrivals (commit 94c0fc8; trial G6: hold met at global route), while the bank macros stay late, which their write data from the fill engine needs (G6 with them on the mean: -114.8 ps at global route against -75.0 ps). G7 on that flow read -129.4 ps with 20 hold misses into bank 0's depth macro at global route, so the split is to be settled on a routed slice. Open until then.
+     - trials G6 and G7; hold in the slice's sign-off
 
 Results of these runs are kept with the run records.

@@ -28,6 +28,31 @@ Clocks
 Every ``clk_fab`` signal crosses into ``clk_rb`` through the block's own synchronizers, so the chip needs no phase or frequency relation between the two clocks.
 Both clocks must run while either reset is asserted.
 
+The clock tree starts at each clock port, so the chip delivers ``clk_rb`` and ``clk_fab`` as ideal edges at the pins.
+From ``clk_rb`` the tree reaches the top's registers and the eight partition clock pins through the root clock gates, and each partition's own tree reaches its registers and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_rb`` at SS, from the port
+     - figure
+     - run
+   * - root gate outputs at the partition clock pins
+     - 292.4 to 298.0 ps
+     - T23, tree stage
+   * - a partition's own tree, clock pin to register
+     - up to 407.5 ps (max), from 235.9 ps (min)
+     - S17, final views
+   * - the top's registers
+     - 609.7 to 659.0 ps (tree stage), 567.2 to 662.4 ps (routed)
+     - T23, T21
+   * - every register, flat
+     - 663.1 ps insertion, 152.7 ps skew
+     - F6
+
+The flat figures came from a check that left the slice half of each boundary net out of the parasitics, clock nets included, so they are estimates until it is run with the joined nets.
+The SRAMs' clock pins load their trees with the typical view's capacitance at every corner, and their clock-to-output and setup times come from that one view with 10% derates, so every figure that crosses an SRAM is an estimate.
+
 Port timing
 -----------
 
@@ -126,6 +151,14 @@ The block has full scan in 208 chains of at most 450 flops, each in one clock do
 
 In shift mode the chip drives ``scan_en`` and ``test_mode`` high and runs both clock ports at 100 MHz.
 In functional operation both are low.
+
+Power
+-----
+
+VDD and VSS are M9 stripes of 1.6 um at a 10.8 um pitch across the whole die, and the chip must hold every stripe at its supply along its whole length.
+The block's static drop is analysed with each stripe as a source, at the workload's power and with 6 mW for each 256x128, 2 mW for each 256x32 and 2 mW for each 128x64 SRAM.
+Of the 3% that each rail may drop, 1% is a partition's own and 2% the top's, so any drop between the bumps and the M9 stripes is the chip's and comes on top of the block's figure.
+The last measured figures are 0.42% in a partition (S17) and 2.28% on VDD and 3.17% on VSS at the top (T21), where the rows along the core's edges and along the partitions' halos drew from rails that the straps did not reach; those rows are no longer placed.
 
 Hand-off views
 --------------

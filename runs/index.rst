@@ -713,12 +713,12 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - S18
      - ``zrb_slice``
      - RTL of RV-19 (commit cf34c3d; built from an export of b546562 with the change, whose comment differed), 4 threads
-     - detailed route, stopped in iteration 1
+     - detailed route, stopped in iteration 1; routed again at 10 threads, killed by the kernel's out-of-memory killer in iteration 9 after 3 h 55 min, no routed database
      - -20.3 placed; -182.2 tree; -75.0 at the end of the global-route stage
      - -0.11 placed; -57.9 tree; -9.2 global route
      - +14.9 (FF, tree); -37.6 (FF, global route, 4 endpoints)
      - 0
-     - 32,224 after iteration 0 (6 threads)
+     - 32,224 after iteration 0 (6 and 10 threads), 26 after iteration 8
      - 57,461 placed cells; 64,626 at global route, 77.1% of the core
    * - C13
      - CI
@@ -741,4 +741,105 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      - 2,997 s; mutants 28 of 30 (slice), 29 of 30 (top)
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14).
+   * - G1 to G5
+     - ``zrb_slice``
+     - S18's placed database; clock gates cloned to their registers (``runs/trials/gate_clones.tcl``), 4 threads
+     - tree (G1, G2, G5), global route (G3, G4)
+     - tree -281.5 (G3), -207.9 (G4), -231.2 (G5); -309.4 (G3) and -256.1 (G4) at global route before repair
+     - tree -64.3 (G3), -49.8 (G4); -148.4 (G3), -152.1 (G4) before repair
+     - +15.8 to +18.8 (tree); -59.0 (G4, global route before repair)
+     - 0
+     - not routed
+     - G1 and G2 failed legal placement (DPL-0036); 1,415 to 2,020 clock gates
+   * - G6
+     - ``zrb_slice``
+     - S18's placed database; every SRAM clock buffer fed again from measured arrivals, 4 threads
+     - global route
+     - -182.2 tree; -114.8 at the end of the global-route stage
+     - -60.1 tree; -13.7 global route
+     - +8.9 (FF, global route, none failing)
+     - 0
+     - not routed
+     - SRAM clock pins at SS 353.3 to 399.2 ps against the registers' mean of 377.8 ps
+   * - G7
+     - ``zrb_slice``
+     - S18's placed database; only the counter macros' clock buffers fed again (commit 94c0fc8's tree), 4 threads
+     - global route
+     - -182.2 tree (as S18); -129.4 at the end of the global-route stage
+     - -16.7 global route
+     - -14.2 (FF, global route, 20 endpoints into bank 0's depth macro)
+     - 0
+     - not routed
+     - bank macros' clock pins 376.7 to 472.1 ps at SS
+   * - T23
+     - ``zrb_top``
+     - commit 3dff040's flow (edge rows removed, clk_fab leaves split) against S17's final views, 4 threads
+     - GDS; the top's sign-off checks ir, clocks, electrical and slack (1,571 s at 6 cores)
+     - +7.0 placed; -98.9 tree; -231.5 at the end of the global-route stage
+     - 0.0 placed; -40.4 tree; -65.7 global route
+     - +0.6 (FF, tree); -2.7 (FF, global route, 2 endpoints)
+     - 0
+     - 0 after iteration 8 (22,333 after iteration 0)
+     - floorplan to final database in 2 h 40 min; IR 1.48% VDD, 1.62% VSS; sign-off setup -138.7 SS, hold -1.6 FF (3 endpoints); clock-pin slew 160.8 ps at TT
+   * - D1
+     - ``zrb_slice``
+     - S17's final GDS; the flow's KLayout deck cut to its M4 rules (run-time copy), 2 threads
+     - DRC diagnostic, 5 min 28 s
+     -
+     -
+     -
+     -
+     - M4.S.2 66 (all at bank 3's depth macro), M4.S.3 131, M4.S.4 55, M4.S.5 10,312
+     -
+   * - H1
+     - both
+     - S17's and T21's final databases; single-corner sessions, 1 thread
+     - analysis of F6's hold at the rasterizer inputs
+     -
+     -
+     - ``rz3_quad_data[155]``: flat -58.7, joined +21.5, top against the view +95.6, without driving cells +56.3 (SS)
+     -
+     -
+     -
+   * - T23c
+     - ``zrb_top``
+     - T23's placed database, the clock-leaf split at the clock-net repair's wire buffers (commit 1040baf), 4 threads
+     - tree
+     - -98.9 tree
+     - -40.4 tree
+     -
+     -
+     - not routed
+     - worst clock-pin slew at the tree stage 45.2 ps (T23: 148.1 ps); 22 split buffers
+   * - F7
+     - flat
+     - S17's and T21's final netlists and sign-off parasitics, stitched into one SPEF a corner (commit 3800f2f), 2 threads
+     - func at SS and FF, 10.5 min a corner
+     - -143.1 (SS, 10,830 endpoints); +112.5 (FF)
+     - -382.9 (SS)
+     - +16.2 (SS); -2.6 (FF, 16 endpoints, counter macros)
+     -
+     -
+     - clk_rb insertion 685.3 ps and skew 150.4 ps at SS; shift not run
+   * - S19
+     - ``zrb_slice``
+     - RTL of RV-19; S18's synthesis and floorplan, commit 94c0fc8's grid and tree, 6 threads
+     - global route (3,352 s), saved for the detailed route
+     - -49.8 placed; -167.9 tree; -84.7 at the end of the global-route stage
+     - -0.80 placed; -73.5 tree; -16.3 global route
+     - +17.4 (FF, tree); -15.1 (FF, global route, 6 endpoints into bank 3's stencil macro)
+     - 0
+     - not routed
+     - grid offset 0.924 um; counter macros' clock on the registers' mean
+   * - C15
+     - CI
+     - clean clone of a6f3f4b, lowest CPU priority beside T23, S19 and G7
+     - ``bash .ci/run``
+     - 9 of 9 steps pass; slice placed -49.8, top placed -8.9
+     -
+     -
+     -
+     -
+     - 3,647 s; mutants and coverage pass at both levels
+
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15).
