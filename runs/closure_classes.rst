@@ -382,7 +382,7 @@ Run F7 is the flat check on S17's and T21's final databases with it, in the func
 At FF the top's analysis against the new views agrees with flat timing within 2.4 ps on these pins.
 At SS it stays 31 to 35 ps more optimistic, of which the reference register (the top's mean against the chip's) and the view's nominal clock latency are the known parts; an early derate on the partitions' check arcs in the top's constraints takes about 13 ps of it (measured in H1, not adopted).
 The flat FF hold miss of -2.6 ps over 16 endpoints is inside the slices (counter macro 0's write data into counter macro 1, 50 ps of library hold), the same family as S17's own -2.6 ps.
-The shift-mode sessions of F7 were not run, and the flat setup figure now includes the slice side of every boundary net, which F6 left out.
+F7's shift-mode sessions ran afterwards, each corner in a make run of its own (3 threads, about 10 min): setup +7,258.3 ps at SS and +7,532.4 ps at FF, hold +18.2 ps at SS and +3.0 ps at FF, as in F6, so each of those runs judged only its own session and reported the other three as missing. The flat setup figure now includes the slice side of every boundary net, which F6 left out.
 
 S18's detailed route
 --------------------

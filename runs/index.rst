@@ -814,13 +814,13 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
    * - F7
      - flat
      - S17's and T21's final netlists and sign-off parasitics, stitched into one SPEF a corner (commit 3800f2f), 2 threads
-     - func at SS and FF, 10.5 min a corner
+     - func and shift at SS and FF, 10.5 min a corner and mode
      - -143.1 (SS, 10,830 endpoints); +112.5 (FF)
      - -382.9 (SS)
      - +16.2 (SS); -2.6 (FF, 16 endpoints, counter macros)
      -
      -
-     - clk_rb insertion 685.3 ps and skew 150.4 ps at SS; shift not run
+     - clk_rb insertion 685.3 ps and skew 150.4 ps at SS; shift passes (hold +18.2 SS, +3.0 FF)
    * - S19
      - ``zrb_slice``
      - RTL of RV-19; S18's synthesis and floorplan, commit 94c0fc8's grid and tree, 6 threads
