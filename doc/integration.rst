@@ -27,6 +27,7 @@ Clocks
 
 Every ``clk_fab`` signal crosses into ``clk_rb`` through the block's own synchronizers, so the chip needs no phase or frequency relation between the two clocks.
 Both clocks must run while either reset is asserted.
+``clk_fab`` may stop while neither reset is asserted, once the register values have arrived in ``clk_rb`` after ``rst_rb_n``, and traffic in ``clk_rb`` continues with the values in effect.
 
 The clock tree starts at each clock port, so the chip delivers ``clk_rb`` and ``clk_fab`` as ideal edges at the pins.
 From ``clk_rb`` the tree reaches the top's registers and the eight partition clock pins through the root clock gates, and each partition's own tree reaches its registers and SRAMs.

@@ -152,6 +152,8 @@ Rasterizer quad (``rzJ_quad_data``):
 
 Pass mask (``rzJ_pass_mask``): bit i is the final pass of pixel i, bit 4+i its depth test result, bit 8+i its stencil test result and bit 12+i its written flag.
 
+A quad with coverage 0 and a readback with pixel mask 0 are looked up, and allocate on a miss, like any other.
+
 Depth and stencil test
 ----------------------
 
@@ -211,15 +213,17 @@ Memory layout
 -------------
 
 Line number of a tile: ``SURFACE_BASE + ty * SURFACE_PITCH + tx``, modulo 2^32.
+The tiles in use must have distinct line numbers.
 A line moves as ten 256-bit beats.
 Beat k for k = 0 to 7 holds the depths of quads 2k (bits 127:0) and 2k+1 (bits 255:128), four D32F values each with pixel 0 lowest.
 Beat 8 holds the stencils of quads 0 to 7 and beat 9 those of quads 8 to 15, 32 bits a quad with pixel 0 lowest.
 
 ``mem_fill_req_id`` is ``{generation, slice[2:0], slot[1:0]}``.
+Each slice has its own generation bit, of any value after power-up.
 The memory side answers each fill request with ten beats carrying the same id, in beat order, the tenth with ``mem_fill_last``.
 Beats of different ids may interleave.
 Beats whose id names a slot with no outstanding request, or the other generation, are accepted and discarded.
-Evicted lines leave on ``mem_evict_*`` as ten consecutive beats with the line number on each beat and ``mem_evict_last`` on the tenth.
+Evicted lines leave on ``mem_evict_*`` as ten consecutive beats in beat order with the line number on each beat and ``mem_evict_last`` on the tenth.
 No beat of another line comes between them, though ``mem_evict_valid`` may be low between beats.
 A line on ``mem_evict`` holds every quad whose pass mask has returned before its first beat.
 
@@ -252,6 +256,8 @@ When requests meet on one resource:
      - the fill request of L waits until the last beat of that evict has been accepted at ``mem_evict``
    * - a fill and an evict of one line
      - the evict's last beat is accepted before the fill is requested
+   * - a quad or readback of a slice while a flush or invalidate is in progress there
+     - quads and readback misses wait until it has finished in that slice; readback hits are served as usual
    * - an AHB write during traffic
      - takes effect in ``clk_rb`` a few cycles later; ``SURFACE_BASE`` and ``SURFACE_PITCH`` only once no line is valid
 
@@ -259,7 +265,7 @@ Latency and throughput
 ----------------------
 
 Hit latency is counted in ``clk_rb`` edges from the edge at which a request transfers on ``shP_req`` to the edge at which its response transfers on ``shP_rsp`` with ``shP_rsp_ready`` high.
-An uncontended hit takes 9 edges, from a slice whose clock runs and from a gated slice alike, against the limit of 10.
+An uncontended hit takes 9 edges, or 10 into a stopped slice clock while ``IDLE_CYCLES`` is 0 or 1, against the limit of 10.
 On hits without bank conflicts the block sustains one test quad a cycle on every rasterizer port and one readback a cycle on each shader port, also when both shader ports read one slice in different banks.
 
 Registers
@@ -297,7 +303,7 @@ A transfer starts in a cycle with ``ahb_htrans[1]`` high (NONSEQ or SEQ), so BUS
      - 2 ``INVALIDATE``
      - W
      - 0
-     - writing 1 invalidates every line, discarding dirty data; reads 0
+     - writing 1 invalidates every line, discarding dirty data; reads 0. Quads and readbacks not finished when it takes effect may act on a line before or after the discard. Written together, ``FLUSH`` and ``INVALIDATE`` act as ``FLUSH``.
    * - 0x04
      - ``SURFACE_BASE``
      - 31:0
@@ -351,7 +357,7 @@ A transfer starts in a cycle with ``ahb_htrans[1]`` high (NONSEQ or SEQ), so BUS
      - 7:0 ``MISROUTE``
      - W1C
      - 0
-     - bit J is set by a misrouted quad on rasterizer port J
+     - bit J is set by a misrouted quad on rasterizer port J. A misrouted quad shows within 12 ``clk_fab`` cycles of its pass mask's return.
    * - 0x18
      - ``EVENT_SELECT``
      - 2:0 ``SLICE``, 6:4 ``EVENT``
@@ -365,7 +371,7 @@ A transfer starts in a cycle with ``ahb_htrans[1]`` high (NONSEQ or SEQ), so BUS
      - 0
      - the selected slice event counter, wrapping
 
-Event numbers: 0 quads accepted, 1 quad misses, 2 readbacks accepted, 3 readback misses, 4 readbacks queued, 5 fills, 6 evicts, 7 bank conflicts.
+Event numbers: 0 quads accepted, 1 quad misses, 2 readbacks accepted, 3 readback misses, 4 readbacks refused at their first admission, 5 fills, 6 evicts, 7 bank conflicts.
 Quads accepted include misrouted quads.
 A miss is counted once for each line allocation, by the test pipe or the readback lane that made it; a quad or readback that finds its line already filling is not a miss.
 Fills count fill requests granted to the memory side, and evicts count lines whose last beat has been sent.
@@ -374,6 +380,7 @@ Beats discarded by the generation or idle-slot rule are not counted.
 Bits not listed read as zero and ignore writes.
 ``ahb_haddr[31:8]`` is ignored, and an offset that is not a multiple of four is an offset not listed.
 ``SURFACE_PENDING`` is 1 while a value received from ``clk_fab`` differs from the value in effect, so writing back the value in effect clears it.
+``SURFACE_PENDING`` and ``COMMAND_BUSY`` read 1 from the write of a surface value or a command until ``clk_rb`` reports it finished.
 ``CLOCK_RUNNING`` follows the root gates, which are open during ``rst_rb_n`` and for 8 cycles after it.
 ``STATUS`` and ``EVENT_COUNT`` are sampled in ``clk_rb`` and cross to ``clk_fab``, so they show a change in ``clk_rb`` within 12 ``clk_fab`` cycles.
 A command or register write reaches ``clk_rb`` within 12 ``clk_fab`` cycles.
@@ -381,7 +388,7 @@ A command or register write reaches ``clk_rb`` within 12 ``clk_fab`` cycles.
 Resets
 ------
 
-``rst_rb_n`` asserted clears the slices, crossbars, arbiter and queues and invalidates every line; dirty data is lost.
+``rst_rb_n`` asserted clears the slices, their event counters, the crossbars, arbiter and queues and invalidates every line; dirty data is lost.
 From the edge at which it is asserted until the logic behind each port has been released, no ``clk_rb`` port accepts a transfer, and every valid output is low.
 Fill requests issued before the reset are cancelled by the generation bit, which toggles at each reset.
 After release, ``shP_req_ready`` and ``rzJ_quad_ready`` stay low until the register values from ``clk_fab`` have arrived and taken effect, so the first access already uses the programmed surface.
@@ -392,6 +399,8 @@ Registers keep their values.
 A transfer selected while the register logic is still in reset, including the first cycle after the pin is released, is held with ``ahb_hreadyout`` low in its data phase and completed once the logic is released.
 The outcome of a transfer whose data phase is under way when ``rst_fab_n`` is asserted is undefined.
 The reset values are then sent to ``clk_rb``, where the surface values take effect under the usual rule.
+A write or command completed in the 12 ``clk_fab`` cycles before ``rst_fab_n`` is asserted may or may not reach ``clk_rb`` ahead of the reset values.
 
 Minimum assertion: 32 ``clk_rb`` cycles for ``rst_rb_n`` and 8 ``clk_fab`` cycles for ``rst_fab_n``, with both clocks running.
 Either may be asserted alone, in any cycle of a transfer or of a register crossing, or both together.
+If ``rst_fab_n`` is asserted within one ``clk_fab`` cycle before ``rst_rb_n`` is released, the first accesses may use the register values of before ``rst_fab_n``.

@@ -265,17 +265,24 @@ Both lanes follow the same path.
 
    * - term
      - cycles
+     - cycles into a stopped slice clock at ``IDLE_CYCLES`` 0 or 1
    * - uncontended hit, acceptance to response valid, without register stages along the spine
+     - 7
      - 7
    * - request stage and response stage in the middle of each half of the die
      - 2
-   * - wake of a gated slice, within the request stage's cycle
+     - 2
+   * - wake of a gated slice
      - 0
+     - 1
    * - uncontended hit
      - 9
+     - 10
    * - margin
      - 1
+     - 0
    * - bound
+     - 10
      - 10
 
 The tile of the lane's cycle 2 request is also held in four copies of the request register, loaded alike, each feeding the compares of 16 lines of the lane's port of the tag store, so that each copy is placed with its lines.
@@ -284,7 +291,10 @@ The cycles are those of the table.
 No combinational ready crosses the spine.
 The crossbars use per-slice buffers with credits and registered grants.
 A request leaves the ingress FIFO when its lane has a credit and passes a register stage in the middle of its slice's half of the die, so that no register drives the request pins of all eight partitions.
-The stage never holds a request for a second cycle: the credit was taken as the request left the FIFO, and the ingress head has already opened the slice's root gate, so a gated slice costs no cycle more than a running one.
+The stage never holds a request for a second cycle: the credit was taken as the request left the FIFO, and the ingress head has already opened the slice's root gate.
+The request port keeps the gate open until the request leaves its stage, and the slice's registered busy flag shows the request one cycle later.
+With ``IDLE_CYCLES`` 2 or more the idle count holds the gate open across that cycle, so a gated slice costs no cycle more than a running one.
+With ``IDLE_CYCLES`` 0 or 1 the gate closes for that one edge, and a hit into a stopped slice clock takes one cycle more.
 The lane credit loop is four cycles (stage, lane input register, registered credit pulse, credit count), which ``REQ_CREDITS`` (4) covers, so a lane still takes one request a cycle.
 A granted response is merged and registered in the middle of its slice's half of the die, and goes on along the spine into the west egress register in the next cycle.
 The egress register has four entries, one for each cycle of the loop from a grant to the returned entry (grant, half stage, egress register, registered pop), so that a port still returns one response a cycle; with three it returns three in four cycles.
@@ -875,8 +885,8 @@ The runs of ``design.json`` are the bench, coverage and mutants runs of the top'
      - hits without bank conflicts on every port in three phases, the last with both shader ports on one slice in different banks; a flush; then four misses in every slice at once with their fills held
      - ``test_quads_per_cycle`` (8), ``readback_quads_per_cycle`` (2), the power window ``load_start_ns`` to ``load_end_ns``
    * - ``latency``
-     - single hits from running and gated slices and from both ports at once; then readbacks to one line of slice 2 behind its held fill, counted as they are taken by lane 0
-     - ``readback_hit_latency_cycles``, at most 9 edges against the limit of 10
+     - single hits from running and gated slices and from both ports at once; then readbacks to one line of slice 2 behind its held fill, counted as shader port 0 accepts them
+     - ``readback_hit_latency_cycles``, at most 9 edges with ``IDLE_CYCLES`` 16 and with ``FORCE_ON``, against the limit of 10 (for 0 and 1 see *Interface*, Latency and throughput)
    * - ``hazards``
      - readbacks 0 to 8 cycles after a write to their quad, overdraw runs of 4 and 8 quads, quad streams in one bank with readbacks and a fill of that bank, throttled pass masks and responses, hot quads
      - readbacks and a fill in a busy bank served while the stream runs; bank conflicts of a one-bank stream at least a third of its writing quads
@@ -992,7 +1002,8 @@ Readback queue depth
 ``RBQ_DEPTH`` may be 8 to 24, with throughput unchanged.
 ``make sim-rbq-depth`` runs ``workload`` and ``latency`` at 8, 16 and 24 entries and fails if throughput at 16 or 24 differs from that at 8 by more than 1%, or if a run fails (see *Simulation checks*, section Readback queue depth).
 A 500-cycle window of the workload moves 1,000 readbacks, so 1% is ten transfers.
-The readbacks that lane 0 takes behind a held fill show that the depth took effect: lane 0 has (RBQ_DEPTH + 1) / 2 entries.
+The readbacks held by lane 0 show that the depth took effect, because lane 0 has (RBQ_DEPTH + 1) / 2 entries.
+They are those that shader port 0 accepts, with nothing else offered, while every one waits for one line whose fill is held.
 
 .. list-table:: Testbench figures by readback queue depth
    :header-rows: 1

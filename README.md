@@ -35,7 +35,7 @@ The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.3
 |---|---|---|---|---|
 | test quads a cycle on hits, no bank conflicts | 8 | 8.000 | C13, S17, T21 | met in RTL simulation |
 | readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | C13, S17, T21 | met in RTL simulation |
-| readback hit latency | at most 10 cycles | 9 | C13, S17, T21 | met in RTL simulation |
+| readback hit latency | at most 10 cycles | 9 at the reset `IDLE_CYCLES` and with `FORCE_ON` (for 0 and 1 see *Interface*, Latency and throughput) | C13, S17, T21 | met in RTL simulation |
 | setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -146.0 ps (1,004 endpoints); top -138.7 ps (1,707 endpoints, against S17's views; T21: -166.3 ps); flat -143.1 ps (10,830 endpoints); all routed and extracted; TT +61.3 ps (slice), +25.8 ps (top, T21) | S17, T23, F7 | open |
 | hold at SS and FF | slack at least 0 | slice -2.6 ps at FF (2 endpoints between the counter macros); top -1.6 ps at FF (3 endpoints, an AHB counter bit into a scan input); flat +16.2 ps at SS, -2.6 ps at FF (16 endpoints between the counter macros inside the slices) | S17, T23, F7 | open |
 | partition starting utilization | 52% | 52.9% for S17's netlist on the current outline (8,238 um2 in the core outside the macros) | S17 | met |
