@@ -155,6 +155,11 @@ checks-bad:
 	bad bad_flat_timing $(PYTHON) scripts/check_flat_timing.py tests/cases/bad_flat_timing; \
 	expect "hold func/FF" bad_flat_timing; \
 	expect "clk_rb skew" bad_flat_timing; \
+	bad bad_flat_macro_clock $(PYTHON) scripts/check_flat_timing.py tests/cases/bad_flat_macro_clock; \
+	expect "clk_rb insertion: 617.4 ps at macro" bad_flat_macro_clock; \
+	bad bad_flat_clk_fab $(PYTHON) scripts/check_flat_timing.py tests/cases/bad_flat_clk_fab; \
+	expect "clk_fab skew: clk_fab_skew_ps missing" bad_flat_clk_fab; \
+	expect "summary func/FF" bad_flat_clk_fab; \
 	bad bad_stitch_port $(PYTHON) scripts/stitch_spef.py $(CHECKS_BAD_STITCH)/top.spef $(CHECKS_BAD_STITCH)/slice.spef \
 	  $(CHECKS_BAD)/stitch_port.spef --top-netlist $(CHECKS_BAD_STITCH)/top.v --slice-netlist $(CHECKS_BAD_STITCH)/slice.v; \
 	expect "stitch_spef port" bad_stitch_port; \

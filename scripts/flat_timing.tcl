@@ -85,62 +85,97 @@ if {$::env(FLAT_CLOCKS) ne "propagated"} {
   puts "flat timing written to $out, clocks ideal"
   exit
 }
-report_clock_latency -clock clk_rb > $out/clock.rpt
 
-# clk_rb arrival at every register clock pin of both levels, late and early, srams apart
-proc arrival {pin side} {
+set clocks {clk_rb clk_fab}
+foreach clock $clocks {
+  if {[sta::find_clock $clock] eq "NULL"} {
+    error "no clock $clock in $::env(FLAT_SDC)"
+  }
+}
+report_clock_latency -clock $clocks > $out/clock.rpt
+
+# late or early arrival of a clock's rising edge at a sink, empty where it does not reach
+proc arrival {pin clock side} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
   set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {clk_rb \^ \(clock (prop|ideal)\)} [$path tag]]} {
-      lappend found [expr {[$path arrival] - [[sta::find_clock clk_rb] time rise]}]
+    if {[regexp " $clock \\^ \\(clock (prop|ideal)\\)" [$path tag]]} {
+      lappend found [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
     }
   }
   $paths finish
   if {![llength $found]} {
     return ""
   }
-  return [tcl::mathfunc::$side {*}$found]
+  return [sta::time_sta_ui [tcl::mathfunc::$side {*}$found]]
 }
 
-set late {}
-set early {}
-set sram_late {}
-foreach pin [sta::all_registers -clock_pins -clock clk_rb] {
-  set max [arrival $pin max]
-  set min [arrival $pin min]
-  if {$max eq "" || $min eq ""} continue
-  set name [get_full_name $pin]
-  if {[get_property [$pin instance] ref_name] in $srams} {
-    lappend sram_late $max
-    continue
+# Macro clock pins are taken from the Liberty clock attribute, because all_registers leaves
+# out a clock pin that has timing checks only (the register file's wclk).
+set macro_pins {}
+foreach sram $srams {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $sram"]
+  if {[llength $cells]} {
+    lappend macro_pins {*}[get_pins -quiet -of_objects $cells -filter is_clock]
   }
-  lappend late [list [sta::time_sta_ui $max] $name]
-  lappend early [list [sta::time_sta_ui $min] $name]
 }
-puts $summary "clk_rb_registers [llength $late]"
-if {[llength $late]} {
-  set late [lsort -real -index 0 $late]
-  set early [lsort -real -index 0 $early]
-  puts $summary "clk_rb_insertion_max_ps [format %.1f [lindex $late end 0]] [lindex $late end 1]"
-  puts $summary "clk_rb_late_min_ps [format %.1f [lindex $late 0 0]] [lindex $late 0 1]"
-  puts $summary "clk_rb_early_min_ps [format %.1f [lindex $early 0 0]] [lindex $early 0 1]"
-  puts $summary "clk_rb_skew_ps [format %.1f [expr {[lindex $late end 0] - [lindex $late 0 0]}]]"
-  foreach level {top slices} {
-    set times [lmap entry $late {
-      if {[regexp {^u_slice\d+/} [lindex $entry 1]] != ($level eq "slices")} continue
-      lindex $entry 0
-    }]
-    if {[llength $times]} {
-      puts $summary "clk_rb_${level}_late_ps [format %.1f [tcl::mathfunc::min {*}$times]] [format %.1f [tcl::mathfunc::max {*}$times]] [llength $times]"
+set macros_reached [dict create]
+
+# each domain over its registers of both levels and its macro clock pins
+foreach clock $clocks {
+  set sinks [dict create]
+  foreach pin [sta::all_registers -clock_pins -clock $clock] {
+    dict set sinks [get_full_name $pin] [list $pin 1]
+  }
+  foreach pin $macro_pins {
+    set name [get_full_name $pin]
+    if {![dict exists $sinks $name]} {
+      dict set sinks $name [list $pin 0]
     }
   }
-  puts $summary "clk_rb_insertion_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}[lmap entry $late {lindex $entry 0}]] / [llength $late]}]]"
+  set late {}
+  set early {}
+  set unmeasured 0
+  dict for {name entry} $sinks {
+    lassign $entry pin listed
+    set max [arrival $pin $clock max]
+    set min [arrival $pin $clock min]
+    if {$max eq "" || $min eq ""} {
+      incr unmeasured $listed
+      continue
+    }
+    set kind [expr {[get_property [$pin instance] ref_name] in $srams ? "macro" : "register"}]
+    if {$kind eq "macro"} {
+      dict set macros_reached $name 1
+    }
+    lappend late [list $max $name $kind]
+    lappend early [list $min $name $kind]
+  }
+  set registers [llength [lsearch -all -index 2 $late register]]
+  puts $summary "${clock}_sinks $registers [expr {[llength $late] - $registers}] $unmeasured"
+  if {![llength $late]} continue
+
+  set late [lsort -real -index 0 $late]
+  set early [lsort -real -index 0 $early]
+  puts $summary "${clock}_insertion_max_ps [format %.1f [lindex $late end 0]] [lindex $late end 1] [lindex $late end 2]"
+  puts $summary "${clock}_late_min_ps [format %.1f [lindex $late 0 0]] [lindex $late 0 1] [lindex $late 0 2]"
+  puts $summary "${clock}_early_min_ps [format %.1f [lindex $early 0 0]] [lindex $early 0 1] [lindex $early 0 2]"
+  puts $summary "${clock}_skew_ps [format %.1f [expr {[lindex $late end 0] - [lindex $late 0 0]}]]"
+  puts $summary "${clock}_insertion_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}[lmap entry $late {lindex $entry 0}]] / [llength $late]}]]"
+  foreach level {top slices} {
+    foreach kind {register macro} {
+      set times [lmap entry $late {
+        if {[lindex $entry 2] ne $kind || [regexp {^u_slice\d+/} [lindex $entry 1]] != ($level eq "slices")} continue
+        lindex $entry 0
+      }]
+      if {[llength $times]} {
+        puts $summary "${clock}_${level}_${kind}s_late_ps [format %.1f [tcl::mathfunc::min {*}$times]] [format %.1f [tcl::mathfunc::max {*}$times]] [llength $times]"
+      }
+    }
+  }
 }
-if {[llength $sram_late]} {
-  puts $summary "clk_rb_sram_late_ps [format %.1f [sta::time_sta_ui [tcl::mathfunc::min {*}$sram_late]]] [format %.1f [sta::time_sta_ui [tcl::mathfunc::max {*}$sram_late]]]"
-}
+puts $summary "macro_clock_pins [llength $macro_pins] [expr {[llength $macro_pins] - [dict size $macros_reached]}]"
 close $summary
 puts "flat timing written to $out"
