@@ -297,7 +297,7 @@ A transfer starts in a cycle with ``ahb_htrans[1]`` high (NONSEQ or SEQ), so BUS
      - 1 ``FLUSH``
      - W
      - 0
-     - writing 1 writes back every dirty line and invalidates every line; reads 0
+     - writing 1 writes back every dirty line and invalidates every line; reads 0. A command that reaches a slice while that slice is still carrying out another is merged into it there.
    * -
      -
      - 2 ``INVALIDATE``
@@ -375,6 +375,7 @@ Event numbers: 0 quads accepted, 1 quad misses, 2 readbacks accepted, 3 readback
 Quads accepted include misrouted quads.
 A miss is counted once for each line allocation, by the test pipe or the readback lane that made it; a quad or readback that finds its line already filling is not a miss.
 Fills count fill requests granted to the memory side, and evicts count lines whose last beat has been sent.
+Events are counted in the slice as it takes or sends the work, so during traffic they can differ from the port counts, and at rest they equal them.
 Bank conflicts count, in each cycle, the test pipe and each readback lane whose bank read is refused, so that a slice counts up to three a cycle. A readback waiting in its queue makes no bank request and is not counted.
 Beats discarded by the generation or idle-slot rule are not counted.
 Bits not listed read as zero and ignore writes.
