@@ -48,10 +48,11 @@ From ``clk_rb`` the tree reaches the top's registers and the eight partition clo
      - 609.7 to 659.0 ps (tree stage), 567.2 to 662.4 ps (routed)
      - T23, T21
    * - every register, flat
-     - 663.1 ps insertion, 152.7 ps skew
-     - F6
+     - 685.3 ps insertion, 150.4 ps skew
+     - F7
 
-The flat figures came from a check that left the slice half of each boundary net out of the parasitics, clock nets included, so they are estimates until it is run with the joined nets.
+That flat figure counts registers only.
+The SRAM clock pins and ``clk_fab`` have no flat figure yet, and the flat check now judges every sink of both clocks.
 The SRAMs' clock pins load their trees with the typical view's capacitance at every corner, and their clock-to-output and setup times come from that one view with 10% derates, so every figure that crosses an SRAM is an estimate.
 
 Port timing

@@ -631,7 +631,7 @@ Top registers are balanced to the slices' latency.
 
 The M6 and M7 tree is estimated at 235 to 250 ps, above its 230 ps share.
 That still fits the cap with 17 to 33 ps of margin after the derate, and the flat clock report decides whether the slice share has to shrink.
-Skew is at most 100 ps across all ``clk_rb`` registers of all levels, measured flat.
+Insertion and skew are judged flat over every sink of each clock at all levels, registers and SRAM clock pins alike, at most 595 ps and 100 ps.
 
 The slice's routed timing ECO clocks some registers later on purpose (useful skew): a register whose input misses setup while every path from it has room gets a clock buffer ahead of it on its leaf, one at a time, and no moved register is clocked more than 45 ps after the mean at SS, so registers on port paths stay inside the port-register skew.
 
