@@ -52,6 +52,7 @@
       "+test=misses",
       "+test=resets",
       "+test=crossings",
+      "+test=reset_writes",
       "+test=registers",
       "+test=idle",
       "+test=parks",

@@ -6,6 +6,7 @@ Each row below is a case that failed, with its severity, the fix now in the plan
 Rows DR-01 to DR-25 come from that review of the first plan.
 Rows RV-01 to RV-05 are cases found in later work on the plan and fixed in the same way, rows RV-06 to RV-08 are faults that the testbench, the four-state simulation and the scan shift simulation found in the design, and row RV-09 is a timing fault that the slice's clock-tree run found.
 Rows RV-20 to RV-24 are layout, grid, clock and analysis faults that the routed runs and their sign-off found after the first full pass.
+Row RV-26 is a fault of the register crossings at a reset, shown at the ports by directed reset cases.
 
 .. list-table::
    :header-rows: 1
@@ -264,5 +265,10 @@ Rows RV-20 to RV-24 are layout, grid, clock and analysis faults that the routed 
      - The slice's SRAM clock pins came about 60 ps after the registers' mean at SS (S18), because the wire guess of the SRAM clock buffers misses the slow edges of long feeds, and S18 missed FF hold by 37.6 ps from counter macro 0's write data into counter macro 1.
      - The counter macros' clock buffers are fed again from measured arrivals (commit 94c0fc8; trial G6: hold met at global route), while the bank macros stay late, which their write data from the fill engine needs (G6 with them on the mean: -114.8 ps at global route against -75.0 ps). G7 on that flow read -129.4 ps with 20 hold misses into bank 0's depth macro at global route, so the split is to be settled on a routed slice. Open until then.
      - trials G6 and G7; hold in the slice's sign-off
+   * - RV-26
+     - serious
+     - A register write or command made during ``rst_rb_n`` reached ``clk_rb`` only after the ports had opened with the values from before it. The receiving side of the bundle handshake is held in reset, so the refresh bundle that ``clk_fab`` sends at the start of the reset stays in flight with its data register locked, and a write made meanwhile only marks the bundle dirty. At the release ``zrb_rb_config`` loaded that old bundle, ended the refresh and opened the ports 13 cycles after the release, ahead of the bundle with the write. With ``CONTROL.ENABLE`` written 0 the shader port took readbacks, a new ``SURFACE_BASE`` left the first fill on the old surface and then stayed pending behind the line it had filled, and ``CONTROL.INVALIDATE`` discarded the write of a quad taken after the release. The status crossing held a transfer through ``rst_fab_n`` in the same way, so a misroute from before that reset set ``ERROR`` after it.
+     - A bundle loaded in the first two ``clk_rb`` cycles after the release takes effect but no longer ends the refresh, because it can have left ``clk_fab`` before the release. The next bundle carries every write completed before the release and opens the ports, 27 to 36 cycles after the release. The bundle crossing still holds its transfer through ``rst_rb_n``, because ``clk_fab`` counts a sent bundle as delivered when it reports ``STATUS``. The status crossing's receiver acknowledges and drops a transfer that arrives during ``rst_fab_n`` (``DROP_IN_RESET`` of ``zrb_handshake``). Open until the top is synthesized and signed off again.
+     - reset_writes (each write at six points of ``rst_rb_n``, the last 0.4 ns before the release, and a misrouted quad before a 40-cycle ``rst_fab_n``; it fails on the previous RTL); resets, crossings
 
 Results of these runs are kept with the run records.

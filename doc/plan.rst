@@ -422,9 +422,11 @@ The bundle is held in a ``clk_fab`` register and moved by a four-phase request a
 Commands (flush, invalidate) travel in the bundle as one-shot bits and become one-cycle pulses in ``clk_rb``.
 
 The bundle is sent again whenever a field changes, after ``rst_fab_n``, and whenever the ``clk_rb`` side asks for a refresh.
-The refresh request is a level that is high from ``rst_rb_n`` until a bundle has been received.
+The refresh request is a level that is high from ``rst_rb_n`` until a bundle has been received in the third cycle after the release or later.
+A bundle received earlier, for example the one held in flight through the reset, can have left ``clk_fab`` before ``rst_rb_n`` rose and then misses a write completed just before the release.
+It takes effect, but the request stays high, and the next bundle carries every write completed before the release.
 The two sides therefore agree after either reset alone or both.
-Status (``STATUS`` fields and the selected event counter) crosses back to ``clk_fab`` the same way.
+Status (``STATUS`` fields and the selected event counter) crosses back to ``clk_fab`` the same way, except that the ``clk_fab`` side acknowledges and drops a status transfer that arrives during ``rst_fab_n``, so that no status sent before that reset is loaded after it.
 
 .. list-table:: Worst-case delay of a register write
    :header-rows: 1
@@ -899,6 +901,9 @@ The runs of ``design.json`` are the bench, coverage and mutants runs of the top'
    * - ``crossings``
      - resets in each cycle of a register write crossing to ``clk_rb`` and of a status transfer crossing to ``clk_fab``
      - ``SURFACE_BASE`` in effect, ``EVENT_COUNT`` against the ports
+   * - ``reset_writes``
+     - ``CONTROL.ENABLE`` 0, a new ``SURFACE_BASE`` and ``CONTROL.INVALIDATE`` written at six points of ``rst_rb_n``, with work offered through the release; a misrouted quad just before a long ``rst_fab_n``
+     - no transfer after the release with ``ENABLE`` 0, the first fill on the new surface, the quad's write kept, ``ERROR`` 0 after ``rst_fab_n``
    * - ``registers``
      - reset values, access rules and errors, ``CONTROL.ENABLE``, surface change, invalidate, misrouted quads, clock gating and ``IDLE_CYCLES``
      - ``ERROR`` bits, ``CLOCK_RUNNING`` within ``IDLE_CYCLES``
@@ -919,7 +924,7 @@ Reset cases
 ~~~~~~~~~~~
 
 *Interface* allows either reset alone, in any cycle of a transfer or of a register crossing, or both together, each for at least 32 ``clk_rb`` or 8 ``clk_fab`` cycles.
-Every reset that the testbench applies after power-up has exactly that minimum length, as has the power-up of ``resets``, and both resets together are asserted at once.
+Every reset that the testbench applies after power-up has exactly that minimum length, as has the power-up of ``resets``, except one ``rst_rb_n`` of 300 cycles and the ``rst_fab_n`` resets of 40 cycles in ``reset_writes``, and both resets together are asserted at once.
 
 .. list-table::
    :header-rows: 1
@@ -931,7 +936,9 @@ Every reset that the testbench applies after power-up has exactly that minimum l
    * - ``rst_fab_n`` alone in mid-traffic
      - ``resets``: defaults return while random traffic runs; ``registers``: refresh after ``rst_fab_n``
    * - access in the first cycle after ``rst_rb_n``
-     - ``resets``: a quad and a readback offered through the reset, so valid at the first edge after it, and an AHB read in the first ``clk_fab`` cycle after it; the quad is taken 13 cycles after the release, once the refresh has taken effect
+     - ``resets``: a quad and a readback offered through the reset, so valid at the first edge after it, and an AHB read in the first ``clk_fab`` cycle after it; the quad is taken 27 to 30 cycles after the release, once the refresh has taken effect
+   * - register writes during ``rst_rb_n``
+     - ``reset_writes``: ``CONTROL.ENABLE`` 0, ``SURFACE_BASE`` and ``CONTROL.INVALIDATE``, each completed 28 ns to 0.4 ns before the release of a 32-cycle reset and once in a 300-cycle reset
    * - access in the first cycle after ``rst_fab_n``
      - ``resets``: a write in the first ``clk_fab`` cycle after it, and a write selected during it, held and then performed
    * - both together

@@ -1930,6 +1930,122 @@ module zrb_tb;
     end
   endtask
 
+  // A register write made during rst_rb_n must be in the refresh that opens the ports. Each round
+  // writes CONTROL.ENABLE 0, SURFACE_BASE or CONTROL.INVALIDATE at another point of the reset,
+  // with the work offered through the release. The last minimum-length positions release the pin
+  // within half a nanosecond of the edge that completes the write.
+  task automatic test_reset_writes();
+    int lead[6] = '{0, 7, 14, 21, 28, 3};
+    int length[6] = '{32, 32, 32, 32, 32, 300};
+    string names[3] = '{"CONTROL.ENABLE 0", "SURFACE_BASE", "CONTROL.INVALIDATE"};
+    int cached;
+    logic [31:0] base;
+    power_up();
+    base = programmed_base;
+    set_surface(base, programmed_pitch);
+    cached = slice_tile(4, 0, 3);
+    push_readback(0, tile_qx(cached, 5), tile_qy(cached, 5));
+    wait_quiet();
+
+    for (int n = 0; n < 18; n++) begin
+      int variant;
+      int position;
+      int key;
+      int uid;
+      int opened;
+      longint start;
+      longint readbacks_before;
+      realtime written;
+      realtime released;
+      variant = n % 3;
+      position = n / 3;
+      key = slice_tile(4, n % 16, 4 + n / 16);
+
+      @(posedge clk_rb);
+      #(0.3ns);
+      rst_rb_n = 1'b0;
+      start = cycle;
+      wait_cycles(lead[position]);
+
+      // the work waits at its port through the release
+      case (variant)
+        0: for (int k = 0; k < 20; k++) push_readback(0, tile_qx(cached, k % 16), tile_qy(cached, k % 16));
+        1: push_readback(0, tile_qx(key, 9), tile_qy(key, 9));
+        default: uid = push_quad(4, make_quad(tile_qx(key, 6), tile_qy(key, 6), STYLE_WRITE));
+      endcase
+
+      case (variant)
+        0: reg_write(REG_CONTROL, 32'h0);
+        1: begin
+          base = base == programmed_base ? programmed_base + 32'h0100_0000 : programmed_base;
+          reg_write(REG_SURFACE_BASE, base);
+          model.surface_base = base;
+        end
+        default: reg_write(REG_CONTROL, CONTROL_INVALIDATE);
+      endcase
+      written = $realtime;
+      readbacks_before = sb.readbacks_total;
+
+      while (cycle < start + length[position]) @(posedge clk_rb);
+      #(0.1ns);
+      rst_rb_n = 1'b1;
+      released = $realtime;
+
+      // with ENABLE 0 the whole window is watched
+      opened = -1;
+      for (int k = 1; k <= 200; k++) begin
+        @(posedge clk_rb);
+        if (opened < 0 && sh_req_ready != 2'b00) opened = k;
+        if (opened >= 0 && variant != 0) break;
+      end
+      // the write completed at the clk_fab edge 0.3 ns before the register task returned
+      step($sformatf("%s written %0.1f ns before the release of a %0d-cycle rst_rb_n: shader ports %s", names[variant], (released - written) / 1ns + 0.3,
+                     length[position], opened < 0 ? "closed for 200 cycles after it" : $sformatf("open %0d cycles after it", opened)));
+
+      case (variant)
+        0: begin
+          if (opened >= 0 || sb.readbacks_total != readbacks_before)
+            bench_error($sformatf("CONTROL.ENABLE written 0 during rst_rb_n: %0d readbacks taken in 200 cycles after the release", sb.readbacks_total - readbacks_before));
+          reg_write(REG_CONTROL, CONTROL_ENABLE);
+          wait_quiet();
+        end
+        1: begin
+          if (opened < 0) bench_error("shader ports stay closed after rst_rb_n");
+          wait_quiet();
+          wait_status(32'h1, 32'h0, 50, "SURFACE_BASE written during rst_rb_n");
+        end
+        default: begin
+          if (opened < 0) bench_error("shader ports stay closed after rst_rb_n");
+          wait_quiet();
+          if (!quad_accept_cycle.exists(uid)) bench_error("the quad offered through rst_rb_n was not taken");
+          // a late invalidate would have discarded the quad's write by the time the command is done
+          wait_fab(20);
+          wait_status(32'h2, 32'h0, 100, "CONTROL.INVALIDATE written during rst_rb_n");
+          push_readback(0, tile_qx(key, 6), tile_qy(key, 6));
+          wait_quiet();
+        end
+      endcase
+    end
+
+    // The status that carries a misroute leaves clk_rb during the reset. Arriving then, it must
+    // not set ERROR after the release, which rst_fab_n has returned to 0.
+    step("a misrouted quad just before a long rst_fab_n: ERROR reads 0 after it");
+    for (int n = 0; n < 3; n++) begin
+      int uid;
+      uid = push_quad(n + 1, make_quad(tile_qx(cached, 3 + n), tile_qy(cached, 3 + n), STYLE_ANY));
+      while (!quad_accept_cycle.exists(uid)) @(posedge clk_rb);
+      wait_cycles(2 * n);
+      #(0.3ns);
+      fab_reset(40);
+      model.misroute_seen = '0;
+      wait_fab(30);
+      reg_expect(REG_ERROR, 32'h0);
+      set_surface(base, programmed_pitch);
+    end
+    check_events(4);
+    finish_run();
+  endtask
+
   // CLOCK_RUNNING of a slice holds for IDLE_CYCLES after its last readback, then clears. reads
   // within 12 clk_fab cycles of either end are not judged, because STATUS may be that old
   task automatic check_idle_time(int idle_cycles);
@@ -2484,6 +2600,7 @@ module zrb_tb;
       "misses": test_misses();
       "resets": test_resets();
       "crossings": test_crossings();
+      "reset_writes": test_reset_writes();
       "registers": test_registers();
       "idle": test_idle();
       "parks": test_parks();

@@ -1,5 +1,6 @@
 module zrb_handshake #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit DROP_IN_RESET = 1'b0
 ) (
   // sending domain
   input  logic             src_clk,
@@ -46,7 +47,9 @@ module zrb_handshake #(
     .q   (ack_sync)
   );
 
-  // receiver loads data once per rise of req, also when req is still high after its own reset
+  // receiver loads data once per rise of req, also when req is still high after its own reset.
+  // With DROP_IN_RESET, ack follows req during that reset too, so a transfer in flight then is
+  // acknowledged and dropped instead.
   zrb_sync u_req_sync (
     .clk (dst_clk),
     .d   (req),
@@ -54,7 +57,7 @@ module zrb_handshake #(
   );
 
   always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
+    if (!dst_rst_n && !DROP_IN_RESET) begin
       ack <= 1'b0;
     end else begin
       ack <= req_sync;

@@ -55,6 +55,7 @@ module zrb_rb_config
 
   logic        enable_q;
   logic        refreshed_q;
+  logic [1:0]  settle_q;
   logic [31:0] shadow_base_q;
   logic [15:0] shadow_pitch_q;
   logic        sequence_q;
@@ -136,13 +137,24 @@ module zrb_rb_config
   // shader and rasterizer ports open once a bundle has arrived and taken effect
   assign accept_next = enable_q && refreshed_q;
 
+  // A bundle loaded in the first two cycles after the release can have left clk_fab before
+  // rst_rb_n rose and miss a write made just before it. It takes effect but does not end the
+  // refresh, so the ports open on a later bundle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refresh_request <= 1'b1;
       refreshed_q <= 1'b0;
       accept_enable <= 1'b0;
     end else begin
-      if (bundle_load) begin
+      if (bundle_load && settle_q[1]) begin
         refresh_request <= 1'b0;
       end
       if (!refresh_request && !bundle_load && !surface_pending) begin

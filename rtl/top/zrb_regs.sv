@@ -138,6 +138,8 @@ module zrb_regs
                        fab_surface_pitch, fab_force_on, fab_idle_cycles, fab_event_slice,
                        fab_event_number};
 
+  // a bundle in flight at rst_rb_n is loaded after it, because clk_fab counts it as delivered,
+  // but it does not end the refresh (zrb_rb_config)
   zrb_handshake #(
     .WIDTH (BUNDLE_W)
   ) u_bundle_to_rb (
@@ -208,8 +210,11 @@ module zrb_regs
                        rb_status_lines_valid, rb_status_clock_running, rb_status_misroute,
                        rb_status_event_count};
 
+  // a status transfer that arrives during rst_fab_n is dropped, so that none sent before
+  // that reset is loaded after it
   zrb_handshake #(
-    .WIDTH (STATUS_W)
+    .WIDTH         (STATUS_W),
+    .DROP_IN_RESET (1'b1)
   ) u_status_to_fab (
     .src_clk   (clk_rb),
     .src_rst_n (rb_rst_n),
