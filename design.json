@@ -58,7 +58,8 @@
       "+test=parks",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=starvation"
+      "+test=starvation",
+      "+test=lane_conflicts"
     ]
   },
   "spec": "doc/interface.rst",

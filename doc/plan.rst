@@ -379,6 +379,8 @@ Fill and evict beats pass through beat buffers and use free row slots, one row a
 
 An evict read that has waited 16 cycles goes ahead of test reads and readbacks.
 A fill write or a queued readback that has waited 16 cycles for its bank drops the slice's ``rz_quad_ready`` until it is served, so the wait is bounded under a stream of quads in one bank and the shared fill port keeps moving.
+When both lanes want one bank, a readback that was refused its bank or counter read at its previous pass goes first, and otherwise the lane that lost the previous such tie.
+The counter macros' reads take the same order, and *Design review* (RV-27) derives the bound that it gives.
 The counter macros carry only parking, replay, clearing and admission reads.
 
 Top
@@ -919,6 +921,9 @@ The runs of ``design.json`` are the bench, coverage and mutants runs of the top'
    * - ``starvation``
      - fills behind a continuous stream of writing quads in one bank, each slice in turn and all eight at once, see `Fill writes behind a stream`_
      - each beat and each line within the bounds below
+   * - ``lane_conflicts``
+     - both shader ports for 600 cycles into one bank of a cached line of slice 3, in every cycle and in 60% of the cycles, with random quads of the bank, one quad a port and one quad for both
+     - the longest wait of any readback, within the bound of RV-27 in *Design review*
 
 Reset cases
 ~~~~~~~~~~~

@@ -33,6 +33,7 @@ module zrb_scoreboard
   longint readbacks_since_reset[SLICES];
   int latency_last = 0;
   int latency_max = 0;
+  longint latency_total = 0;
   int resets_seen = 0;
 
   logic [15:0] expected_pass[SLICES][$];
@@ -153,6 +154,7 @@ module zrb_scoreboard
           model.check_response(p, r, sh_rsp_data[p]);
           latency_last = int'(edge_count - r.accept_edge);
           if (latency_last > latency_max) latency_max = latency_last;
+          latency_total += latency_last;
         end
       end
     end

@@ -5,6 +5,7 @@ module zrb_tb;
   localparam int MODE_IDLE = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_PATTERN = 2;
+  localparam int MODE_BANK = 3;
 
   localparam int STYLE_ANY = 0;
   localparam int STYLE_WRITE = 1;
@@ -406,6 +407,27 @@ module zrb_tb;
     return readback_pack(qx, qy, next_tag[port], 4'hf);
   endfunction
 
+  // readbacks into one bank of one tile, offered in offer_pct of the cycles
+  localparam int CHOICE_ANY = 0;
+  localparam int CHOICE_PORT = 1;
+  localparam int CHOICE_SHARED = 2;
+
+  int bank_key = 0;
+  int bank_number = 0;
+  int bank_choice = CHOICE_ANY;
+  int offer_pct[2] = '{100, 100};
+
+  function automatic logic [63:0] bank_readback(int port);
+    int n;
+    case (bank_choice)
+      CHOICE_PORT: n = port;
+      CHOICE_SHARED: n = 0;
+      default: n = $urandom_range(3);
+    endcase
+    next_tag[port]++;
+    return readback_pack(tile_qx(bank_key, bank_quad(bank_number, n)), tile_qy(bank_key, bank_quad(bank_number, n)), next_tag[port], 4'hf);
+  endfunction
+
   function automatic logic [199:0] random_quad(int slice);
     int key;
     logic [12:0] qx;
@@ -505,9 +527,13 @@ module zrb_tb;
       rz_pass_ready[s] = $urandom_range(99) < pass_ready_pct[s];
     end
     for (int p = 0; p < 2; p++) begin
-      if (sh_queue[p].size() == 0 && sh_mode[p] != MODE_IDLE) begin
+      if (sh_queue[p].size() == 0 && sh_mode[p] != MODE_IDLE && (sh_mode[p] != MODE_BANK || $urandom_range(99) < offer_pct[p])) begin
         readback_item_t item;
-        item.data = sh_mode[p] == MODE_PATTERN ? pattern_readback(p) : random_readback(p);
+        case (sh_mode[p])
+          MODE_PATTERN: item.data = pattern_readback(p);
+          MODE_BANK: item.data = bank_readback(p);
+          default: item.data = random_readback(p);
+        endcase
         item.link_port = -1;
         item.link_uid = -1;
         item.delay = 0;
@@ -2546,6 +2572,61 @@ module zrb_tb;
     finish_run();
   endtask
 
+  // both shader ports reading one bank of a slice
+
+  // Under a lasting conflict a readback is refused its bank read at most once and wins its retry four
+  // cycles later. Before its first pass, its lane's cycle 2 serves at most 13 passes of readbacks
+  // accepted before it on its port: both passes of the one in the ingress FIFO and of the four holding
+  // lane credits, and the retries of three past cycle 2.
+  localparam int LANE_STREAM_CYCLES = 600;
+  localparam int LANE_WAIT_BOUND = HIT_EDGES_RUNNING + 13 + 4;
+
+  task automatic lane_stream(int choice, int pct);
+    longint accepted_before;
+    longint responses_before;
+    longint waits_before;
+    longint fills_before;
+    string what;
+    what = choice == CHOICE_PORT ? "one quad a port" : (choice == CHOICE_SHARED ? "one quad for both ports" : "random quads");
+    step($sformatf("both ports into bank %0d of slice 3, %s, offered in %0d%% of the cycles", bank_number, what, pct));
+    bank_choice = choice;
+    offer_pct[0] = pct;
+    offer_pct[1] = pct;
+    sb.latency_max = 0;
+    accepted_before = sb.readbacks_total;
+    responses_before = sb.responses_total;
+    waits_before = sb.latency_total;
+    fills_before = mem.fills_total;
+    sh_mode[0] = MODE_BANK;
+    sh_mode[1] = MODE_BANK;
+    wait_cycles(LANE_STREAM_CYCLES);
+    stop_traffic();
+    $display("%0d readbacks accepted in %0d cycles", sb.readbacks_total - accepted_before, LANE_STREAM_CYCLES);
+    wait_quiet();
+    $display("mean wait %0.1f cycles, longest %0d, bound %0d", real'(sb.latency_total - waits_before) / real'(sb.responses_total - responses_before),
+             sb.latency_max, LANE_WAIT_BOUND);
+    if (sb.latency_max > LANE_WAIT_BOUND)
+      bench_error($sformatf("a readback in bank %0d of slice 3 (%s, %0d%%) waited %0d cycles, more than %0d", bank_number, what, pct, sb.latency_max,
+                            LANE_WAIT_BOUND));
+    if (mem.fills_total != fills_before) bench_error($sformatf("readbacks of a cached line caused %0d fills", mem.fills_total - fills_before));
+  endtask
+
+  task automatic test_lane_conflicts();
+    power_up();
+    set_surface(32'h0c00_0000, 16'h0400);
+    use_tiles(1);
+    warm_tiles();
+    bank_key = tile_set[3][0];
+    bank_number = 3;
+    lane_stream(CHOICE_ANY, 100);
+    lane_stream(CHOICE_PORT, 100);
+    lane_stream(CHOICE_SHARED, 100);
+    lane_stream(CHOICE_ANY, 60);
+    lane_stream(CHOICE_PORT, 60);
+    check_events(3);
+    finish_run();
+  endtask
+
   // random mixture, including commands and resets at quiet points
 
   task automatic test_random();
@@ -2606,6 +2687,7 @@ module zrb_tb;
       "parks": test_parks();
       "random": test_random();
       "starvation": test_starvation();
+      "lane_conflicts": test_lane_conflicts();
       default: begin
         bench_error($sformatf("unknown test %s", test));
         $finish;

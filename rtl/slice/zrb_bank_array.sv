@@ -30,7 +30,12 @@ module zrb_bank_array (
   input  logic [1:0]       lane_request,
   input  logic [1:0][1:0]  lane_bank,
   input  logic [1:0][7:0]  lane_row,
+  input  logic [1:0]       lane_refused,
   output logic [1:0]       lane_grant,
+
+  // lane order, shared with the counter macros' reads
+  input  logic             counter_conflict,
+  output logic             lane_order,
 
   output logic [3:0][127:0] read_depth,
   output logic [3:0][31:0]  read_stencil,
@@ -38,7 +43,15 @@ module zrb_bank_array (
 );
 
   logic lane_first;
+  logic lane_tie;
+  logic [3:0] lane_meet;
   logic [3:0][1:0] lane_won;
+
+  // A readback refused its bank or counter read at its previous pass goes first, because it retries
+  // four cycles later and a turn that changed in every cycle would refuse it again each time. Between
+  // equals the lane that lost the previous tie goes first. The order is made from registers alone,
+  // since it feeds the macro enables.
+  assign lane_order = (lane_refused[1] & ~lane_refused[0]) | (~(lane_refused[0] ^ lane_refused[1]) & lane_first);
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic       use_write;
@@ -64,8 +77,9 @@ module zrb_bank_array (
     assign lane_free = evict_free & ~evict_request[b];
     assign lane_wants[0] = lane_request[0] & (lane_bank[0] == 2'(b));
     assign lane_wants[1] = lane_request[1] & (lane_bank[1] == 2'(b));
-    assign lane_won[b][0] = lane_free & lane_wants[0] & (~lane_wants[1] | ~lane_first);
-    assign lane_won[b][1] = lane_free & lane_wants[1] & (~lane_wants[0] | lane_first);
+    assign lane_won[b][0] = lane_free & lane_wants[0] & (~lane_wants[1] | ~lane_order);
+    assign lane_won[b][1] = lane_free & lane_wants[1] & (~lane_wants[0] | lane_order);
+    assign lane_meet[b] = lane_free & lane_wants[0] & lane_wants[1];
     assign lane_any = lane_won[b][0] | lane_won[b][1];
     assign lane_pick = lane_won[b][1];
 
@@ -116,11 +130,12 @@ module zrb_bank_array (
   end
 
   assign lane_conflict = lane_request[0] & lane_request[1] & (lane_bank[0] == lane_bank[1]);
+  assign lane_tie = ((|lane_meet) | counter_conflict) & (lane_refused[0] == lane_refused[1]);
 
   always_ff @(posedge clk_rb) begin
     if (!rst_rb_n) begin
       lane_first <= 1'b0;
-    end else if (lane_conflict) begin
+    end else if (lane_tie) begin
       lane_first <= ~lane_first;
     end
   end

@@ -25,6 +25,8 @@ module zrb_counter_unit (
   input  logic [1:0][6:0] read_row,
   output logic [1:0]      read_grant,
   output logic [1:0][63:0] read_data,
+  input  logic            lane_order,
+  output logic            read_conflict,
 
   // parks not yet written, compared with each lane's request
   input  logic [1:0][22:0] lane_address,
@@ -241,30 +243,26 @@ module zrb_counter_unit (
   assign park_written = write_valid & write_park;
   assign empty = (count == 3'd0) & ~staged_valid & ~modify_valid & ~write_valid;
 
-  // read ports: the queue first, then the lanes, lane priority alternating on a tie
-  logic lane_first;
+  // read ports: the queue first, then the lanes in the bank array's order, so that of two readbacks
+  // in one bank the same one gets both the bank and the counter row
   logic [1:0][1:0] lane_wants;
 
   always_comb begin
     read_grant = '0;
+    read_conflict = 1'b0;
     for (int m = 0; m < 2; m++) begin
       for (int p = 0; p < 2; p++) begin
         lane_wants[m][p] = read_request[p] & (read_macro[p] == 1'(m)) & ~(head_read & head_macro == 1'(m));
       end
-      if (lane_wants[m][0] && (!lane_wants[m][1] || !lane_first)) begin
+      if (lane_wants[m][0] && (!lane_wants[m][1] || !lane_order)) begin
         read_grant[0] = 1'b1;
       end
-      if (lane_wants[m][1] && (!lane_wants[m][0] || lane_first)) begin
+      if (lane_wants[m][1] && (!lane_wants[m][0] || lane_order)) begin
         read_grant[1] = 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk_rb) begin
-    if (!rst_rb_n) begin
-      lane_first <= 1'b0;
-    end else if (read_request[0] && read_request[1] && read_macro[0] == read_macro[1]) begin
-      lane_first <= ~lane_first;
+      if (lane_wants[m][0] && lane_wants[m][1]) begin
+        read_conflict = 1'b1;
+      end
     end
   end
 

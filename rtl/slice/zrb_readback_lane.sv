@@ -13,6 +13,7 @@ module zrb_readback_lane
   input  logic                retry_valid,
   input  logic [42:0]         retry_request,
   input  logic [4:0]          retry_index,
+  input  logic                retry_refused,
   output logic                retry_take,
   input  logic                queue_room,
   output logic                new_issue,
@@ -34,6 +35,7 @@ module zrb_readback_lane
   output logic                bank_request,
   output logic [1:0]          bank_select,
   output logic [7:0]          bank_row,
+  output logic                bank_refused,
   input  logic                bank_grant,
   input  logic [3:0][127:0]   bank_depth,
   input  logic [3:0][31:0]    bank_stencil,
@@ -82,6 +84,7 @@ module zrb_readback_lane
   output logic [1:0]          queue_reason,
   output logic [5:0]          queue_line,
   output logic                queue_fill,
+  output logic                queue_refused,
   output logic                queue_free,
 
   // responses
@@ -109,6 +112,7 @@ module zrb_readback_lane
   logic        l2_valid;
   logic        l2_retry;
   logic [4:0]  l2_index;
+  logic        l2_refused;
   logic [42:0] request_next;
   logic [22:0] address;
   logic [3:0]  mask;
@@ -191,6 +195,7 @@ module zrb_readback_lane
     if (advance) begin
       l2_retry <= retry_valid;
       l2_index <= retry_index;
+      l2_refused <= retry_valid & retry_refused;
       request <= request_next;
     end
   end
@@ -222,6 +227,7 @@ module zrb_readback_lane
   assign bank_request = present;
   assign bank_select = bank;
   assign bank_row = {lookup_line, quad};
+  assign bank_refused = l2_refused;
 
   assign counter_request = present & lookup_hit & lookup_parked & ~lookup_filling;
   assign counter_macro = bank[1];
@@ -409,6 +415,7 @@ module zrb_readback_lane
   assign queue_reason = reason;
   assign queue_line = l4_line;
   assign queue_fill = ~l4_hit | l4_filling;
+  assign queue_refused = ~l4_bank_granted | (l4_counter_used & ~l4_counter_granted);
   assign queue_free = l4_valid & admit & l4_retry;
   assign new_done = l4_valid & ~l4_retry;
 

@@ -12,6 +12,7 @@ module zrb_readback_queue #(
   input  logic [1:0]  write_reason,
   input  logic [5:0]  write_line,
   input  logic        write_fill,
+  input  logic        write_refused,
   input  logic        free,
 
   // reservation for new requests between cycle 2 and cycle 4
@@ -23,6 +24,7 @@ module zrb_readback_queue #(
   output logic        retry_valid,
   output logic [42:0] retry_request,
   output logic [4:0]  retry_index,
+  output logic        retry_refused,
   input  logic        retry_take,
 
   // registered wake events
@@ -48,6 +50,7 @@ module zrb_readback_queue #(
   logic [DEPTH-1:0][1:0]   reason;
   logic [DEPTH-1:0][5:0]   line;
   logic [DEPTH-1:0]        fill;
+  logic [DEPTH-1:0]        refused;
   logic [DEPTH-1:0][4:0]   age;
   logic [DEPTH-1:0][42:0]  request;
 
@@ -69,6 +72,7 @@ module zrb_readback_queue #(
 
   assign pick = ready & (~ready + DEPTH'(1));
   assign retry_valid = |ready;
+  assign retry_refused = |(pick & refused);
   assign load = retry_take;
 
   always_comb begin
@@ -106,6 +110,7 @@ module zrb_readback_queue #(
         reason[i] <= write_reason;
         line[i] <= write_line;
         fill[i] <= write_fill;
+        refused[i] <= write_refused;
       end else begin
         case (reason[i])
           WAIT_LINE: begin

@@ -323,6 +323,8 @@ module zrb_slice
   logic [1:0][6:0]  counter_read_row;
   logic [1:0]       counter_read_grant;
   logic [1:0][63:0] counter_read_data;
+  logic             counter_conflict;
+  logic             lane_order;
   logic [1:0][22:0] compare_address;
   logic [1:0][3:0]  compare_mask;
   logic [1:0]       counter_blocked;
@@ -347,6 +349,8 @@ module zrb_slice
     .read_row      (counter_read_row),
     .read_grant    (counter_read_grant),
     .read_data     (counter_read_data),
+    .lane_order    (lane_order),
+    .read_conflict (counter_conflict),
     .lane_address  (compare_address),
     .lane_mask     (compare_mask),
     .lane_blocked  (counter_blocked)
@@ -364,6 +368,7 @@ module zrb_slice
   logic [1:0]       retry_valid;
   logic [1:0][42:0] retry_request;
   logic [1:0][4:0]  retry_index;
+  logic [1:0]       retry_refused;
   logic [1:0]       retry_take;
   logic [1:0]       queue_room;
   logic [1:0]       new_issue;
@@ -375,12 +380,14 @@ module zrb_slice
   logic [1:0][1:0]  queue_reason;
   logic [1:0][5:0]  queue_line;
   logic [1:0]       queue_fill;
+  logic [1:0]       queue_refused;
   logic [1:0]       queue_free;
   logic             queue_empty;
 
   logic [1:0]       lane_bank_request;
   logic [1:0][1:0]  lane_bank;
   logic [1:0][7:0]  lane_row;
+  logic [1:0]       lane_refused;
   logic [1:0]       lane_bank_grant;
   logic             lane_conflict;
   logic [1:0]       lane_miss;
@@ -410,6 +417,7 @@ module zrb_slice
       .retry_valid       (retry_valid[p]),
       .retry_request     (retry_request[p]),
       .retry_index       (retry_index[p]),
+      .retry_refused     (retry_refused[p]),
       .retry_take        (retry_take[p]),
       .queue_room        (queue_room[p]),
       .new_issue         (new_issue[p]),
@@ -427,6 +435,7 @@ module zrb_slice
       .bank_request      (lane_bank_request[p]),
       .bank_select       (lane_bank[p]),
       .bank_row          (lane_row[p]),
+      .bank_refused      (lane_refused[p]),
       .bank_grant        (lane_bank_grant[p]),
       .bank_depth        (bank_depth),
       .bank_stencil      (bank_stencil),
@@ -464,6 +473,7 @@ module zrb_slice
       .queue_reason      (queue_reason[p]),
       .queue_line        (queue_line[p]),
       .queue_fill        (queue_fill[p]),
+      .queue_refused     (queue_refused[p]),
       .queue_free        (queue_free[p]),
       .rsp_valid         (rsp_valid[p]),
       .rsp_more          (rsp_more[p]),
@@ -493,6 +503,7 @@ module zrb_slice
       .write_reason      (queue_reason[p]),
       .write_line        (queue_line[p]),
       .write_fill        (queue_fill[p]),
+      .write_refused     (queue_refused[p]),
       .free              (queue_free[p]),
       .new_issue         (new_issue[p]),
       .new_done          (new_done[p]),
@@ -500,6 +511,7 @@ module zrb_slice
       .retry_valid       (retry_valid[p]),
       .retry_request     (retry_request[p]),
       .retry_index       (retry_index[p]),
+      .retry_refused     (retry_refused[p]),
       .retry_take        (retry_take[p]),
       .fill_done_valid   (wake_fill),
       .fill_done_line    (wake_fill_line),
@@ -551,7 +563,10 @@ module zrb_slice
     .lane_request      (lane_bank_request),
     .lane_bank         (lane_bank),
     .lane_row          (lane_row),
+    .lane_refused      (lane_refused),
     .lane_grant        (lane_bank_grant),
+    .counter_conflict  (counter_conflict),
+    .lane_order        (lane_order),
     .read_depth        (bank_depth),
     .read_stencil      (bank_stencil),
     .lane_conflict     (lane_conflict)
