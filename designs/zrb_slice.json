@@ -45,6 +45,7 @@
       "+test=idle",
       "+test=parks",
       "+test=starvation",
+      "+test=lane_conflicts",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
