@@ -799,6 +799,14 @@ Changes since the freeze:
      - slice
      - each fill slot's readiness for a beat comes from its registers and is kept apart in synthesis, so that the fill id only selects one bit of it (RV-19)
      - ``fill_id`` into the beat buffer's clock-gate enables, -146.0 ps at SS (S17 sign-off, routed and extracted)
+   * - f84731e
+     - top
+     - a register bundle loaded in the first two ``clk_rb`` cycles after ``rst_rb_n`` takes effect but does not end the refresh, and the status crossing drops a transfer that arrives during ``rst_fab_n`` (RV-26)
+     - a write or command made during ``rst_rb_n`` reached ``clk_rb`` after the ports had opened with the values from before it (``reset_writes`` fails on the previous RTL)
+   * - ead7c30
+     - slice
+     - a readback refused its bank or counter read goes first at its retry, the lane order turns only on a tie, and the counter unit takes the bank array's order (RV-27)
+     - both shader ports reading one bank starved one queued readback for the whole stream, 617 cycles against the bound of 26 (``lane_conflicts`` fails on the previous RTL)
 
 The outlines were fixed at the same commit for the netlist of the freeze.
 Commit c113734 grew the slice from 45,647 to 50,695 cells (8,105 um2 with scan flops), which started at 55.6% of the frozen partition's free core, so the partition outline is derived again from that netlist at 52%, and the die follows from it:
