@@ -59,7 +59,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=starvation",
-      "+test=lane_conflicts"
+      "+test=lane_conflicts",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

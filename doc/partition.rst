@@ -29,7 +29,8 @@ Lane p (``rbp_*``) serves shader port p.
 Fill requests and beats
 -----------------------
 
-* ``fill_req_valid``, ``fill_req_line`` and ``fill_req_id`` are held until a cycle with ``fill_req_grant`` high, in which the top takes them.
+* ``fill_req_valid``, ``fill_req_line`` and ``fill_req_id`` are held until a cycle with ``fill_req_grant`` high.
+  The top copies them into its output register earlier and raises ``fill_req_grant`` in the cycle after the request has transferred at ``mem_fill_req``, so that the slot takes beats of its id only once the memory side has its request.
   The slice does not raise a new request in the cycle after a grant.
 * Fill beats arrive on ``fill_valid``, ``fill_data``, ``fill_id`` and ``fill_last``, routed by ``fill_id[4:2]``.
   The top holds ``FILL_CREDITS`` credits per slice and gets one back on each ``fill_credit`` pulse.

@@ -71,6 +71,7 @@ module zrb_mem_model
   longint fills_total = 0;
   longint evicts_total = 0;
   longint stray_beats = 0;
+  longint old_beats = 0;
   longint evict_done_edge[logic [31:0]];
   longint fill_request_edge[logic [31:0]];
   longint evict_start_edge[logic [31:0]];
@@ -231,6 +232,7 @@ module zrb_mem_model
       presenting = -1;
       jobs[n].beat++;
       if (jobs[n].stray) stray_beats++;
+      if (jobs[n].old) old_beats++;
       if (jobs[n].beat == BEATS_PER_LINE) begin
         if (!jobs[n].stray && !jobs[n].old) outstanding_line.delete(int'(jobs[n].id[4:0]));
         jobs.delete(n);

@@ -1876,6 +1876,95 @@ module zrb_tb;
     finish_run();
   endtask
 
+  // Two resets bring the generation bit back to its old value, and the memory side drains the fills
+  // requested before them while mem_fill_req_ready is low (Integration, Memory side). A request with
+  // the id of an old fill waits at mem_fill_req meanwhile, and its slot must discard the old beats.
+  task automatic test_drain();
+    int waited;
+    longint requests;
+    longint old_before;
+    longint drain_start;
+    logic [31:0] first_line;
+    power_up();
+    mem.latency_min = 4;
+    mem.latency_max = 30;
+
+    step("slice 5 misses four lines, and the memory side holds their beats");
+    mem.fill_hold = 1'b1;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      requests = mem.fills_total;
+      for (int n = 0; n < 4; n++) push_readback(n % 2, tile_qx(slice_tile(5, 10 + n, 0), 4), tile_qy(slice_tile(5, 10 + n, 0), 4));
+      wait_until_count(mem.fills_total, requests + 4, "fill requests of four misses on slice 5");
+      if (!mem.last_request_id[5]) break;
+      // generation 1 after power-up: a reset that cancels these fills brings it to 0
+      mem.drain_on_reset_pct = 0;
+      #(0.3ns);
+      rb_reset();
+      wait_ready();
+    end
+    if (mem.last_request_id != 6'h17) bench_error($sformatf("testbench: last of four fill requests of slice 5 has id 0x%02x, expected 0x17", mem.last_request_id));
+
+    step("rst_rb_n twice, 5 cycles apart, with the four fills kept for draining");
+    mem.drain_on_reset_pct = 100;
+    #(0.3ns);
+    rb_reset();
+    wait_cycles(5);
+    #(0.3ns);
+    rb_reset();
+    wait_ready();
+
+    step("four readbacks and four quads of slice 5 miss on new lines while mem_fill_req_ready stays low");
+    requests = mem.fills_total;
+    first_line = model.line_of(slice_tile(5, 20, 0));
+    for (int n = 0; n < 4; n++) push_readback(n % 2, tile_qx(slice_tile(5, 20 + n, 0), 1), tile_qy(slice_tile(5, 20 + n, 0), 1));
+    wait_cycles(10);
+    for (int n = 0; n < 4; n++) void'(push_quad(5, make_quad(tile_qx(slice_tile(5, 24 + n, 0), 6), tile_qy(slice_tile(5, 24 + n, 0), 6), STYLE_WRITE)));
+    waited = 0;
+    while (!mem_fill_req_valid && waited < 200) begin
+      @(posedge clk_rb);
+      waited++;
+    end
+    if (!mem_fill_req_valid || mem_fill_req_id != 6'h14 || mem_fill_req_line != first_line)
+      bench_error($sformatf("testbench: mem_fill_req valid %0d id 0x%02x line 0x%08x, expected id 0x14 for line 0x%08x", mem_fill_req_valid, mem_fill_req_id,
+                            mem_fill_req_line, first_line));
+    wait_cycles(20);
+
+    // the new fills are answered in the cycle after their request, the shortest answer of the model
+    step("the memory side drains the 40 old beats, then takes the new requests");
+    old_before = mem.old_beats;
+    drain_start = cycle;
+    mem.latency_min = 0;
+    mem.latency_max = 0;
+    mem.fill_gap_pct = 70;
+    mem.fill_hold = 1'b0;
+    waited = 0;
+    while (mem.old_jobs() != 0 && waited < 1000) begin
+      @(posedge clk_rb);
+      waited++;
+    end
+    mem.fill_gap_pct = 0;
+    $display("drained %0d old beats in %0d cycles", mem.old_beats - old_before, cycle - drain_start);
+    if (mem.old_beats - old_before != 40) bench_error($sformatf("testbench: %0d of 40 old beats drained", mem.old_beats - old_before));
+    wait_quiet();
+    if (mem.fills_total - requests != 8) bench_error($sformatf("%0d fill requests for eight missing lines", mem.fills_total - requests));
+
+    step("every quad of the first new line, and the written quads, read back");
+    for (int n = 0; n < 16; n++) push_readback(n % 2, tile_qx(slice_tile(5, 20, 0), n), tile_qy(slice_tile(5, 20, 0), n));
+    for (int n = 0; n < 4; n++) push_readback(n % 2, tile_qx(slice_tile(5, 24 + n, 0), 6), tile_qy(slice_tile(5, 24 + n, 0), 6));
+    wait_quiet();
+
+    step("four misses in every slice, each fill answered in the cycle after its request");
+    for (int s = 0; s < SLICES; s++) begin
+      for (int n = 0; n < 4; n++) push_readback((s + n) % 2, tile_qx(slice_tile(s, 30 + n, 1), 3), tile_qy(slice_tile(s, 30 + n, 1), 3));
+    end
+    wait_quiet();
+    mem.latency_min = 4;
+    mem.latency_max = 30;
+    mem.fill_gap_pct = 10;
+    check_events(5);
+    finish_run();
+  endtask
+
   // resets at each cycle of a register crossing
 
   task automatic test_crossings();
@@ -2680,6 +2769,7 @@ module zrb_tb;
       "hazards": test_hazards();
       "misses": test_misses();
       "resets": test_resets();
+      "drain": test_drain();
       "crossings": test_crossings();
       "reset_writes": test_reset_writes();
       "registers": test_registers();

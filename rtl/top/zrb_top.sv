@@ -192,7 +192,7 @@ module zrb_top
   logic [SLICES-1:0][LINE_W-1:0]    fill_req_line;
   logic [SLICES-1:0][FILL_ID_W-1:0] fill_req_id;
   logic [SLICES-1:0]                fill_req_grant;
-  logic [SLICES-1:0]                fill_grant_next;
+  logic [SLICES-1:0]                fill_req_wake;
   logic [SLICES-1:0]                fill_valid;
   logic [1:0][BEAT_W-1:0]           fill_data;
   logic [1:0][FILL_ID_W-1:0]        fill_id;
@@ -316,7 +316,7 @@ module zrb_top
 
   // clock enables
   assign slice_work = stat_busy | rb0_wake | rb1_wake | fill_wake | rb0_grant_next | rb1_grant_next
-                      | fill_grant_next | evict_wake | event_wake | {SLICES{cmd_next}};
+                      | fill_req_wake | evict_wake | event_wake | {SLICES{cmd_next}};
 
   zrb_clock_ctrl u_clock (
     .clk         (clk_rb),
@@ -400,7 +400,7 @@ module zrb_top
     .slice_req_line     (fill_req_line),
     .slice_req_id       (fill_req_id),
     .slice_req_grant    (fill_req_grant),
-    .grant_next         (fill_grant_next),
+    .wake               (fill_req_wake),
     .mem_fill_req_valid (mem_fill_req_valid),
     .mem_fill_req_ready (mem_fill_req_ready),
     .mem_fill_req_line  (mem_fill_req_line),
