@@ -279,7 +279,7 @@ Rows RV-25 to RV-27 are faults of the fill requests, the register crossings at a
    * - RV-25
      - serious
      - Two resets of ``rst_rb_n`` 5 cycles apart brought the generation bit back to 0 while four fills of slice 5 (ids 0x14 to 0x17) were outstanding. A new miss in slot 0 of that slice then took the drained beats of id 0x14 (line 0x429) as the data of its own line 0x451, and its readbacks returned line 0x429's values. The slot had been marked requested on ``fill_req_grant``, which the fill arbiter gave as it moved the request into its output register, while the request still waited for ``mem_fill_req_ready``, which the memory side keeps low until the old fills are drained. The slot then counted as complete, so the beats of line 0x451 were dropped or taken by the slot's next request, and id 0x14 was requested again while the memory side still owed its beats.
-     - The fill arbiter raises ``fill_req_grant`` in the cycle after the request has transferred at ``mem_fill_req``, from a register beside the output register, and leaves the slice it grants in that cycle out of the next pick, so that no request is offered twice. A slot thus takes beats of its id only once the memory side has its request, and a beat offered in the cycle after the transfer (the memory model's shortest answer) reaches the slice one cycle after the slot counts as requested. The slice's ports are unchanged and the arbiter still starts a request every third cycle. A slice's next fill request starts two cycles later, so the requests of one slice are 7 cycles apart instead of 5, which the 10 beats of each line hide: with a fixed memory latency of 20 cycles a single miss is answered in 60 cycles and four misses of one slice in 101, as before, and 32 misses across the slices in 369 cycles (368 before). The waiting slice's root gate is held open from the output register instead of from the arbiter's pick.
+     - The fill arbiter raises ``fill_req_grant`` in the cycle after the request has transferred at ``mem_fill_req``, from a register beside the output register, and leaves the slice it grants in that cycle out of the next pick, so that no request is offered twice. A slot thus takes beats of its id only once the memory side has its request. The last old beat, taken at the edge before the transfer, reaches the slice in the grant's cycle and is discarded, because no beat waits in the skid for a credit while every beat is discarded, and a beat taken at the edge after the transfer (the memory model's shortest answer) reaches the slice one cycle after the slot counts as requested. The slice's ports are unchanged and the arbiter still starts a request every third cycle. A slice's next fill request starts two cycles later, so the requests of one slice are 7 cycles apart instead of 5, which the 10 beats of each line hide: with a fixed memory latency of 20 cycles a single miss is answered in 60 cycles and four misses of one slice in 101, as before, and 32 misses across the slices in 369 cycles (368 before). The waiting slice's root gate is held open from the output register instead of from the arbiter's pick.
      - drain, which fails on the previous RTL (readbacks of line 0x451 with line 0x429's values, and id 0x14 requested while its fill is outstanding); resets, misses
 
 Results of these runs are kept with the run records.

@@ -106,7 +106,7 @@ It needs no other check against evicts in flight.
 ``rst_rb_n`` must also reset the memory side's queues for this block.
 An evict line cut off by the reset is then discarded there rather than written with fewer than ten beats.
 
-After ``rst_rb_n`` the memory side keeps ``mem_fill_req_ready`` low until every fill that this block requested before the reset has been cancelled or drained.
+After ``rst_rb_n`` the memory side keeps ``mem_fill_req_ready`` low until every fill that this block requested before the reset has been cancelled or drained, so that the first request after the reset transfers at a later edge than the last beat of those fills.
 The block accepts and discards the beats of an old generation, so draining always completes.
 The rule is needed because the generation in ``mem_fill_req_id`` is one bit.
 Two resets within the memory latency bring it back to its old value, and beats of a fill requested before the first reset would then match a slot's new request and be written into the wrong line.

@@ -933,7 +933,7 @@ The runs of ``design.json`` are the bench, coverage and mutants runs of the top'
      - both shader ports for 600 cycles into one bank of a cached line of slice 3, in every cycle and in 60% of the cycles, with random quads of the bank, one quad a port and one quad for both
      - the longest wait of any readback, within the bound of RV-27 in *Design review*
    * - ``drain``
-     - two resets of ``rst_rb_n`` 5 cycles apart that bring the generation bit back with four fills of slice 5 outstanding, whose 40 beats the memory model drains behind a low ``mem_fill_req_ready`` while a request of the same id waits; then four misses in every slice, each fill answered in the cycle after its request
+     - two resets of ``rst_rb_n`` 5 cycles apart that bring the generation bit back with four fills of slice 5 outstanding, whose 40 beats the memory model drains behind a low ``mem_fill_req_ready`` while a request of the same id waits, the last beat of that id at the edge before the request's transfer; then four misses in every slice, each fill answered in the cycle after its request
      - readbacks of the new lines, every fill request taken once
 
 Reset cases

@@ -31,6 +31,7 @@ module zrb_mem_model
   bit evict_hold = 1'b0;
   bit fill_hold = 1'b0;
   int drain_on_reset_pct = 50;
+  int drain_last_id = -1;
 
   typedef struct {
     int uid;
@@ -72,6 +73,7 @@ module zrb_mem_model
   longint evicts_total = 0;
   longint stray_beats = 0;
   longint old_beats = 0;
+  longint last_old_beat_edge = -1;
   longint evict_done_edge[logic [31:0]];
   longint fill_request_edge[logic [31:0]];
   longint evict_start_edge[logic [31:0]];
@@ -112,6 +114,13 @@ module zrb_mem_model
 
   function automatic bit busy();
     return jobs.size() != 0 || evict_open || outstanding_line.num() != 0;
+  endfunction
+
+  // the old fill of drain_last_id keeps its second half until the other old fills are drained
+  function automatic bit held_back(int j);
+    if (drain_last_id < 0 || !jobs[j].old || int'(jobs[j].id) != drain_last_id || jobs[j].beat < BEATS_PER_LINE / 2) return 1'b0;
+    foreach (jobs[n]) if (jobs[n].old && int'(jobs[n].id) != drain_last_id) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int job_index(int uid);
@@ -232,7 +241,10 @@ module zrb_mem_model
       presenting = -1;
       jobs[n].beat++;
       if (jobs[n].stray) stray_beats++;
-      if (jobs[n].old) old_beats++;
+      if (jobs[n].old) begin
+        old_beats++;
+        last_old_beat_edge = edge_count;
+      end
       if (jobs[n].beat == BEATS_PER_LINE) begin
         if (!jobs[n].stray && !jobs[n].old) outstanding_line.delete(int'(jobs[n].id[4:0]));
         jobs.delete(n);
@@ -294,7 +306,7 @@ module zrb_mem_model
     if (presenting < 0) begin
       mem_fill_valid = 1'b0;
       if (!fill_hold && $urandom_range(99) >= fill_gap_pct) begin
-        foreach (jobs[j]) if (jobs[j].due <= edge_count) ready_list.push_back(j);
+        foreach (jobs[j]) if (jobs[j].due <= edge_count && !held_back(j)) ready_list.push_back(j);
         if (ready_list.size() != 0) begin
           pick = ready_list[$urandom_range(ready_list.size() - 1)];
           presenting = jobs[pick].uid;

@@ -1929,23 +1929,33 @@ module zrb_tb;
                             mem_fill_req_line, first_line));
     wait_cycles(20);
 
-    // the new fills are answered in the cycle after their request, the shortest answer of the model
-    step("the memory side drains the 40 old beats, then takes the new requests");
+    // The last five old beats of id 0x14 come back to back, so the last one is taken at the edge
+    // before the request's transfer. The new fills are answered in the cycle after their request,
+    // the shortest answer of the model.
+    step("the memory side drains the 40 old beats, those of id 0x14 last, then takes the new requests");
     old_before = mem.old_beats;
     drain_start = cycle;
     mem.latency_min = 0;
     mem.latency_max = 0;
+    mem.drain_last_id = 'h14;
     mem.fill_gap_pct = 70;
     mem.fill_hold = 1'b0;
     waited = 0;
-    while (mem.old_jobs() != 0 && waited < 1000) begin
+    while (mem.old_jobs() > 1 && waited < 1000) begin
       @(posedge clk_rb);
       waited++;
     end
     mem.fill_gap_pct = 0;
+    while (mem.old_jobs() != 0 && waited < 1000) begin
+      @(posedge clk_rb);
+      waited++;
+    end
+    mem.drain_last_id = -1;
     $display("drained %0d old beats in %0d cycles", mem.old_beats - old_before, cycle - drain_start);
     if (mem.old_beats - old_before != 40) bench_error($sformatf("testbench: %0d of 40 old beats drained", mem.old_beats - old_before));
     wait_quiet();
+    if (!mem.fill_request_edge.exists(first_line) || mem.fill_request_edge[first_line] != mem.last_old_beat_edge + 1)
+      bench_error($sformatf("testbench: the request of line 0x%08x did not transfer at the edge after the last old beat", first_line));
     if (mem.fills_total - requests != 8) bench_error($sformatf("%0d fill requests for eight missing lines", mem.fills_total - requests));
 
     step("every quad of the first new line, and the written quads, read back");

@@ -56,7 +56,9 @@ module zrb_fill_arb
 
   // The grant follows the transfer at mem_fill_req, because the slot takes beats of its id from the
   // grant on, and after rst_rb_n the memory side may still drain old beats of that id while the
-  // request waits for mem_fill_req_ready.
+  // request waits for mem_fill_req_ready. The last old beat, taken at the edge before the transfer,
+  // reaches the slice in the grant's cycle and is discarded (no beat waits in the skid for a credit
+  // while every beat is discarded), so a register added to the beat path needs one here as well.
   assign transfer = mem_fill_req_valid && mem_fill_req_ready;
 
   always_ff @(posedge clk) begin
