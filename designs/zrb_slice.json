@@ -46,6 +46,7 @@
       "+test=parks",
       "+test=starvation",
       "+test=lane_conflicts",
+      "+test=drain",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -807,6 +807,10 @@ Changes since the freeze:
      - slice
      - a readback refused its bank or counter read goes first at its retry, the lane order turns only on a tie, and the counter unit takes the bank array's order (RV-27)
      - both shader ports reading one bank starved one queued readback for the whole stream, 617 cycles against the bound of 26 (``lane_conflicts`` fails on the previous RTL)
+   * - ea864c4, 31a48ac
+     - top
+     - the fill arbiter grants a slice in the cycle after its request transfers at ``mem_fill_req``, and leaves the granted slice out of that cycle's pick (RV-25)
+     - after two resets of ``rst_rb_n`` the memory side drained old fills of slice 5 while a new request of the same id waited, and the slot, marked requested at the old grant, took line 0x429's beats as line 0x451 (``drain`` fails on the previous RTL)
 
 The outlines were fixed at the same commit for the netlist of the freeze.
 Commit c113734 grew the slice from 45,647 to 50,695 cells (8,105 um2 with scan flops), which started at 55.6% of the frozen partition's free core, so the partition outline is derived again from that netlist at 52%, and the die follows from it:
