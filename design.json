@@ -52,15 +52,12 @@
       "+test=misses",
       "+test=resets",
       "+test=crossings",
-      "+test=reset_writes",
       "+test=registers",
       "+test=idle",
       "+test=parks",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=starvation",
-      "+test=lane_conflicts",
-      "+test=drain"
+      "+test=starvation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,8 +45,6 @@
       "+test=idle",
       "+test=parks",
       "+test=starvation",
-      "+test=lane_conflicts",
-      "+test=drain",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

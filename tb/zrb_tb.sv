@@ -831,12 +831,39 @@ module zrb_tb;
     wait_quiet(8000);
   endtask
 
+  // A run may chain phases, each from its own power-up; the run passes only if every phase does.
+  int phases_left = 0;
+
+  task automatic next_phase();
+    for (int s = 0; s < SLICES; s++) pass_ready_pct[s] = 100;
+    for (int p = 0; p < 2; p++) rsp_ready_pct[p] = 100;
+    hot_pct = 0;
+    quad_style = STYLE_ANY;
+    readback_slices = '1;
+    offer_pct = '{100, 100};
+    mem.latency_min = 6;
+    mem.latency_max = 40;
+    mem.fill_gap_pct = 10;
+    mem.request_ready_pct = 100;
+    mem.evict_ready_pct = 100;
+    mem.evict_hold = 1'b0;
+    mem.fill_hold = 1'b0;
+    mem.drain_on_reset_pct = 50;
+    mem.drain_last_id = -1;
+  endtask
+
   task automatic finish_run();
     logic [31:0] value;
     stop_traffic();
     wait_quiet();
     reg_expect(REG_ERROR, {24'd0, model.misroute_seen});
     reg_expect(REG_STATUS, 32'h0, 32'h3);
+    if (phases_left > 0) begin
+      $display("phase %s: %0d errors so far at cycle %0d", test, errors, cycle);
+      phases_left--;
+      next_phase();
+      return;
+    end
     if (errors == 0) begin
       $display("checked %0d quads, %0d readbacks, %0d fills and %0d evicts in %0d cycles", sb.quads_total, sb.readbacks_total, mem.fills_total,
                mem.evicts_total, cycle);
@@ -2778,7 +2805,12 @@ module zrb_tb;
       "latency": test_latency();
       "hazards": test_hazards();
       "misses": test_misses();
-      "resets": test_resets();
+      "resets": begin
+        phases_left = 2;
+        test_resets();
+        test_drain();
+        test_reset_writes();
+      end
       "drain": test_drain();
       "crossings": test_crossings();
       "reset_writes": test_reset_writes();
@@ -2786,7 +2818,11 @@ module zrb_tb;
       "idle": test_idle();
       "parks": test_parks();
       "random": test_random();
-      "starvation": test_starvation();
+      "starvation": begin
+        phases_left = 1;
+        test_starvation();
+        test_lane_conflicts();
+      end
       "lane_conflicts": test_lane_conflicts();
       default: begin
         bench_error($sformatf("unknown test %s", test));
