@@ -889,6 +889,7 @@ The testbench (``tb/zrb_tb.sv``) drives every port of ``zrb_top`` and checks eve
 The scoreboard keeps a model of every pixel of every tile in use and accepts a readback value only if it comes from a prefix of its slice's quads that the ordering rule allows, and it checks the pass masks in order and every ready and valid during ``rst_rb_n``.
 The memory model answers fill requests with the line's contents, checks every evicted line and the fill and evict rules of *Interface*, and keeps the integration rule on ``mem_fill_req_ready`` after ``rst_rb_n``.
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS``.
+A run may go on with further phases, each from its own power-up: ``resets`` with ``drain`` and ``reset_writes``, and ``starvation`` with ``lane_conflicts``, which keeps the bench at the 12 runs that the design check allows. Each phase also runs alone under its own name.
 The runs of ``design.json`` are the bench, coverage and mutants runs of the top's sign-off, and the slice's sign-off runs the tests of its own design file with ``dut.u_slice0`` as its instance.
 
 .. list-table::
@@ -915,7 +916,7 @@ The runs of ``design.json`` are the bench, coverage and mutants runs of the top'
    * - ``crossings``
      - resets in each cycle of a register write crossing to ``clk_rb`` and of a status transfer crossing to ``clk_fab``
      - ``SURFACE_BASE`` in effect, ``EVENT_COUNT`` against the ports
-   * - ``reset_writes``
+   * - ``resets``, phase ``reset_writes``
      - ``CONTROL.ENABLE`` 0, a new ``SURFACE_BASE`` and ``CONTROL.INVALIDATE`` written at six points of ``rst_rb_n``, with work offered through the release; a misrouted quad just before a long ``rst_fab_n``
      - no transfer after the release with ``ENABLE`` 0, the first fill on the new surface, the quad's write kept, ``ERROR`` 0 after ``rst_fab_n``
    * - ``registers``
@@ -933,10 +934,10 @@ The runs of ``design.json`` are the bench, coverage and mutants runs of the top'
    * - ``starvation``
      - fills behind a continuous stream of writing quads in one bank, each slice in turn and all eight at once, see `Fill writes behind a stream`_
      - each beat and each line within the bounds below
-   * - ``lane_conflicts``
+   * - ``starvation``, phase ``lane_conflicts``
      - both shader ports for 600 cycles into one bank of a cached line of slice 3, in every cycle and in 60% of the cycles, with random quads of the bank, one quad a port and one quad for both
      - the longest wait of any readback, within the bound of RV-27 in *Design review*
-   * - ``drain``
+   * - ``resets``, phase ``drain``
      - two resets of ``rst_rb_n`` 5 cycles apart that bring the generation bit back with four fills of slice 5 outstanding, whose 40 beats the memory model drains behind a low ``mem_fill_req_ready`` while a request of the same id waits, the last beat of that id at the edge before the request's transfer; then four misses in every slice, each fill answered in the cycle after its request
      - readbacks of the new lines, every fill request taken once
 
@@ -944,7 +945,7 @@ Reset cases
 ~~~~~~~~~~~
 
 *Interface* allows either reset alone, in any cycle of a transfer or of a register crossing, or both together, each for at least 32 ``clk_rb`` or 8 ``clk_fab`` cycles.
-Every reset that the testbench applies after power-up has exactly that minimum length, as has the power-up of ``resets``, except one ``rst_rb_n`` of 300 cycles and the ``rst_fab_n`` resets of 40 cycles in ``reset_writes``, and both resets together are asserted at once.
+Every reset that the testbench applies after power-up has exactly that minimum length, as has the power-up of ``resets``, except one ``rst_rb_n`` of 300 cycles and the ``rst_fab_n`` resets of 40 cycles in the phase ``reset_writes``, and both resets together are asserted at once.
 
 .. list-table::
    :header-rows: 1
@@ -958,7 +959,7 @@ Every reset that the testbench applies after power-up has exactly that minimum l
    * - access in the first cycle after ``rst_rb_n``
      - ``resets``: a quad and a readback offered through the reset, so valid at the first edge after it, and an AHB read in the first ``clk_fab`` cycle after it; the quad is taken 27 to 30 cycles after the release, once the refresh has taken effect
    * - register writes during ``rst_rb_n``
-     - ``reset_writes``: ``CONTROL.ENABLE`` 0, ``SURFACE_BASE`` and ``CONTROL.INVALIDATE``, each completed 28 ns to 0.4 ns before the release of a 32-cycle reset and once in a 300-cycle reset
+     - ``resets``, phase ``reset_writes``: ``CONTROL.ENABLE`` 0, ``SURFACE_BASE`` and ``CONTROL.INVALIDATE``, each completed 28 ns to 0.4 ns before the release of a 32-cycle reset and once in a 300-cycle reset
    * - access in the first cycle after ``rst_fab_n``
      - ``resets``: a write in the first ``clk_fab`` cycle after it, and a write selected during it, held and then performed
    * - both together
