@@ -33,15 +33,16 @@ The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.3
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| test quads a cycle on hits, no bank conflicts | 8 | 8.000 | C13, S17, T21 | met in RTL simulation |
-| readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | C13, S17, T21 | met in RTL simulation |
-| readback hit latency | at most 10 cycles | 9 at the reset `IDLE_CYCLES` and with `FORCE_ON` (for 0 and 1 see *Interface*, Latency and throughput) | C13, S17, T21 | met in RTL simulation |
+| test quads a cycle on hits, no bank conflicts | 8 | 8.000 | M7 | met in RTL simulation |
+| readback quads a cycle on hits, no bank conflicts | 2 | 2.000 | M7 | met in RTL simulation |
+| readback hit latency | at most 10 cycles | 9 at the reset `IDLE_CYCLES` and with `FORCE_ON` (for 0 and 1 see *Interface*, Latency and throughput) | M7 | met in RTL simulation |
 | setup at SS, 5% OCV, 875 MHz | slack at least 0 | slice -146.0 ps (1,004 endpoints); top -138.7 ps (1,707 endpoints, against S17's views; T21: -166.3 ps); flat -143.1 ps (10,830 endpoints); all routed and extracted; TT +61.3 ps (slice), +25.8 ps (top, T21) | S17, T23, F7 | open |
 | hold at SS and FF | slack at least 0 | slice -2.6 ps at FF (2 endpoints between the counter macros); top -1.6 ps at FF (3 endpoints, an AHB counter bit into a scan input); flat +16.2 ps at SS, -2.6 ps at FF (16 endpoints between the counter macros inside the slices) | S17, T23, F7 | open |
 | partition starting utilization | 52% | 52.9% for S17's netlist on the current outline (8,238 um2 in the core outside the macros) | S17 | met |
 | channels between partitions | at most 12 um | 8.964 to 9.012 um | T21 | met |
 | flops behind clock gates | at least 90% | slice 91.5%, design 91.0% (top alone 83.2%) | S17, T21 | met |
-| clock insertion delay, skew (flat) | 595 ps, 100 ps | 685.3 ps, 150.4 ps at SS (slices' registers 534.9 to 685.3 ps, top's 579.0 to 663.1 ps) | F7 | open |
+| clock insertion delay, skew, `clk_rb` (flat, every register and SRAM clock pin) | 595 ps, 100 ps | registers only: 685.3 ps, 150.4 ps at SS (slices' registers 534.9 to 685.3 ps, top's 579.0 to 663.1 ps); the SRAM clock pins are not yet measured by the check that counts them | F7 | open (missed) |
+| clock insertion delay, skew, `clk_fab` (flat, every register) | 595 ps, 100 ps | not measured: no run of the check that counts this clock on a routed layout yet | none | open |
 | idle power | at most 15% of full load | 7.7% of standard-cell power (12.83 mW idle, 166.63 mW at full load, TT); an upper bound, since OpenSTA clocks the gated slice flops at the full rate | S17, T21 | met |
 | static IR drop | 1% a partition, 2% top, 3% summed per rail | slice 0.42% VDD, 0.42% VSS; top 1.48% VDD, 1.62% VSS (T21: 2.28% and 3.17%); summed 1.90% VDD, 2.04% VSS | S17, T23 | met in T23's sign-off checks; the own summed check waits for a full top sign-off |
 | no SLVT instance | 0 | 0 in both levels' final databases and GDS | S17, T21 | met |
