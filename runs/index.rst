@@ -841,5 +841,65 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 3,647 s; mutants and coverage pass at both levels
+   * - M7
+     - both
+     - RV-25 to RV-27 (commit 34aa365)
+     - ``signoff run --only lock,design,bench,mutants,coverage``, 3 and 2 jobs
+     - all pass; bench 12 runs at each level
+     -
+     -
+     -
+     -
+     - mutants: top 29 of 30 (control 19 of 20), slice 28 of 30 (control 20 of 20)
+   * - S20
+     - ``zrb_slice``
+     - RTL of RV-19, commit 61ff05a's flow from an empty folder, 8 threads
+     - global route (1 h 10 min from synthesis)
+     - -49.8 placed; -167.9 tree; -84.7 at the end of the global-route stage
+     - -0.80 placed; -73.5 tree; -16.3 global route
+     - -15.1 (FF, 6 endpoints)
+     - 0
+     - not routed
+     - equal to S19 at every stage
+   * - P1
+     - ``zrb_slice``
+     - S20's global-route database, detailed route iterations 0 and 1 with the marker report, 10 threads
+     - detailed route, two iterations (1 h 5 min with pin access)
+     -
+     -
+     -
+     -
+     - 32,211 after iteration 0, 7,576 after iteration 1
+     - 22% of the markers after iteration 1 in 30 x 15 um at the mouth of bank 1's channel
+   * - S21
+     - ``zrb_slice``
+     - RV-25 to RV-27 (commit 21650d1), 4 threads
+     - global route (1 h 58 min from synthesis)
+     - -67.8 placed; -239.9 tree; -142.5 at the end of the global-route stage
+     - -8.06 placed; -83.8 tree; -33.3 global route
+     - +18.6 (FF, global route)
+     - 0
+     - not routed
+     - 64,313 cells; worst paths in the test pipe and tag store loops
+   * - R1, R2
+     - ``zrb_slice``
+     - S20's tree database, global-route capacity cut in a region at bank 1's channel mouth, 5 and 6 threads
+     - global route, stopped
+     - R2: -659.5 before repair (S20: -240.5)
+     - R2: -806.7 before repair
+     -
+     - 0 (R2)
+     - not routed
+     - R1: capacity underflow at a macro corner; R2: detours, not in the flow
+   * - C16
+     - CI
+     - clean clone of fbe801c on a new machine, lowest CPU priority beside S20
+     - ``bash .ci/run``
+     - 9 of 9 steps pass
+     -
+     -
+     -
+     -
+     - 2,756 s
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15), :doc:`repairs` (M7, S20, P1, S21, R1, R2, C16).

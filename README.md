@@ -14,21 +14,30 @@ The routed slice (run S17), with its depth, stencil and counter macros along the
 
 The design is not signed off.
 The sign-off runs of record are still those of the first pass: the slice S17 (RTL of commit db2b215, SIGNOFF OPEN on slack, clocks and electrical, 24 checks passed) and the top T21 (commit fec6072 against S17's final views, SIGNOFF FAIL on DRC and OPEN on slack, IR drop, clocks, electrical and levels, 23 checks passed), with flat timing F6 and F7 across them (`runs/first_pass.rst`, `runs/closure_classes.rst`).
-The slice on the current RTL (RV-19, commit cf34c3d) has no routed database: S18's detailed route reached 26 markers after eight iterations and was then killed by the kernel's out-of-memory killer (3 h 55 min at 10 threads), beside a diagnostic DRC run that had grown to 17.6 GB.
+No level has been routed on the current RTL, which holds the repair of RV-19 and three more (`runs/repairs.rst`):
 
-The closure work since the first pass found the causes of four open classes and changed the flow at each (`runs/closure_classes.rst`):
+- RV-25 (commits ea864c4 and 31a48ac, top). A fill slot took beats of its id from the arbiter's grant, which came as the request entered the arbiter's output register, so after two resets of `rst_rb_n` the drained beats of an old fill became a new line's data. The grant now follows the transfer at `mem_fill_req`.
+- RV-26 (commit f84731e, top). The refresh bundle sent at the start of `rst_rb_n` stayed in flight through the reset and opened the ports at the release with the register values from before a write made during it. A bundle loaded in the first two `clk_rb` cycles after the release no longer ends the refresh, and the status crossing drops a transfer that arrives during `rst_fab_n`.
+- RV-27 (commit ead7c30, slice). A readback refused its bank retried four cycles later and met the same lane turn each time, so both shader ports reading one bank starved it for the whole stream (617 cycles). A refused readback now goes first at its retry (longest wait 20 to 21 cycles, bound 26).
 
-- DRC. The 44 markers of M4.S.2 in T21 come from the slice's own grid: an M5 strap pair stood over bank 3's depth macro's pin column and dropped its M4 vias onto the macro's supply bar, 39 nm from the router's pin wires (the flow's deck over S17's whole GDS, run D1: 66 markers, all there). The strap offset now keeps every pair 0.4 um from every SRAM pin column. It reaches a layout with the next slice run.
+Each has a testbench phase that fails on the previous RTL and passes on the repaired one (`drain` and `reset_writes` in `resets`, `lane_conflicts` in `starvation`), and the function checks pass at both levels on commit 34aa365 (run M7, mutants 29 of 30 at the top and 28 of 30 in the slice).
+The slice on this RTL (run S21) reads -142.5 ps at the end of its global-route stage with hold met and no overflow; the same flow on the previous RTL (S20, equal to S19) reads -84.7 ps, with its worst paths in the same test pipe and tag store loops.
+
+The slice's detailed route takes about four hours at 10 threads (S18), which keeps a full rebuild of both levels and their sign-off beyond one working session.
+Probe P1 found 22% of the markers left after the second iteration in a 30 x 15 um window at the mouth of bank 1's channel, where bank 1's read data crosses the tag store on its way to the lanes; a global-route capacity cut there (trials R1 and R2) cost 419 ps of setup before repair in detours and is not in the flow.
+
+The closure work before these repairs found the causes of four open classes and changed the flow at each (`runs/closure_classes.rst`):
+
+- DRC. The 44 markers of M4.S.2 in T21 come from the slice's own grid: an M5 strap pair stood over bank 3's depth macro's pin column and dropped its M4 vias onto the macro's supply bar, 39 nm from the router's pin wires (the flow's deck over S17's whole GDS, run D1: 66 markers, all there). The strap offset now keeps every pair 0.4 um from every SRAM pin column. It reaches a layout with the next routed slice.
 - IR drop. The top's peaks sat on the outer rails of the four edge rows, which the M5 straps reached with no via. Those rows are removed from the top's floorplan, and in the top's sign-off checks on T23 the drop is 1.48% on VDD and 1.62% on VSS (T21: 2.28% and 3.17%).
 - Flat against hierarchical hold. F6's hold misses at the rasterizer inputs came from the flat check itself, which read the top's SPEF a second time and so cut every boundary net to its top half; the slice's views also counted the SDC's driving cell into every input arc. The flat check now reads one stitched SPEF (F7: hold at those pins +21.5 ps at SS and +11.7 ps at FF), and views are written with every input undriven.
 - Clock slew at the AHB registers. The clock-net repair's wire buffer drove three `clk_fab` registers 50 to 140 um away; the leaf split now takes such buffers too (T23c: worst clock-pin slew at the tree stage 45.2 ps against 148.1 ps).
 
 Cloning the slice's clock gates to their registers (trials G1 to G5) narrowed the registers' clock spread from 132 to 45 ps but lost more on the enables than it gained, so the flow keeps one gate for each enable.
-Feeding every SRAM clock buffer from measured arrivals removed S18's FF hold misses at global route (trial G6) but cost 40 ps of setup on the fill engine's writes into the bank macros. The flow now does it for the counter macros only, and on that flow G7 read -129.4 ps with 20 hold misses into a bank macro, so the choice is left to a routed run.
-Slice run S19 (commit 94c0fc8's flow on S18's synthesis and floorplan) carries the grid and tree changes, reads -84.7 ps at the end of its global-route stage with FF hold 15.1 ps short at 6 endpoints and no overflow, and is the next slice to route.
-CI trial C15 (a clean clone of commit a6f3f4b, with the new floorplans and the bench additions) passed 9 of 9 steps in 3,647 s.
+Feeding every SRAM clock buffer from measured arrivals removed S18's FF hold misses at global route (trial G6) but cost 40 ps of setup on the fill engine's writes into the bank macros. The flow does it for the counter macros only, and the choice is left to a routed run.
+The flat clock check now judges insertion and skew over every sink of `clk_rb` and `clk_fab`, SRAM clock pins included (commit c7fc8c2); it has not yet run on a routed layout.
 
-Figures below come from the runs in `runs/`: S17 from commit db2b215 (flow and RTL unchanged to fdd5706), its sign-off run on fdd5706, T21 from commit fec6072 with its sign-off run started on 933d684, T23 from commit 3dff040's flow with its sign-off checks on the same tree, F7 on S17's and T21's final databases with the flat check of commit 3800f2f, D1 on S17's GDS, earlier ones as marked.
+Figures below come from the runs in `runs/`: S17 from commit db2b215 (flow and RTL unchanged to fdd5706), its sign-off run on fdd5706, T21 from commit fec6072 with its sign-off run started on 933d684, T23 from commit 3dff040's flow with its sign-off checks on the same tree, F7 on S17's and T21's final databases with the flat check of commit 3800f2f, D1 on S17's GDS, M7 (function checks) on commit 34aa365, S20 and P1 on commit 61ff05a, S21 on commit 21650d1 (whose slice RTL is the current one), earlier ones as marked.
 The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.370 um (23,675.0 um2 each, core 164.052 x 141.210 um), a spine of 70.2 um and channels of 8.964 to 9.012 um.
 
 | target (Clifden-ZRB: block implementation specification) | limit | measured | run | state |
@@ -73,7 +82,7 @@ Faults found in the design are in the design review (`doc/design_review.rst`, RV
 
 The test command is `bash .ci/run`, which runs `make ci`.
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, places the slice (synthesis, scan, floorplan, power grid, global and detailed placement) and the top, runs `signoff run --early` on both placed levels, and checks both against the floorplan and scan targets.
-It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s, run C12 (a clean clone of commit fec6072, at the lowest CPU priority beside the slice's detailed route) passed 9 of 9 steps in 4,229 s, run C13 (a clean clone of commit b546562 with the RTL change of RV-19, at the lowest CPU priority beside the top's sign-off) passed 9 of 9 steps in 2,807 s, run C14 (a clean clone of commit 5d2b4e8) passed 9 of 9 steps in 2,997 s, and run C15 (a clean clone of commit a6f3f4b, at the lowest CPU priority beside a top route and two slice runs) passed 9 of 9 steps in 3,647 s.
+It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s, run C12 (a clean clone of commit fec6072, at the lowest CPU priority beside the slice's detailed route) passed 9 of 9 steps in 4,229 s, run C13 (a clean clone of commit b546562 with the RTL change of RV-19, at the lowest CPU priority beside the top's sign-off) passed 9 of 9 steps in 2,807 s, run C14 (a clean clone of commit 5d2b4e8) passed 9 of 9 steps in 2,997 s, run C15 (a clean clone of commit a6f3f4b, at the lowest CPU priority beside a top route and two slice runs) passed 9 of 9 steps in 3,647 s, and run C16 (a clean clone of commit fbe801c on a new machine, at the lowest CPU priority beside the slice's global route) passed 9 of 9 steps in 2,756 s.
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on the slice and then the top, and runs the own checks and simulations; it takes hours and runs outside CI.
 Other targets: `make slice-place`, `make slice-route`, `make slice-final` (the VT-swap ECO becomes final; `SLICE_FINAL_SOURCE=6_3_eco_route` takes the routed timing ECO with useful skew instead, whose incremental route stops with DRT-1231 and falls back to a full route of several hours), `make slice-eco`, `make top-eco` (`TOP_ECO_REROUTE=1` routes the nets of the router's markers again), `make slice-views`, `make top-place`, `make top-final`, `make checks-slice`, `make checks-top`, `make checks-flat`, `make checks-bad`, `make sim-scan-slice`, `make sim-scan-top`, `make sim-xcheck`, `make model`, `make handoff` (the hand-off views of both levels from their final databases, under `build/handoff`; `make -j2 handoff` runs two sessions at once), `make sim-rbq-depth` (the workload and latency runs at RBQ_DEPTH 8, 16 and 24, about 27 minutes on one thread, outside CI).
