@@ -159,3 +159,6 @@ CI trials
 
 C16 is a clean clone of commit fbe801c (the flat clock check and the documents, RTL of RV-19), run with an empty home at the lowest CPU priority beside S20 on a machine with no earlier build.
 It passed 9 of 9 steps in 2,756 s.
+C17 is a clean clone of commit 34aa365, the repaired RTL with the bench's phases, run the same way beside trials R2 and P2.
+It passed 9 of 9 steps in 2,494 s, with the slice placed at -67.8 ps (as S21) and the top at -47.2 ps against the placeholder views (C15: -8.9 ps), first on ``u_clock.open_copy[0]`` and the ``rzJ_pass_ready`` inputs into the partitions' pins, none of them in the repaired logic.
+
