@@ -274,12 +274,12 @@ Rows RV-25 to RV-27 are faults of the fill requests, the register crossings at a
    * - RV-26
      - serious
      - A register write or command made during ``rst_rb_n`` reached ``clk_rb`` only after the ports had opened with the values from before it. The receiving side of the bundle handshake is held in reset, so the refresh bundle that ``clk_fab`` sends at the start of the reset stays in flight with its data register locked, and a write made meanwhile only marks the bundle dirty. At the release ``zrb_rb_config`` loaded that old bundle, ended the refresh and opened the ports 13 cycles after the release, ahead of the bundle with the write. With ``CONTROL.ENABLE`` written 0 the shader port took readbacks, a new ``SURFACE_BASE`` left the first fill on the old surface and then stayed pending behind the line it had filled, and ``CONTROL.INVALIDATE`` discarded the write of a quad taken after the release. The status crossing held a transfer through ``rst_fab_n`` in the same way, so a misroute from before that reset set ``ERROR`` after it.
-     - A bundle loaded in the first two ``clk_rb`` cycles after the release takes effect but no longer ends the refresh, because it can have left ``clk_fab`` before the release. The next bundle carries every write completed before the release and opens the ports, 27 to 36 cycles after the release. The bundle crossing still holds its transfer through ``rst_rb_n``, because ``clk_fab`` counts a sent bundle as delivered when it reports ``STATUS``. The status crossing's receiver acknowledges and drops a transfer that arrives during ``rst_fab_n`` (``DROP_IN_RESET`` of ``zrb_handshake``). Open until the top is synthesized and signed off again.
+     - A bundle loaded in the first two ``clk_rb`` cycles after the release takes effect but no longer ends the refresh, because it can have left ``clk_fab`` before the release. The next bundle carries every write completed before the release and opens the ports, 27 to 36 cycles after the release. The bundle crossing still holds its transfer through ``rst_rb_n``, because ``clk_fab`` counts a sent bundle as delivered when it reports ``STATUS``. The status crossing's receiver acknowledges and drops a transfer that arrives during ``rst_fab_n`` (``DROP_IN_RESET`` of ``zrb_handshake``). Two cases have no test: a misroute in the cycles before a minimum-length ``rst_fab_n`` can ride a status transfer sent during it and set ``ERROR`` after it, and when ``rst_rb_n`` cuts ``req`` after one cycle the status source's data register keeps loading, so the first cycles of ``rst_rb_n`` may send a mixed status sample (found by reading the RTL). Open until the top is synthesized and signed off again.
      - resets, phase reset_writes (each write at six points of ``rst_rb_n``, the last 0.4 ns before the release, and a misrouted quad before a 40-cycle ``rst_fab_n``; it fails on the previous RTL); resets, crossings
    * - RV-27
      - serious
      - Both shader ports reading one bank of a slice in every cycle, from one cached line of slice 3 with no quads, fills or evicts and responses always taken, took about one readback a cycle with a mean wait of 18.8 cycles, but one readback of port 1 taken in the first cycles was answered only after the 600-cycle stream had stopped, 617 cycles after it was taken. With each port offering in 60% of the cycles the longest waits were 375 and 394 cycles, and ``RBQ_DEPTH`` 24 gave the same. The bank array gave a bank that both lanes wanted to the lane named by a flag that turned in every cycle with a lane conflict, while a refused readback retries from its queue four cycles later. Under a lasting conflict it therefore met the same value at every retry and lost again, and the newer readbacks of its own lane, on the other phase, were served. The 16-cycle rule drops only ``rz_quad_ready``, which does nothing against the other lane. The counter unit chose between the lanes' counter-macro reads by a second flag turned the same way, which could drift from the first and then give one readback the bank and the other its counter row, so that both were refused.
-     - RTL change: a readback refused its bank or counter read marks its queue entry (``refused``), and the mark comes back with its retry into the lane's cycle 2 register. When the two lanes meet on one bank or one counter macro the marked readback goes first, and between equals the lane that lost the previous tie (``lane_first``, which now turns only on a tie). The bank array makes this order from registers alone, so the tag lookup and the macro rows are not on its path, and the counter unit takes the same order. The change adds nine flops to a slice at ``RBQ_DEPTH`` 8 (a mark in each of the eight queue entries and in each lane's cycle 2 register, less the counter unit's own flag), and it has not yet been through synthesis or layout. Bound: while the lanes alone use the bank and responses are taken, every queue entry is retried in the cycle after it is written, so the retry loop is exactly four cycles. The readback that won when another was refused has been admitted by the time of that retry, so the retry meets in the other lane a new readback, an unmarked one or none, and wins. A readback is therefore refused at most once and waits at most 26 cycles: the hit latency (9), 13 passes of readbacks of its port taken before it (both passes of the one in the ingress FIFO and of the four holding lane credits, and the retries of three past cycle 2), and its retry (4). When another access takes the bank, both lanes can be refused together and then meet as equals, and the loser of that tie wins its next pass by the same argument, while those accesses are bounded by their own 16-cycle rules. Within one lane no new readback enters cycle 2 while a queue entry is ready, so a waiting entry can be passed only by readbacks already in the queue or in cycles 2 to 4. The streams' mean wait is unchanged (18.8 cycles at full rate), and so are the figures of ``workload`` and ``latency``. Open until the slice's sign-off.
+     - RTL change: a readback refused its bank or counter read marks its queue entry (``refused``), and the mark comes back with its retry into the lane's cycle 2 register. When the two lanes meet on one bank or one counter macro the marked readback goes first, and between equals the lane that lost the previous tie (``lane_first``, which now turns only on a tie). The bank array makes this order from registers alone, so the tag lookup and the macro rows are not on its path, and the counter unit takes the same order. The change adds nine flops to a slice at ``RBQ_DEPTH`` 8 (a mark in each of the eight queue entries and in each lane's cycle 2 register, less the counter unit's own flag), and it has not yet been through synthesis or layout. Bound: while the lanes alone use the bank and responses are taken, every queue entry is retried in the cycle after it is written, so the retry loop is exactly four cycles. The readback that won when another was refused has been admitted by the time of that retry, so the retry meets in the other lane a new readback, an unmarked one or none, and wins. A readback is therefore refused at most once and waits at most 26 cycles: the hit latency (9), 13 passes of readbacks of its port taken before it (both passes of the one in the ingress FIFO and of the four holding lane credits, and the retries of three past cycle 2), and its retry (4). When another access takes the bank, both lanes can be refused together and then meet as equals, and the loser of that tie wins its next pass by the same argument, while those accesses are bounded by their own 16-cycle rules. Within one lane no new readback enters cycle 2 while a queue entry is ready, so a waiting entry can be passed only by readbacks already in the queue or in cycles 2 to 4. The streams' mean wait is unchanged (18.8 cycles at full rate), and so are the figures of ``workload`` and ``latency``. The bound assumes that responses are taken: with ``shP_rsp_ready`` high in half the cycles a scratch run of the same streams waited up to 47 cycles, and no test holds a long conflict on a counter macro. Open until the slice's sign-off.
      - starvation, phase lane_conflicts: five 600-cycle streams into bank 3 (random quads of the bank, one quad a port and one quad for both in every cycle, then random quads and one quad a port in 60% of the cycles); longest waits 20, 20, 20, 21 and 21 cycles against 617, 617, 617, 375 and 394 before the change, alike at ``RBQ_DEPTH`` 8 and 24
 
 Results of these runs are kept with the run records.
