@@ -911,5 +911,15 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 2,494 s; mutants and coverage pass at both levels
+   * - P1b, P2
+     - ``zrb_slice``
+     - P1b: S20's global-route database, iteration 0 only, 7 threads; P2: S20's grid database with a soft placement blockage at bank 1's channel mouth, flow from global placement and iteration 0, 8 threads
+     - detailed route, iteration 0
+     - P2: -41.3 placed; -216.6 tree; -247.1 at the end of the global-route stage
+     - P2: -16.1 global route
+     - P2: -61.9 (FF, 23 endpoints into bank 3's stencil macro)
+     - 0
+     - P1b 32,211; P2 33,394 after iteration 0
+     - window markers 2,524 (P1b) and 550 (P2); not in the flow
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15), :doc:`repairs` (M7, S20, P1, S21, R1, R2, C16, C17).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15), :doc:`repairs` (M7, S20, P1, S21, R1, R2, P1b, P2, C16, C17).

@@ -154,11 +154,47 @@ The hot window lies where the tag store's registers sit (``u_tags``: median at x
 Nine tenths of the tag store's cells lie west of x 71 um, and the mouth of bank 3's channel, the mirror of bank 1's, holds few markers.
 The next step is at placement (the tag store's place against the channels, or a partial placement blockage at the mouth), judged by a probe like P1.
 
+Soft placement blockage at the mouth, trial P2
+----------------------------------------------
+
+P2 put a soft placement blockage over x 42 to 66 um, y 44 to 58 um into S20's power-grid database and ran the flow from global placement (commit 61ff05a's flow at 8 threads), then the detailed router's iteration 0 with its marker report at 8 threads.
+Probe P1b is P1's iteration 0 alone on S20 at 7 threads, so that both are compared at the same iteration.
+The blockage emptied the window at placement (1 to 3% of each 5 um bin against 47 to 62% in S20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S20 and P1b
+     - P2
+   * - placed, setup (ps)
+     - -49.8
+     - -41.3
+   * - tree, setup (ps)
+     - -167.9
+     - -216.6
+   * - end of the global-route stage, setup (ps, ns) and FF hold (ps)
+     - -84.7, -16.3, -15.1
+     - -247.1, -16.1, -61.9 (23 endpoints)
+   * - markers after iteration 0 (router's count)
+     - 32,211
+     - 33,394
+   * - markers in the window x 40 to 70 um, y 45 to 60 um
+     - 2,524 of 31,079 in the report
+     - 550 of 32,177 in the report
+   * - densest 10 um bins
+     - x 50 y 50 (680), x 60 y 50 (566), x 40 y 40 (517)
+     - x 30 y 40 (521), x 100 y 80 (510), x 100 y 60 (495)
+
+The markers left the window but not the slice: the total after iteration 0 rose by 3.7%, and the densest bins moved west of the blockage and into bank 2's channel.
+P2's worst setup and hold paths both end at bank 3's stencil macro (``u_fill.head[0]_reg`` into it at -247.1 ps, ``u_fill.buffer_data[435]_reg`` into it at -61.9 ps of hold), whose clock arrives off the registers' in this run, away from the blockage.
+In P1 the window held 8% of the markers after iteration 0 and 22% after iteration 1, so the window's markers are the ones that outlast the first repair passes; whether P2 ends its later iterations sooner was not measured, and the blockage is not in the flow.
+
 CI trials
 ---------
 
 C16 is a clean clone of commit fbe801c (the flat clock check and the documents, RTL of RV-19), run with an empty home at the lowest CPU priority beside S20 on a machine with no earlier build.
 It passed 9 of 9 steps in 2,756 s.
-C17 is a clean clone of commit 34aa365, the repaired RTL with the bench's phases, run the same way beside trials R2 and P2.
+C17 is a clean clone of commit 34aa365, the repaired RTL with the bench's phases, run the same way beside trials R2 and P2 and probe P1b.
 It passed 9 of 9 steps in 2,494 s, with the slice placed at -67.8 ps (as S21) and the top at -47.2 ps against the placeholder views (C15: -8.9 ps), first on ``u_clock.open_copy[0]`` and the ``rzJ_pass_ready`` inputs into the partitions' pins, none of them in the repaired logic.
 

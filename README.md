@@ -24,7 +24,7 @@ Each has a testbench phase that fails on the previous RTL and passes on the repa
 The slice on this RTL (run S21) reads -142.5 ps at the end of its global-route stage with hold met and no overflow; the same flow on the previous RTL (S20, equal to S19) reads -84.7 ps, with its worst paths in the same test pipe and tag store loops.
 
 The slice's detailed route takes about four hours at 10 threads (S18), most of a full rebuild of both levels with their sign-off, which comes to about ten hours on this machine (slice to global route 1 h 10 min, its route, the top 2 h 40 min, the top's sign-off 1 h 30 min).
-Probe P1 found 22% of the markers left after the second iteration in a 30 x 15 um window at the mouth of bank 1's channel, where bank 1's read data crosses the tag store on its way to the lanes; a global-route capacity cut there (trials R1 and R2) cost 419 ps of setup before repair in detours and is not in the flow.
+Probe P1 found 22% of the markers left after the second iteration in a 30 x 15 um window at the mouth of bank 1's channel, where bank 1's read data crosses the tag store on its way to the lanes; a global-route capacity cut there (trials R1 and R2) cost 419 ps of setup before repair in detours and is not in the flow. A soft placement blockage there (P2) emptied the window but raised the slice's markers after iteration 0 from 32,211 to 33,394, and is not in the flow either.
 
 The closure work before these repairs found the causes of four open classes and changed the flow at each (`runs/closure_classes.rst`):
 
