@@ -187,7 +187,7 @@ The blockage emptied the window at placement (1 to 3% of each 5 um bin against 4
      - x 30 y 40 (521), x 100 y 80 (510), x 100 y 60 (495)
 
 The markers left the window but not the slice: the total after iteration 0 rose by 3.7%, and the densest bins moved west of the blockage and into bank 2's channel.
-P2's worst setup and hold paths both end at bank 3's stencil macro (``u_fill.head[0]_reg`` into it at -247.1 ps, ``u_fill.buffer_data[435]_reg`` into it at -61.9 ps of hold), whose clock arrives off the registers' in this run, away from the blockage.
+P2's worst setup and hold paths both end at bank 3's stencil macro (``u_fill.head[0]_reg`` into it at -247.1 ps, ``u_fill.buffer_data[435]_reg`` into it at -61.9 ps of hold), away from the blockage; setup and hold missing together into one macro point at its clock, which was not read further.
 In P1 the window held 8% of the markers after iteration 0 and 22% after iteration 1, so the window's markers are the ones that outlast the first repair passes; whether P2 ends its later iterations sooner was not measured, and the blockage is not in the flow.
 
 CI trials
