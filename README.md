@@ -21,7 +21,7 @@ No level has been routed on the current RTL, which holds the repair of RV-19 and
 - RV-27 (commit ead7c30, slice). A readback refused its bank retried four cycles later and met the same lane turn each time, so both shader ports reading one bank starved it for the whole stream (617 cycles). A refused readback now goes first at its retry (longest wait 20 to 21 cycles, bound 26).
 
 Each has a testbench phase that fails on the previous RTL and passes on the repaired one (`drain` and `reset_writes` in `resets`, `lane_conflicts` in `starvation`), and the function checks pass at both levels on commit 34aa365 (run M7, mutants 29 of 30 at the top and 28 of 30 in the slice).
-The slice on this RTL (run S21) reads -142.5 ps at the end of its global-route stage with hold met and no overflow; the same flow on the previous RTL (S20, equal to S19) reads -84.7 ps, with its worst paths in the same test pipe and tag store loops.
+The slice on this RTL (run S21) reads -142.5 ps at the end of its global-route stage with hold met and no overflow; the same flow on the previous RTL (S20, equal to S19) reads -84.7 ps, first on `rb0_rsp_grant` into lane 0's response buffer and the tag store's `one_valid` into a counter macro. S21's worst paths, from `parked_zero_line` into a clock-gate enable and from `one_valid` into T1's counter address, lie outside the repaired logic.
 
 The slice's detailed route takes about four hours at 10 threads (S18), most of a full rebuild of both levels with their sign-off, which comes to about ten hours on this machine (slice to global route 1 h 10 min, its route, the top 2 h 40 min, the top's sign-off 1 h 30 min).
 Probe P1 found 22% of the markers left after the second iteration in a 30 x 15 um window at the mouth of bank 1's channel, where bank 1's read data crosses the tag store on its way to the lanes; a global-route capacity cut there (trials R1 and R2) cost 419 ps of setup before repair in detours and is not in the flow. A soft placement blockage there (P2) emptied the window but raised the slice's markers after iteration 0 from 32,211 to 33,394, and is not in the flow either.
