@@ -18,6 +18,8 @@ TOP_HOLD_MARGIN ?= 10
 TOP_DROUTE_END_ITER ?= 20
 # the top's ECO routes the nets of the router's markers again only when this is 1
 TOP_ECO_REROUTE ?= 0
+# rounds of the routed setup ECO (RVT to LVT on failing paths)
+TOP_ECO_ROUNDS ?= 3
 # the slices' register insertion at SS when the views carry a planned one
 TOP_SLICE_INSERTION_PS ?=
 # where the port copies of accept_enable go: spine (beside their partition) or mouth (at the
@@ -165,15 +167,26 @@ $(TOP_DIR)/6_2_eco_route.odb: $(TOP_DIR)/6_2.stamp
 	grep "router markers" $(TOP_LOGS)/6_2_eco_route.log || true
 	cat $(TOP_REPORTS)/6_2_eco_route.summary.txt
 
+# 6.3 setup ECO on the routed database: RVT to LVT on failing paths, no wire changes
+$(TOP_DIR)/6_3.stamp: $(TOP_DIR)/6_2_eco_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/6_2_eco_route.odb $(TOP_DIR)/6_2_eco_route.spef flow/top/eco.tcl flow/top/measure.tcl \
+	  $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_ECO_ROUNDS))
+
+$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3.stamp
+	STAGE_IN=$(TOP_DIR)/6_2_eco_route.odb STAGE_OUT=$@ SDC=$(TOP_SDC) ECO_SPEF=$(TOP_DIR)/6_2_eco_route.spef \
+	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/6_3_eco.log
+	grep "^round\|swaps kept" $(TOP_LOGS)/6_3_eco.log
+	cat $(TOP_REPORTS)/6_3_eco.summary.txt
+
 # 7 final database, DEF, netlist and GDS with the slice's layout merged in
-$(TOP_DIR)/7.stamp: $(TOP_DIR)/6_2_eco_route.odb FORCE
-	$(call stamp,$(TOP_DIR)/6_2_eco_route.odb flow/top/final.tcl $(wildcard $(TOP_SLICE_GDS)) $(TOP_SLICE_VIEWS)/zrb_slice.lef,$(TOP_SLICE_GDS))
+$(TOP_DIR)/7.stamp: $(TOP_DIR)/6_3_eco.odb FORCE
+	$(call stamp,$(TOP_DIR)/6_3_eco.odb flow/top/final.tcl $(wildcard $(TOP_SLICE_GDS)) $(TOP_SLICE_VIEWS)/zrb_slice.lef,$(TOP_SLICE_GDS))
 
 TOP_KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEF) $(TOP_SLICE_VIEWS)/zrb_slice.lef
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/7.stamp
-	STAGE_IN=$(TOP_DIR)/6_2_eco_route.odb STAGE_OUT=$@ $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_LOGS)/7_final.log
+	STAGE_IN=$(TOP_DIR)/6_3_eco.odb STAGE_OUT=$@ $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_LOGS)/7_final.log
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_KLAYOUT_LEFS) --reference-dir $(TOP_DIR)
 	cd $(TOP_DIR) && GDS_ALLOW_EMPTY='fake.*$(if $(wildcard $(TOP_SLICE_GDS)),,|zrb_slice)' klayout -zz -rd design_name=zrb_top -rd in_def=final.def \
@@ -194,7 +207,7 @@ top-floorplan: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
-top-eco: $(TOP_DIR)/6_2_eco_route.odb
+top-eco: $(TOP_DIR)/6_3_eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-picture: $(TOP_REPORTS)/final.png
 top-congestion: $(TOP_REPORTS)/6_1_groute_congestion.png
