@@ -922,4 +922,45 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      - P1b 32,211; P2 33,394 after iteration 0
      - window markers 2,524 (P1b) and 550 (P2); not in the flow
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15), :doc:`repairs` (M7, S20, P1, S21, R1, R2, P1b, P2, C16, C17).
+   * - S21 routed
+     - ``zrb_slice``
+     - RV-25 to RV-27 (commit 21650d1), S21's global-route database, 10 threads
+     - final, signed off (SIGNOFF OPEN: slack, clocks, electrical)
+     - -137.1 (routed, extracted, after the VT-swap ECO)
+     - -37.1, 1,286 endpoints
+     - -1.7 (FF, 1 endpoint)
+     - 0
+     - 0 after 16 iterations (2 h 40 min)
+     - 64,313 cells; max slew at 230 pins, port-register skew 76.0 ps
+   * - T24
+     - ``zrb_top``
+     - commit 2af6675, views of S21's global-route database, 4 threads; ECO stage of commit 742aa3c
+     - final with S21's GDS merged in
+     - +2.8 placed; -101.5 tree; -235.5 global route; -185.1 routed; -121.2 after the VT-swap ECO
+     - -47.1, 1,337 endpoints (after the ECO)
+     - -10.4 (FF, 9 endpoints)
+     - 0
+     - 0
+     - 6,313 cells to LVT in the ECO
+   * - E1
+     - ``zrb_slice``
+     - S21's final database, VT swap on the extracted parasitics, 2 threads
+     - ECO trial, not saved
+     - -117.6
+     - -19.1, 552 endpoints
+     - -1.7 (FF)
+     -
+     -
+     - 1,761 more cells to LVT; not in the flow
+   * - F8
+     - flat
+     - S21 and T24, stitched parasitics, 2 threads
+     - flat timing, both modes, SS and FF
+     - -271.7 (``slice_rst_n`` into the slices' reset fanout)
+     - -393.7, 9,417 endpoints
+     - -11.9 (SS), -2.9 (FF)
+     -
+     -
+     - ``clk_rb`` 696.5 ps, skew 176.8 ps; ``clk_fab`` 389.8 ps, skew 121.9 ps
+
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15), :doc:`repairs` (M7, S20, P1, S21, R1, R2, P1b, P2, C16, C17), :doc:`repaired_layout` (S21's route and sign-off, T24, E1, F8).

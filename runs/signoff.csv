@@ -6,18 +6,18 @@ zrb_slice,bench_load_start_ns,845.4
 zrb_slice,bench_readback_hit_latency_cycles,9
 zrb_slice,bench_readback_quads_per_cycle,2
 zrb_slice,bench_test_quads_per_cycle,8
-zrb_slice,cell_area_um2,10131.9
+zrb_slice,cell_area_um2,10142.5
 zrb_slice,core_area_um2,23165.8
 zrb_slice,die_area_um2,23675
 zrb_slice,excepted_endpoints,0
 zrb_slice,exceptions,4
-zrb_slice,hold_slack_ns,-0.002592
+zrb_slice,hold_slack_ns,-0.001665
 zrb_slice,period_ns,1.1428
-zrb_slice,power_mw,68.6363
-zrb_slice,setup_slack_ns,-0.146032
-zrb_slice,synth_cells,51017
-zrb_slice,timed_endpoints,49366
-zrb_slice,wire_length_um,683196
+zrb_slice,power_mw,68.8293
+zrb_slice,setup_slack_ns,-0.137051
+zrb_slice,synth_cells,50924
+zrb_slice,timed_endpoints,49402
+zrb_slice,wire_length_um,676914
 zrb_top,bench_idle_end_ns,2702.3
 zrb_top,bench_idle_start_ns,989.6
 zrb_top,bench_load_end_ns,1987.4
