@@ -19,6 +19,9 @@ setattr -set keep 1 w:slice_rst_n %ci1 {t:$dff} %i
 setattr -set keep 1 w:slice_accept w:u_regs.u_rb.accept_enable %u %ci1 {t:$dff} %i
 setattr -set keep 1 w:u_evict.select_q w:u_evict.slice_evict_own %u %ci1 {t:$dff} %i
 setattr -set keep 1 w:u_clock.open_copy w:u_clock.slice_open %u %ci1 {t:$dff} %i
+# settle_q[0] is the synchronized reset delayed by a cycle, as each slice reset register is, and
+# folded into slice_rst_n[7], so the netlist lost the register that the RTL check pairs by name (T24)
+setattr -set keep 1 w:u_regs.u_rb.settle_q %ci1 {t:$dff} %i
 
 # generic synthesis, flat
 synth -top zrb_top -flatten -run :fine
