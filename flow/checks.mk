@@ -147,6 +147,7 @@ checks-bad:
 	expect "pin_order overlap" bad_pin_order; \
 	bad bad_ir $(PYTHON) scripts/check_ir.py tests/cases/bad_ir_slice.json tests/cases/bad_ir_top.json; \
 	expect "sram_power zrb_slice" bad_ir; \
+	expect "sram_power zrb_top" bad_ir; \
 	expect "ir_sum VDD" bad_ir; \
 	bad bad_power_idle $(PYTHON) scripts/check_idle_power.py tests/cases/bad_power_idle.rpt tests/cases/power_full.rpt; \
 	expect idle_power bad_power_idle; \

@@ -80,8 +80,10 @@ if "zrb_slice" in levels:
 if "zrb_slice" in levels and "zrb_top" in levels:
     slice_mw = power_figure(levels["zrb_slice"][0], "power_mw")
     macro = power_figure(levels["zrb_top"][0], "macro_power_mw")
-    check("sram_power zrb_top", None not in (slice_mw, macro) and macro >= 8 * slice_mw,
-          f"macro power {macro} mW at the top against 8 partitions of {slice_mw} mW each")
+    # the top's figure is the sum of the eight partitions' own, so equal sums differ only in rounding
+    check("sram_power zrb_top", None not in (slice_mw, macro) and round(macro, 2) >= round(8 * slice_mw, 2),
+          f"macro power {macro if macro is None else f'{macro:.2f}'} mW at the top against 8 partitions of "
+          f"{slice_mw if slice_mw is None else f'{slice_mw:.2f}'} mW each")
 
 # sum per rail
 if len(levels) == 2:
