@@ -1,7 +1,7 @@
 Layout of the repaired RTL
 ==========================
 
-These runs lay out both levels with the repairs of RV-25 to RV-27 and sign them off.
+These runs lay out both levels with the repairs of RV-25 to RV-27 and run sign-off on them.
 The slice is S21 (commit 21650d1, whose slice RTL is the current one) routed from its saved global-route database, and the top is T24 on commit 742aa3c's flow, built against views of S21's global-route database and signed off against S21's final views.
 Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty and propagated clocks, and hold at FF.
 
@@ -251,3 +251,70 @@ The top's leg takes 317 ps from its register to the partition pin, against the 2
    -11.9  mem_fill_data[255] -> u_fill_route.u_skid.entry[0][518]$_DFF_P_/D (hold, SS)
 
 T24's tree was balanced against the global-route views' clock path of 336.2 ps, while S21's final registers average 346.9 ps, so part of the boundary figures belongs to T24's early views; T25 repeats the top against S21's final views.
+
+The top's sign-off
+------------------
+
+``signoff run signoff/zrb_top.toml -j 8 --record`` (signoff 1.6d) ran on T24's final database and GDS, with S21's final views and report, started on commit 742aa3c and ended 5,226 s later in its DRC check.
+It says SIGNOFF FAIL: 23 checks passed, rtl, drc and clocks failed, and slack, electrical and levels are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T24 against S21's views
+     - T23 against S17's views
+   * - setup, func SS
+     - -162.0 ps, 1,389 of 16,520 endpoints, 47.9 ns in all
+     - -138.7 ps, 1,707 endpoints, 79.0 ns
+   * - setup, func TT
+     - +44.6 ps
+     - +25.8 ps (T21)
+   * - hold, FF (both modes)
+     - -2.9 ps, 3 endpoints (``u_regs.u_ahb.phase_valid`` into ``error_second_q``)
+     - -1.6 ps, 3 endpoints
+   * - max slew (SS, TT, FF)
+     - 86, 1, 1 pins, worst 411.3 ps at ``place33503/A``
+     - 45, 4, 4 pins
+   * - clock checks
+     - pass (clock-pin slew 54.8 ps at TT, port-register skew 85.7 ps)
+     - 160.8 ps at TT at 3 pins
+   * - DRC (sign-off deck)
+     - 0 markers in 548 of 2,738 windows
+     - 44 of M4.S.2 in 548 windows (T21)
+   * - IR drop, VDD and VSS
+     - 1.49%, 1.62%
+     - 1.48%, 1.62%
+
+The drc and clocks checks failed only on the rows ``zrb_top:drc`` and ``zrb_top:clocks`` of ``signoff/pending``, under which nothing failed any more ("nothing fails under the pending row: remove the row"), and both rows are removed.
+The strap offset of commit a6f3f4b is therefore in a layout now, and the M4.S.2 markers at bank 3's depth macro are gone from the windows drawn.
+Levels is open because the slice says OPEN.
+
+The rtl check found two registers whose next states differ from the RTL, ``u_regs.refresh_request`` and ``u_regs.u_rb.settle_q``.
+``settle_q[0]``, new with RV-26, is the synchronized ``rst_rb_n`` delayed by one cycle, which each ``slice_rst_n`` register is as well, and opt_merge folded it into ``slice_rst_n[7]``, which the top's synthesis marks keep.
+The netlist then has no register of that name, and the check, which pairs registers by name, found the difference; gate-level simulation passed 24 of 24 on the same netlist.
+The top's synthesis keeps ``settle_q`` apart from commit ad8b718 on, which T24 does not have.
+
+With the slice's views of the routed database, the top's worst path is the slice reset register ``slice_rst_n[3]`` into ``u_slice3/rst_rb_n`` (-162.0 ps), where the view asks for the slice's reset fanout (-109.2 ps inside S21); in the flow, against the global-route views, it read -121.2 ps on the shader response readies.
+
+.. code-block:: text
+
+   -162.0 slice_rst_n[3]$_DFF_P_ -> u_slice3/rst_rb_n
+   -135.4 slice_rst_n[7]$_DFF_P_ -> u_slice7/rst_rb_n
+   -117.1 sh1_rsp_ready -> _34470_ (clock-gate enable)
+   -112.7 rz4_quad_valid -> u_slice4
+
+.. image:: img/zrb_top_t24_final_density.png
+
+T24's final database by cell density.
+
+The own checks on S21 and T24 (``make checks-slice checks-top checks-ir`` with ``CHECKS_DIR`` of their own, 1 thread) pass: utilization 52.8%, gated flops 91.5% in the slice and 91.0% in the design, no SLVT cell in either database or GDS, channels of 8.964 to 9.012 um, summed drop 1.899% on VDD and 2.038% on VSS.
+Their first run failed ``sram_power zrb_top`` on equal figures (the top's 550.634 mW macro power against eight times the slice's 68.829 mW, equal but for the last bit of a float), so the check now compares them at 0.01 mW, and its bad case now holds a top macro figure short of eight partitions, which fails it.
+
+T25 is the top from synthesis on commit ad8b718 against S21's final views (``TOP_SLICE_VIEWS``) at 4 threads, started beside the top's sign-off; it had not finished when this record was written.
+
+CI trial C18
+------------
+
+C18 is a clean clone of commit ad8b718, run with an empty home at the lowest CPU priority beside the top's sign-off and T25.
+It passed 9 of 9 steps in 2,723 s.
