@@ -313,8 +313,9 @@ Their first run failed ``sram_power zrb_top`` on equal figures (the top's 550.63
 
 T25 is the top from synthesis on commit ad8b718 against S21's final views (``TOP_SLICE_VIEWS``) at 4 threads, started beside the top's sign-off; it had not finished when this record was written.
 
-CI trial C18
-------------
+CI trials C18 and C19
+---------------------
 
 C18 is a clean clone of commit ad8b718, run with an empty home at the lowest CPU priority beside the top's sign-off and T25.
 It passed 9 of 9 steps in 2,723 s.
+C19, a clean clone of commit db512e1 run the same way beside T25, passed 9 of 9 steps in 2,245 s.
