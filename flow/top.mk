@@ -1,7 +1,7 @@
 TOP_DIR := $(BUILD_DIR)/zrb_top
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_LOGS := $(TOP_DIR)/logs
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_MAX_LAYER = M7
 TOP_SDC := constraints/zrb_top_func.sdc
 TOP_RTL := rtl/common/zrb_pkg.sv $(filter-out rtl/common/zrb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -16,6 +16,10 @@ TOP_VIEW_FILES := $(TOP_SLICE_VIEWS)/zrb_slice.lef $(foreach corner,SS TT FF,$(T
 TOP_SLICE_GDS ?= $(BUILD_DIR)/zrb_slice/views/zrb_slice.gds
 TOP_HOLD_MARGIN ?= 10
 TOP_DROUTE_END_ITER ?= 20
+# clock-pin slew target at SS on global-route parasitics, and the rounds of its repair
+# (flow/top/clock_slew.tcl); 0 rounds leaves it out
+TOP_CLOCK_SLEW_PS ?= 50
+TOP_CLOCK_SLEW_ROUNDS ?= 3
 # the top's ECO routes the nets of the router's markers again only when this is 1
 TOP_ECO_REROUTE ?= 0
 # rounds of the routed setup ECO (RVT to LVT on failing paths)
@@ -140,11 +144,12 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5.stamp | $(TOP_LIBS)
 
 # 6 global route with its congestion map and repair, detailed route
 $(TOP_DIR)/6_1.stamp: $(TOP_DIR)/5_cts.odb FORCE
-	$(call stamp,$(TOP_DIR)/5_cts.odb flow/top/global_route.tcl flow/top/route_layers.tcl flow/top/measure.tcl $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP_DIR)/5_cts.odb flow/top/global_route.tcl flow/top/route_layers.tcl flow/top/measure.tcl flow/top/clock_slew.tcl \
+	  $(TOP_SDC) $(TOP_TCL) $(TOP_VIEW_FILES),$(TOP_HOLD_MARGIN) $(TOP_CLOCK_SLEW_PS) $(TOP_CLOCK_SLEW_ROUNDS))
 
 $(TOP_DIR)/6_1_groute.odb: $(TOP_DIR)/6_1.stamp
 	STAGE_IN=$(TOP_DIR)/5_cts.odb STAGE_OUT=$@ SDC=$(TOP_SDC) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  $(TOP_OPENROAD) flow/top/global_route.tcl > $(TOP_LOGS)/6_1_groute.log
+	  CLOCK_SLEW_PS=$(TOP_CLOCK_SLEW_PS) CLOCK_SLEW_ROUNDS=$(TOP_CLOCK_SLEW_ROUNDS) $(TOP_OPENROAD) flow/top/global_route.tcl > $(TOP_LOGS)/6_1_groute.log
 	cat $(TOP_REPORTS)/6_1_groute.summary.txt
 
 $(TOP_DIR)/6.stamp: $(TOP_DIR)/6_1_groute.odb FORCE

@@ -199,12 +199,14 @@ if {[llength $clone_nets]} {
 }
 set_propagated_clock [all_clocks]
 
-# Leaves that the tree builder spread far (T10: one clk_fab leaf from x 487 to 713 um, 460 ps of
-# slew at TT) get a buffer for each group of sinks more than 50 um from the leaf's driver. The
-# clk_fab leaves are split in groups of 20 um from 25 um on, because their few sinks lie apart.
-# The clock-net repair's wire buffers count as leaf drivers too: in T21 and T23 one of them sat at
-# x 585 um and drove the reset synchronizer at 636 um and an AHB register at 724 um (202.7 ps of
-# slew at TT).
+# Leaves that the tree builder spread far get a buffer for each group of sinks more than 30 um
+# from the leaf's driver, in groups of 40 um; a net of the tree that drives only buffers, from
+# 50 um on. A leaf routes as a signal on the lower layers, and
+# on global-route parasitics a sink 40 to 44 um from a BUFx12f leaf driver sees 56 to 63 ps of
+# slew at SS, one 31 um away 46 ps, where the driver's own output is 19 to 29 ps: the wire, not
+# the driver, sets the slew. The clk_fab leaves are split in groups of 20 um from 25 um on,
+# because their few sinks lie apart. The clock-net repair's wire buffers count as leaf drivers
+# too, since they can drive registers far apart.
 set split 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -215,7 +217,7 @@ foreach net [$block getNets] {
   }
   if {![string match clknet_* [$net getName]] && !([string match wire* [[$driver getInst] getName]] && $clock_load)} continue
   lassign [pin_xy $driver] driver_x driver_y
-  lassign [expr {[string match *clk_fab* [$net getName]] ? {25 20} : {50 40}}] reach cell
+  lassign [expr {[string match *clk_fab* [$net getName]] ? {25 20} : ($clock_load ? {30 40} : {50 40})}] reach cell
   set groups [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue

@@ -1,5 +1,6 @@
 source flow/top/setup.tcl
 source flow/top/measure.tcl
+source flow/top/clock_slew.tcl
 set reports $::env(TOP_BUILD)/reports
 
 read_db $::env(STAGE_IN)
@@ -134,6 +135,15 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_design -slew_margin 20 -cap_margin 20
 take_channels $block
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/6_1_groute_repair.congestion.rpt
+
+# clock-pin slew on the global router's parasitics (clock_slew.tcl); each round that changes a
+# cell places and routes globally again
+for {set round 1} {$round <= $::env(CLOCK_SLEW_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  if {![repair_clock_slew $::env(CLOCK_SLEW_PS)]} break
+  detailed_placement
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/6_1_groute_clock.congestion.rpt
+}
 
 check_placement -verbose
 estimate_parasitics -global_routing
