@@ -993,5 +993,65 @@ Overflow is the global router's congestion figure, and the DRC column gives the 
      -
      -
      - 2,245 s
+   * - S22
+     - ``zrb_slice``
+     - commit 8ac624f (slice flow of 742aa3c), empty build folder, 8 threads
+     - final and views
+     - -137.1 (as S21)
+     - -37.1, 1,286 endpoints
+     - +20.1 in the flow; sign-off -1.7 (FF, 1 endpoint)
+     - 0
+     - 0 (same counts as S21 after every iteration)
+     - sign-off OPEN with S21's figures
+   * - T26a
+     - ``zrb_top``
+     - flow of afcc50b, views of S22's global-route database, 4 threads
+     - final without the slice's GDS
+     - -97.6 tree; -235.3 global route; -127.7 after the VT-swap ECO
+     - 1,510 endpoints (after the ECO)
+     - -8.4 (FF, flow)
+     - 0
+     - 0
+     - clock-pin slew 63.1 ps at SS at global route, 52.0 ps at TT in sign-off (``--only clocks``)
+   * - T26b
+     - ``zrb_top``
+     - T26a with the tree and clock-slew changes of commit 8ac624f, 4 threads
+     - final without the slice's GDS
+     - -97.8 tree; -221.6 global route; -136.5 after the VT-swap ECO
+     - 1,192 endpoints (after the ECO)
+     - -9.9 (FF, flow)
+     - 0
+     - 0
+     - clock-pin slew 46.9 ps at SS at global route, 42.2 ps at TT in sign-off (``--only clocks``)
+   * - T26c
+     - ``zrb_top``
+     - T26b's global-route stage with a 40 ps clock-slew target, 2 threads
+     - global route
+     - -221.9
+     -
+     - -6.5 (FF, flow)
+     - not read
+     - not routed
+     - three rounds of clock-slew repair: two upsized drivers, two buffers, one upsized driver
+   * - T27
+     - ``zrb_top``
+     - flow of afcc50b, S22's final views, 4 threads (the build that a clean ``make signoff`` of afcc50b makes)
+     - final with S22's GDS merged in
+     - see :doc:`clock_slew`
+     -
+     -
+     -
+     -
+     - flow -150.3 after the VT-swap ECO; sign-off ``--only clocks``: clock-pin slew 68.847 ps at TT at ``evict_credit[1]`` (1 of 5,721 pins over 60 ps)
+   * - T28
+     - ``zrb_top``
+     - commit 8ac624f, S22's final views, 8 threads
+     - final with S22's GDS merged in
+     - -83.3 tree; -202.6 global route; -139.3 routed; -139.8 after the VT-swap ECO; sign-off -137.4
+     - -45.2, 1,096 endpoints (sign-off)
+     - -9.8 (FF, 2 endpoints, sign-off)
+     - 0
+     - 0
+     - 5,797 cells to LVT in the ECO; sign-off clocks pass (clock-pin slew 35.0 ps at TT)
 
-Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15), :doc:`repairs` (M7, S20, P1, S21, R1, R2, P1b, P2, C16, C17), :doc:`repaired_layout` (S21's route and sign-off, T24 and its sign-off, E1, F8, C18, C19).
+Records: :doc:`slice_placement`, :doc:`top_placement`, :doc:`bench`, :doc:`backend` (S4 to S6, T4 to T6), :doc:`checks` (F1, F2, M1 and the own checks), :doc:`freeze` (S8, T7, T8, F3, M2, C3), :doc:`routed` (S9, T9 and the first sign-off run), :doc:`closure` (S10, T10, F4, M3 and the full sign-off runs), :doc:`grid_and_crossings` (T11, S11, F5, C5, C6 and their sign-off runs), :doc:`rtl_fixes` (S12, T12a, T12, C7), :doc:`fixes_routed` (S12's route, T12's route, T13, C8), :doc:`outline` (S13, T14, M4, S14, T15, C9, M5), :doc:`victim_choice` (S15, S16, T16, T17, M6, C10, C11), :doc:`port_masks` (T18, T19, T20, S17, C12), :doc:`first_pass` (S17's sign-off, T21, F6, S18, T22, C13, C14), :doc:`closure_classes` (G1 to G7, T23, T23c, D1, H1, F7, S18's route, S19, C15), :doc:`repairs` (M7, S20, P1, S21, R1, R2, P1b, P2, C16, C17), :doc:`repaired_layout` (S21's route and sign-off, T24 and its sign-off, E1, F8, C18, C19), :doc:`clock_slew` (T26a to T26c, S22, T27, T28).

@@ -25,16 +25,16 @@ zrb_top,bench_load_start_ns,845.4
 zrb_top,bench_readback_hit_latency_cycles,9
 zrb_top,bench_readback_quads_per_cycle,2
 zrb_top,bench_test_quads_per_cycle,8
-zrb_top,cell_area_um2,5526.65
+zrb_top,cell_area_um2,5478.14
 zrb_top,core_area_um2,265957
 zrb_top,die_area_um2,266508
 zrb_top,excepted_endpoints,924
 zrb_top,exceptions,16
-zrb_top,hold_slack_ns,-0.002947
+zrb_top,hold_slack_ns,-0.009786
 zrb_top,max_delays_ns,11.1428
 zrb_top,period_ns,1.1428
-zrb_top,power_mw,560.138
-zrb_top,setup_slack_ns,-0.162023
-zrb_top,synth_cells,22212
-zrb_top,timed_endpoints,35236
-zrb_top,wire_length_um,1.78144e+06
+zrb_top,power_mw,559.979
+zrb_top,setup_slack_ns,-0.1374
+zrb_top,synth_cells,22249
+zrb_top,timed_endpoints,35240
+zrb_top,wire_length_um,1.78133e+06
