@@ -258,8 +258,8 @@ Rows RV-25 to RV-27 are faults of the fill requests, the register crossings at a
    * - RV-23
      - minor
      - The top's clock-pin slew at TT reached 202.7 ps at an AHB register (T21, 160.8 ps in T23). The tree builder's clock-net repair had put a wire buffer 50 to 140 um from the three ``clk_fab`` registers it drove, and the far-group split looked only at the tree builder's own leaf nets.
-     - The split takes the clock-net repair's wire buffers as leaf drivers too (commit 1040baf; T23c: 45.2 ps worst at the tree stage, against 148.1 ps). Open until a routed top.
-     - T23c; clocks in the top's sign-off
+     - The split takes the clock-net repair's wire buffers as leaf drivers too (commit 1040baf), splits every leaf sink from 30 um off its driver, and the global-route stage repairs each clock net whose sinks exceed 50 ps at SS on the router's parasitics (commit 8ac624f). The routed top T28 passes the clock checks with 35.0 ps at TT at worst; the flow before 8ac624f left a leaf sink 45.2 um from its driver at 68.8 ps (T27).
+     - T23c, T26a to T26c, T27, T28; clocks in the top's sign-off
    * - RV-24
      - serious
      - The slice's SRAM clock pins came about 60 ps after the registers' mean at SS (S18), because the wire guess of the SRAM clock buffers misses the slow edges of long feeds, and S18 missed FF hold by 37.6 ps from counter macro 0's write data into counter macro 1.
