@@ -162,3 +162,9 @@ The row is removed.
      - 20 figures written to ``runs/signoff.csv``: setup -0.1374 ns (T24: -0.1620), hold -0.009786 ns (T24: -0.002947), synthesized cells 22,249 (T24: 22,212), cell area 5,478.14 um2, wire length 1.78133e+06 um, power 559.979 mW
    * - drc
      - run alone at -j 4 beside the rest; it had drawn 288 of its windows in 1 h 15 min and had not finished when this record was written, so T28 has no DRC figure here (T24: 0 markers in 548 windows)
+
+C20
+---
+
+A clean clone of commit 8ac624f, run by ``bash .ci/run`` with an empty environment at the lowest CPU priority beside T28's sign-off, passed 9 of 9 steps in 1,916 s.
+CI places both levels and runs no tree stage, so the change of 8ac624f is not exercised there; CI already set 8 top threads.

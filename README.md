@@ -90,7 +90,7 @@ Faults found in the design are in the design review (`doc/design_review.rst`, RV
 
 The test command is `bash .ci/run`, which runs `make ci`.
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, places the slice (synthesis, scan, floorplan, power grid, global and detailed placement) and the top, runs `signoff run --early` on both placed levels, and checks both against the floorplan and scan targets.
-It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s, run C12 (a clean clone of commit fec6072, at the lowest CPU priority beside the slice's detailed route) passed 9 of 9 steps in 4,229 s, run C13 (a clean clone of commit b546562 with the RTL change of RV-19, at the lowest CPU priority beside the top's sign-off) passed 9 of 9 steps in 2,807 s, run C14 (a clean clone of commit 5d2b4e8) passed 9 of 9 steps in 2,997 s, run C15 (a clean clone of commit a6f3f4b, at the lowest CPU priority beside a top route and two slice runs) passed 9 of 9 steps in 3,647 s, run C16 (a clean clone of commit fbe801c on a new machine, at the lowest CPU priority beside the slice's global route) passed 9 of 9 steps in 2,756 s, run C17 (a clean clone of commit 34aa365, the repaired RTL) passed 9 of 9 steps in 2,494 s, run C18 (a clean clone of commit ad8b718, at the lowest CPU priority beside the top's sign-off and a top run) passed 9 of 9 steps in 2,723 s, and run C19 (a clean clone of commit db512e1, beside a top run) passed 9 of 9 steps in 2,245 s.
+It takes about 22 to 26 minutes with 8 threads a stage on an otherwise idle machine (run C6, a clean clone of commit ba2de04 with an empty home, 9 of 9 steps in 1,308 s); run C7 (a clean clone of commit 0cfe2da) passed 9 of 9 steps in 4,057 s while other runs held most of the cores, run C8 (a clean clone of commit 1134e5b, at the lowest CPU priority beside three flow runs) passed 9 of 9 steps in 4,441 s, run C9 (a clean clone of commit adc9c2c, which holds the RTL of RV-15 and RV-16, beside the function checks and a top run) passed 9 of 9 steps in 4,073 s, run C11 (a clean clone of commit ac3f521, beside the slice's detailed route) passed 9 of 9 steps in 5,261 s, run C12 (a clean clone of commit fec6072, at the lowest CPU priority beside the slice's detailed route) passed 9 of 9 steps in 4,229 s, run C13 (a clean clone of commit b546562 with the RTL change of RV-19, at the lowest CPU priority beside the top's sign-off) passed 9 of 9 steps in 2,807 s, run C14 (a clean clone of commit 5d2b4e8) passed 9 of 9 steps in 2,997 s, run C15 (a clean clone of commit a6f3f4b, at the lowest CPU priority beside a top route and two slice runs) passed 9 of 9 steps in 3,647 s, run C16 (a clean clone of commit fbe801c on a new machine, at the lowest CPU priority beside the slice's global route) passed 9 of 9 steps in 2,756 s, run C17 (a clean clone of commit 34aa365, the repaired RTL) passed 9 of 9 steps in 2,494 s, run C18 (a clean clone of commit ad8b718, at the lowest CPU priority beside the top's sign-off and a top run) passed 9 of 9 steps in 2,723 s, run C19 (a clean clone of commit db512e1, beside a top run) passed 9 of 9 steps in 2,245 s, and run C20 (a clean clone of commit 8ac624f, at the lowest CPU priority beside the top's sign-off) passed 9 of 9 steps in 1,916 s.
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on the slice and then the top, and runs the own checks and simulations; it takes hours and runs outside CI.
 From an empty build folder (S22 and T28, commit 8ac624f) the slice took 3 h 46 min to its views at 8 threads, 2 h 53 min of it in detailed route, and the top 1 h 10 min at 8 threads (`TOP_THREADS`); the slice's sign-off took 56 min at `-j 3`.
