@@ -135,7 +135,7 @@ T28 is the top of commit 8ac624f built by ``make top-final top-picture`` against
      - 272.6 to 280.3
      - 44.0
 
-T28's sign-off ran as two runs side by side on commit 8ac624f: every check but drc (``--only ... --record``, -j 7, ``/var/cache/zrb/so_t28_main`` on the build machine) and drc alone (-j 4).
+T28's sign-off ran as two runs side by side on commit 8ac624f: every check but drc (``--only ... --record``, -j 7) and drc alone (-j 4).
 The first said SIGNOFF FAIL: 24 checks passed; rtl failed only on the pending row ``zrb_top:rtl`` ("nothing fails under the pending row zrb_top:rtl: remove the row"), since the netlist now keeps ``settle_q`` apart and rtl's 6 other items pass; slack, electrical and levels are open.
 The row is removed.
 
@@ -161,7 +161,7 @@ The row is removed.
    * - record
      - 20 figures written to ``runs/signoff.csv``: setup -0.1374 ns (T24: -0.1620), hold -0.009786 ns (T24: -0.002947), synthesized cells 22,249 (T24: 22,212), cell area 5,478.14 um2, wire length 1.78133e+06 um, power 559.979 mW
    * - drc
-     - run alone at -j 4 beside the rest; it had drawn 288 of its windows in 1 h 15 min and had not finished when this record was written, so T28 has no DRC figure here (T24: 0 markers in 548 windows)
+     - pass, 3 of 3 items on 548 of the die's 2,738 windows (``--only drc``, -j 4, 6,623 s, beside the rest); 292,572 markers lie in 20 rules that stock blocks break too and are not judged
 
 C20
 ---

@@ -16,7 +16,7 @@ The design is not signed off.
 Both levels are laid out on the current RTL and flow, which hold the repair of RV-19 and three more, and both have been through sign-off (`runs/repaired_layout.rst`, `runs/clock_slew.rst`):
 
 - The slice S21 (commit 21650d1, routed with no marker, VT-swap ECO) says SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open. It reads -137.1 ps at SS over 1,286 endpoints, first on the tag store's victim and T1 loop, with FF hold -1.7 ps at one endpoint, 230 pins over the slew limit (mostly scan enables), 163 clock pins over 60 ps at TT and a port-register skew of 76.0 ps against 57.1 ps. S22, the same slice built again from an empty build folder by the default targets at 8 threads, has the same marker count after every routing iteration, the same final timing and the same sign-off figures.
-- The top T28 (commit 8ac624f, built by the default targets against S22's final views, signed off against them and S22's GDS) passes 24 checks, among them the clock checks (worst clock-pin slew 35.0 ps at TT against 60 ps, port-register skew 41.1 ps against 57.1 ps), IR drop, routing, LVS and the function checks. Its sign-off said SIGNOFF FAIL only because rtl failed on the pending row of rtl, under which nothing fails any more (the netlist keeps `settle_q` apart and rtl's other 6 items pass); that row is removed. Slack is open at -137.4 ps at SS over 1,096 endpoints, first on the response and memory readies into the top's clock gates, with FF hold -9.8 ps at 2 `clk_fab` endpoints; electrical is open at 76 pins over the slew limit at SS; levels is open, because the slice says OPEN. DRC on T28 ran in a run of its own and had not finished when these figures were written (T24: 0 markers in 548 windows), so the top's DRC figure below is still T24's.
+- The top T28 (commit 8ac624f, built by the default targets against S22's final views, signed off against them and S22's GDS) passes 25 checks, among them the clock checks (worst clock-pin slew 35.0 ps at TT against 60 ps, port-register skew 41.1 ps against 57.1 ps), IR drop, routing, LVS, the function checks and DRC (3 of 3 items on 548 of 2,738 windows, in a run of its own). Its sign-off said SIGNOFF FAIL only because rtl failed on the pending row of rtl, under which nothing fails any more (the netlist keeps `settle_q` apart and rtl's other 6 items pass); that row is removed. Slack is open at -137.4 ps at SS over 1,096 endpoints, first on the response and memory readies into the top's clock gates, with FF hold -9.8 ps at 2 `clk_fab` endpoints; electrical is open at 76 pins over the slew limit at SS; levels is open, because the slice says OPEN.
 - The top's tree splits every leaf sink from 30 um off its driver, and the global-route stage repairs each clock net whose sinks exceed 50 ps at SS on the router's parasitics (`flow/top/clock_slew.tcl`). On T26a, a trial of the flow before this change, the slow pins were leaf sinks 40 to 44 um from a fast BUFx12f driver, where the lower-layer wire set the slew.
 
 The repairs on this RTL (`runs/repairs.rst`):
@@ -65,7 +65,7 @@ The die is 730.08 x 365.04 um (266,508.4 um2) with partitions of 165.132 x 143.3
 | no SLVT instance | 0 | 0 in both levels' final databases and GDS | S21, T24 (own check) | met |
 | cells | 26,000 a slice, 15,000 top (estimates) | 50,924 a slice after synthesis, 64,313 placed; 22,212 top after synthesis, 39,120 placed | S21, T24 | the slice estimate is corrected in the plan |
 | router markers | 0 | slice 0, top 0 | S21, T28 | met |
-| DRC (sign-off deck) | no class of error beyond a stock block's | slice passes on 51 of 255 windows, top on 548 of 2,738 | S21, T24 | met in the windows drawn |
+| DRC (sign-off deck) | no class of error beyond a stock block's | slice passes on 51 of 255 windows, top on 548 of 2,738 | S21, T28 | met in the windows drawn |
 
 Open items, with their figures and causes, are listed in `signoff/pending` (the project's own checks under keys without a colon).
 Faults found in the design are in the design review (`doc/design_review.rst`, RV-06 to RV-27).
